@@ -1,0 +1,344 @@
+Rhyolite-RPE interface
+======================
+
+The block has one level, ``rpe``, with the ports below. Every port is named
+from the edge it leaves, and every signal is active high unless its name ends
+in ``_n``. Times are in ``rx_clk`` cycles unless stated.
+
+Parameters
+----------
+
+============== ======= ========================================================
+name           value   meaning
+============== ======= ========================================================
+``CONTEXTS``   32      frame contexts in flight, set from trial synthesis
+                       (accepted range 8 to 40)
+``SCAN_CHAINS`` 64     scan chains in all domains, the width of ``test_si`` and
+                       ``test_so``, fixed from the flop counts of the first
+                       synthesis
+============== ======= ========================================================
+
+Clocks and resets
+-----------------
+
+============== ===== ============================================================
+port           dir   description
+============== ===== ============================================================
+``rx_clk``     in    ingress, key check, translation, decision, contexts,
+                     miss handling, placement and completions, 1.475 GHz
+``host_clk``   in    AXI4 write master, 1.2 GHz, asynchronous to ``rx_clk``
+``reg_clk``    in    register port, 100 MHz, asynchronous
+``scan_clk``   in    every flop in shift, the ``reg_clk`` domain in capture
+``rx_rst_n``   in    reset of the ``rx_clk`` domain, asynchronous at the pin
+``host_rst_n`` in    reset of the ``host_clk`` domain, asynchronous at the pin
+``reg_rst_n``  in    reset of the ``reg_clk`` domain, asynchronous at the pin
+============== ===== ============================================================
+
+Reset behaviour and minimum lengths are given in the specification under
+*Resets*.
+
+Ingress stream (west, ``rx_clk``)
+---------------------------------
+
+AXI4-Stream from the transport block, already matched to a queue pair.
+
+=================== ===== =====================================================
+port                dir   description
+=================== ===== =====================================================
+``s_axis_tdata``    in    256 bits, header or payload
+``s_axis_tkeep``    in    32 bits, byte valid, contiguous from byte 0
+``s_axis_tlast``    in    last beat of the frame
+``s_axis_tuser``    in    64 bits, frame attributes, valid on every beat of a
+                          frame and equal on all of them
+``s_axis_tvalid``   in    beat valid
+``s_axis_tready``   out   beat accepted when high with ``s_axis_tvalid``
+=================== ===== =====================================================
+
+``s_axis_tuser`` fields:
+
+======== =========== ===========================================================
+bits     field       meaning
+======== =========== ===========================================================
+23:0     ``qp``      queue pair number
+47:24    ``pd``      protection domain of the queue pair
+55:48    ``opcode``  transport opcode, returned in the completion, not interpreted
+63:56    reserved    zero
+======== =========== ===========================================================
+
+The first beat of every frame is its header, which carries no payload:
+
+========== =========== =========================================================
+bits       field       meaning
+========== =========== =========================================================
+63:0       ``va``      virtual address of the first payload byte
+95:64      ``rkey``    remote key; bits 6:0 select the key cache set
+108:96     ``length``  payload length in bytes, 0 to 4,096
+255:109    reserved    zero
+========== =========== =========================================================
+
+Payload beats follow, 32 bytes each, byte 0 in bits 7:0. Every payload beat
+but the last has all 32 ``tkeep`` bits set, and the last has the low
+``length - 32 * (beats - 1)`` bits set. A frame of length zero is the header
+beat alone, with ``tlast`` on it. The transport block guarantees that the
+number of payload beats and ``tkeep`` agree with ``length``, that ``length``
+does not exceed 4,096 and that reserved fields are zero. Other frames are
+outside this specification.
+
+``s_axis_tready`` may fall on any beat, the header included, when crossing
+FIFO credit runs out, when parking space for the frame cannot be reserved,
+after a header-only frame (one idle cycle), while a replay or a translation fill
+holds the lookup slot, and while ``rx_clk`` logic is in reset.
+
+Translation agent (north, ``rx_clk``)
+-------------------------------------
+
+=================== ===== =====================================================
+port                dir   description
+=================== ===== =====================================================
+``xlt_req_data``    out   128 bits, translation request
+``xlt_req_valid``   out   request valid; held with the data until ready
+``xlt_req_ready``   in    request accepted
+``xlt_rsp_data``    in    128 bits, fill or failure
+``xlt_rsp_valid``   in    response valid
+``xlt_rsp_ready``   out   response accepted
+=================== ===== =====================================================
+
+Request fields:
+
+========= ========= ===========================================================
+bits      field     meaning
+========= ========= ===========================================================
+11:0      reserved  zero
+63:12     ``vpn``   virtual address bits 63:12 of the missing 4 KB page
+87:64     ``pd``    protection domain
+111:88    ``qp``    queue pair number
+119:112   ``tag``   request tag, returned in the response
+127:120   reserved  zero
+========= ========= ===========================================================
+
+Response fields:
+
+========= ========= ===========================================================
+bits      field     meaning
+========= ========= ===========================================================
+51:0      ``ppn``   physical address bits 63:12; for a 2 MB page bits 8:0 are
+                    zero
+52        ``size``  0 for a 4 KB page, 1 for a 2 MB page
+53        ``fail``  the page has no translation; ``ppn`` and ``size`` are
+                    ignored
+61:54     ``tag``   the tag of the request answered
+127:62    reserved  zero
+========= ========= ===========================================================
+
+At most eight requests are outstanding, each with its own tag. The agent may
+answer them in any order, and must answer each exactly once. A response whose
+tag has no outstanding request (for example one that was asked for before an
+``rx_clk`` reset) is accepted and dropped, and counts in ``STATUS.stray_rsp``.
+``xlt_rsp_ready`` is low only while ``rx_clk`` logic is in reset or while a
+fill waits for its lookup slot.
+
+Completions (north, ``rx_clk``)
+-------------------------------
+
+=============== ===== ==========================================================
+port            dir   description
+=============== ===== ==========================================================
+``cpl_data``    out   64 bits, completion record
+``cpl_valid``   out   record valid; held with the data until ready
+``cpl_ready``   in    record accepted
+=============== ===== ==========================================================
+
+========= ========== ==========================================================
+bits      field      meaning
+========= ========== ==========================================================
+23:0      ``qp``     queue pair of the frame
+31:24     ``opcode`` opcode from the frame's ``tuser``
+35:32     ``status`` outcome, below
+48:36     ``length`` the frame's ``length`` field
+63:49     reserved   zero
+========= ========== ==========================================================
+
+====== ================ =========================================================
+status name             meaning
+====== ================ =========================================================
+0      ``OK``           every payload byte was written and acknowledged OKAY
+1      ``KEY_MISS``     no valid key cache entry holds the frame's ``rkey``
+2      ``PD_ERR``       the entry's protection domain differs from the frame's
+3      ``RIGHTS_ERR``   the entry does not grant remote write
+4      ``BOUNDS_ERR``   ``va`` to ``va + length`` is not inside the region
+5      ``XLT_FAIL``     the agent answered a page of the frame with ``fail``
+6      ``HOST_ERR``     a write response of the frame was not OKAY
+7      ``ABORTED``      the frame was cut by a ``host_clk`` reset
+====== ================ =========================================================
+
+Checks are made in the order of the table, and the first that fails gives the
+status. A frame that ends as ``KEY_MISS`` to ``BOUNDS_ERR`` writes nothing. A
+frame that ends as ``XLT_FAIL`` writes nothing past the first page that failed.
+Every accepted frame gets exactly one completion. Completions of one queue pair
+leave in the order in which their headers were accepted. Between queue pairs
+the order is free. An ``OK`` completion leaves only after every write response
+of the frame has been received.
+
+AXI4 write master (east, ``host_clk``)
+--------------------------------------
+
+================== ===== ========================================================
+port               dir   description
+================== ===== ========================================================
+``m_axi_awid``     out   6 bits, hash of the queue pair number (below)
+``m_axi_awaddr``   out   64 bits, physical byte address, 32-byte aligned
+``m_axi_awlen``    out   8 bits, beats minus one, at most 15
+``m_axi_awsize``   out   3 bits, always 5 (32 bytes)
+``m_axi_awburst``  out   2 bits, always 1 (INCR)
+``m_axi_awcache``  out   4 bits, always 4'b0011 (normal, bufferable)
+``m_axi_awprot``   out   3 bits, always 3'b010 (unprivileged, non-secure, data)
+``m_axi_awvalid``  out   address valid
+``m_axi_awready``  in    address accepted
+``m_axi_wdata``    out   256 bits
+``m_axi_wstrb``    out   32 bits, byte strobes
+``m_axi_wlast``    out   last beat of a burst
+``m_axi_wvalid``   out   data valid
+``m_axi_wready``   in    data accepted
+``m_axi_bid``      in    6 bits
+``m_axi_bresp``    in    2 bits; OKAY (0) counts as success, anything else as
+                         ``HOST_ERR``
+``m_axi_bvalid``   in    response valid
+``m_axi_bready``   out   response accepted
+================== ===== ========================================================
+
+``awid`` is ``qp[5:0] ^ qp[11:6] ^ qp[17:12] ^ qp[23:18]``. Bursts never cross
+a 4 KB boundary and hold at most 16 beats. The payload of a frame is cut into
+bursts at every 4 KB boundary of the physical address and then every 16 beats.
+``awaddr`` is the 32-byte aligned address of the burst's first beat, and the
+strobes select the frame's bytes. The AW of a burst is issued only once all of
+its beats are in the crossing FIFO, and at most one burst ahead of the write
+data, so ``wvalid`` never falls inside a burst. A write response is matched to
+the oldest open burst of its ID. The master keeps at most 64 bursts open and
+holds AW while 64 are open. ``bready`` is high except while ``host_clk`` logic
+is in reset.
+
+Register port (south, ``reg_clk``)
+----------------------------------
+
+=============== ===== ==========================================================
+port            dir   description
+=============== ===== ==========================================================
+``csr_req``     in    request
+``csr_we``      in    write when high, read when low
+``csr_addr``    in    32-bit byte address
+``csr_wdata``   in    32-bit write data
+``csr_ack``     out   acknowledge
+``csr_rdata``   out   32-bit read data, valid while ``csr_ack`` is high
+=============== ===== ==========================================================
+
+The port uses a four-phase handshake. The requester raises ``csr_req`` with
+``csr_we``, ``csr_addr`` and ``csr_wdata`` stable, and holds them until
+``csr_ack`` rises. It then drops ``csr_req``, and the block drops ``csr_ack``.
+A new request starts only after ``csr_ack`` has fallen. Bits 1:0 of the address
+are ignored, as are bits 31:12. An address that names no register reads zero,
+and a write to it is acknowledged and has no effect. A request is not
+acknowledged while ``reg_clk`` or ``rx_clk`` logic is in reset. A request that
+is waiting when ``reg_rst_n`` falls is dropped.
+
+Register map
+~~~~~~~~~~~~
+
+========= ================= ==== ===============================================
+address   register          type fields
+========= ================= ==== ===============================================
+0x000     ``ID``            RO   ``0x52504501``
+0x004     ``CONFIG``        RO   7:0 ``CONTEXTS``, 15:8 ``SCAN_CHAINS``
+0x008     ``STATUS``        RO   7:0 contexts busy, 15:8 parked records (255 at
+                                 most), 23:16 ``stray_rsp`` count (saturating),
+                                 24 invalidation in progress
+0x010     ``KEY_RKEY``      RW   31:0 remote key of the entry
+0x014     ``KEY_BASE_LO``   RW   31:0 region base, bits 31:0
+0x018     ``KEY_BASE_HI``   RW   31:0 region base, bits 63:32
+0x01C     ``KEY_LEN_LO``    RW   31:0 region length in bytes, bits 31:0
+0x020     ``KEY_LEN_HI``    RW   31:0 region length in bytes, bits 63:32
+0x024     ``KEY_ATTR``      RW   23:0 protection domain, 27:24 rights (bit 24
+                                 remote write), 29:28 way, 31 valid
+0x028     ``KEY_CMD``       WO   writing any value writes the entry
+0x030     ``INV_VA_LO``     RW   31:12 virtual address bits 31:12
+0x034     ``INV_VA_HI``     RW   31:0 virtual address bits 63:32
+0x038     ``INV_PD``        RW   23:0 protection domain
+0x03C     ``INV_CMD``       WO   1:0 kind: 1 by page, 2 by protection domain,
+                                 3 all; 0 has no effect
+========= ================= ==== ===============================================
+
+A write to ``KEY_CMD`` writes the key cache entry of set ``KEY_RKEY[6:0]`` and
+way ``KEY_ATTR.way`` with the key, base, length, protection domain, rights and
+valid bit of the registers. Writing valid low removes the entry. Its
+acknowledgement is given once no write checked against the old entry can land
+later (the drain rule below).
+
+A write to ``INV_CMD`` removes translations: by page, every 4 KB entry of page
+``INV_VA`` and protection domain ``INV_PD`` and every 2 MB entry that holds
+that page; by protection domain, every entry of ``INV_PD``; or all entries.
+It is acknowledged after the drain rule below holds.
+
+Drain rule. Let T be the cycle in which a key or invalidation command takes
+effect in the caches. The acknowledgement is given only after every frame that
+read the old state has ended its host writes: every context that was busy at T
+or taken by a header whose lookup began before T has had all its write
+responses, every translation request outstanding at T has been answered, and
+no response or kept copy from before T will be used. A parked record that
+replays after T is checked again against the key cache and, if its kept
+translation predates an invalidation, asks the agent again.
+
+Meeting requests
+----------------
+
+================================================ ===============================
+requests that meet                               outcome
+================================================ ===============================
+key update or removal against a lookup in        the lookup sees either the old
+flight                                           or the new entry, whole; it
+                                                 never mixes fields
+key removal against a parked frame               the frame is checked again at
+                                                 replay and ends ``KEY_MISS``
+translation invalidation against a fill in the   the fill is dropped if its
+same cycle or an agent response in flight        request was outstanding at the
+                                                 invalidation; the record asks
+                                                 again
+fill against a lookup of the same set            the lookup sees the set before
+                                                 the fill; a miss that follows
+                                                 only asks the agent if no
+                                                 request for that page is open
+two frames of one queue pair to the same address the later frame's data is in
+                                                 memory at the end (same
+                                                 ``awid``, AXI keeps the order)
+replay against live traffic                      replayed and live frames of
+                                                 different queue pairs are
+                                                 ordered freely; a live frame
+                                                 of a queue pair with parked
+                                                 records parks behind them
+``rx_rst_n`` against a transfer between clocks   the host side finishes open
+                                                 bursts with strobes low, keeps
+                                                 its open-burst table, and
+                                                 drops each response of a burst
+                                                 issued before the reset
+``host_rst_n`` against a transfer                every frame with data not yet
+                                                 acknowledged completes
+                                                 ``ABORTED``; its remaining
+                                                 beats and parked remainder are
+                                                 dropped
+register access against ``rx_rst_n``            held unacknowledged until the
+                                                 ``rx_clk`` logic leaves reset
+================================================ ===============================
+
+Scan and test (south)
+---------------------
+
+==================== ===== ======================================================
+port                 dir   description
+==================== ===== ======================================================
+``test_mode``        in    0 functional, 1 scan shift or capture
+``test_se``          in    scan enable: 1 shift, 0 capture
+``test_si``          in    ``SCAN_CHAINS`` scan inputs, clocked by ``scan_clk``
+``test_so``          out   ``SCAN_CHAINS`` scan outputs
+``test_trig_rx``     in    capture trigger of the ``rx_clk`` controller
+``test_trig_host``   in    capture trigger of the ``host_clk`` controller
+==================== ===== ======================================================
+
+The scan outputs are low until scan chains are stitched in the layout.
