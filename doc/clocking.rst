@@ -1,0 +1,174 @@
+Clocking and resets
+===================
+
+The block has four clocks, each on its own port: ``rx_clk`` and ``host_clk``
+from the PLLs, ``reg_clk`` and ``scan_clk``. No clock is generated inside the
+block. Each fast clock reaches its flops through a clock controller
+(``u_occ_rx``, ``u_occ_host``), and ``reg_clk`` through a glitch-free mux
+(``u_reg_mux``) that selects ``scan_clk`` whenever ``test_mode`` is high. The
+constraints hold each of these in its mode by case analysis on inner pins
+listed below, so every mode is timed with the four port clocks alone.
+
+Clock controllers
+-----------------
+
+A controller (``rpe_occ``) has two legs. The PLL leg is an integrated clock
+gate on ``pll_clk`` (``u_pll_gate``) and the scan leg an integrated clock gate
+on ``scan_clk`` (``u_scan_gate``). An OR cell (``u_leg_or``) merges them into
+``clk_out``. Each gate latches its enable while its own clock is low, so a leg
+starts and stops only with whole pulses of its clock.
+
+=========== ============= =========== ============================================
+mode        ``test_mode`` ``test_se`` ``clk_out``
+=========== ============= =========== ============================================
+``func``    0             0           ``pll_clk``
+``shift``   1             1           ``scan_clk``
+``capture`` 1             0           two ``pll_clk`` pulses for each rising edge
+                                      of ``trig``
+=========== ============= =========== ============================================
+
+The PLL leg is enabled by ``~test_mode | pulses[0]``. The scan leg is enabled
+by ``test_mode & test_se``. In capture the trigger passes a two-stage
+synchronizer (``u_trig_sync``) into the ``pll_clk`` domain, where a rising edge
+loads the two-bit shift register ``pulses`` with ``11``. The register shifts
+out one bit per cycle, so the PLL leg passes exactly two back-to-back pulses,
+the first about four ``pll_clk`` cycles after the trigger. ``test_se`` is
+synchronized in the same way (``u_shift_sync``). While it is high, ``pulses``
+is held at zero and the edge detector ``trig_seen`` follows the synchronized
+trigger, so a trigger that rose during shift starts nothing.
+
+The controller's own flops (``u_shift_sync``, ``u_trig_sync``, ``trig_seen``
+and ``pulses``) are clocked by ``pll_clk`` in every mode and are left off the
+scan chains. They need no reset, because ``pulses`` empties itself within two
+``pll_clk`` cycles and is reloaded only by a trigger edge seen while
+``test_se`` is low.
+
+The tester must keep these rules:
+
+* ``test_se`` falls at least 10 ns before the next trigger rises, and rises
+  only after the second capture pulse.
+* ``trig`` stays high, and then low, for at least three ``pll_clk`` periods
+  (2.1 ns on ``rx_clk``, 2.5 ns on ``host_clk``).
+* ``test_mode`` changes only while the clocks are low or stopped, as for
+  ``u_reg_mux`` below.
+
+Outside a change of ``test_mode`` the two enables are never high together,
+so neither a switch between shift and capture nor a capture pulse makes a
+runt pulse. The testbench in
+``tests/occ`` checks exactly this. It measures every high and low time of
+``clk_out`` and requires two full ``pll_clk`` pulses for each trigger, none
+during shift and no pulse from ``scan_clk`` in capture.
+
+Register clock mux
+------------------
+
+``rpe_clock_mux`` is built in the same way: an integrated clock gate on each
+input (``u_gate0`` enabled by ``~sel``, ``u_gate1`` by ``sel``) and an OR cell
+(``u_or``). Its select must change only while both clocks are low or stopped.
+A change while one clock is high is delayed by that leg's gate until the clock
+falls, but the two legs can then overlap for up to one high phase. In the top,
+``sel`` is ``test_mode``, ``clk0`` is ``reg_clk`` and ``clk1`` is
+``scan_clk``.
+
+Case analysis
+-------------
+
+Holding ``test_mode`` at the port removes an unused leg only where its gate
+enable becomes a constant. In a controller the PLL leg's enable comes from
+``pulses`` in shift, and the scan leg's from the free ``test_se`` in capture,
+so the constraints set the unused leg's OR input to 0 in each mode. The same
+is done for ``u_reg_mux``, so that the modes read alike and do not rest on how
+a timer treats the gate's latch. The names are hierarchical instance pins of
+kit cells instantiated in the RTL, which synthesis keeps.
+
+=========== ================================= ===================================
+mode        ``set_case_analysis 0``           clock left at the output
+=========== ================================= ===================================
+``func``    ``u_occ_rx/u_leg_or/B``           ``rx_clk``
+            ``u_occ_host/u_leg_or/B``         ``host_clk``
+            ``u_reg_mux/u_or/B``              ``reg_clk``
+``shift``   ``u_occ_rx/u_leg_or/A``           ``scan_clk``
+            ``u_occ_host/u_leg_or/A``         ``scan_clk``
+            ``u_reg_mux/u_or/A``              ``scan_clk``
+``capture`` ``u_occ_rx/u_leg_or/B``           ``rx_clk``
+            ``u_occ_host/u_leg_or/B``         ``host_clk``
+            ``u_reg_mux/u_or/A``              ``scan_clk``
+=========== ================================= ===================================
+
+``test_mode`` is held at the port in every mode (0 in ``func``, 1 otherwise).
+``test_se`` is held at 0 in ``func`` and at 1 in ``shift``, and is free in
+``capture``. The enable path of ``u_pll_gate`` (from ``pulses[0]``) is then
+timed as a clock-gating check on the PLL clock in capture.
+
+Cells and models
+----------------
+
+The gates are ``ICGx2_ASAP7_75t_R`` (pins ``CLK``, ``ENA``, ``SE``, ``GCLK``).
+``rpe_clock_gate`` brings ``SE`` out as ``test_en``, and the controllers and
+the mux tie it low. The merge cells are
+``OR2x6_ASAP7_75t_R`` in the controllers and ``OR2x2_ASAP7_75t_R`` in the mux.
+Simulation of the RTL needs the PDK's behavioural models of these cells, the
+``SEQ`` and ``SIMPLE`` files in the ASAP7 platform's ``verilog/stdcell``
+folder (``asap7sc7p5t_SEQ_RVT_TT_220101.v`` and
+``asap7sc7p5t_SIMPLE_RVT_TT_201020.v``). Both compile in Verilator 5.046 with
+``--timing``, with warnings on their specify blocks only.
+
+Synchronizers
+-------------
+
+``rpe_sync`` is a chain of ``STAGES`` flops for each bit (two by default), with
+no reset and no logic between the stages. It is used only for single bits and
+Gray codes. Its registers are ``stage[0]`` to ``stage[STAGES-1]``.
+
+``rpe_reset_sync`` samples a raw reset pin with a chain of ``STAGES`` flops
+(three by default) and gives an active-high reset, synchronous to its clock.
+The raw reset enters only the first stage, so both assertion and release take
+``STAGES`` edges, and the clock must run for the reset to act. This matches the
+reset scheme of the crossing check, in which the raw reset reaches nothing but
+the chain.
+
+Register port crossing
+----------------------
+
+``rpe_csr`` passes a command from ``reg_clk`` to ``rx_clk`` with a four-phase
+handshake. The reg side raises ``xfer_req`` with the register values and the
+command kind (``xfer_kind``) held. The rx side sees the request through
+``u_req_sync``, captures the values into its own registers, pulses
+``cmd_valid`` and waits for ``cmd_done``. It then raises ``xfer_ack`` and
+drops it when the request has fallen. ``xfer_busy`` is high from the capture
+until the acknowledge falls. A status read uses the same handshake, with the
+``stat_*`` inputs captured into ``status_hold`` on the rx side before
+``xfer_ack`` rises.
+
+=================== ========= ============= ================== ====================
+signal              from      to            synchronizer       scheme
+=================== ========= ============= ================== ====================
+``xfer_req``        reg       rx            ``u_req_sync``     synchroniser
+``xfer_ack``        rx        reg           ``u_ack_sync``     synchroniser
+``xfer_busy``       rx        reg           ``u_busy_sync``    synchroniser
+``rx_rst``          rx        reg           ``u_rx_rst_sync``  synchroniser
+``key_*_reg``,      reg       rx            ``u_req_sync``     qualified
+``inv_*_reg``,
+``xfer_kind``
+``status_hold``     rx        reg           ``u_ack_sync``     qualified
+``test_se``         pin       PLL domains   ``u_shift_sync``   synchroniser
+``test_trig_*``     pin       PLL domains   ``u_trig_sync``    synchroniser
+=================== ========= ============= ================== ====================
+
+The held values reach the rx capture registers two ``rx_clk`` edges after the
+request, so their paths are bounded by one ``rx_clk`` period (678 ps) with
+``set_max_delay``. ``status_hold`` is bounded by one ``reg_clk`` period.
+
+A reg reset drops the reg side of a handshake at once, but a command that the
+rx side has taken runs to its end. The reg side starts a new handshake only
+when ``xfer_ack`` and ``xfer_busy`` are both seen low, so a late acknowledge
+of the dropped command is never taken for the next one. A reg reset can clear
+the held registers one ``reg_clk`` period after the request rises at the
+earliest, long after the rx side has captured them.
+
+An rx reset clears the rx side, while the reg side keeps its request high. The
+command is then taken again when the rx side leaves reset, which repeats a key
+write or an invalidation without harm. The reg side gives no acknowledge while
+it sees the rx reset, which reaches it two ``reg_clk`` edges after ``rx_rst``
+rises, and it looks once more after the acknowledge falls, since an rx reset
+also drops ``xfer_ack``.

@@ -1,0 +1,26 @@
+#!/bin/sh
+set -e
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out="$root/build/csr"
+mkdir -p "$out"
+
+sources="$root/rtl/rpe_pkg.sv $root/rtl/rpe_sync.sv $root/rtl/rpe_reset_sync.sv $root/rtl/rpe_csr.sv $root/tests/csr/rpe_csr_tb.sv"
+
+# verilator
+verilator --binary --timing -j 2 -Wno-fatal --top-module rpe_csr_tb -Mdir "$out/verilator" $sources \
+  > "$out/verilator_build.log" 2>&1
+"$out/verilator/Vrpe_csr_tb" > "$out/verilator.log" 2>&1 || true
+tail -n 3 "$out/verilator.log"
+
+# simulator
+(cd "$out" && poppy sim --top rpe_csr_tb --threads 1 --build-threads 2 $sources) > "$out/poppy.log" 2>&1 || true
+tail -n 3 "$out/poppy.log"
+
+status=0
+for log in verilator poppy; do
+  if ! grep -q "^BENCH PASS" "$out/$log.log" || grep -q "BENCH FAIL" "$out/$log.log"; then
+    echo "rpe_csr bench failed in $log, see build/csr/$log.log"
+    status=1
+  fi
+done
+exit $status
