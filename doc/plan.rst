@@ -283,6 +283,50 @@ AXI keeps one queue pair's writes to the same address in order. The master
 keeps a table of open bursts in ``host_clk`` flops, ordered per ID, and a
 write response frees the oldest open burst of its ID.
 
+
+Rules settled by model checking
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fault and replay protocol and the decision pipeline were checked with two
+small models before their RTL was written, as the *Model checking* document
+describes. The models forced or settled these rules, which the RTL follows.
+
+1. A replayed whole frame whose first page is found and whose next page
+   misses is split as a live frame would be. It takes a context, places its
+   first page and stays at the head of its list as a remainder record that
+   waits for the next page. Without a free context it stays whole and keeps
+   its kept copy.
+2. A kept copy is held while some list head waits for its page, and serves
+   every head that waits for that page. It is released once no head waits for
+   it. A request is made only when no slot that is not stale asks for the
+   page.
+3. An ``rx_rst_n`` does not clear the outstanding bit of a request slot. A
+   tag that was outstanding at the reset is not used again until its response
+   has arrived and been dropped as stray.
+4. After an ``rx_rst_n``, ``s_axis_tready`` stays low and no register command
+   is acknowledged until every burst issued before the reset has its
+   response.
+5. On a ``host_rst_n`` every remainder record of a frame that the reset ends
+   is marked. A marked record sends no request and is dropped without writes
+   when it reaches the head of its list, and its context is freed only after
+   that. A slot whose request is outstanding stays taken until its response
+   arrives. Frames parked whole are kept and replay after the reset. A live
+   frame decided at D3 while the reset is seen ends ``ABORTED`` without
+   writes, unless it parks behind its queue pair's records or for want of a
+   context.
+6. A header that is between its lookup and D3 when a key command or an
+   invalidation takes effect is counted by the drain rule, and so is the
+   context that it takes.
+7. The link read at D2 is cleared when it names the context freed at the
+   edge that registers it, and the link written at D3 is cleared when it
+   names the context freed at the D3 edge. Both compares are needed.
+8. A context freed at an edge can be taken from the next edge on, and at most
+   one context is freed in a cycle.
+9. The filter needs no bypass, because the next header reads it at D2 at
+   least one edge after the D3 write of the one before. Every replay, fill and
+   invalidation step must therefore keep the two-cycle lookup slot.
+
+
 Memories
 --------
 
