@@ -1,0 +1,216 @@
+Rhyolite-RPE verification
+=========================
+
+The top-level testbench ``rpe_tb`` drives every port of ``rpe`` in ``func``
+mode (``test_mode``, ``test_se``, ``test_si`` and both triggers low) and checks
+what leaves it against an untimed reference model. It was written from the
+specification and the interface document alone and never looks inside the
+design. Clocks run at their specified periods: ``rx_clk`` at the value of
+``+period_ns`` (678 ps), ``host_clk`` at 833 ps, ``reg_clk`` and ``scan_clk``
+at 10 ns. All resets are active low and start asserted.
+
+Structure
+---------
+
+Each run reads a program and its expected results from ``tests/cases/``. The
+program is a list of operations (frames, key and invalidation commands, pages
+of the translation agent, knobs for back-pressure, resets, waits and figures)
+that the top interprets in order. Frames are queued to the stream driver and
+leave as fast as the block takes them, so a command can meet frames in flight.
+
+=================== ===========================================================
+module              role
+=================== ===========================================================
+``rpe_tb``          clocks, resets, program interpreter, final image check,
+                    figures, watchdog
+``rpe_tb_pkg``      shared tables: frames, expected completions and memory,
+                    host memory, revoked ranges, payload function
+``rpe_tb_stream``   ingress driver: header and payload beats, ``tvalid`` gaps,
+                    pauses inside a frame, idle cycles before a header
+``rpe_tb_host``     AXI4 slave with host memory: ready patterns, response
+                    delays and order, error pages, AXI rules
+``rpe_tb_agent``    translation agent: page table per protection domain,
+                    latency per page, answers in any order, stray answers
+``rpe_tb_cpl``      completion sink and checker, ``cpl_ready`` patterns
+``rpe_tb_csr``      register driver (four-phase), key and invalidation
+                    commands with the drain rule check
+``rpe_tb_rules``    reset behaviour of every port, held handshakes, no unknown
+                    control output after reset
+=================== ===========================================================
+
+Payload bytes are a fixed function of the frame number and the byte offset, the
+same in the testbench and in the model, so the case files hold no data. The
+opcode of each frame is the low byte of its frame number, which lets a
+completion be matched to its frame.
+
+Reference model and cases
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/rpe_ref.py`` holds the key cache, the host page table and the host
+image. For a frame it gives the completion status and the physical bytes it
+writes, and it keeps for every host byte the frames that may have written it
+last. A frame that can meet a key or page change is evaluated under every state
+it may see, so its status may be one of several and its bytes may or may not
+land. ``model/gen_cases.py`` builds the twelve programs with the model and writes
+three files for each run, all readable by ``$readmemh``:
+
+============== ================================================================
+file           contents
+============== ================================================================
+``NAME_prog``  the program, one 256-bit operation a line
+``NAME_cpl``   per frame: queue pair, length, allowed statuses, flags
+``NAME_mem``   per frame its physical segments, and the candidate runs of the
+               final image with a flag for bytes that must be written
+============== ================================================================
+
+The files are rebuilt with ``python3 model/gen_cases.py``, and the model's
+own tests run with ``python3 -m pytest model/test_rpe_ref.py``.
+
+Checks
+------
+
+Every run makes these checks. A failed check prints a line starting with
+``BENCH FAIL``, and the run ends with ``BENCH PASS`` only if none failed.
+
+* Completions: each one is the oldest open frame of its queue pair, with the
+  frame's length and one of its allowed statuses, and reserved bits zero.
+  Every frame gets exactly one completion. An ``OK`` completion leaves only after
+  all bytes of the frame have been written and answered by the slave.
+* Host memory: at the end every written byte holds the data of a frame that may
+  write it there, and every byte that must be written is present.
+* AXI: ``awsize``, ``awburst``, ``awcache`` and ``awprot`` constants, at most 16
+  beats, no 4 KB crossing, aligned ``awaddr``, ``awid`` equal to the hash of
+  the queue pair that owns the address, beat count equal to ``awlen``, address
+  and data held until accepted, ``wvalid`` never low inside a burst, AW at most
+  one burst ahead of the data, ``bready`` high outside reset.
+* Commands: when a key or invalidation command is acknowledged, every burst
+  accepted before its request must have had its response and every translation
+  request open before it must have been answered. After the acknowledgement no
+  write may land in the physical ranges that the command revoked.
+* Translation requests: reserved bits zero, tags below eight and never reused
+  while open, no second request for a page that an open request asks for, and
+  in the miss run none from a queue pair whose pages hit.
+* Resets: from the eighth clock edge after a reset pin falls, ``s_axis_tready``,
+  ``xlt_rsp_ready`` and ``cpl_valid`` are low in ``rx_clk`` reset, the AXI
+  outputs are low in ``host_clk`` reset and ``csr_ack`` is low in ``reg_clk``
+  reset. No header is accepted while ``host_rst_n`` is low, and a register
+  request raised during an ``rx_clk`` reset is not acknowledged before it ends.
+* No control output is unknown once the power-on reset has acted (four-state
+  simulators only).
+
+Where the outcome depends on timing the checks are rules. A frame still open
+when ``rx_rst_n`` falls may complete or vanish, and its bytes may or may not
+land. A frame still open when ``host_rst_n`` falls may end ``OK`` or
+``ABORTED``, and the bytes it writes must be its own. The slave drops bursts
+without a response at a host reset, and lets data land only when it gives the
+response, so a write that reaches memory has always been answered.
+
+Runs
+----
+
+The runs are listed in ``tb/runs.txt`` and are named after their plusargs.
+Findings R1 to R16 and S1 to S6 are those of the *Design review* document.
+
+================= ====================================================== ========== ======
+run               what it covers                                         R          S
+================= ====================================================== ========== ======
+``workload``      aligned 4 KB frames on four queue pairs after a warm   R1, R14
+                  pass, slave always ready, payload rate over the
+                  steady window
+``framerate``     2,400 aligned 32-byte frames in one 2 MB page, each    R2, R3
+                  response returned 2 × ``CONTEXTS`` cycles after its
+                  header
+``shapes``        lengths 0 to 4,096 at every offset, crossings from     R1, R3,
+                  4 KB into 2 MB pages and back, zero-length frames      R12
+                  between frames of one queue pair, back-to-back
+                  misaligned 4 KB frames, small misaligned frames
+``errors``        missing, removed and mismatched keys, domain, rights   R12
+                  and bounds errors at the region edges and at the top
+                  of the address space, duplicate tags in one set,
+                  zero-length error frames, failed first and next
+                  pages, host error responses, errors behind a parked
+                  queue pair
+``miss``          misses, split frames and failed pages with a slow,     R6, R11    S2, S5
+                  reordering agent that holds ``xlt_req_ready`` low,
+                  five queue pairs on one translation set, a full
+                  parking buffer with a 4 KB frame of a parked queue
+                  pair waiting (``STATUS`` shows nine records), a slow
+                  queue pair and a colliding one whose pages hit (no
+                  request allowed from it), a busy queue pair after one
+                  miss that must drain its records while its traffic
+                  goes on
+``order``         a response freeing a context in each cycle around the  R13
+                  next frame's decision, eight interleaved queue pairs
+                  with one waiting for the agent and ``cpl_ready``
+                  mostly low
+``backpressure``  ``tvalid`` gaps, random ``awready`` and ``wready``,    R1, R7,
+                  responses delayed and reordered across IDs, two        R8
+                  same-address frames of one queue pair, ``wready`` low
+                  for 200 cycles inside a burst, ingress pauses of 500
+                  cycles inside frames, ``cpl_ready`` low for 300
+                  cycles, ``xlt_req_ready`` low
+``csr``           register reads, aliases and unmapped addresses, two    R9, R10    S1, S4
+                  domains on one address, key removals swept across
+                  frames in flight with slow responses, a key moving
+                  its region, a parked frame whose key is removed, a
+                  translation in flight invalidated while its page
+                  moves, a 2 MB page moved, invalidation by domain and
+                  of everything with traffic
+``reset_rx``      ``rx_rst_n`` in mid-traffic with responses slower      R4         S3
+                  than the reset and the key rewrite, translation
+                  requests open across the reset (``stray_rsp``), a
+                  frame and a register read offered in the first cycle
+                  after it, new frames of the same queue pairs
+``reset_host``    ``host_rst_n`` in mid-traffic, a split frame whose     R4         S6
+                  remainder is parked when its first writes are cut,
+                  48 new frames taking the freed contexts before the
+                  remainder's translation returns
+``reset_sweep``   minimum-length ``rx_rst_n`` and ``host_rst_n`` at 48   R4         S3, S6
+                  phases 0.73 ns apart after a header, then
+                  ``rx_rst_n`` at eight phases against a register read
+``reset_min``     from a random start state: all resets together at      R4
+                  their minimum lengths at power-on, then each alone,
+                  ``rx`` with ``host``, and all three, in mid-traffic,
+                  with the register port used in the first cycle after
+                  ``reg_rst_n``
+================= ====================================================== ========== ======
+
+Findings R5, R15 and R16 concern capture-mode timing, the outline and the clock
+tree, and are covered by the flow's own checks. The crossing FIFO of R1 cannot
+be seen at the ports, so an overflow shows only as lost or wrong bytes in the
+host image.
+
+Figures
+-------
+
+================================================= ============== ===============
+figure                                            run            target
+================================================= ============== ===============
+``host_payload_bits_per_cycle``                   ``workload``   at least 256
+``rx_cycles_per_frame``                           ``framerate``  at most 2.0
+``small_misaligned_rx_cycles_per_frame``          ``shapes``     recorded
+``replay_host_payload_bits_per_cycle``            ``miss``       recorded
+================================================= ============== ===============
+
+``host_payload_bits_per_cycle`` counts the strobed bytes written from 256
+``host_clk`` cycles after the first measured write to 256 cycles before the
+last, a window of more than 2,000 cycles, and fails the run if the window is
+shorter. ``rx_cycles_per_frame`` is the mean spacing of accepted headers over
+the middle 80% of the measured frames. The figures are printed and not judged
+by the testbench.
+
+Not tested
+----------
+
+* Scan shift and capture modes, the clock controllers and ``test_so``.
+* Any ``CONTEXTS`` other than the design's own, since the testbench overrides
+  no parameter. The frame-rate run reads the value from ``CONFIG``.
+* The exact cut of bursts and the AXI ID of a burst beyond its hash rule.
+* The fault queue limit of 256 records, which the parking buffer's 64 blocks
+  reach first.
+* Exact ``STATUS`` counts outside the full parking buffer, the stray responses
+  and the idle state.
+* Which outcome a frame takes when it meets a key or page change. Either is
+  accepted, and only the revoked ranges and the drain rule are judged.
+* A ``reg_rst_n`` that cuts a key or invalidation command (only reads are cut).
+* Translation cache replacement and fill order, which the ports do not show.

@@ -1,0 +1,1000 @@
+#!/usr/bin/env python3
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from rpe_ref import (ABORTED, PAGE_LARGE, PAGE_SMALL, Frame, KeyEntry, Mapping, Reference,
+                     State, place, qp_hash)
+
+COMMAND = "python3 model/gen_cases.py"
+
+# program operations, shared with the testbench package
+OP_END = 0
+OP_FRAME = 1
+OP_KEY = 2
+OP_KEY_QUEUED = 3
+OP_PAGE = 4
+OP_INV = 5
+OP_INV_QUEUED = 6
+OP_REVOKE = 7
+OP_UNREVOKE = 8
+OP_KNOB = 9
+OP_DELAY = 10
+OP_WAIT_SENT = 11
+OP_WAIT_CSR = 12
+OP_DRAIN = 13
+OP_WAIT_HEADER = 14
+OP_RESET = 15
+OP_CSR_READ = 16
+OP_CSR_WRITE = 17
+OP_ERROR_PAGE = 18
+OP_FIGURE = 19
+OP_STATUS_WAIT = 20
+OP_CHECK_STRAY = 21
+OP_LIMIT = 22
+OP_READ_QUEUED = 23
+
+# knobs
+KNOB_GAP = 1
+KNOB_AWREADY = 2
+KNOB_WREADY = 3
+KNOB_B_MIN = 4
+KNOB_B_MAX = 5
+KNOB_B_TIMED = 6
+KNOB_CPL_READY = 7
+KNOB_REQ_READY = 8
+KNOB_AGENT_MIN = 9
+KNOB_AGENT_MAX = 10
+KNOB_W_STALL = 11
+KNOB_CPL_STALL = 12
+KNOB_MEASURE = 13
+KNOB_FORBID_QP = 14
+KNOB_DUP_CHECK = 15
+
+# figures
+FIGURE_PAYLOAD = 1
+FIGURE_FRAME_RATE = 2
+FIGURE_MISALIGNED = 3
+FIGURE_REPLAY = 4
+
+# a B_TIMED value that stands for 2 * CONTEXTS
+TIMED_TWICE_CONTEXTS = 0xFFFFFFFF
+
+# memory expectation kinds
+SEG_FRAME = 1
+SEG_IMAGE = 2
+
+# completion flags
+FLAG_RACY = 1
+FLAG_SHARED = 2
+FLAG_OPTIONAL = 4
+
+CSR_ID = 0x000
+CSR_STATUS = 0x008
+CSR_KEY_RKEY = 0x010
+CSR_KEY_BASE_LO = 0x014
+CSR_INV_VA_LO = 0x030
+CSR_INV_PD = 0x038
+
+INV_PAGE = 1
+INV_PD = 2
+INV_ALL = 3
+
+NS = 1000
+
+
+def record(op, a=0, b=0, c=0, d=0, e=0, f=0, g=0):
+    word = ((op & 0xFF) << 248 | (a & 0xFFFF) << 232 | (b & 0xFFFFFFFF) << 200
+            | (c & (1 << 64) - 1) << 136 | (d & (1 << 64) - 1) << 72
+            | (e & 0xFFFFFF) << 48 | (f & 0xFFFFFF) << 24 | (g & 0xFFFFFF))
+    return f"{word:064x}"
+
+
+class Pending:
+    def __init__(self, frame, state, last, cut):
+        self.frame = frame
+        self.states = [state]
+        self.last = last
+        self.cut = cut
+
+
+class Case:
+    def __init__(self, name, seed, limit_us):
+        self.name = name
+        self.random = random.Random(seed)
+        self.lines = []
+        self.reference = Reference()
+        self.state = State()
+        self.inflight = []
+        self.queued = []
+        self.slots = {}
+        self.error_pages = set()
+        self.next_fid = 1
+        self.next_small = 0x0000_0010_0000_0000
+        self.next_large = 0x0000_0040_0000_0000
+        self.put(OP_LIMIT, b=limit_us)
+
+    def put(self, op, **fields):
+        self.lines.append(record(op, **fields))
+
+    # physical pages
+    def small_page(self):
+        pa = self.next_small
+        self.next_small += PAGE_SMALL * self.random.choice([1, 2, 3, 5])
+        return pa
+
+    def large_page(self):
+        pa = self.next_large
+        self.next_large += PAGE_LARGE * self.random.choice([1, 2])
+        return pa
+
+    # state changes
+    def _changed(self):
+        for pending in self.inflight:
+            pending.states.append(self.state)
+
+    def key(self, rkey, base, length, pd, rights=1, way=0, valid=True, queued=False):
+        entry = KeyEntry(rkey, base, length, pd, rights, valid)
+        if queued:
+            self.queued.append(self.state)
+        self.state = self.state.copy()
+        self.state.keys.write(entry, way)
+        self._changed()
+        attributes = (int(valid) << 15) | (way << 8) | rights
+        self.put(OP_KEY_QUEUED if queued else OP_KEY, a=attributes, b=rkey, c=base, d=length, e=pd)
+
+    def page(self, pd, va, pa=None, size=PAGE_SMALL, fail=False, latency=0):
+        if pa is None:
+            pa = self.large_page() if size == PAGE_LARGE else self.small_page()
+        self.state = self.state.copy()
+        self.state.pages.map(pd, va, Mapping(pa, size, fail))
+        self._changed()
+        flags = (1 if size == PAGE_LARGE else 0) | (2 if fail else 0)
+        self.put(OP_PAGE, a=flags, b=latency, c=va, d=pa, e=pd)
+        return pa
+
+    def error_page(self, pa):
+        self.error_pages.add(pa >> 12)
+        self.put(OP_ERROR_PAGE, c=pa)
+
+    def region(self, pd, rkey, base, pages, size=PAGE_SMALL, latency=0):
+        self.key(rkey, base, pages * size, pd)
+        return [self.page(pd, base + i * size, size=size, latency=latency) for i in range(pages)]
+
+    # traffic
+    def frame(self, qp, pd, va, rkey, length, pre_gap=0, pause_beat=0, pause_len=0,
+              b_delay=0, last=False, cut=False):
+        fid = self.next_fid
+        self.next_fid += 1
+        frame = Frame(fid, qp, pd, fid & 0xFF, va, rkey, length)
+        pending = Pending(frame, self.state, last, cut)
+        pending.states = self.queued + [self.state]
+        self.inflight.append(pending)
+        timing = (pause_beat << 48) | (pause_len << 32) | (pre_gap << 16) | b_delay
+        self.put(OP_FRAME, a=fid, b=rkey, c=va, d=timing, e=qp, f=pd,
+                 g=(frame.opcode << 13) | length)
+        return fid
+
+    def settle(self):
+        for pending in self.inflight:
+            states = [self.state] if pending.last else pending.states
+            expected = self.reference.settle(pending.frame, states, self.error_pages)
+            if pending.cut:
+                # a frame cut by a host reset may have written its first page, and nothing after it
+                expected.mask = 1 << ABORTED
+                self.reference.forget(pending.frame.fid, keep_first=True)
+        self.inflight = []
+
+    def drain(self):
+        self.put(OP_DRAIN)
+        self.settle()
+
+    def wait_sent(self):
+        self.put(OP_WAIT_SENT)
+
+    def wait_csr(self):
+        self.put(OP_WAIT_CSR)
+        self.queued = []
+
+    def wait_header(self, fid):
+        self.put(OP_WAIT_HEADER, a=fid)
+
+    def delay(self, ps):
+        self.put(OP_DELAY, b=int(ps))
+
+    def knob(self, knob, value):
+        self.put(OP_KNOB, a=knob, b=value)
+
+    def inv(self, kind, va=0, pd=0, queued=False):
+        if queued:
+            self.queued.append(self.state)
+        self.put(OP_INV_QUEUED if queued else OP_INV, a=kind, c=va, e=pd)
+
+    def revoke(self, low, high):
+        self.put(OP_REVOKE, c=low, d=high)
+
+    def unrevoke(self):
+        self.put(OP_UNREVOKE)
+
+    def reset(self, rx_ps=0, host_ps=0, reg_ps=0):
+        self.settle()
+        if rx_ps:
+            self.state = self.state.copy()
+            self.state.keys.clear()
+            self._changed()
+        self.put(OP_RESET, b=rx_ps, c=host_ps, d=reg_ps)
+
+    def csr_read(self, address, expect=0, mask=0):
+        self.put(OP_CSR_READ, b=address, c=expect, d=mask)
+
+    def csr_read_queued(self, address):
+        self.put(OP_READ_QUEUED, b=address)
+
+    def csr_write(self, address, data):
+        self.put(OP_CSR_WRITE, b=address, c=data)
+
+    def figure(self, which):
+        self.put(OP_FIGURE, a=which)
+
+    def status_wait(self, field, value, timeout, before_sent=False):
+        self.put(OP_STATUS_WAIT, a=field | (0x8000 if before_sent else 0), b=timeout, c=value)
+
+    def check_stray(self):
+        self.put(OP_CHECK_STRAY)
+
+    # output
+    def write(self, folder):
+        self.settle()
+        self.put(OP_END)
+        header = f"// generated by model/gen_cases.py ({COMMAND}), case {self.name}"
+        with open(os.path.join(folder, f"{self.name}_prog.hex"), "w") as out:
+            out.write(header + "\n")
+            out.write("\n".join(self.lines) + "\n")
+
+        with open(os.path.join(folder, f"{self.name}_cpl.hex"), "w") as out:
+            out.write(header + "\n")
+            for expected in self.reference.expected:
+                frame = expected.frame
+                flags = ((FLAG_RACY if expected.racy else 0) | (FLAG_SHARED if expected.shared else 0)
+                         | (FLAG_OPTIONAL if expected.optional else 0))
+                out.write(record(1, a=frame.fid, b=expected.mask, e=frame.qp, f=flags,
+                                 g=(frame.opcode << 13) | frame.length) + "\n")
+            out.write(record(0) + "\n")
+
+        with open(os.path.join(folder, f"{self.name}_mem.hex"), "w") as out:
+            out.write(header + "\n")
+            for expected in self.reference.expected:
+                if expected.optional:
+                    continue
+                for pa, length, offset in expected.segments:
+                    out.write(record(SEG_FRAME, a=expected.frame.fid, b=length, c=pa, d=offset) + "\n")
+            for fid, pa, length, offset, certain in self.reference.image():
+                out.write(record(SEG_IMAGE, a=fid, b=length, c=pa, d=offset, f=int(certain)) + "\n")
+            out.write(record(0) + "\n")
+
+
+# queue pairs are picked with distinct hashes unless a collision is wanted
+def queue_pairs(count, start):
+    chosen = []
+    qp = start
+    while len(chosen) < count:
+        if qp_hash(qp) not in {qp_hash(other) for other in chosen}:
+            chosen.append(qp)
+        qp += 1
+    return chosen
+
+
+def case_workload():
+    case = Case("workload", 11, 100)
+    qps = queue_pairs(4, 0x10)
+    regions = []
+    for index, qp in enumerate(qps):
+        base = 0x4000_0000 + index * 0x10_0000
+        case.region(7, 0x100 + index, base, 8)
+        regions.append(base)
+
+    for index, qp in enumerate(qps):
+        for page in range(8):
+            case.frame(qp, 7, regions[index] + page * PAGE_SMALL, 0x100 + index, 4096)
+    case.drain()
+
+    case.knob(KNOB_MEASURE, 1)
+    for n in range(128):
+        index = n % 4
+        page = (n // 4) % 8
+        case.frame(qps[index], 7, regions[index] + page * PAGE_SMALL, 0x100 + index, 4096)
+    case.drain()
+    case.knob(KNOB_MEASURE, 0)
+    case.figure(FIGURE_PAYLOAD)
+    return case
+
+
+def case_framerate():
+    case = Case("framerate", 12, 50)
+    qps = queue_pairs(8, 0x40)
+    base = 0x2_0000_0000
+    case.key(0x2A5, base, PAGE_LARGE, 5)
+    case.page(5, base, size=PAGE_LARGE)
+
+    case.frame(qps[0], 5, base + PAGE_LARGE - 32, 0x2A5, 32)
+    case.drain()
+
+    case.knob(KNOB_B_TIMED, TIMED_TWICE_CONTEXTS)
+    case.knob(KNOB_MEASURE, 1)
+    for n in range(2400):
+        index = n % 8
+        case.frame(qps[index], 5, base + index * 0x4_0000 + (n // 8) * 32, 0x2A5, 32)
+    case.drain()
+    case.knob(KNOB_MEASURE, 0)
+    case.figure(FIGURE_FRAME_RATE)
+    case.knob(KNOB_B_TIMED, 0)
+    return case
+
+
+def case_shapes():
+    case = Case("shapes", 13, 100)
+    qps = queue_pairs(4, 0x300)
+    pd = 3
+    windows = []
+    for index, qp in enumerate(qps):
+        rkey = 0x1000 + index * 0x81
+        base = 0x10_0000_0000 + index * 0x100_0000
+        case.key(rkey, base, 0x80_0000, pd)
+        for page in range(16):
+            case.page(pd, base + page * PAGE_SMALL)
+        for page in range(8):
+            case.page(pd, base + PAGE_LARGE - (page + 1) * PAGE_SMALL)
+        case.page(pd, base + PAGE_LARGE, size=PAGE_LARGE)
+        case.page(pd, base + 2 * PAGE_LARGE, size=PAGE_LARGE)
+        for page in range(8):
+            case.page(pd, base + 3 * PAGE_LARGE + page * PAGE_SMALL)
+        # frames start inside one of these windows and stay in mapped pages
+        windows.append((qp, rkey, [
+            (base, base + 15 * PAGE_SMALL),
+            (base + PAGE_LARGE - 8 * PAGE_SMALL, base + PAGE_LARGE + 8 * PAGE_SMALL),
+            (base + 2 * PAGE_LARGE - 8 * PAGE_SMALL, base + 2 * PAGE_LARGE + 8 * PAGE_SMALL),
+            (base + 3 * PAGE_LARGE - 8 * PAGE_SMALL, base + 3 * PAGE_LARGE + 7 * PAGE_SMALL),
+        ]))
+
+    lengths = [0, 1, 2, 31, 32, 33, 63, 64, 65, 100, 511, 512, 513, 1000, 2047, 2048,
+               3000, 4064, 4095, 4096]
+    case.knob(KNOB_GAP, 10)
+    for n in range(240):
+        qp, rkey, spans = windows[n % 4]
+        low, high = case.random.choice(spans)
+        length = case.random.choice(lengths) if n % 3 else case.random.randint(0, 4096)
+        va = case.random.randint(low, high - 1)
+        if n % 5 == 0:
+            # a page crossing close to the boundary
+            boundary = (va | 0xFFF) + 1
+            va = boundary - case.random.randint(1, max(1, min(length, 64)))
+        case.frame(qp, pd, va, rkey, length)
+    case.drain()
+
+    # zero-length frames between frames of one queue pair
+    qp, rkey, spans = windows[0]
+    low = spans[0][0]
+    for n in range(6):
+        case.frame(qp, pd, low + n * 0x300 + 5, rkey, 200)
+        case.frame(qp, pd, low + n * 0x300 + 400, rkey, 0)
+        case.frame(qp, pd, low + n * 0x300 + 500, rkey, 0)
+    case.drain()
+
+    # back-to-back 4 KB frames, misaligned and aligned
+    case.knob(KNOB_GAP, 0)
+    for index in range(4):
+        qp, rkey, spans = windows[index]
+        for n in range(3):
+            case.frame(qp, pd, spans[0][0] + n * PAGE_SMALL + 16, rkey, 4096)
+            case.frame(qp, pd, spans[3][0] + n * PAGE_SMALL, rkey, 4096)
+    case.drain()
+
+    # small misaligned frames are bound by the host bus
+    case.knob(KNOB_MEASURE, 1)
+    for n in range(400):
+        qp, rkey, spans = windows[n % 4]
+        case.frame(qp, pd, spans[2][0] + (n // 4) * 64 + 16, rkey, 32)
+    case.drain()
+    case.knob(KNOB_MEASURE, 0)
+    case.figure(FIGURE_MISALIGNED)
+    return case
+
+
+def case_errors():
+    case = Case("errors", 14, 50)
+    qp_a, qp_b = queue_pairs(2, 0x500)
+    pd = 1
+    base = 0x7000_0000
+    case.key(0x55, base, 8 * PAGE_SMALL, pd)
+    for i in range(9):
+        case.page(pd, base + i * PAGE_SMALL)
+    case.key(0x56, base, 8 * PAGE_SMALL, 2)
+    case.key(0x57, base, 8 * PAGE_SMALL, pd, rights=0xE)
+    case.key(0x58, base, 8 * PAGE_SMALL, pd, way=1)
+    case.key(0x58, base, 8 * PAGE_SMALL, pd, way=1, valid=False)
+    case.key(0x80 | 0x55, base, 8 * PAGE_SMALL, pd, way=2)
+
+    # duplicate tags in one set, where the lowest way wins
+    case.key(0x159, base, 8 * PAGE_SMALL, 9, way=2)
+    case.key(0x159, base, 8 * PAGE_SMALL, pd, way=1)
+    case.key(0x259, base, 8 * PAGE_SMALL, pd, way=0)
+
+    # a region at the top of the address space
+    top = (1 << 64) - 2 * PAGE_SMALL
+    case.key(0x5A, top, 2 * PAGE_SMALL, pd)
+    case.page(pd, top)
+    case.page(pd, top + PAGE_SMALL)
+
+    # failing translations and host errors
+    fail_va = 0x7100_0000
+    case.key(0x5B, fail_va, 4 * PAGE_SMALL, pd)
+    case.page(pd, fail_va)
+    case.page(pd, fail_va + PAGE_SMALL, fail=True)
+    case.page(pd, fail_va + 2 * PAGE_SMALL)
+    bad = case.page(pd, fail_va + 3 * PAGE_SMALL)
+    case.error_page(bad)
+
+    end = base + 8 * PAGE_SMALL
+    frames = [
+        (0x55, base, 100), (0x56, base, 100), (0x57, base + 64, 64), (0x58, base, 32),
+        (0x1D5, base, 32), (0x80 | 0x55, base + 0x200, 32), (0x55, base - 1, 16),
+        (0x55, end - 16, 17), (0x55, end - 16, 16), (0x55, end, 0), (0x55, end + 1, 0),
+        (0x55, base - 1, 0), (0x56, base, 0), (0x1D5, base, 0), (0x55, base, 0),
+        (0x55, base + 0x1F00, 512), (0x159, base + 0x3000, 128), (0x259, base + 0x3100, 64),
+        (0x55, base + 32, 4096), (0x5A, top + PAGE_SMALL, 4096), (0x5A, top + PAGE_SMALL + 1, 4096),
+        (0x5A, top + 3000, 2000), (0x5B, fail_va + PAGE_SMALL + 64, 64),
+        (0x5B, fail_va + PAGE_SMALL - 256, 1024), (0x5B, fail_va + 2 * PAGE_SMALL + 64, 256),
+        (0x5B, fail_va + 3 * PAGE_SMALL + 64, 256), (0x5B, fail_va + 3 * PAGE_SMALL - 128, 512),
+        (0x55, base + 0x4000, 4096),
+    ]
+    for n, (rkey, va, length) in enumerate(frames):
+        # frames that write nothing alternate between the queue pairs
+        trial = place(case.state, Frame(0, qp_a, pd, 0, va, rkey, length), case.error_pages)
+        qp = qp_b if n % 2 and not trial.segments else qp_a
+        case.frame(qp, pd, va, rkey, length)
+    case.drain()
+
+    # errors behind a parked queue pair keep their place in its order
+    cold = 0x7200_0000
+    case.key(0x5C, cold, 4 * PAGE_SMALL, pd)
+    for i in range(4):
+        case.page(pd, cold + i * PAGE_SMALL, latency=400)
+    case.frame(qp_a, pd, cold + 8, 0x5C, 3000)
+    case.frame(qp_a, pd, cold, 0x56, 64)
+    case.frame(qp_a, pd, base + 0x5000, 0x55, 300)
+    case.frame(qp_a, pd, cold + PAGE_SMALL, 0x5C, 0)
+    case.frame(qp_a, pd, cold + PAGE_SMALL, 0x57, 64)
+    case.frame(qp_a, pd, cold + PAGE_SMALL + 100, 0x5C, 5000 - 4096)
+    case.frame(qp_b, pd, base + 0x6000, 0x55, 700)
+    case.drain()
+    return case
+
+
+def case_miss():
+    case = Case("miss", 15, 200)
+    case.knob(KNOB_AGENT_MIN, 20)
+    case.knob(KNOB_AGENT_MAX, 400)
+    case.knob(KNOB_REQ_READY, 60)
+    qps = queue_pairs(6, 0x700)
+    pd = 6
+    bases = []
+    for index, qp in enumerate(qps):
+        base = 0x3_0000_0000 + index * 0x100_0000
+        case.key(0x600 + index, base, 32 * PAGE_SMALL, pd)
+        for page in range(32):
+            case.page(pd, base + page * PAGE_SMALL, fail=(index == 5 and page in (7, 20)))
+        bases.append(base)
+
+    # cold pages, split frames, failures
+    for n in range(160):
+        index = case.random.randrange(6)
+        page = case.random.randrange(31)
+        length = case.random.choice([64, 500, 1024, 2048, 4096, case.random.randint(1, 4096)])
+        offset = case.random.choice([0, 32, 100, 4096 - 64, case.random.randrange(4096)])
+        case.frame(qps[index], pd, bases[index] + page * PAGE_SMALL + offset, 0x600 + index, length)
+    case.drain()
+
+    # five queue pairs whose pages share one translation set and bank
+    same_set = queue_pairs(5, 0x800)
+    for index, qp in enumerate(same_set):
+        va = (index + 1) << 32 | 0x5000
+        case.key(0x700 + index, va, PAGE_SMALL, 4)
+        case.page(4, va)
+    for n in range(40):
+        index = n % 5
+        va = (index + 1) << 32 | 0x5000
+        case.frame(same_set[index], 4, va, 0x700 + index, 4096)
+    case.drain()
+
+    # a full parking buffer with a 4 KB frame of a parked queue pair waiting
+    case.knob(KNOB_REQ_READY, 100)
+    slow = queue_pairs(4, 0x900)
+    slow_base = 0x5_0000_0000
+    for index, qp in enumerate(slow):
+        case.key(0x680 + index, slow_base + index * 0x10_0000, 8 * PAGE_SMALL, pd)
+        for page in range(8):
+            case.page(pd, slow_base + index * 0x10_0000 + page * PAGE_SMALL, latency=6000)
+    for n in range(6):
+        index = n % 3
+        case.frame(slow[index], pd, slow_base + index * 0x10_0000 + (n // 3) * PAGE_SMALL,
+                   0x680 + index, 4096)
+    for n in range(3):
+        case.frame(slow[n], pd, slow_base + n * 0x10_0000 + 5 * PAGE_SMALL, 0x680 + n, 31 * 32)
+    case.wait_sent()
+    case.frame(slow[0], pd, slow_base + 6 * PAGE_SMALL, 0x680, 4096)
+    case.frame(qps[0], pd, bases[0] + 3 * PAGE_SMALL, 0x600, 2048)
+    case.frame(slow[3], pd, slow_base + 3 * 0x10_0000, 0x683, 4096)
+    case.delay(1500 * NS)
+    case.csr_read(CSR_STATUS, 9 << 8, 0xFF00)
+    case.drain()
+
+    # a slow queue pair and a colliding one whose pages hit
+    slow_pd = 8
+    slow_qp = 0x005
+    fast_qp = 0x044
+    assert qp_hash(slow_qp) == qp_hash(fast_qp)
+    case.key(0x801, 0x6_0000_0000, 4 * PAGE_SMALL, slow_pd)
+    for page in range(4):
+        case.page(slow_pd, 0x6_0000_0000 + page * PAGE_SMALL, latency=3000)
+    case.key(0x802, 0x6_1000_0000, 4 * PAGE_SMALL, slow_pd)
+    for page in range(4):
+        case.page(slow_pd, 0x6_1000_0000 + page * PAGE_SMALL)
+    for page in range(4):
+        case.frame(fast_qp, slow_pd, 0x6_1000_0000 + page * PAGE_SMALL, 0x802, 64)
+    case.drain()
+    case.knob(KNOB_FORBID_QP, fast_qp + 1)
+    case.frame(slow_qp, slow_pd, 0x6_0000_0000 + 64, 0x801, 1000)
+    for n in range(6):
+        case.frame(fast_qp, slow_pd, 0x6_1000_0000 + (n % 4) * PAGE_SMALL + 128 + n * 8, 0x802, 256)
+    case.frame(slow_qp, slow_pd, 0x6_0000_0000 + PAGE_SMALL, 0x801, 4096)
+    case.drain()
+    case.knob(KNOB_FORBID_QP, 0)
+
+    # a busy queue pair after one miss drains its parked records while traffic goes on
+    busy = 0x0777
+    busy_base = 0x6_2000_0000
+    case.key(0x803, busy_base, 8 * PAGE_SMALL, slow_pd)
+    for page in range(8):
+        case.page(slow_pd, busy_base + page * PAGE_SMALL, latency=300 if page == 0 else 0)
+    for page in range(1, 8):
+        case.frame(busy, slow_pd, busy_base + page * PAGE_SMALL, 0x803, 4096)
+    case.drain()
+    case.knob(KNOB_MEASURE, 1)
+    for n in range(64):
+        case.frame(busy, slow_pd, busy_base + (n % 8) * PAGE_SMALL, 0x803, 4096)
+    case.delay(1000 * NS)
+    case.status_wait(1, 0, 20000, before_sent=True)
+    case.drain()
+    case.knob(KNOB_MEASURE, 0)
+    case.figure(FIGURE_REPLAY)
+    return case
+
+
+def case_order():
+    case = Case("order", 16, 60)
+    pd = 8
+
+    # a completion freeing a context in each cycle around the next frame's decision
+    pair_qp = 0x0321
+    pair_base = 0x6_3000_0000
+    case.key(0x804, pair_base, 2 * PAGE_SMALL, pd)
+    case.page(pd, pair_base)
+    case.frame(pair_qp, pd, pair_base, 0x804, 32)
+    case.drain()
+    for gap in range(4, 48):
+        case.frame(pair_qp, pd, pair_base + (gap % 64) * 64, 0x804, 32, b_delay=1)
+        case.frame(pair_qp, pd, pair_base + (gap % 64) * 64 + 32, 0x804, 32, pre_gap=gap)
+        case.drain()
+
+    # queue pairs interleaved while one waits for the agent and completions are held back
+    qps = queue_pairs(8, 0xF00)
+    bases = [0x6_4000_0000 + i * 0x10_0000 for i in range(8)]
+    for index in range(8):
+        case.key(0x810 + index, bases[index], 8 * PAGE_SMALL, pd)
+        for page in range(8):
+            case.page(pd, bases[index] + page * PAGE_SMALL, latency=1500 if index == 0 else 0)
+    case.knob(KNOB_CPL_READY, 30)
+    case.knob(KNOB_GAP, 20)
+    for n in range(160):
+        index = case.random.randrange(8)
+        length = case.random.choice([0, 32, 100, 1000])
+        rkey = 0x810 + index if n % 7 else 0x810 + (index + 1) % 8
+        case.frame(qps[index], pd, bases[index] + (n % 8) * PAGE_SMALL + 64 * (n // 8), rkey, length)
+    case.drain()
+    return case
+
+
+def case_backpressure():
+    case = Case("backpressure", 17, 120)
+    pd = 9
+    qps = queue_pairs(6, 0xA00)
+    bases = []
+    for index, qp in enumerate(qps):
+        base = 0x8_0000_0000 + index * 0x100_0000
+        case.key(0x900 + index, base, 16 * PAGE_SMALL, pd)
+        for page in range(16):
+            case.page(pd, base + page * PAGE_SMALL)
+        bases.append(base)
+    same_qp = 0x009
+    same_base = 0x9_0000_0000
+    case.key(0x910, same_base, 4 * PAGE_SMALL, pd)
+    for page in range(4):
+        case.page(pd, same_base + page * PAGE_SMALL)
+
+    case.knob(KNOB_GAP, 30)
+    case.knob(KNOB_AWREADY, 60)
+    case.knob(KNOB_WREADY, 60)
+    case.knob(KNOB_B_MIN, 0)
+    case.knob(KNOB_B_MAX, 150)
+    case.knob(KNOB_CPL_READY, 50)
+    case.knob(KNOB_REQ_READY, 50)
+    case.knob(KNOB_AGENT_MIN, 20)
+    case.knob(KNOB_AGENT_MAX, 200)
+    for n in range(120):
+        index = case.random.randrange(6)
+        page = case.random.randrange(15)
+        length = case.random.choice([32, 700, 2048, 4096, case.random.randint(0, 4096)])
+        case.frame(qps[index], pd, bases[index] + page * PAGE_SMALL + case.random.randrange(64),
+                   0x900 + index, length)
+        if n % 20 == 10:
+            # two frames of one queue pair to the same address, mixed with other traffic
+            va = same_base + (n // 20 % 4) * PAGE_SMALL + 32
+            case.frame(same_qp, pd, va, 0x910, 4000)
+            case.frame(qps[0], pd, bases[0] + 15 * PAGE_SMALL, 0x900, 1024)
+            case.frame(same_qp, pd, va, 0x910, 4000)
+    case.drain()
+
+    # write data held off mid-burst and a long ingress pause mid-frame
+    case.knob(KNOB_GAP, 0)
+    case.knob(KNOB_AWREADY, 100)
+    case.knob(KNOB_WREADY, 100)
+    for n in range(8):
+        case.frame(qps[n % 6], pd, bases[n % 6] + n * PAGE_SMALL + 16 * (n % 2), 0x900 + n % 6, 4096)
+    case.delay(40 * NS)
+    case.knob(KNOB_W_STALL, 200)
+    case.drain()
+    case.frame(qps[1], pd, bases[1] + 9 * PAGE_SMALL, 0x901, 4096, pause_beat=40, pause_len=500)
+    case.frame(qps[2], pd, bases[2] + 9 * PAGE_SMALL + 16, 0x902, 4000, pause_beat=70, pause_len=500)
+    case.drain()
+
+    # completions and translation requests held back
+    case.knob(KNOB_CPL_STALL, 300)
+    for n in range(10):
+        case.frame(qps[n % 6], pd, bases[n % 6] + 10 * PAGE_SMALL + n * 64, 0x900 + n % 6, 64)
+    case.drain()
+    case.knob(KNOB_REQ_READY, 0)
+    cold = 0x9_1000_0000
+    case.key(0x911, cold, 4 * PAGE_SMALL, pd)
+    for page in range(4):
+        case.page(pd, cold + page * PAGE_SMALL)
+    case.frame(qps[3], pd, cold, 0x911, 512)
+    case.frame(qps[4], pd, bases[4] + 11 * PAGE_SMALL, 0x904, 512)
+    case.delay(300 * NS)
+    case.knob(KNOB_REQ_READY, 100)
+    case.drain()
+    return case
+
+
+def case_csr():
+    case = Case("csr", 18, 100)
+    case.knob(KNOB_DUP_CHECK, 0)
+    case.csr_read(CSR_ID, 0x52504501, 0xFFFFFFFF)
+    case.csr_read(0x1000, 0x52504501, 0xFFFFFFFF)
+    case.csr_read(0x0003, 0x52504501, 0xFFFFFFFF)
+    case.csr_read(0x0FC, 0, 0xFFFFFFFF)
+    case.csr_write(0x0FC, 0x12345678)
+    case.csr_read(0x0FC, 0, 0xFFFFFFFF)
+    case.csr_write(CSR_KEY_BASE_LO, 0xA5A5F00D)
+    case.csr_read(CSR_KEY_BASE_LO, 0xA5A5F00D, 0xFFFFFFFF)
+    case.csr_write(CSR_INV_VA_LO, 0xDEADB000)
+    case.csr_read(CSR_INV_VA_LO, 0xDEADB000, 0xFFFFF000)
+    case.csr_write(CSR_INV_PD, 0x00ABCDEF)
+    case.csr_read(CSR_INV_PD, 0x00ABCDEF, 0x00FFFFFF)
+    case.csr_read(CSR_STATUS, 0, 0x0100FFFF)
+
+    # two protection domains, one virtual address
+    shared_va = 0xA_0000_0000
+    case.key(0xB01, shared_va, 4 * PAGE_SMALL, 1)
+    case.key(0xB02, shared_va, 4 * PAGE_SMALL, 2, way=1)
+    for page in range(4):
+        case.page(1, shared_va + page * PAGE_SMALL)
+        case.page(2, shared_va + page * PAGE_SMALL)
+    for n in range(8):
+        case.frame(0xB10, 1, shared_va + (n % 4) * PAGE_SMALL + 96, 0xB01, 1500)
+        case.frame(0xB20, 2, shared_va + (n % 4) * PAGE_SMALL + 96, 0xB02, 1500)
+    case.drain()
+
+    # key removal with frames in flight and slow write responses
+    case.knob(KNOB_B_MIN, 300)
+    case.knob(KNOB_B_MAX, 400)
+    key_va = 0xA_1000_0000
+    case.key(0xC05, key_va, 8 * PAGE_SMALL, 3)
+    key_pages = [case.page(3, key_va + page * PAGE_SMALL) for page in range(8)]
+    for page in range(8):
+        case.frame(0xC00, 3, key_va + page * PAGE_SMALL, 0xC05, 64)
+    case.drain()
+    for sweep in range(6):
+        fids = [case.frame(0xC00, 3, key_va + (n % 8) * PAGE_SMALL, 0xC05, 2048) for n in range(6)]
+        case.wait_header(fids[1])
+        case.delay(sweep * 1357 + 200)
+        case.key(0xC05, key_va, 8 * PAGE_SMALL, 3, valid=False, queued=True)
+        for pa in key_pages:
+            case.revoke(pa, pa + PAGE_SMALL)
+        for n in range(3):
+            case.frame(0xC00, 3, key_va + n * PAGE_SMALL, 0xC05, 512)
+        case.wait_csr()
+        for n in range(3):
+            case.frame(0xC00, 3, key_va + n * PAGE_SMALL + 1024, 0xC05, 512)
+        case.drain()
+        case.unrevoke()
+        case.key(0xC05, key_va, 8 * PAGE_SMALL, 3)
+
+    # key update: region moves while frames are in flight
+    for n in range(6):
+        case.frame(0xC00, 3, key_va + n * PAGE_SMALL + 64, 0xC05, 1024)
+    case.key(0xC05, key_va + 4 * PAGE_SMALL, 4 * PAGE_SMALL, 3, queued=True)
+    case.wait_csr()
+    for n in range(6):
+        case.frame(0xC00, 3, key_va + n * PAGE_SMALL + 64, 0xC05, 1024)
+    case.drain()
+    case.knob(KNOB_B_MIN, 0)
+    case.knob(KNOB_B_MAX, 30)
+
+    # a parked frame replays after its key was removed
+    park_va = 0xA_2000_0000
+    case.key(0xD07, park_va, 4 * PAGE_SMALL, 4)
+    park_pages = [case.page(4, park_va + page * PAGE_SMALL, latency=3000) for page in range(4)]
+    case.frame(0xD00, 4, park_va + 128, 0xD07, 2048, last=True)
+    case.delay(200 * NS)
+    case.key(0xD07, park_va, 4 * PAGE_SMALL, 4, valid=False, queued=True)
+    case.revoke(park_pages[0], park_pages[0] + PAGE_SMALL)
+    case.wait_csr()
+    case.drain()
+    case.unrevoke()
+
+    # a translation in flight is invalidated and the page moves
+    inv_va = 0xA_3000_0000
+    case.key(0xE09, inv_va, 4 * PAGE_SMALL, 5)
+    old = case.page(5, inv_va, latency=2000)
+    for page in range(1, 4):
+        case.page(5, inv_va + page * PAGE_SMALL)
+    case.frame(0xE00, 5, inv_va + 256, 0xE09, 1024, last=True)
+    case.delay(100 * NS)
+    case.page(5, inv_va)
+    case.inv(INV_PAGE, inv_va, 5, queued=True)
+    case.revoke(old, old + PAGE_SMALL)
+    case.wait_csr()
+    case.frame(0xE00, 5, inv_va + 2048, 0xE09, 1024)
+    case.drain()
+
+    # a large page moves under an invalidation of one of its small pages
+    big_va = 0xA_4000_0000
+    case.key(0xE0A, big_va, PAGE_LARGE, 5, way=1)
+    big_old = case.page(5, big_va, size=PAGE_LARGE)
+    for n in range(4):
+        case.frame(0xE10, 5, big_va + n * 0x8000, 0xE0A, 4096)
+    case.drain()
+    case.page(5, big_va, size=PAGE_LARGE)
+    case.inv(INV_PAGE, big_va + 0x3000, 5, queued=True)
+    case.revoke(big_old, big_old + PAGE_LARGE)
+    case.wait_csr()
+    for n in range(4):
+        case.frame(0xE10, 5, big_va + n * 0x8000 + 0x100000, 0xE0A, 4096)
+    case.drain()
+
+    # invalidation by domain and of everything, with traffic
+    for kind in (INV_PD, INV_ALL):
+        for n in range(8):
+            case.frame(0xB10, 1, shared_va + (n % 4) * PAGE_SMALL + 2048, 0xB01, 1024)
+            case.frame(0xE10, 5, big_va + n * 0x2000 + 0x4000, 0xE0A, 1024)
+        case.inv(kind, 0, 1, queued=True)
+        case.wait_csr()
+        case.drain()
+    case.csr_read(CSR_STATUS, 0, 0x0100FFFF)
+    return case
+
+
+def standard_traffic(case, qps, pd, bases, rkeys, count, lengths):
+    # every frame gets two pages of its own, so frames cut by a reset overlap nothing
+    fids = []
+    for n in range(count):
+        index = n % len(qps)
+        page = case.slots.get(index, 0)
+        case.slots[index] = page + 2
+        length = case.random.choice(lengths)
+        fids.append(case.frame(qps[index], pd, bases[index] + page * PAGE_SMALL + 32 * case.random.randrange(4),
+                               rkeys[index], length))
+    return fids
+
+
+def case_reset_rx():
+    case = Case("reset_rx", 19, 80)
+    pd = 10
+    qps = queue_pairs(4, 0xB00)
+    bases = [0xB_0000_0000 + i * 0x100_0000 for i in range(4)]
+    rkeys = [0xA00 + i for i in range(4)]
+
+    def keys():
+        for index in range(4):
+            case.key(rkeys[index], bases[index], 64 * PAGE_SMALL, pd)
+
+    keys()
+    for index in range(4):
+        for page in range(64):
+            case.page(pd, bases[index] + page * PAGE_SMALL, latency=600 if page >= 40 else 0)
+
+    # write responses take longer than the reset and the key rewrite together
+    case.knob(KNOB_B_MIN, 8000)
+    case.knob(KNOB_B_MAX, 8000)
+    for index in range(4):
+        case.frame(qps[index], pd, bases[index] + (40 + 2 * index) * PAGE_SMALL, rkeys[index], 256)
+    fids = standard_traffic(case, qps, pd, bases, rkeys, 16, [512, 4096])
+    case.wait_header(fids[10])
+    case.delay(3000)
+    case.csr_read_queued(CSR_STATUS)
+    case.reset(rx_ps=40 * NS)
+    case.frame(qps[0], pd, bases[0] + 60 * PAGE_SMALL, rkeys[0], 64)
+    case.drain()
+    case.wait_csr()
+    case.delay(600 * NS)
+    case.check_stray()
+    keys()
+
+    case.knob(KNOB_B_MIN, 100)
+    case.knob(KNOB_B_MAX, 300)
+    standard_traffic(case, qps, pd, bases, rkeys, 16, [64, 1024, 4096])
+    case.drain()
+    return case
+
+
+def case_reset_host():
+    case = Case("reset_host", 20, 60)
+    pd = 11
+    qps = queue_pairs(4, 0xC00)
+    bases = [0xC_0000_0000 + i * 0x100_0000 for i in range(4)]
+    rkeys = [0xB00 + i for i in range(4)]
+    for index in range(4):
+        case.key(rkeys[index], bases[index], 64 * PAGE_SMALL, pd)
+        for page in range(64):
+            case.page(pd, bases[index] + page * PAGE_SMALL, latency=3000 if page == 33 else 0)
+
+    for index in range(4):
+        case.frame(qps[index], pd, bases[index] + 32 * PAGE_SMALL, rkeys[index], 64)
+    case.drain()
+
+    # a split frame parks its remainder while its first writes wait for responses
+    case.knob(KNOB_B_MIN, 1500)
+    case.knob(KNOB_B_MAX, 1800)
+    standard_traffic(case, qps, pd, bases, rkeys, 12, [1024, 4096])
+    split = case.frame(qps[1], pd, bases[1] + 33 * PAGE_SMALL - 1024, rkeys[1], 3000, cut=True)
+    case.wait_header(split)
+    case.delay(300 * NS)
+    case.reset(host_ps=20 * NS)
+    case.knob(KNOB_B_MIN, 0)
+    case.knob(KNOB_B_MAX, 40)
+
+    # new frames take the freed contexts while the remainder's translation is on its way
+    for n in range(48):
+        index = n % 4
+        case.frame(qps[index], pd, bases[index] + (20 + n % 8) * PAGE_SMALL + (n // 8) * 32,
+                   rkeys[index], 32)
+    standard_traffic(case, qps, pd, bases, rkeys, 12, [256, 4096])
+    case.drain()
+    return case
+
+
+def case_reset_sweep():
+    case = Case("reset_sweep", 21, 150)
+    pd = 12
+    qp = 0xD01
+    base = 0xD_0000_0000
+    rkey = 0xC01
+    case.key(rkey, base, 16 * PAGE_SMALL, pd)
+    for page in range(16):
+        case.page(pd, base + page * PAGE_SMALL)
+    case.knob(KNOB_B_MIN, 10)
+    case.knob(KNOB_B_MAX, 20)
+    for page in range(16):
+        case.frame(qp, pd, base + page * PAGE_SMALL, rkey, 64)
+    case.drain()
+
+    # each step moves the reset by 0.73 ns against both clocks
+    for step in range(48):
+        page = step % 16
+        fid = case.frame(qp, pd, base + page * PAGE_SMALL + 256 * (step // 16 + 1), rkey, 256)
+        case.frame(qp, pd, base + ((page + 5) % 16) * PAGE_SMALL + 1024 * (step // 16 + 1), rkey, 1024)
+        case.wait_header(fid)
+        case.delay(4000 + step * 730)
+        if step % 2:
+            case.reset(host_ps=4 * NS)
+        else:
+            case.reset(rx_ps=40 * NS)
+            case.delay(500 * NS)
+            case.key(rkey, base, 16 * PAGE_SMALL, pd)
+        case.drain()
+
+    # register commands against an rx reset
+    for step in range(8):
+        case.csr_read_queued(CSR_STATUS)
+        case.delay(step * 1700 + 500)
+        case.reset(rx_ps=40 * NS)
+        case.wait_csr()
+        case.delay(500 * NS)
+    case.key(rkey, base, 16 * PAGE_SMALL, pd)
+    for page in range(16):
+        case.frame(qp, pd, base + page * PAGE_SMALL + 2048, rkey, 2048)
+    case.drain()
+    return case
+
+
+def case_reset_min():
+    case = Case("reset_min", 22, 100)
+    # the first operation gives the power-on reset lengths
+    case.lines.insert(0, record(OP_RESET, b=40 * NS, c=4 * NS, d=40 * NS))
+    pd = 13
+    qps = queue_pairs(3, 0xE00)
+    bases = [0xE_0000_0000 + i * 0x100_0000 for i in range(3)]
+    rkeys = [0xD00 + i for i in range(3)]
+
+    def keys():
+        for index in range(3):
+            case.key(rkeys[index], bases[index], 64 * PAGE_SMALL, pd)
+
+    keys()
+    for index in range(3):
+        for page in range(64):
+            case.page(pd, bases[index] + page * PAGE_SMALL)
+    case.knob(KNOB_B_MIN, 20)
+    case.knob(KNOB_B_MAX, 200)
+    standard_traffic(case, qps, pd, bases, rkeys, 12, [64, 2048, 4096])
+    case.drain()
+
+    resets = [
+        dict(rx_ps=40 * NS),
+        dict(host_ps=4 * NS),
+        dict(reg_ps=40 * NS),
+        dict(rx_ps=40 * NS, host_ps=4 * NS),
+        dict(rx_ps=40 * NS, host_ps=4 * NS, reg_ps=40 * NS),
+    ]
+    for lengths in resets:
+        fids = standard_traffic(case, qps, pd, bases, rkeys, 9, [512, 4096])
+        case.wait_header(fids[3])
+        case.delay(2000)
+        if lengths.get("reg_ps"):
+            case.csr_read_queued(CSR_STATUS)
+            case.delay(15 * NS)
+        case.reset(**lengths)
+        if lengths.get("reg_ps"):
+            # the register port starts its next access in the first cycle after the reset
+            case.csr_read(CSR_KEY_RKEY, 0, 0xFFFFFFFF)
+            case.csr_read(CSR_INV_PD, 0, 0xFFFFFFFF)
+        case.wait_csr()
+        case.drain()
+        if lengths.get("rx_ps"):
+            case.delay(500 * NS)
+            keys()
+        standard_traffic(case, qps, pd, bases, rkeys, 6, [64, 4096])
+        case.drain()
+    return case
+
+
+CASES = [case_workload, case_framerate, case_shapes, case_errors, case_miss, case_order,
+         case_backpressure, case_csr, case_reset_rx, case_reset_host, case_reset_sweep,
+         case_reset_min]
+
+
+def main_into(folder):
+    os.makedirs(folder, exist_ok=True)
+    for build in CASES:
+        build().write(folder)
+
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    main_into(sys.argv[1] if len(sys.argv) > 1 else os.path.join(root, "tests", "cases"))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,162 @@
+import os
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import gen_cases
+from rpe_ref import (BOUNDS_ERR, HOST_ERR, KEY_MISS, OK, PAGE_LARGE, PAGE_SMALL, PD_ERR, RIGHTS_ERR,
+                     XLT_FAIL, Frame, KeyEntry, Mapping, Reference, State, key_status, place, qp_hash)
+
+BASE = 0x4000_0000
+
+
+def state_with_region(length=8 * PAGE_SMALL, pd=1, rights=1):
+    state = State()
+    state.keys.write(KeyEntry(0x55, BASE, length, pd, rights), 0)
+    for page in range(length // PAGE_SMALL + 1):
+        state.pages.map(pd, BASE + page * PAGE_SMALL, Mapping(0x10_0000_0000 + page * 3 * PAGE_SMALL))
+    return state
+
+
+def frame(va, length, rkey=0x55, pd=1, qp=7, fid=1):
+    return Frame(fid, qp, pd, fid & 0xFF, va, rkey, length)
+
+
+def test_hash_folds_four_groups():
+    assert qp_hash(0x005) == qp_hash(0x044) == 5
+    assert qp_hash(0xFFFFFF) == 0
+    assert qp_hash(0x041041) == 0
+
+
+def test_key_checks_in_order():
+    state = state_with_region()
+    assert key_status(state, frame(BASE, 64)) == OK
+    assert key_status(state, frame(BASE, 64, rkey=0xD5)) == KEY_MISS
+    assert key_status(state, frame(BASE, 64, pd=2)) == PD_ERR
+    state.keys.write(KeyEntry(0x56, BASE, PAGE_SMALL, 1, rights=0xE), 0)
+    assert key_status(state, frame(BASE, 64, rkey=0x56)) == RIGHTS_ERR
+    state.keys.write(KeyEntry(0x57, BASE, PAGE_SMALL, 2, rights=0), 0)
+    assert key_status(state, frame(BASE, 64, rkey=0x57)) == PD_ERR
+
+
+def test_bounds_edges():
+    state = state_with_region()
+    end = BASE + 8 * PAGE_SMALL
+    assert key_status(state, frame(end - 16, 16)) == OK
+    assert key_status(state, frame(end - 16, 17)) == BOUNDS_ERR
+    assert key_status(state, frame(end, 0)) == OK
+    assert key_status(state, frame(end + 1, 0)) == BOUNDS_ERR
+    assert key_status(state, frame(BASE - 1, 0)) == BOUNDS_ERR
+    assert key_status(state_with_region(length=16), frame(BASE, 32)) == BOUNDS_ERR
+
+
+def test_region_at_top_of_address_space():
+    state = State()
+    top = (1 << 64) - 2 * PAGE_SMALL
+    state.keys.write(KeyEntry(0x5A, top, 2 * PAGE_SMALL, 1), 0)
+    assert key_status(state, frame(top + PAGE_SMALL, 4096, rkey=0x5A)) == OK
+    assert key_status(state, frame(top + PAGE_SMALL + 1, 4096, rkey=0x5A)) == BOUNDS_ERR
+
+
+def test_lowest_way_wins_and_removal():
+    state = State()
+    state.keys.write(KeyEntry(0x159, BASE, PAGE_SMALL, 9), 2)
+    state.keys.write(KeyEntry(0x159, BASE, PAGE_SMALL, 1), 1)
+    assert state.keys.lookup(0x159).pd == 1
+    state.keys.write(KeyEntry(0x159, BASE, PAGE_SMALL, 1, valid=False), 1)
+    assert state.keys.lookup(0x159).pd == 9
+
+
+def test_split_frame_and_failed_next_page():
+    state = state_with_region()
+    outcome = place(state, frame(BASE + PAGE_SMALL - 100, 300))
+    assert outcome.status == OK
+    assert [s[1] for s in outcome.segments] == [100, 200]
+    assert outcome.segments[1][2] == 100
+
+    state.pages.map(1, BASE + 2 * PAGE_SMALL, Mapping(0, fail=True))
+    outcome = place(state, frame(BASE + 2 * PAGE_SMALL - 100, 300))
+    assert outcome.status == XLT_FAIL
+    assert len(outcome.segments) == 1 and outcome.segments[0][1] == 100
+
+
+def test_small_page_into_large_page():
+    state = State()
+    va = 3 * PAGE_LARGE - 64
+    state.keys.write(KeyEntry(0x60, 0, 1 << 40, 1), 0)
+    state.pages.map(1, va, Mapping(0x5000))
+    state.pages.map(1, 3 * PAGE_LARGE, Mapping(0x40_0000_0000, PAGE_LARGE))
+    outcome = place(state, frame(va, 128, rkey=0x60))
+    assert outcome.segments == [(0x5000 + 0xFC0, 64, 0), (0x40_0000_0000, 64, 64)]
+
+
+def test_host_error_makes_the_frame_optional():
+    state = state_with_region()
+    bad = state.pages.translate(1, BASE + PAGE_SMALL)[2]
+    outcome = place(state, frame(BASE + PAGE_SMALL - 64, 128), error_pages={bad >> 12})
+    assert outcome.status == HOST_ERR and outcome.optional
+
+
+def test_zero_length_writes_nothing():
+    outcome = place(state_with_region(), frame(BASE, 0))
+    assert outcome.status == OK and outcome.segments == []
+
+
+def test_same_queue_pair_overwrites_and_racy_frames_add_candidates():
+    state = state_with_region()
+    reference = Reference()
+    reference.settle(frame(BASE, 64, fid=1), [state])
+    reference.settle(frame(BASE + 32, 64, fid=2), [state])
+    assert reference.by_fid[1].shared and not reference.by_fid[2].shared
+    runs = reference.image()
+    assert (1, 0x10_0000_0000, 32, 0, True) in runs
+    assert (2, 0x10_0000_0000 + 32, 64, 0, True) in runs
+
+    removed = State(pages=state.pages)
+    record = reference.settle(frame(BASE, 16, fid=3), [state, removed])
+    assert record.racy and record.mask == (1 << OK) | (1 << KEY_MISS)
+    assert (3, 0x10_0000_0000, 16, 0, False) in reference.image()
+
+
+def test_other_queue_pairs_never_share_bytes():
+    state = state_with_region()
+    reference = Reference()
+    reference.settle(frame(BASE, 64, fid=1, qp=7), [state])
+    with pytest.raises(ValueError):
+        reference.settle(frame(BASE + 63, 2, fid=2, qp=8), [state])
+
+
+def test_cut_frame_keeps_only_its_first_page():
+    state = state_with_region()
+    reference = Reference()
+    reference.settle(frame(BASE + PAGE_SMALL - 32, 64, fid=4), [state])
+    reference.forget(4, keep_first=True)
+    assert reference.image() == [(4, 0x10_0000_0000 + PAGE_SMALL - 32, 32, 0, False)]
+
+
+def test_generated_cases(tmp_path):
+    gen_cases.main_into(str(tmp_path))
+    total = 0
+    for build in gen_cases.CASES:
+        name = build.__name__[len("case_"):]
+        frames = set()
+        every = set()
+        for kind in ("prog", "cpl", "mem"):
+            path = tmp_path / f"{name}_{kind}.hex"
+            lines = path.read_text().splitlines()
+            total += path.stat().st_size
+            assert lines[0].startswith("// generated by model/gen_cases.py")
+            assert all(len(line) == 64 for line in lines[1:])
+            assert len(lines) - 1 <= {"prog": 8192, "cpl": 4096, "mem": 16384}[kind]
+            for line in lines[1:]:
+                word = int(line, 16)
+                if kind == "prog" and word >> 248 == gen_cases.OP_FRAME:
+                    frames.add((word >> 232) & 0xFFFF)
+                    every.add((word >> 232) & 0xFFFF)
+                if kind == "cpl" and word >> 248 == 1:
+                    frames.discard((word >> 232) & 0xFFFF)
+        assert not frames, f"{name}: frames without an expected completion"
+        assert max(every) < 4096
+    assert total < 4 * 1024 * 1024

@@ -1,0 +1,772 @@
+module rpe_tb;
+  import rpe_tb_pkg::*;
+
+  logic rx_clk = 1'b0;
+  logic host_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rx_rst_n = 1'b0;
+  logic host_rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  logic [255:0] s_axis_tdata;
+  logic [31:0] s_axis_tkeep;
+  logic s_axis_tlast;
+  logic [63:0] s_axis_tuser;
+  logic s_axis_tvalid;
+  logic s_axis_tready;
+  logic [127:0] xlt_req_data;
+  logic xlt_req_valid;
+  logic xlt_req_ready;
+  logic [127:0] xlt_rsp_data;
+  logic xlt_rsp_valid;
+  logic xlt_rsp_ready;
+  logic [63:0] cpl_data;
+  logic cpl_valid;
+  logic cpl_ready;
+  logic [5:0] m_axi_awid;
+  logic [63:0] m_axi_awaddr;
+  logic [7:0] m_axi_awlen;
+  logic [2:0] m_axi_awsize;
+  logic [1:0] m_axi_awburst;
+  logic [3:0] m_axi_awcache;
+  logic [2:0] m_axi_awprot;
+  logic m_axi_awvalid;
+  logic m_axi_awready;
+  logic [255:0] m_axi_wdata;
+  logic [31:0] m_axi_wstrb;
+  logic m_axi_wlast;
+  logic m_axi_wvalid;
+  logic m_axi_wready;
+  logic [5:0] m_axi_bid;
+  logic [1:0] m_axi_bresp;
+  logic m_axi_bvalid;
+  logic m_axi_bready;
+  logic csr_req;
+  logic csr_we;
+  logic [31:0] csr_addr;
+  logic [31:0] csr_wdata;
+  logic csr_ack;
+  logic [31:0] csr_rdata;
+  logic test_mode = 1'b0;
+  logic test_se = 1'b0;
+  logic [63:0] test_si = '0;
+  logic [63:0] test_so;
+  logic test_trig_rx = 1'b0;
+  logic test_trig_host = 1'b0;
+
+  rpe dut (
+    .rx_clk        (rx_clk),
+    .host_clk      (host_clk),
+    .reg_clk       (reg_clk),
+    .scan_clk      (scan_clk),
+    .rx_rst_n      (rx_rst_n),
+    .host_rst_n    (host_rst_n),
+    .reg_rst_n     (reg_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .xlt_req_data  (xlt_req_data),
+    .xlt_req_valid (xlt_req_valid),
+    .xlt_req_ready (xlt_req_ready),
+    .xlt_rsp_data  (xlt_rsp_data),
+    .xlt_rsp_valid (xlt_rsp_valid),
+    .xlt_rsp_ready (xlt_rsp_ready),
+    .cpl_data      (cpl_data),
+    .cpl_valid     (cpl_valid),
+    .cpl_ready     (cpl_ready),
+    .m_axi_awid    (m_axi_awid),
+    .m_axi_awaddr  (m_axi_awaddr),
+    .m_axi_awlen   (m_axi_awlen),
+    .m_axi_awsize  (m_axi_awsize),
+    .m_axi_awburst (m_axi_awburst),
+    .m_axi_awcache (m_axi_awcache),
+    .m_axi_awprot  (m_axi_awprot),
+    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awready (m_axi_awready),
+    .m_axi_wdata   (m_axi_wdata),
+    .m_axi_wstrb   (m_axi_wstrb),
+    .m_axi_wlast   (m_axi_wlast),
+    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wready  (m_axi_wready),
+    .m_axi_bid     (m_axi_bid),
+    .m_axi_bresp   (m_axi_bresp),
+    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_bready  (m_axi_bready),
+    .csr_req       (csr_req),
+    .csr_we        (csr_we),
+    .csr_addr      (csr_addr),
+    .csr_wdata     (csr_wdata),
+    .csr_ack       (csr_ack),
+    .csr_rdata     (csr_rdata),
+    .test_mode     (test_mode),
+    .test_se       (test_se),
+    .test_si       (test_si),
+    .test_so       (test_so),
+    .test_trig_rx  (test_trig_rx),
+    .test_trig_host(test_trig_host)
+  );
+
+  rpe_tb_stream u_stream (
+    .clk       (rx_clk),
+    .rst_n     (rx_rst_n),
+    .host_rst_n(host_rst_n),
+    .tdata     (s_axis_tdata),
+    .tkeep     (s_axis_tkeep),
+    .tlast     (s_axis_tlast),
+    .tuser     (s_axis_tuser),
+    .tvalid    (s_axis_tvalid),
+    .tready    (s_axis_tready)
+  );
+
+  rpe_tb_agent u_agent (
+    .clk      (rx_clk),
+    .rst_n    (rx_rst_n),
+    .req_data (xlt_req_data),
+    .req_valid(xlt_req_valid),
+    .req_ready(xlt_req_ready),
+    .rsp_data (xlt_rsp_data),
+    .rsp_valid(xlt_rsp_valid),
+    .rsp_ready(xlt_rsp_ready)
+  );
+
+  rpe_tb_cpl u_cpl (
+    .clk  (rx_clk),
+    .data (cpl_data),
+    .valid(cpl_valid),
+    .ready(cpl_ready)
+  );
+
+  rpe_tb_host u_host (
+    .clk    (host_clk),
+    .rst_n  (host_rst_n),
+    .awid   (m_axi_awid),
+    .awaddr (m_axi_awaddr),
+    .awlen  (m_axi_awlen),
+    .awsize (m_axi_awsize),
+    .awburst(m_axi_awburst),
+    .awcache(m_axi_awcache),
+    .awprot (m_axi_awprot),
+    .awvalid(m_axi_awvalid),
+    .awready(m_axi_awready),
+    .wdata  (m_axi_wdata),
+    .wstrb  (m_axi_wstrb),
+    .wlast  (m_axi_wlast),
+    .wvalid (m_axi_wvalid),
+    .wready (m_axi_wready),
+    .bid    (m_axi_bid),
+    .bresp  (m_axi_bresp),
+    .bvalid (m_axi_bvalid),
+    .bready (m_axi_bready)
+  );
+
+  rpe_tb_csr u_csr (
+    .clk  (reg_clk),
+    .rst_n(reg_rst_n),
+    .req  (csr_req),
+    .we   (csr_we),
+    .addr (csr_addr),
+    .wdata(csr_wdata),
+    .ack  (csr_ack),
+    .rdata(csr_rdata)
+  );
+
+  rpe_tb_rules u_rules (
+    .rx_clk       (rx_clk),
+    .host_clk     (host_clk),
+    .reg_clk      (reg_clk),
+    .rx_rst_n     (rx_rst_n),
+    .host_rst_n   (host_rst_n),
+    .reg_rst_n    (reg_rst_n),
+    .s_axis_tready(s_axis_tready),
+    .xlt_req_data (xlt_req_data),
+    .xlt_req_valid(xlt_req_valid),
+    .xlt_req_ready(xlt_req_ready),
+    .xlt_rsp_ready(xlt_rsp_ready),
+    .cpl_data     (cpl_data),
+    .cpl_valid    (cpl_valid),
+    .cpl_ready    (cpl_ready),
+    .m_axi_awid   (m_axi_awid),
+    .m_axi_awaddr (m_axi_awaddr),
+    .m_axi_awlen  (m_axi_awlen),
+    .m_axi_awvalid(m_axi_awvalid),
+    .m_axi_wstrb  (m_axi_wstrb),
+    .m_axi_wlast  (m_axi_wlast),
+    .m_axi_wvalid (m_axi_wvalid),
+    .m_axi_bready (m_axi_bready),
+    .csr_req      (csr_req),
+    .csr_ack      (csr_ack),
+    .csr_rdata    (csr_rdata)
+  );
+
+  // clocks, with host_clk started off the rx_clk edges
+  initial begin
+    if (!$value$plusargs("period_ns=%f", rx_period_ns)) begin
+      rx_period_ns = 0.678;
+    end
+    forever begin
+      #(rx_period_ns / 2.0) rx_clk = ~rx_clk;
+    end
+  end
+
+  initial begin
+    #0.111;
+    forever begin
+      #(host_period_ns / 2.0) host_clk = ~host_clk;
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      #5.0 reg_clk = ~reg_clk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #5.0 scan_clk = ~scan_clk;
+    end
+  end
+
+  always @(posedge rx_clk) begin
+    rx_cycle++;
+  end
+
+  logic [255:0] program_words [PROGRAM_WORDS];
+  logic [255:0] completion_words [FRAMES];
+  logic [255:0] memory_words [SEGMENTS];
+  string test_name;
+  int frame_total = 0;
+  int last_command = -1;
+  int pc = 0;
+  realtime limit_ns = 0;
+
+  function automatic void load();
+    string path;
+    logic [255:0] word;
+    int fid;
+    for (int i = 0; i < PROGRAM_WORDS; i++) begin
+      program_words[i] = '0;
+    end
+    for (int i = 0; i < FRAMES; i++) begin
+      completion_words[i] = '0;
+      frame_segment_first[i] = 0;
+      frame_segment_count[i] = 0;
+      accepted[i] = 0;
+      completed[i] = 0;
+      may_drop[i] = 0;
+      may_abort[i] = 0;
+      expect_mask[i] = '0;
+      expect_flags[i] = '0;
+    end
+    for (int i = 0; i < SEGMENTS; i++) begin
+      memory_words[i] = '0;
+    end
+    for (int k = 0; k < 32; k++) begin
+      knob[k] = 0;
+    end
+    knob[KNOB_AWREADY] = 100;
+    knob[KNOB_WREADY] = 100;
+    knob[KNOB_CPL_READY] = 100;
+    knob[KNOB_REQ_READY] = 100;
+    knob[KNOB_AGENT_MIN] = 10;
+    knob[KNOB_AGENT_MAX] = 40;
+    knob[KNOB_DUP_CHECK] = 1;
+
+    path = {"tests/cases/", test_name, "_prog.hex"};
+    $readmemh(path, program_words);
+    path = {"tests/cases/", test_name, "_cpl.hex"};
+    $readmemh(path, completion_words);
+    path = {"tests/cases/", test_name, "_mem.hex"};
+    $readmemh(path, memory_words);
+
+    foreach (program_words[i]) begin
+      word = program_words[i];
+      if (field_op(word) == OP_LIMIT) begin
+        limit_ns = 1000.0 * real'(field_b(word));
+      end
+      if (field_op(word) == OP_FRAME) begin
+        fid = field_a(word);
+        frame_rkey[fid] = field_b(word);
+        frame_va[fid] = field_c(word);
+        frame_pause_beat[fid] = int'(field_d(word)[63:48]);
+        frame_pause_length[fid] = int'(field_d(word)[47:32]);
+        frame_gap[fid] = int'(field_d(word)[31:16]);
+        frame_b_delay[fid] = int'(field_d(word)[15:0]);
+        frame_qp[fid] = field_e(word);
+        frame_pd[fid] = field_f(word);
+        frame_opcode[fid] = field_g(word)[20:13];
+        frame_length[fid] = field_g(word)[12:0];
+        frame_total++;
+      end
+    end
+    if (frame_total == 0) begin
+      fail($sformatf("no frames in the program of test %s", test_name));
+    end
+
+    foreach (completion_words[i]) begin
+      word = completion_words[i];
+      if (field_op(word) == 1) begin
+        fid = field_a(word);
+        expect_mask[fid] = field_b(word)[7:0];
+        expect_flags[fid] = field_f(word)[7:0];
+        if (field_e(word) != frame_qp[fid] || field_g(word)[12:0] != frame_length[fid]) begin
+          fail($sformatf("expected completion of frame %0d disagrees with its program", fid));
+        end
+      end
+    end
+
+    foreach (memory_words[i]) begin
+      word = memory_words[i];
+      if (field_op(word) == SEG_FRAME || field_op(word) == SEG_IMAGE) begin
+        int s = segment_count;
+        segment_kind[s] = field_op(word);
+        segment_fid[s] = field_a(word);
+        segment_length[s] = int'(field_b(word));
+        segment_pa[s] = field_c(word);
+        segment_offset[s] = int'(field_d(word));
+        segment_certain[s] = field_f(word)[0];
+        segment_count++;
+        if (segment_kind[s] == SEG_FRAME) begin
+          if (frame_segment_count[segment_fid[s]] == 0) begin
+            frame_segment_first[segment_fid[s]] = s;
+          end
+          frame_segment_count[segment_fid[s]]++;
+        end
+        for (longint unsigned line = segment_pa[s] >> 5;
+             line <= (segment_pa[s] + longint'(segment_length[s]) - 1) >> 5; line++) begin
+          line_owner[line] = segment_fid[s];
+        end
+      end
+    end
+  endfunction
+
+  // resets
+  task automatic apply_reset(int rx_ps, int host_ps, int reg_ps);
+    if (rx_ps != 0) begin
+      rx_rst_n = 1'b0;
+      foreach (pending_frames[i]) begin
+        may_drop[pending_frames[i]] = 1;
+      end
+    end
+    if (host_ps != 0) begin
+      host_rst_n = 1'b0;
+      foreach (pending_frames[i]) begin
+        may_abort[pending_frames[i]] = 1;
+      end
+    end
+    if (reg_ps != 0) begin
+      reg_rst_n = 1'b0;
+    end
+    fork
+      begin
+        if (rx_ps != 0) begin
+          #(rx_ps / 1000.0);
+          rx_rst_n = 1'b1;
+        end
+      end
+      begin
+        if (host_ps != 0) begin
+          #(host_ps / 1000.0);
+          host_rst_n = 1'b1;
+        end
+      end
+      begin
+        if (reg_ps != 0) begin
+          #(reg_ps / 1000.0);
+          reg_rst_n = 1'b1;
+        end
+      end
+    join
+  endtask
+
+  // register port
+  task automatic register_wait();
+    while (!u_csr.idle()) begin
+      @(posedge rx_clk);
+    end
+  endtask
+
+  task automatic register_read(logic [31:0] address, output logic [31:0] value);
+    logic [255:0] word;
+    word = '0;
+    word[255:248] = 8'(OP_READ_QUEUED);
+    word[231:200] = address;
+    void'(u_csr.submit(word));
+    register_wait();
+    value = u_csr.last_read;
+  endtask
+
+  function automatic bit frames_settled();
+    foreach (pending_frames[i]) begin
+      if (!may_drop[pending_frames[i]]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void report_open();
+    int shown = 0;
+    foreach (pending_frames[i]) begin
+      if (shown < 8 && !may_drop[pending_frames[i]]) begin
+        $display("  frame %0d of queue pair %h accepted at %0.3f ns has no completion", pending_frames[i],
+                 frame_qp[pending_frames[i]], header_time[pending_frames[i]]);
+        shown++;
+      end
+    end
+    $display("  program word %0d, operation %0d, register driver idle %0d", pc, field_op(program_words[pc]),
+             u_csr.idle());
+    $display("  stream busy %0d, open bursts %0d, open translation requests %0d", u_stream.busy(),
+             u_host.open_bursts(), u_agent.outstanding());
+  endfunction
+
+  task automatic drain();
+    forever begin
+      @(posedge rx_clk);
+      if (!u_stream.busy() && frames_settled() && u_host.idle()) begin
+        break;
+      end
+      if ($realtime - last_activity > 30000.0) begin
+        fail("no progress for 30 us while frames are open");
+        report_open();
+        break;
+      end
+    end
+    repeat (20) @(posedge rx_clk);
+  endtask
+
+  // figures
+  function automatic void payload_figure(string name, bit steady);
+    longint first;
+    longint last;
+    longint start;
+    longint stop;
+    longint bytes;
+    real bits;
+    int count;
+    count = u_host.measured_cycle.size();
+    if (count < 2) begin
+      fail($sformatf("no writes measured for %s", name));
+      return;
+    end
+    first = u_host.measured_cycle[0];
+    last = u_host.measured_cycle[count - 1];
+    start = steady ? first + 256 : first;
+    stop = steady ? last - 256 : last + 1;
+    if (steady && stop - start < 2000) begin
+      fail($sformatf("steady window of %0d host_clk cycles is shorter than 2000", stop - start));
+      return;
+    end
+    bytes = 0;
+    foreach (u_host.measured_cycle[i]) begin
+      if (u_host.measured_cycle[i] >= start && u_host.measured_cycle[i] < stop) begin
+        bytes += u_host.measured_bytes[i];
+      end
+    end
+    bits = 8.0 * bytes / real'(stop - start);
+    $display("steady window %0d host_clk cycles, %0d payload bytes", stop - start, bytes);
+    $display("FIGURE %s %0.1f", name, bits);
+  endfunction
+
+  function automatic void frame_figure(string name);
+    int count;
+    int trim;
+    real cycles;
+    count = u_stream.measured.size();
+    if (count < 20) begin
+      fail($sformatf("too few frames measured for %s", name));
+      return;
+    end
+    trim = count / 10;
+    cycles = real'(u_stream.measured[count - 1 - trim] - u_stream.measured[trim]) / real'(count - 1 - 2 * trim);
+    $display("%0d frames in the window, %0d of %0d timed responses past due when their data arrived",
+             count - 1 - 2 * trim, u_host.late_responses, u_host.timed_responses);
+    $display("FIGURE %s %0.3f", name, cycles);
+  endfunction
+
+  task automatic status_wait(int field, bit before_sent, int timeout, int value);
+    longint start;
+    logic [31:0] status;
+    bit busy;
+    int observed;
+    start = rx_cycle;
+    forever begin
+      busy = u_stream.busy();
+      register_read(32'h008, status);
+      observed = field == 1 ? int'(status[15:8]) : int'(status[7:0]);
+      if (observed == value) begin
+        break;
+      end
+      if (before_sent && !busy) begin
+        fail($sformatf("status field %0d still %0d when the traffic ended", field, observed));
+        break;
+      end
+      if (rx_cycle - start > longint'(timeout)) begin
+        fail($sformatf("status field %0d still %0d after %0d cycles", field, observed, timeout));
+        break;
+      end
+    end
+  endtask
+
+  function automatic void set_knob(int which, logic [31:0] value);
+    knob[which] = int'(value);
+    if (which == KNOB_MEASURE && value != 0) begin
+      u_stream.clear_measure();
+      u_host.clear_measure();
+    end
+  endfunction
+
+  task automatic interpret();
+    logic [255:0] word;
+    logic [31:0] status;
+    pc = 0;
+    forever begin
+      word = program_words[pc];
+      case (field_op(word))
+        OP_END: begin
+          break;
+        end
+        OP_LIMIT: begin
+        end
+        OP_FRAME: begin
+          u_stream.push(field_a(word));
+        end
+        OP_KEY, OP_INV, OP_CSR_READ, OP_CSR_WRITE: begin
+          last_command = u_csr.submit(word);
+          register_wait();
+        end
+        OP_KEY_QUEUED, OP_INV_QUEUED, OP_READ_QUEUED: begin
+          last_command = u_csr.submit(word);
+        end
+        OP_PAGE: begin
+          u_agent.map(field_e(word), field_c(word), field_d(word), (field_a(word) & 1) != 0, (field_a(word) & 2) != 0,
+                      int'(field_b(word)));
+        end
+        OP_REVOKE: begin
+          revoke_low[revoke_count] = field_c(word);
+          revoke_high[revoke_count] = field_d(word);
+          revoke_armed[revoke_count] = 1;
+          revoke_active[revoke_count] = 0;
+          revoke_command[revoke_count] = last_command;
+          revoke_count++;
+        end
+        OP_UNREVOKE: begin
+          revoke_count = 0;
+        end
+        OP_KNOB: begin
+          set_knob(field_a(word), field_b(word));
+        end
+        OP_DELAY: begin
+          #(real'(field_b(word)) / 1000.0);
+        end
+        OP_WAIT_SENT: begin
+          while (u_stream.busy()) begin
+            @(posedge rx_clk);
+          end
+        end
+        OP_WAIT_CSR: begin
+          register_wait();
+        end
+        OP_DRAIN: begin
+          drain();
+        end
+        OP_WAIT_HEADER: begin
+          while (!accepted[field_a(word)] && !may_drop[field_a(word)]) begin
+            @(posedge rx_clk);
+          end
+        end
+        OP_RESET: begin
+          if (pc != 0) begin
+            apply_reset(int'(field_b(word)), int'(field_c(word)), int'(field_d(word)));
+          end
+        end
+        OP_ERROR_PAGE: begin
+          u_host.add_error_page(field_c(word));
+        end
+        OP_FIGURE: begin
+          case (field_a(word))
+            FIGURE_PAYLOAD: payload_figure("host_payload_bits_per_cycle", 1);
+            FIGURE_REPLAY: payload_figure("replay_host_payload_bits_per_cycle", 0);
+            FIGURE_FRAME_RATE: frame_figure("rx_cycles_per_frame");
+            FIGURE_MISALIGNED: frame_figure("small_misaligned_rx_cycles_per_frame");
+            default: fail("unknown figure");
+          endcase
+        end
+        OP_STATUS_WAIT: begin
+          status_wait(field_a(word) & 16'h7FFF, (field_a(word) & 16'h8000) != 0, int'(field_b(word)),
+                      int'(field_c(word)));
+        end
+        OP_CHECK_STRAY: begin
+          register_read(32'h008, status);
+          if (int'(status[23:16]) != (u_agent.stray_count > 255 ? 255 : u_agent.stray_count)) begin
+            fail($sformatf("STATUS counts %0d stray responses, the agent gave %0d", status[23:16],
+                           u_agent.stray_count));
+          end
+        end
+        default: begin
+          fail($sformatf("unknown operation %0d at program word %0d", field_op(word), pc));
+        end
+      endcase
+      pc++;
+    end
+  endtask
+
+  // final host image
+  function automatic void check_memory();
+    int line_head [longint unsigned];
+    int link_segment [$];
+    int link_next [$];
+    logic [31:0] required [longint unsigned];
+    int required_fid [longint unsigned];
+    int reported;
+    reported = 0;
+    for (int s = 0; s < segment_count; s++) begin
+      if (segment_kind[s] != SEG_IMAGE) begin
+        continue;
+      end
+      for (longint unsigned line = segment_pa[s] >> 5;
+           line <= (segment_pa[s] + longint'(segment_length[s]) - 1) >> 5; line++) begin
+        link_segment.push_back(s);
+        link_next.push_back(line_head.exists(line) ? line_head[line] : -1);
+        line_head[line] = link_segment.size() - 1;
+        if (segment_certain[s] && !may_drop[segment_fid[s]] && !may_abort[segment_fid[s]]) begin
+          if (!required.exists(line)) begin
+            required[line] = '0;
+          end
+          required_fid[line] = segment_fid[s];
+          for (int lane = 0; lane < 32; lane++) begin
+            longint unsigned address = (line << 5) + longint'(lane);
+            if (address >= segment_pa[s] && address < segment_pa[s] + longint'(segment_length[s])) begin
+              required[line][lane] = 1'b1;
+            end
+          end
+        end
+      end
+    end
+
+    foreach (memory_written[line]) begin
+      for (int lane = 0; lane < 32; lane++) begin
+        if (memory_written[line][lane]) begin
+          longint unsigned address = (line << 5) + longint'(lane);
+          logic [7:0] value = memory_data[line][lane*8 +: 8];
+          bit matched = 0;
+          int link = line_head.exists(line) ? line_head[line] : -1;
+          while (link >= 0 && !matched) begin
+            int s = link_segment[link];
+            if (address >= segment_pa[s] && address < segment_pa[s] + longint'(segment_length[s])
+                && payload_byte(segment_fid[s], segment_offset[s] + int'(address - segment_pa[s])) == value) begin
+              matched = 1;
+            end
+            link = link_next[link];
+          end
+          if (!matched && reported < 10) begin
+            fail($sformatf("host byte %h holds %h, which no frame may write there", address, value));
+            reported++;
+          end
+        end
+      end
+    end
+
+    foreach (required[line]) begin
+      logic [31:0] missing;
+      missing = required[line] & ~(memory_written.exists(line) ? memory_written[line] : 32'h0);
+      if (missing != 0 && reported < 20) begin
+        fail($sformatf("host line %h misses bytes %b of frame %0d", line << 5, missing, required_fid[line]));
+        reported++;
+      end
+    end
+  endfunction
+
+  function automatic void check_frames();
+    int reported = 0;
+    for (int fid = 1; fid < FRAMES; fid++) begin
+      if (expect_mask[fid] != 0 && !completed[fid] && !may_drop[fid] && reported < 10) begin
+        fail($sformatf("frame %0d of queue pair %h never completed", fid, frame_qp[fid]));
+        reported++;
+      end
+    end
+  endfunction
+
+  initial begin
+    logic [31:0] value;
+    int rx_ps;
+    int host_ps;
+    int reg_ps;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    load();
+    fork
+      begin
+        #(limit_ns == 0 ? 100000.0 : limit_ns);
+        fail($sformatf("watchdog: test %s ran past %0.0f ns", test_name, limit_ns));
+        report_open();
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // power-on reset, at the program's lengths when it gives them
+    rx_ps = 100000;
+    host_ps = 100000;
+    reg_ps = 100000;
+    if (field_op(program_words[0]) == OP_RESET) begin
+      rx_ps = int'(field_b(program_words[0]));
+      host_ps = int'(field_c(program_words[0]));
+      reg_ps = int'(field_d(program_words[0]));
+    end
+    fork
+      begin
+        #(rx_ps / 1000.0);
+        rx_rst_n = 1'b1;
+      end
+      begin
+        #(host_ps / 1000.0);
+        host_rst_n = 1'b1;
+      end
+      begin
+        #(reg_ps / 1000.0);
+        reg_rst_n = 1'b1;
+      end
+    join
+    #50.0;
+    reset_done = 1;
+
+
+    register_read(32'h000, value);
+    if (value != 32'h52504501) begin
+      fail($sformatf("ID reads %h", value));
+    end
+    register_read(32'h004, value);
+    contexts = int'(value[7:0]);
+    if (contexts < 8 || contexts > 40) begin
+      fail($sformatf("CONFIG gives %0d contexts", contexts));
+      contexts = 32;
+    end
+    $display("test %s, rx_clk %0.3f ns, %0d contexts, %0d frames", test_name, rx_period_ns, contexts,
+             frame_total);
+
+    interpret();
+    drain();
+    register_wait();
+    register_read(32'h008, value);
+    if ((value & 32'h0100FFFF) != 0) begin
+      fail($sformatf("STATUS reads %h when idle", value));
+    end
+    check_frames();
+    check_memory();
+
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failed checks", failures);
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,249 @@
+package rpe_tb_pkg;
+
+  localparam int FRAMES = 4096;
+  localparam int PROGRAM_WORDS = 8192;
+  localparam int SEGMENTS = 16384;
+  localparam int REVOKES = 16;
+
+  // program operations, numbered as in the case generator
+  localparam int OP_END = 0;
+  localparam int OP_FRAME = 1;
+  localparam int OP_KEY = 2;
+  localparam int OP_KEY_QUEUED = 3;
+  localparam int OP_PAGE = 4;
+  localparam int OP_INV = 5;
+  localparam int OP_INV_QUEUED = 6;
+  localparam int OP_REVOKE = 7;
+  localparam int OP_UNREVOKE = 8;
+  localparam int OP_KNOB = 9;
+  localparam int OP_DELAY = 10;
+  localparam int OP_WAIT_SENT = 11;
+  localparam int OP_WAIT_CSR = 12;
+  localparam int OP_DRAIN = 13;
+  localparam int OP_WAIT_HEADER = 14;
+  localparam int OP_RESET = 15;
+  localparam int OP_CSR_READ = 16;
+  localparam int OP_CSR_WRITE = 17;
+  localparam int OP_ERROR_PAGE = 18;
+  localparam int OP_FIGURE = 19;
+  localparam int OP_STATUS_WAIT = 20;
+  localparam int OP_CHECK_STRAY = 21;
+  localparam int OP_LIMIT = 22;
+  localparam int OP_READ_QUEUED = 23;
+
+  localparam int KNOB_GAP = 1;
+  localparam int KNOB_AWREADY = 2;
+  localparam int KNOB_WREADY = 3;
+  localparam int KNOB_B_MIN = 4;
+  localparam int KNOB_B_MAX = 5;
+  localparam int KNOB_B_TIMED = 6;
+  localparam int KNOB_CPL_READY = 7;
+  localparam int KNOB_REQ_READY = 8;
+  localparam int KNOB_AGENT_MIN = 9;
+  localparam int KNOB_AGENT_MAX = 10;
+  localparam int KNOB_W_STALL = 11;
+  localparam int KNOB_CPL_STALL = 12;
+  localparam int KNOB_MEASURE = 13;
+  localparam int KNOB_FORBID_QP = 14;
+  localparam int KNOB_DUP_CHECK = 15;
+
+  localparam int FIGURE_PAYLOAD = 1;
+  localparam int FIGURE_FRAME_RATE = 2;
+  localparam int FIGURE_MISALIGNED = 3;
+  localparam int FIGURE_REPLAY = 4;
+
+  localparam int SEG_FRAME = 1;
+  localparam int SEG_IMAGE = 2;
+
+  localparam int FLAG_SHARED = 2;
+  localparam int FLAG_OPTIONAL = 4;
+
+  localparam logic [3:0] ST_OK = 4'd0;
+  localparam logic [3:0] ST_ABORTED = 4'd7;
+
+  // record fields
+  function automatic int unsigned field_op(logic [255:0] word);
+    return int'(word[255:248]);
+  endfunction
+
+  function automatic int unsigned field_a(logic [255:0] word);
+    return int'(word[247:232]);
+  endfunction
+
+  function automatic logic [31:0] field_b(logic [255:0] word);
+    return word[231:200];
+  endfunction
+
+  function automatic logic [63:0] field_c(logic [255:0] word);
+    return word[199:136];
+  endfunction
+
+  function automatic logic [63:0] field_d(logic [255:0] word);
+    return word[135:72];
+  endfunction
+
+  function automatic logic [23:0] field_e(logic [255:0] word);
+    return word[71:48];
+  endfunction
+
+  function automatic logic [23:0] field_f(logic [255:0] word);
+    return word[47:24];
+  endfunction
+
+  function automatic logic [23:0] field_g(logic [255:0] word);
+    return word[23:0];
+  endfunction
+
+  // run state
+  real rx_period_ns = 0.678;
+  real host_period_ns = 0.833;
+  longint rx_cycle = 0;
+  longint host_cycle = 0;
+  int contexts = 32;
+  int failures = 0;
+  int knob [32];
+  realtime last_activity = 0;
+  bit reset_done = 0;
+
+  // frames from the program and what became of them
+  logic [23:0] frame_qp [FRAMES];
+  logic [23:0] frame_pd [FRAMES];
+  logic [7:0] frame_opcode [FRAMES];
+  logic [63:0] frame_va [FRAMES];
+  logic [31:0] frame_rkey [FRAMES];
+  logic [12:0] frame_length [FRAMES];
+  int frame_pause_beat [FRAMES];
+  int frame_pause_length [FRAMES];
+  int frame_gap [FRAMES];
+  int frame_b_delay [FRAMES];
+  logic [7:0] expect_mask [FRAMES];
+  logic [7:0] expect_flags [FRAMES];
+  bit accepted [FRAMES];
+  realtime header_time [FRAMES];
+  longint header_cycle [FRAMES];
+  bit completed [FRAMES];
+  bit may_drop [FRAMES];
+  bit may_abort [FRAMES];
+  int pending_frames [$];
+
+  // expected memory
+  int segment_count = 0;
+  int segment_kind [SEGMENTS];
+  int segment_fid [SEGMENTS];
+  longint unsigned segment_pa [SEGMENTS];
+  int segment_length [SEGMENTS];
+  int segment_offset [SEGMENTS];
+  bit segment_certain [SEGMENTS];
+  int frame_segment_first [FRAMES];
+  int frame_segment_count [FRAMES];
+
+  // host memory, one 32-byte line per entry
+  logic [255:0] memory_data [longint unsigned];
+  logic [31:0] memory_written [longint unsigned];
+  int line_owner [longint unsigned];
+
+  // bursts and translation requests not yet answered
+  bit burst_pending [int];
+  logic [75:0] request_pending [longint];
+
+  // revoked physical ranges
+  longint unsigned revoke_low [REVOKES];
+  longint unsigned revoke_high [REVOKES];
+  bit revoke_armed [REVOKES];
+  bit revoke_active [REVOKES];
+  realtime revoke_since [REVOKES];
+  int revoke_command [REVOKES];
+  int revoke_count = 0;
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 40) begin
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    end
+    if (failures == 200) begin
+      $display("BENCH FAIL too many failures, stopping");
+      $finish;
+    end
+  endfunction
+
+  function automatic logic [5:0] qp_hash(logic [23:0] qp);
+    return qp[5:0] ^ qp[11:6] ^ qp[17:12] ^ qp[23:18];
+  endfunction
+
+  // same mixing as the reference model's payload function
+  function automatic logic [7:0] payload_byte(int fid, int index);
+    logic [31:0] x;
+    x = 32'(fid) * 32'h9E3779B1 + 32'(index) * 32'h85EBCA77 + 32'h165667B1;
+    x = x ^ (x >> 15);
+    x = x * 32'h2C1B3C6D;
+    x = x ^ (x >> 12);
+    return x[7:0];
+  endfunction
+
+  function automatic int unsigned next_random(ref logic [31:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return int'(state & 32'h7FFFFFFF);
+  endfunction
+
+  function automatic bit percent(ref logic [31:0] state, int chance);
+    return (next_random(state) % 100) < chance;
+  endfunction
+
+  function automatic int between(ref logic [31:0] state, int low, int high);
+    if (high <= low) begin
+      return low;
+    end
+    return low + int'(next_random(state) % (high - low + 1));
+  endfunction
+
+  function automatic void note_activity();
+    last_activity = $realtime;
+  endfunction
+
+  // a frame reported OK has every byte written and acknowledged
+  function automatic void check_frame_written(int fid);
+    for (int s = frame_segment_first[fid]; s < frame_segment_first[fid] + frame_segment_count[fid]; s++) begin
+      for (int i = 0; i < segment_length[s]; i++) begin
+        longint unsigned address = segment_pa[s] + longint'(i);
+        longint unsigned line = address >> 5;
+        int lane = int'(address[4:0]);
+        if (!memory_written.exists(line) || !memory_written[line][lane]) begin
+          fail($sformatf("frame %0d completed OK before byte %0d at %h was written and acknowledged",
+                         fid, segment_offset[s] + i, address));
+          return;
+        end
+        if ((expect_flags[fid] & FLAG_SHARED) == 0
+            && memory_data[line][lane*8 +: 8] != payload_byte(fid, segment_offset[s] + i)) begin
+          fail($sformatf("frame %0d completed OK but byte %0d at %h holds %h", fid,
+                         segment_offset[s] + i, address, memory_data[line][lane*8 +: 8]));
+          return;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_revoked(longint unsigned line, logic [31:0] strobes);
+    longint unsigned address = line << 5;
+    if (strobes == 0) begin
+      return;
+    end
+    for (int r = 0; r < revoke_count; r++) begin
+      if (revoke_active[r] && address + 32 > revoke_low[r] && address < revoke_high[r]) begin
+        fail($sformatf("write to %h lands in memory revoked at %0.3f ns", address, revoke_since[r]));
+      end
+    end
+  endfunction
+
+  function automatic void activate_revokes(int command);
+    for (int r = 0; r < revoke_count; r++) begin
+      if (revoke_armed[r] && revoke_command[r] == command) begin
+        revoke_armed[r] = 0;
+        revoke_active[r] = 1;
+        revoke_since[r] = $realtime;
+      end
+    end
+  endfunction
+
+endpackage
