@@ -238,7 +238,10 @@ A new request starts only after ``csr_ack`` has fallen. Bits 1:0 of the address
 are ignored, as are bits 31:12. An address that names no register reads zero,
 and a write to it is acknowledged and has no effect. A request is not
 acknowledged while ``reg_clk`` or ``rx_clk`` logic is in reset. A request that
-is waiting when ``reg_rst_n`` falls is dropped.
+is high while ``reg_clk`` logic is in reset, including the three cycles of its
+synchronizer after ``reg_rst_n`` rises, is served once the reset ends, with the
+registers at their reset values. A command that had already passed to the
+``rx_clk`` side completes there.
 
 Register map
 ~~~~~~~~~~~~

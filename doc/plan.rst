@@ -376,9 +376,9 @@ reset            effect of this reset alone
                  its parked remainder are dropped, and its context is freed
                  only when both are gone. Admission stops until the host side
                  is out of reset. AXI outputs are low.
-``reg_rst_n``    The register port drops a waiting request and its registers
-                 return to zero. A command already passed to the ``rx_clk``
-                 side completes there.
+``reg_rst_n``    The register port's registers return to zero. A request
+                 that is high during the reset is served after it. A command
+                 already passed to the ``rx_clk`` side completes there.
 ================ ================================================================
 
 Both sides of each crossing FIFO leave reset only when both have seen the

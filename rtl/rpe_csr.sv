@@ -58,7 +58,6 @@ module rpe_csr
   localparam logic [9:0] ADDR_INV_CMD = 10'h00f;
 
   typedef enum logic [2:0] {
-    PORT_DROP,
     PORT_IDLE,
     PORT_CROSS,
     PORT_RELEASE,
@@ -165,21 +164,15 @@ module rpe_csr
   end
 
   // port handshake
-  // a request still high in the last reset cycle is dropped, and the port then
-  // waits for csr_req low before it serves the next one
+  // a request that is still high when the reset ends is served as a new one
   always_ff @(posedge reg_clk_i) begin
     if (reg_rst) begin
-      port_state <= csr_req ? PORT_DROP : PORT_IDLE;
+      port_state <= PORT_IDLE;
       xfer_req <= 1'b0;
       xfer_kind <= CMD_KEY;
       read_data <= '0;
     end else begin
       case (port_state)
-        PORT_DROP: begin
-          if (!csr_req) begin
-            port_state <= PORT_IDLE;
-          end
-        end
         PORT_IDLE: begin
           if (port_ready && cross_start) begin
             xfer_req <= 1'b1;
@@ -222,7 +215,7 @@ module rpe_csr
             port_state <= PORT_IDLE;
           end
         end
-        default: port_state <= PORT_DROP;
+        default: port_state <= PORT_IDLE;
       endcase
     end
   end

@@ -247,16 +247,18 @@ module rpe_csr_tb;
     bit acked;
     int issued;
 
-    // a request waiting through power-up reset is dropped
+    // a request held through power-up reset is served once the reset ends
     #1000;
     csr_req = 1'b1;
     csr_addr = ID;
     #60000;
+    if (csr_ack) fail("request acknowledged during reset");
     release_resets();
     repeat (20) @(negedge reg_clk);
-    if (csr_ack) fail("request held through reset was served");
+    if (!csr_ack) fail("request held through reset was not served");
+    if (csr_ack && csr_rdata != 32'h5250_4501) fail("request held through reset read the wrong value");
     csr_req = 1'b0;
-    repeat (2) @(negedge reg_clk);
+    repeat (4) @(negedge reg_clk);
 
     // read-only registers and decode
     check_read(ID, 32'h5250_4501);
@@ -360,7 +362,8 @@ module rpe_csr_tb;
     wait (!rx_rst);
     check_read(ID, 32'h5250_4501);
 
-    // reg reset alone in the middle of a command: the request is dropped and the command still ends
+    // reg reset alone in the middle of a command: the command still ends, and the request
+    // still high after the reset is served again
     done_delay = 200;
     issued = commands;
     fork
@@ -373,8 +376,8 @@ module rpe_csr_tb;
         reg_rst_n = 1'b1;
       end
     join
-    if (acked) fail("request across a reg reset was acknowledged");
-    if (commands - issued != 1 || dones + cut != commands) fail("command cut by a reg reset");
+    if (!acked) fail("request held across a reg reset was not served after it");
+    if (commands - issued != 2 || dones + cut != commands) fail("command cut by a reg reset");
     done_delay = 4;
     check_read(KEY_RKEY, 32'h0);
     check_read(KEY_ATTR, 32'h0);
