@@ -289,8 +289,17 @@ module rpe_axi_wr #(
     end
   end
 
+  // checks start at the first reset, since a random start state holds no real transfer
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge host_clk_i) begin
-    if (!host_rst) begin
+    if (host_rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge host_clk_i) begin
+    if (!host_rst && checks_armed) begin
       assert (!(response_valid && response_match == '0))
         else $error("write response with no open burst of its id");
       assert (!(fifo_rd_valid && write_pending == 4'd0 && !head_first && !rx_rst_h))

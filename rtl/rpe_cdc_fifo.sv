@@ -80,8 +80,17 @@ module rpe_cdc_fifo (
     end
   end
 
+  // checks start at the first reset, since a random start state holds no real transfer
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge wclk) begin
-    if (!wrst) begin
+    if (wrst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge wclk) begin
+    if (!wrst && checks_armed) begin
       assert (!(wr_en && (write_ptr - read_seen_next) == 6'd32))
         else $error("write into a full crossing fifo");
     end

@@ -503,8 +503,17 @@ module rpe_place
   end
 
   // a decision arrives exactly as its header leaves the line
+  // checks start at the first reset, since a random start state holds no real transfer
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
       assert (dec_valid == leave_head)
         else $error("decision out of step with the delay line");
       assert (!(aligned_flush && (part_beats != 8'(beat_take) || later_beats != 8'd0)))

@@ -59,8 +59,17 @@ module rpe_rsp_fifo #(
     end
   end
 
+  // checks start at the first reset, since a random start state holds no real transfer
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge wclk) begin
-    if (!wrst) begin
+    if (wrst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge wclk) begin
+    if (!wrst && checks_armed) begin
       assert (!(wr_en && full))
         else $error("write response lost on a full response fifo");
     end
