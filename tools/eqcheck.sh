@@ -1,0 +1,43 @@
+#!/bin/sh
+# usage: tools/eqcheck.sh WORK SYNTH RTL...
+set -e
+work=$1
+synth=$2
+shift 2
+platform=$FLOW_HOME/platforms/asap7
+rm -rf "$work"
+mkdir -p "$work/in"
+cp "$synth/rpe.v" "$work/in/rpe.v"
+cp -r "$synth/stages" "$work/in/stages"
+libs=""
+for lib in $platform/lib/NLDM/asap7sc7p5t_*_LVT_SS_*.lib* $platform/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib* \
+    $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_*.lib $platform/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_*.lib* \
+    $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib \
+    $platform/lib/NLDM/fakeram7_128x64.lib $platform/lib/NLDM/fakeregfile_32x46.lib; do
+  libs="$libs --lib $lib"
+done
+gatesyn ref --top rpe $libs -o "$work/in/ref.v" --findings "$work/in/ref.findings" "$@"
+liberty=$(ls $platform/lib/NLDM/asap7sc7p5t_*_LVT_SS_*.lib* $platform/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib* \
+  $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_*.lib $platform/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_*.lib* \
+  $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib \
+  $platform/lib/NLDM/fakeram7_128x64.lib $platform/lib/NLDM/fakeregfile_32x46.lib \
+  | sed "s/.*/'&'/" | paste -sd, -)
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/rpe.v', 'in/ref.v.boxes']
+verilog_design1_top: 'rpe'
+verilog_design2_top: 'rpe'
+liberty_files: [$liberty]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['rx_clk', 'host_clk', 'reg_clk', 'scan_clk']
+control_rule: off
+hints: ['in/stages']
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+budget_wall_s: 1800
+JOB
+cd "$work"
+eqcheck --config job.yaml

@@ -1,0 +1,14 @@
+# synthesis, layout, equivalence and simulation tools of the flow
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+EQUIVALENCE := eqcheck
+SIMULATOR := poppy
+
+RUN_SYNTHESIS = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3)
+RUN_LAYOUT = $(LAYOUT) -exit $(1)
+
+# equivalence of the synthesized netlist with the RTL
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real build
+# folder with its inputs one folder below
+EQUIVALENCE_DIR = $(realpath $(BUILD))/eqcheck
+RUN_EQUIVALENCE = tools/eqcheck.sh $(EQUIVALENCE_DIR) $(SYNTH_DIR) $(RTL)
