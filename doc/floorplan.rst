@@ -1,0 +1,199 @@
+Rhyolite-RPE floorplan and clocking
+===================================
+
+The block is a rectangle twice as wide as tall. The memories stand as walls on
+its north and south edges, in mirrored pairs whose pins face each other across
+a shared channel, and the logic fills the centre band between the walls. Data
+enters on the west edge, passes the key and translation checks between the two
+western walls, moves east along the delay line and the aligner, and leaves
+through the crossing FIFO column and the AXI master at the east edge. The
+figures below are those of the first layout of the full RTL (placement stage).
+
+Outline
+-------
+
+The core is sized from the synthesized cells and the macros, both taken from
+their LEF outlines, so that they fill 63% of it. The LEF outlines give the
+macros 29,027 um2, 849 um2 more than their Liberty areas.
+
+==================================== ===========================================
+figure                               value
+==================================== ===========================================
+standard cells (synthesis)           16,503 um2
+macros (38)                          29,027 um2
+core area at 63%                     72,270 um2
+height (sqrt(area / 2), in steps     190.08 um (88 steps)
+of 2.16 um)
+width (area / height, in steps of    380.16 um (220 steps)
+1.728 um)
+utilization at the floorplan         63.0% (cells and macros)
+utilization after placement          68.1% (cells, taps, buffers and macros)
+==================================== ===========================================
+
+The height step of 2.16 um is the least common multiple of the row height
+(0.27 um) and the M4 pitch (0.048 um), so that the pins of a macro that stands
+on the north wall lie on M4 tracks as they do on the south wall. The width step
+of 1.728 um is the least common multiple of the site width (0.054 um) and the
+period of the M7 track pattern (0.192 um). The die and the core are the same
+rectangle.
+
+Macros
+------
+
+Every fakeram has all its pins on its west edge on M4. A pair stands as a
+mirrored macro (MY) and an upright one (R0) with a pin channel of 6.03 um
+between them, so both pin columns open into one channel. Pairs stand back to
+back, and each wall is flush with the core edge. Macros are found by master
+name and instance name: the translation cache is every ``fakeram_256x128``
+under ``u_xlate``, the parking buffer every other ``fakeram_256x128``.
+
+====================== ======================= ============== ==================================
+group                  macros                  place          x range (um)
+====================== ======================= ============== ==================================
+translation cache      8 ``fakeram_256x128``   north wall     0 to 157.98, pins open south
+                       (16.72 x 84.0 um)
+key cache              12 ``fakeram7_128x64``  south wall,    0 to 118.48, pins open north
+                       (16.72 x 21.6 um)       two rows
+parking buffer         8 ``fakeram_256x128``   south wall     159.98 to 317.97, pins open north
+fault queue            2 ``fakeram_256x64``    north wall     198.00 to 237.47, pins open south
+                       (16.72 x 42.0 um)
+crossing FIFO          8 ``fakeregfile_32x46`` column         330.00 to 336.08, y 27.84 to
+                       (6.08 x 16.8 um)                       162.24, pins face west
+====================== ======================= ============== ==================================
+
+The parking buffer starts 2 um east of the translation cache's end, so no x
+position has 84 um macros on both walls. The fault queue starts a quarter of the
+way from the translation cache's end to the parking buffer's end, which leaves
+the north edge between them to the agent's pins. The FIFO column stands 12 um
+east of the parking buffer and is centred in height.
+
+Channels and keep-outs
+----------------------
+
+Rows are cut back 1 um from every macro edge, which keeps cells out of that
+halo and leaves a 4 um strip of rows in each pin channel for the hold buffers
+at the macro pins. Each row piece gets a tap cell at both ends.
+
+=========================================== ==============
+channel                                     size
+=========================================== ==============
+pin channel of a pair                       6.03 um wide
+centre band, west (key cache to             62.9 um tall
+translation cache)
+centre band, under the fault queue          64.1 um tall
+centre band, east of the fault queue        106.1 um tall
+south wall gap (key cache to parking        41.5 um wide
+buffer)
+FIFO column to parking buffer               12.0 um wide
+east strip (FIFO column to east edge)       44.1 um wide
+=========================================== ==============
+
+Pins
+----
+
+Pins on the west and east edges are on M4, pins on the north and south edges on
+M5, which passes over the macros. The registers next to each interface's ports
+(those that a port reaches through at most three gates) are held in a band of
+24 um along the pins' edge, so that each port's budget is spent on the wire to
+its pin.
+
+======== ========================================== ========================= ===================
+edge     ports                                      range (um)                port registers
+======== ========================================== ========================= ===================
+west     ``s_axis_*``                               y 45.2 to 104.1, between  347
+                                                    the macro walls
+north    ``xlt_*``, ``cpl_*``                       x 160.0 to 235.5          267
+east     ``m_axi_*``                                whole edge                462
+south    ``csr_*``, ``test_mode``, ``test_se``,     x 120.5 to 158.0, the     307
+         ``test_trig_*``                            gap in the south wall
+south    ``test_si[k]`` and ``test_so[k]``          pairs spread along the
+                                                    edge outside the gap
+south    clocks and resets                          below their controllers
+======== ========================================== ========================= ===================
+
+Routing and the M7 reservation
+------------------------------
+
+Signals route on M2 to M7 (M1 holds the cells' pins and rails), clock nets on
+M5 to M7. The top keeps every third M7 track for buses that cross the block, so
+the block's M7 has two track patterns, each with a pitch of 0.192 um, at
+x = 0.016 + 0.192k and x = 0.080 + 0.192k. The third pattern,
+x = 0.144 + 0.192k, holds nothing of the block.
+
+Power grid
+----------
+
+=========== ====================== ============ ===============================
+layer       width (um)             pitch (um)   use
+=========== ====================== ============ ===============================
+M1, M2      0.018                  0.54         rails along the rows
+M5          0.12                   5.4          straps, vertical
+M6          0.288                  5.4          straps, horizontal
+M7          0.032 (one track)      10.752       ground on the first kept pattern,
+                                                power on the second
+M8          1.6                    21.6         top grid, horizontal
+M9          1.6                    21.6         top grid, vertical, block pins
+=========== ====================== ============ ===============================
+
+M6 and M8 both run east to west, so they meet only through the M7 straps. Each
+M7 strap is one kept track wide, and its pitch is 56 periods of the track
+pattern, so every via stack from M6 to M8 stands on a kept track. The macros'
+supply pins are M4 bars across the whole macro, reached by their own M5 straps
+inside the macro outline, which join the core's M6 straps. Taps stand every
+25 um along each row (the limit is 30 um).
+
+Clocking
+--------
+
+Each fast domain is clocked through its controller and the register domain
+through its clock mux. After the first timing-driven placement each controller
+is held in a 10 um region at the centroid of its domain's flops, and its clock
+pin is moved on the south edge to below it. ``scan_clk`` enters 2 um beside
+``reg_clk``.
+
+============== ================ ================= ============== =========
+domain         controller       centroid (um)     clock pin      flops
+============== ================ ================= ============== =========
+``rx_clk``     ``u_occ_rx``     197.7, 100.7      ``rx_clk``     22,313
+``host_clk``   ``u_occ_host``   338.1, 99.7       ``host_clk``   2,565
+register       ``u_reg_mux``    110.0, 52.4       ``reg_clk``,   316
+                                                  ``scan_clk``
+============== ================ ================= ============== =========
+
+The controllers' own 14 flops run on the PLL clocks and stay plain.
+
+Scan
+----
+
+After the floorplan, every plain flop but the controllers' becomes the scan
+flop of the same size and flavour under the same name (``DFFHQNx*`` to
+``SDFHx*``, both storing the complement), with its enable on ``test_se``. After
+the first global placement the flops of each domain, found by walking its clock
+from the controller output, are cut into strips by x, one strip a chain. Each
+chain runs up the west half of its strip and down the east half, so both ends
+are near its pair of scan pins. A chain never ends on the first stage of a
+synchronizer. ``SDFH`` passes its complement, so data inverts at every flop of
+a chain.
+
+========== ======== ============ =================
+domain     flops    chains       flops per chain
+========== ======== ============ =================
+rx         22,313   77           290
+host       2,565    9            285
+register   316      2            158
+========== ======== ============ =================
+
+These 88 chains need ``SCAN_CHAINS`` = 88. At 300 flops a chain the domains
+need 75, 9 and 2, so the block needs at least 86 chains, and the spare ones
+shorten the longest chains.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds a placed layout to the figures of this
+document and to the settings of the flow: outline and utilization, keep-outs,
+the macro walls and their orientation, pin edges, routing layers, the reserved
+M7 tracks and the scan chains (one domain each, at most 300 flops, no end on a
+synchronizer's first stage, every scan flop on one chain). ``make
+check-floorplan-fails`` runs it on the same layout damaged in all these ways,
+and passes only if the check fails.

@@ -1,0 +1,122 @@
+source flow/setup.tcl
+load_stage 2_3_stitched $placement_mode
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock controllers
+# each controller is held in a small region at the centroid of its domain's flops, which the placer
+# would not find as it leaves clock nets out; its clock pin moves on the south edge to below it
+source flow/domains.tcl
+foreach {domain root} $clock_roots {
+  set places [lmap inst [domain_flops $root] { centre $inst }]
+  set x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / [llength $places]}]
+  lassign [dict get $controllers $domain] pin prefix
+  set half [expr {round($controller_box * $dbu / 2)}]
+  set region [odb::dbRegion_create $block $prefix]
+  odb::dbBox_create $region [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+  set group [odb::dbGroup_create $region $prefix]
+  foreach inst [$block getInsts] {
+    if {[string match $prefix.* [$inst getName]]} {
+      $group addInst $inst
+    }
+  }
+  set pin_x [expr {double($x) / $dbu}]
+  place_pin -pin_name $pin -layer $pin_layer_along -location [list $pin_x 0] -force_to_die_boundary
+  if {$domain eq "reg"} {
+    place_pin -pin_name scan_clk -layer $pin_layer_along -location [list [expr {$pin_x + 2}] 0] -force_to_die_boundary
+  }
+  puts [format "controller: %s at %.1f %.1f um" $prefix $pin_x [expr {double($y) / $dbu}]]
+}
+
+# port registers
+proc is_flop {inst} {
+  regexp {^(DFFH|SDFH)} [[$inst getMaster] getName]
+}
+
+proc is_logic {inst} {
+  expr {![[$inst getMaster] isBlock] && ![is_flop $inst]}
+}
+
+# registers whose data pin a port reaches through at most port_depth gates, and those that reach an
+# output port so
+proc port_registers {bterm} {
+  set found {}
+  set level [list [$bterm getNet]]
+  for {set depth 0} {$depth <= $::port_depth && [llength $level]} {incr depth} {
+    set next {}
+    foreach net $level {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+          if {[is_flop $inst] && $pin eq "D"} {
+            lappend found $inst
+          } elseif {[is_logic $inst]} {
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+            }
+          }
+        } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+          if {[is_flop $inst]} {
+            lappend found $inst
+          } elseif {[is_logic $inst]} {
+            foreach input [$inst getITerms] {
+              if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+            }
+          }
+        }
+      }
+    }
+    set level $next
+  }
+  return $found
+}
+
+set core [$block getCoreArea]
+set band [expr {round($port_band * $dbu)}]
+foreach {interface patterns} $port_interfaces {
+  set registers [dict create]
+  set xs {}
+  set ys {}
+  foreach pattern $patterns {
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]]} continue
+      set pin [$bterm getBBox]
+      lappend xs [$pin xMin] [$pin xMax]
+      lappend ys [$pin yMin] [$pin yMax]
+      foreach inst [port_registers $bterm] { dict set registers [$inst getName] $inst }
+    }
+  }
+  set x1 [tcl::mathfunc::min {*}$xs]
+  set x2 [tcl::mathfunc::max {*}$xs]
+  set y1 [tcl::mathfunc::min {*}$ys]
+  set y2 [tcl::mathfunc::max {*}$ys]
+  if {$x2 - $x1 < $y2 - $y1} {
+    set x1 [expr {$x1 <= [$core xMin] ? [$core xMin] : $x2 - $band}]
+    set x2 [expr {$x1 + $band}]
+  } else {
+    set y1 [expr {$y1 <= [$core yMin] ? [$core yMin] : $y2 - $band}]
+    set y2 [expr {$y1 + $band}]
+  }
+  set region [odb::dbRegion_create $block $interface]
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region $interface]
+  foreach inst [dict values $registers] { $group addInst $inst }
+  puts [format "ports: %s, %d registers in %.1f %.1f %.1f %.1f um" $interface [dict size $registers] \
+    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
+}
+
+# timing-driven placement from the stitched spread
+global_placement -timing_driven -incremental -density $density
+
+# design rules, with the tree of test_se, and setup against ideal clocks
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+save_stage 3_place

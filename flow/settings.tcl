@@ -1,0 +1,70 @@
+set threads 6
+
+# libraries
+set corner SS
+set base_flavour L
+set flavours {L SL R}
+set memories {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_32x46}
+set dont_use {*_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFASR* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# floorplan
+set utilization 0.63
+set aspect 0.5
+set halo 1.0
+set pin_channel 6.0
+set fifo_gap 12.0
+set east_strip 18.0
+set width_step 1.728
+set height_step 2.16
+
+# reserved M7 tracks
+# the top keeps every third M7 track for its own buses; the block uses the other two patterns
+set m7_pitch 0.064
+set m7_period 0.192
+set m7_kept {0.016 0.080}
+set m7_reserved 0.144
+
+# pins
+set pin_layer_across M4
+set pin_layer_along M5
+set pin_spacing 2
+
+# power grid
+set tap_distance 25
+set rail_width 0.018
+set strap_m5 {0.12 0.072 5.4 0.3}
+set strap_m6 {0.288 0.096 5.4 0.513}
+set strap_memory {0.12 0.072 5.4 1.0}
+set strap_m7_pitch 10.752
+set strap_top {1.6 2.0 21.6}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M5-M7
+set top_layer M7
+
+# scan
+# flops of these instances stay plain and off the chains
+set scan_exclude {u_occ_rx.* u_occ_host.*}
+set scan_flop {DFFHQNx(\d)_ASAP7_75t_(L|SL)}
+set scan_twin {SDFHx%s_ASAP7_75t_%s}
+set scan_enable test_se
+set chain_limit 300
+set clock_roots {rx u_occ_rx.u_leg_or host u_occ_host.u_leg_or reg u_reg_mux.u_or}
+set synchronizer_first {*sync*.stage\[0\]*}
+
+# clock controllers and their pins, by domain; scan_clk enters beside the register clock
+set controllers {rx {rx_clk u_occ_rx} host {host_clk u_occ_host} reg {reg_clk u_reg_mux}}
+
+# placement
+# capture times every fast path of func at full rate, and test_se as well, so placement optimizes in it
+set density 0.68
+set placement_mode capture
+set controller_box 10.0
+
+# port registers
+# the registers next to each interface's ports are held in a band along its edge, so that a port's
+# budget is spent on the wire to its pin and not across the core
+set port_band 24.0
+set port_depth 3
+set port_interfaces {ingress {s_axis_*} agent {xlt_* cpl_*} host {m_axi_*} register {csr_*}}

@@ -1,0 +1,42 @@
+source flow/settings.tcl
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+file mkdir $build
+
+set_thread_count $threads
+
+# libraries
+foreach flavour $flavours {
+  set vt [dict get {L LVT SL SLVT R RVT} $flavour]
+  foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{SEQ,INVBUF,SIMPLE,AO,OA}_${vt}_${corner}_*.lib*]] {
+    read_liberty $file
+  }
+}
+foreach memory $memories {
+  read_liberty $platform/lib/NLDM/$memory.lib
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour $flavours {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach memory $memories {
+  read_lef $platform/lef/$memory.lef
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  write_def $build/$name.def
+}
+
+proc load_stage {name {stage_mode ""}} {
+  global build mode platform dont_use signal_layers clock_layers
+  if {$stage_mode ne ""} { set mode $stage_mode }
+  read_db $build/$name.odb
+  read_sdc constraints/$mode.sdc
+  source $platform/setRC.tcl
+  set_dont_use $dont_use
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
