@@ -13,11 +13,11 @@ verilator --binary --timing -j 2 -Wno-fatal --top-module rpe_csr_tb -Mdir "$out/
 tail -n 3 "$out/verilator.log"
 
 # simulator
-(cd "$out" && poppy sim --top rpe_csr_tb --threads 1 --build-threads 2 $sources) > "$out/poppy.log" 2>&1 || true
-tail -n 3 "$out/poppy.log"
+"$root/tools/simulate.sh" "$out" rpe_csr_tb $sources
+tail -n 3 "$out/simulator.log"
 
 status=0
-for log in verilator poppy; do
+for log in verilator simulator; do
   if ! grep -q "^BENCH PASS" "$out/$log.log" || grep -q "BENCH FAIL" "$out/$log.log"; then
     echo "rpe_csr bench failed in $log, see build/csr/$log.log"
     status=1

@@ -15,11 +15,11 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
 tail -n 3 "$out/verilator.log"
 
 # simulator
-(cd "$out" && poppy sim --top rpe_occ_tb --threads 1 --build-threads 2 $sources $cell_models) > "$out/poppy.log" 2>&1 || true
-tail -n 3 "$out/poppy.log"
+"$root/tools/simulate.sh" "$out" rpe_occ_tb $sources $cell_models
+tail -n 3 "$out/simulator.log"
 
 status=0
-for log in verilator poppy; do
+for log in verilator simulator; do
   if ! grep -q "^BENCH PASS" "$out/$log.log" || grep -q "BENCH FAIL" "$out/$log.log"; then
     echo "rpe_occ bench failed in $log, see build/occ/$log.log"
     status=1
