@@ -10,6 +10,7 @@ set_case_analysis 1 [get_ports test_mode]
 # each controller passes only its pll clock once test_se has fallen, and the register domain runs on
 # scan_clk; the scan leg's enable follows the free test_se, so the unused legs are cut at their merge
 set_case_analysis 0 [get_pins {u_occ_rx.u_leg_or/B u_occ_host.u_leg_or/B u_reg_mux.u_or/A}]
+set_case_analysis 0 [get_pins {u_occ_rx.u_flop_mux.u_or/B u_occ_host.u_flop_mux.u_or/B}]
 
 source $constraints/ports.sdc
 source /opt/signoff/sdc.tcl

@@ -9,6 +9,7 @@ set_case_analysis 0 [get_ports {test_mode test_se}]
 # the scan leg of each controller and of the register clock mux is cut at its merge, so that the pll
 # clocks and reg_clk alone reach the flops, whatever the timer makes of a held clock gate
 set_case_analysis 0 [get_pins {u_occ_rx.u_leg_or/B u_occ_host.u_leg_or/B u_reg_mux.u_or/B}]
+set_case_analysis 0 [get_pins {u_occ_rx.u_flop_mux.u_or/B u_occ_host.u_flop_mux.u_or/B}]
 
 source $constraints/ports.sdc
 source /opt/signoff/sdc.tcl

@@ -9,6 +9,7 @@ set_case_analysis 1 [get_ports {test_mode test_se}]
 # every flop shifts on scan_clk; the pll legs are cut at their merge because the pulse counter that
 # closes them is cleared through a synchronizer, which the timer can't follow
 set_case_analysis 0 [get_pins {u_occ_rx.u_leg_or/A u_occ_host.u_leg_or/A u_reg_mux.u_or/A}]
+set_case_analysis 0 [get_pins {u_occ_rx.u_flop_mux.u_or/A u_occ_host.u_flop_mux.u_or/A}]
 
 source $constraints/ports.sdc
 source /opt/signoff/sdc.tcl

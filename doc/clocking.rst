@@ -38,9 +38,11 @@ is held at zero and the edge detector ``trig_seen`` follows the synchronized
 trigger, so a trigger that rose during shift starts nothing.
 
 The controller's own flops (``u_shift_sync``, ``u_trig_sync``, ``trig_seen``
-and ``pulses``) are clocked by ``pll_clk`` in every mode and are left off the
-scan chains. They need no reset, because ``pulses`` empties itself within two
-``pll_clk`` cycles and is reloaded only by a trigger edge seen while
+and ``pulses``) are clocked through a small glitch-free mux (``u_flop_mux``)
+that selects ``scan_clk`` while the scan leg is enabled and ``pll_clk``
+otherwise, so in shift they run on ``scan_clk`` like every other flop. They are
+left off the scan chains and need no reset, because ``pulses`` empties itself
+within two cycles and is reloaded only by a trigger edge seen while
 ``test_se`` is low.
 
 The tester must keep these rules:
@@ -86,12 +88,15 @@ mode        ``set_case_analysis 0``           clock left at the output
 =========== ================================= ===================================
 ``func``    ``u_occ_rx/u_leg_or/B``           ``rx_clk``
             ``u_occ_host/u_leg_or/B``         ``host_clk``
+            ``u_occ_*/u_flop_mux/u_or/B``     ``rx_clk``, ``host_clk``
             ``u_reg_mux/u_or/B``              ``reg_clk``
 ``shift``   ``u_occ_rx/u_leg_or/A``           ``scan_clk``
             ``u_occ_host/u_leg_or/A``         ``scan_clk``
+            ``u_occ_*/u_flop_mux/u_or/A``     ``scan_clk``
             ``u_reg_mux/u_or/A``              ``scan_clk``
 ``capture`` ``u_occ_rx/u_leg_or/B``           ``rx_clk``
             ``u_occ_host/u_leg_or/B``         ``host_clk``
+            ``u_occ_*/u_flop_mux/u_or/B``     ``rx_clk``, ``host_clk``
             ``u_reg_mux/u_or/A``              ``scan_clk``
 =========== ================================= ===================================
 

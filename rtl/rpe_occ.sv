@@ -7,6 +7,7 @@ module rpe_occ (
   output logic clk_out
 );
 
+  logic       flop_clk;
   logic       shift_sync;
   logic       trig_sync;
   logic       trig_seen;
@@ -16,22 +17,35 @@ module rpe_occ (
   logic       pll_leg;
   logic       scan_leg;
 
+  // leg enables
+  assign pll_enable = ~test_mode | pulses[0];
+  assign scan_enable = test_mode & test_se;
+
+  // own flops
+  // they run on scan_clk in shift like every other flop, and on the pll clock otherwise
+  rpe_clock_mux u_flop_mux (
+    .clk0    (pll_clk),
+    .clk1    (scan_clk),
+    .sel     (scan_enable),
+    .clk_out (flop_clk)
+  );
+
   // shift enable and trigger into the pll domain
   rpe_sync u_shift_sync (
-    .clk (pll_clk),
+    .clk (flop_clk),
     .d   (test_se),
     .q   (shift_sync)
   );
 
   rpe_sync u_trig_sync (
-    .clk (pll_clk),
+    .clk (flop_clk),
     .d   (trig),
     .q   (trig_sync)
   );
 
   // pulse counter
   // a trigger that rose during shift is absorbed by trig_seen and starts nothing
-  always_ff @(posedge pll_clk) begin
+  always_ff @(posedge flop_clk) begin
     trig_seen <= trig_sync;
     if (shift_sync) begin
       pulses <= 2'b00;
@@ -41,10 +55,6 @@ module rpe_occ (
       pulses <= {1'b0, pulses[1]};
     end
   end
-
-  // leg enables
-  assign pll_enable = ~test_mode | pulses[0];
-  assign scan_enable = test_mode & test_se;
 
   // legs and merge
   // each gate opens only while its own clock is low, and the two enables are

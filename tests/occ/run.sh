@@ -5,7 +5,7 @@ out="$root/build/occ"
 cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
 mkdir -p "$out"
 
-sources="$root/rtl/rpe_sync.sv $root/rtl/rpe_clock_gate.sv $root/rtl/rpe_occ.sv $root/tests/occ/rpe_occ_tb.sv"
+sources="$root/rtl/rpe_sync.sv $root/rtl/rpe_clock_gate.sv $root/rtl/rpe_clock_mux.sv $root/rtl/rpe_occ.sv $root/tests/occ/rpe_occ_tb.sv"
 cell_models="$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 
 # verilator
