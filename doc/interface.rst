@@ -13,9 +13,10 @@ name           value   meaning
 ============== ======= ========================================================
 ``CONTEXTS``   32      frame contexts in flight, set from trial synthesis
                        (accepted range 8 to 40)
-``SCAN_CHAINS`` 64     scan chains in all domains, the width of ``test_si`` and
+``SCAN_CHAINS`` 86     scan chains in all domains, the width of ``test_si`` and
                        ``test_so``, fixed from the flop counts of the first
-                       synthesis
+                       synthesis (75 ``rx_clk``, 9 ``host_clk`` and 2
+                       ``reg_clk`` chains of at most 300 flops)
 ============== ======= ========================================================
 
 Clocks and resets
