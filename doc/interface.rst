@@ -13,10 +13,11 @@ name           value   meaning
 ============== ======= ========================================================
 ``CONTEXTS``   32      frame contexts in flight, set from trial synthesis
                        (accepted range 8 to 40)
-``SCAN_CHAINS`` 86     scan chains in all domains, the width of ``test_si`` and
-                       ``test_so``, fixed from the flop counts of the first
-                       synthesis (75 ``rx_clk``, 9 ``host_clk`` and 2
-                       ``reg_clk`` chains of at most 300 flops)
+``SCAN_CHAINS`` 90     scan chains in all domains, the width of ``test_si`` and
+                       ``test_so``, fixed from the flop counts of the trial
+                       synthesis (76 ``rx_clk``, 9 ``host_clk`` and 2
+                       ``reg_clk`` chains of at most 300 flops, and three
+                       spare)
 ============== ======= ========================================================
 
 Clocks and resets

@@ -1,6 +1,6 @@
 module rpe #(
   parameter int CONTEXTS = 32,
-  parameter int SCAN_CHAINS = 86
+  parameter int SCAN_CHAINS = 90
 ) (
   // clocks and resets
   input  logic                   rx_clk,

@@ -50,8 +50,8 @@ module rpe_tb;
   logic [31:0] csr_rdata;
   logic test_mode = 1'b0;
   logic test_se = 1'b0;
-  logic [85:0] test_si = '0;
-  logic [85:0] test_so;
+  logic [89:0] test_si = '0;
+  logic [89:0] test_so;
   logic test_trig_rx = 1'b0;
   logic test_trig_host = 1'b0;
 
