@@ -1,14 +1,26 @@
 #!/bin/sh
-# usage: tools/eqcheck.sh WORK SYNTH RTL...
+# usage: tools/eqcheck.sh WORK NETLIST STAGES RTL...
+# a netlist with stitched chains is compared in functional mode, without the scan outputs
 set -e
 work=$1
-synth=$2
-shift 2
+netlist=$2
+stages=$3
+shift 3
 platform=$FLOW_HOME/platforms/asap7
 rm -rf "$work"
 mkdir -p "$work/in"
-cp "$synth/rpe.v" "$work/in/rpe.v"
-cp -r "$synth/stages" "$work/in/stages"
+scan=no
+if grep -q "assign test_so\[" "$netlist"; then
+  scan=yes
+fi
+python3 scripts/netlist_for_proof.py "$netlist" "$work/in/rpe.v" $scan
+cp -r "$stages" "$work/in/stages"
+remove=""
+constants=""
+if [ $scan = yes ]; then
+  remove="--remove-port test_so"
+  constants="constants: {test_se: 0, test_mode: 0}"
+fi
 libs=""
 for lib in $platform/lib/NLDM/asap7sc7p5t_*_LVT_SS_*.lib* $platform/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib* \
     $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_*.lib $platform/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_*.lib* \
@@ -16,7 +28,7 @@ for lib in $platform/lib/NLDM/asap7sc7p5t_*_LVT_SS_*.lib* $platform/lib/NLDM/asa
     $platform/lib/NLDM/fakeram7_128x64.lib $platform/lib/NLDM/fakeregfile_32x46.lib; do
   libs="$libs --lib $lib"
 done
-gatesyn ref --top rpe $libs -o "$work/in/ref.v" --findings "$work/in/ref.findings" "$@"
+gatesyn ref --top rpe $libs $remove -o "$work/in/ref.v" --findings "$work/in/ref.findings" "$@"
 liberty=$(ls $platform/lib/NLDM/asap7sc7p5t_*_LVT_SS_*.lib* $platform/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib* \
   $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_*.lib $platform/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_*.lib* \
   $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib \
@@ -38,6 +50,7 @@ hints: ['in/stages']
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 budget_wall_s: 1800
+$constants
 JOB
 cd "$work"
 eqcheck --config job.yaml

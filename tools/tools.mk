@@ -11,4 +11,4 @@ RUN_LAYOUT = $(LAYOUT) -exit $(1)
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real build
 # folder with its inputs one folder below
 EQUIVALENCE_DIR = $(realpath $(BUILD))/eqcheck
-RUN_EQUIVALENCE = tools/eqcheck.sh $(EQUIVALENCE_DIR) $(SYNTH_DIR) $(RTL)
+RUN_EQUIVALENCE = tools/eqcheck.sh $(EQUIVALENCE_DIR)/$(1) $(2) $(SYNTH_DIR)/stages $(RTL)
