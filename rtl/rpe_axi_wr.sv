@@ -37,10 +37,15 @@ module rpe_axi_wr #(
   // write responses on rx_clk
   output logic             rsp_valid,
   output logic [CTX_W-1:0] rsp_ctx,
-  output logic             rsp_err
+  output logic             rsp_err,
+
+  // bursts issued before the last rx reset still open, on rx_clk
+  output logic             old_open
 );
 
   localparam int OPEN = 64;
+  localparam int GROUP = 8;
+  localparam int GROUPS = OPEN / GROUP;
 
   // crossing fifo entry
   localparam int ENTRY_STRB = 256;
@@ -128,7 +133,12 @@ module rpe_axi_wr #(
         wstrb <= push_strb;
         wlast <= beat_last;
       end
-    end else if (beat_push) begin
+    end
+  end
+
+  // the skids load whenever they are empty, which keeps the slave's ready off their enables
+  always_ff @(posedge host_clk_i) begin
+    if (!write_skid_valid) begin
       skid_data <= push_data;
       skid_strb <= push_strb;
       skid_last <= beat_last;
@@ -180,45 +190,112 @@ module rpe_axi_wr #(
   end
 
   always_ff @(posedge host_clk_i) begin
-    if (!address_take && burst_start) begin
+    if (!address_skid_valid) begin
       address_skid_addr <= head_addr;
       address_skid_len <= head_len;
       address_skid_id <= head_id;
     end
   end
 
-  // open bursts, in issue order around a ring
+  // open bursts, chained per id from the oldest to the youngest
   logic [OPEN-1:0]  open_valid;
   logic [OPEN-1:0]  open_stale;
+  logic [OPEN-1:0]  open_oldest;
+  logic [OPEN-1:0]  open_youngest;
+  logic [OPEN-1:0]  open_linked;
   logic [5:0]       open_id [OPEN];
   logic [CTX_W-1:0] open_ctx [OPEN];
-  logic [5:0]       tail;
-  logic [OPEN-1:0]  tail_onward;
+  logic [5:0]       open_next [OPEN];
+  logic [OPEN-1:0]  open_take;
   logic [OPEN-1:0]  open_clear;
-  logic [OPEN-1:0]  open_valid_next;
-  logic [5:0]       tail_next;
+  logic [OPEN-1:0]  same_id_youngest;
+  logic [OPEN-1:0]  spare_free;
+  logic [5:0]       spare_slot;
+  logic             spare_valid;
+  logic [5:0]       spare_slot_next;
+  logic             spare_valid_next;
 
-  assign tail_next = tail + 6'(burst_start);
-  assign open_valid_next = (open_valid & ~open_clear) | ({{(OPEN-1){1'b0}}, burst_start} << tail);
+  // oldest burst of each id
+  // the burst answered at the last edge hands the oldest place of its id to its successor through a bypass, so a response in every cycle finds its burst
+  logic [OPEN-1:0]  answered;
+  logic [5:0]       successor;
+  logic             successor_valid;
+  logic [OPEN-1:0]  oldest_now;
+  logic             response_take;
+  logic [OPEN-1:0]  response_match;
+  logic [GROUPS-1:0]       response_keep;
+  logic [GROUPS*CTX_W-1:0] response_ctx;
+
+  always_comb begin
+    successor = '0;
+    successor_valid = 1'b0;
+    for (int slot = 0; slot < OPEN; slot++) begin
+      successor = successor | (open_next[slot] & {6{answered[slot]}});
+      successor_valid = successor_valid | (answered[slot] & open_linked[slot]);
+    end
+    for (int slot = 0; slot < OPEN; slot++) begin
+      oldest_now[slot] = open_oldest[slot] | (successor_valid && successor == 6'(slot));
+    end
+  end
+
+  assign slot_free = spare_valid;
+
+  always_comb begin
+    for (int slot = 0; slot < OPEN; slot++) begin
+      open_take[slot] = burst_start && spare_slot == 6'(slot);
+      same_id_youngest[slot] = open_valid[slot] && open_youngest[slot] && open_id[slot] == head_id;
+    end
+  end
+
+  // free slots are searched in the table of the previous edge, with and without the slot on offer, so that
+  // the issue decision only picks between the two; a slot freed by a response is offered one cycle later
+  logic [OPEN-1:0] other_free;
+  logic [5:0]      other_slot;
+  logic [5:0]      any_slot;
+
+  assign spare_free = ~open_valid;
+  assign other_free = spare_free & ~(OPEN'(1) << spare_slot);
+
+  always_comb begin
+    other_slot = '0;
+    any_slot = '0;
+    for (int slot = OPEN - 1; slot >= 0; slot--) begin
+      if (other_free[slot]) begin
+        other_slot = 6'(slot);
+      end
+      if (spare_free[slot]) begin
+        any_slot = 6'(slot);
+      end
+    end
+  end
+
+  always_comb begin
+    if (burst_start) begin
+      spare_slot_next = other_slot;
+      spare_valid_next = other_free != '0;
+    end else if (!spare_valid) begin
+      spare_slot_next = any_slot;
+      spare_valid_next = spare_free != '0;
+    end else begin
+      spare_slot_next = spare_slot;
+      spare_valid_next = 1'b1;
+    end
+  end
 
   always_ff @(posedge host_clk_i) begin
     if (host_rst) begin
       open_valid <= '0;
       open_stale <= '0;
-      tail <= '0;
-      tail_onward <= '1;
-      slot_free <= 1'b1;
+      spare_slot <= '0;
+      spare_valid <= 1'b1;
     end else begin
-      open_valid <= open_valid_next;
-      tail <= tail_next;
-      slot_free <= ~open_valid_next[tail_next];
-      if (burst_start) begin
-        tail_onward <= (tail == 6'd63) ? '1 : tail_onward << 1;
-      end
+      open_valid <= (open_valid & ~open_clear) | open_take;
+      spare_slot <= spare_slot_next;
+      spare_valid <= spare_valid_next;
       for (int slot = 0; slot < OPEN; slot++) begin
         if (rx_rst_h) begin
           open_stale[slot] <= 1'b1;
-        end else if (burst_start && tail == 6'(slot)) begin
+        end else if (open_take[slot]) begin
           open_stale[slot] <= 1'b0;
         end
       end
@@ -226,68 +303,59 @@ module rpe_axi_wr #(
   end
 
   always_ff @(posedge host_clk_i) begin
-    if (burst_start) begin
-      open_id[tail] <= head_id;
-      open_ctx[tail] <= head_ctx;
+    for (int slot = 0; slot < OPEN; slot++) begin
+      open_oldest[slot] <= open_take[slot] ? same_id_youngest == '0 : oldest_now[slot];
+      if (open_take[slot]) begin
+        open_youngest[slot] <= 1'b1;
+        open_linked[slot] <= 1'b0;
+        open_id[slot] <= head_id;
+        open_ctx[slot] <= head_ctx;
+      end else if (burst_start && same_id_youngest[slot]) begin
+        open_youngest[slot] <= 1'b0;
+        open_linked[slot] <= 1'b1;
+        open_next[slot] <= spare_slot;
+      end
     end
   end
 
   // write responses
-  logic             response_valid;
-  logic [5:0]       response_id;
-  logic             response_err;
-  logic [OPEN-1:0]  response_match;
-  logic [OPEN-1:0]  match_onward;
-  logic [OPEN-1:0]  match_search;
-  logic             match_seen;
-  logic [OPEN-1:0]  chosen;
-  logic             chosen_valid;
-  logic             chosen_err;
-  logic [CTX_W-1:0] chosen_ctx;
-  logic             chosen_stale;
+  assign response_take = bvalid & bready;
 
-  always_ff @(posedge host_clk_i) begin
-    if (host_rst) begin
-      response_valid <= 1'b0;
-    end else begin
-      response_valid <= bvalid & bready;
-    end
-    response_id <= bid;
-    response_err <= bresp != 2'b00;
-  end
-
-  // the oldest open burst of an id is its first match counting from the tail
   always_comb begin
+    response_keep = '0;
+    response_ctx = '0;
     for (int slot = 0; slot < OPEN; slot++) begin
-      response_match[slot] = response_valid && open_valid[slot] && open_id[slot] == response_id;
+      response_match[slot] = open_valid[slot] && oldest_now[slot] && open_id[slot] == bid;
+      response_keep[slot / GROUP] |= response_match[slot] & ~open_stale[slot];
+      response_ctx[slot / GROUP * CTX_W +: CTX_W] |= open_ctx[slot] & {CTX_W{response_match[slot]}};
     end
-    match_onward = response_match & tail_onward;
-    match_search = (match_onward != '0) ? match_onward : response_match;
-    match_seen = 1'b0;
-    for (int slot = 0; slot < OPEN; slot++) begin
-      open_clear[slot] = match_search[slot] & ~match_seen;
-      match_seen = match_seen | match_search[slot];
-    end
+    open_clear = response_match & {OPEN{response_take}};
   end
 
   always_ff @(posedge host_clk_i) begin
     if (host_rst) begin
-      chosen_valid <= 1'b0;
+      answered <= '0;
     end else begin
-      chosen_valid <= response_match != '0;
+      answered <= open_clear;
     end
-    chosen <= open_clear;
-    chosen_err <= response_err;
   end
 
-  always_comb begin
-    chosen_ctx = '0;
-    chosen_stale = 1'b0;
-    for (int slot = 0; slot < OPEN; slot++) begin
-      chosen_ctx = chosen_ctx | (open_ctx[slot] & {CTX_W{chosen[slot]}});
-      chosen_stale = chosen_stale | (open_stale[slot] & chosen[slot]);
+  // bursts issued before the last rx reset and not yet answered
+  logic old_pending;
+
+  always_ff @(posedge host_clk_i) begin
+    if (host_rst) begin
+      old_pending <= 1'b0;
+    end else begin
+      old_pending <= rx_rst_h || (open_valid & open_stale) != '0;
     end
   end
+
+  rpe_sync u_old_sync (
+    .clk (rx_clk_i),
+    .d   (old_pending),
+    .q   (old_open)
+  );
 
   // checks start at the first reset, since a random start state holds no real transfer
   bit checks_armed = 1'b0;
@@ -300,23 +368,31 @@ module rpe_axi_wr #(
 
   always_ff @(posedge host_clk_i) begin
     if (!host_rst && checks_armed) begin
-      assert (!(response_valid && response_match == '0))
+      assert (!(response_take && response_match == '0))
         else $error("write response with no open burst of its id");
+      assert ($onehot0(response_match))
+        else $error("write response matches more than one open burst");
       assert (!(fifo_rd_valid && write_pending == 4'd0 && !head_first && !rx_rst_h))
         else $error("crossing fifo head is not the first beat of a burst");
     end
   end
 
   // response crossing to rx
-  rpe_rsp_fifo #(.WIDTH(CTX_W + 1)) u_rsp_fifo (
+  // a response is written at its own handshake edge as one partial match for each group of open bursts; the
+  // rx side joins the groups in the crossing, which is bounded to one rx_clk period, and drops a response
+  // whose burst was stale or unknown
+  rpe_rsp_fifo #(.WIDTH(CTX_W), .PARTS(GROUPS)) u_rsp_fifo (
     .wclk     (host_clk_i),
     .wrst     (host_rst | rx_rst_h),
-    .wr_en    (chosen_valid & ~chosen_stale),
-    .wr_data  ({chosen_err, chosen_ctx}),
+    .wr_en    (response_take),
+    .wr_err   (bresp != 2'b00),
+    .wr_keep  (response_keep),
+    .wr_data  (response_ctx),
     .rclk     (rx_clk_i),
     .rrst     (rx_rst | host_rst_r),
     .rd_valid (rsp_valid),
-    .rd_data  ({rsp_err, rsp_ctx})
+    .rd_err   (rsp_err),
+    .rd_data  (rsp_ctx)
   );
 
 endmodule

@@ -378,6 +378,10 @@ module rpe_place
   logic       write_aborted;
   logic       beat_write;
   logic       writes_done;
+  logic       credit_extra;
+  logic [7:0] balance_held;
+  logic [7:0] balance_up;
+  logic [7:0] balance_down;
   logic [7:0] balance_now;
   logic       credit_release;
   logic       burst_first;
@@ -388,7 +392,6 @@ module rpe_place
   logic       burst_last;
 
   assign beat_take = aligned_beat && part_beats != 8'd0;
-  assign write_aborted = ctx_aborted[write_ctx];
   assign beat_write = beat_take & ~write_aborted;
   assign burst_first = burst_left == 4'd0;
   assign part_left = part_beats - 8'd1;
@@ -409,8 +412,39 @@ module rpe_place
 
   // credits go back as soon as the frame can no longer use them, because a parked or dropped frame longer than the fifo would otherwise stall admission
   assign writes_done = part_beats == 8'd0 || (part_beats == 8'd1 && beat_take && later_beats == 8'd0);
-  assign balance_now = credit_balance + 8'(aligned_payload) - 8'(beat_write);
   assign credit_release = aligned_flush | writes_done | write_aborted;
+
+  // the page-crossing credit joins the balance one cycle after the header, when the balance is exactly one
+  assign balance_held = credit_extra ? 8'd2 : credit_balance;
+  assign balance_up = credit_extra ? 8'd3 : credit_balance + 8'd1;
+  assign balance_down = credit_extra ? 8'd1 : credit_balance - 8'd1;
+
+  always_comb begin
+    balance_now = balance_held;
+    if (aligned_payload && !beat_write) begin
+      balance_now = balance_up;
+    end else if (!aligned_payload && beat_write) begin
+      balance_now = balance_down;
+    end
+  end
+
+  // the abort flag is registered here to keep the context file's wire off the credit logic; the cycle of delay is
+  // safe because a context is aborted only while the host reset holds the crossing fifo in reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_aborted <= 1'b0;
+    end else begin
+      write_aborted <= ctx_aborted[aligned_head ? frame_ctx : write_ctx];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_extra <= 1'b0;
+    end else begin
+      credit_extra <= aligned_head & extra_credit;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -425,7 +459,7 @@ module rpe_place
       part_beats <= first_beats;
       later_beats <= second_beats;
       burst_left <= '0;
-      credit_balance <= 8'd1 + 8'(extra_credit);
+      credit_balance <= 8'd1;
       write_ctx <= frame_ctx;
       write_awid <= frame_awid;
       write_event <= frame_action != ACT_PARK_ALL;
@@ -449,6 +483,7 @@ module rpe_place
     end
   end
 
+  // a part never crosses a 2 MB page, since the next page starts a new part, so the count stops at address bit 20
   always_ff @(posedge clk) begin
     if (aligned_head) begin
       beat_addr <= frame_pa[63:5];
@@ -457,7 +492,7 @@ module rpe_place
       if (part_beats == 8'd1) begin
         beat_addr <= {later_ppn, 7'd0};
       end else begin
-        beat_addr <= beat_addr + 59'd1;
+        beat_addr[15:0] <= beat_addr[15:0] + 16'd1;
       end
     end
   end
@@ -516,6 +551,8 @@ module rpe_place
     if (!rst && checks_armed) begin
       assert (dec_valid == leave_head)
         else $error("decision out of step with the delay line");
+      assert (!(beat_take && part_beats != 8'd1 && beat_addr[15:0] == 16'hffff))
+        else $error("part runs past a 2 MB page");
       assert (!(aligned_flush && (part_beats != 8'(beat_take) || later_beats != 8'd0)))
         else $error("frame ended with %0d host beats of its parts missing", part_beats + later_beats);
     end

@@ -89,6 +89,7 @@ module host_tb;
   logic                rsp_valid;
   logic [CTX_W-1:0]    rsp_ctx;
   logic                rsp_err;
+  logic                old_open;
 
   rpe_place #(.CONTEXTS(CONTEXTS)) u_place (
     .clk (rx_clk), .rst (rx_rst), .test_se (1'b0),
@@ -110,7 +111,7 @@ module host_tb;
     .fifo_rd_en, .fifo_rd_data, .fifo_rd_valid,
     .awid, .awaddr, .awlen, .awsize, .awburst, .awcache, .awprot, .awvalid, .awready,
     .wdata, .wstrb, .wlast, .wvalid, .wready, .bid, .bresp, .bvalid, .bready,
-    .rsp_valid, .rsp_ctx, .rsp_err
+    .rsp_valid, .rsp_ctx, .rsp_err, .old_open
   );
 
   // frames
@@ -160,6 +161,12 @@ module host_tb;
   int       latency_max = 0;
   int       latency_count = 0;
   int       probe_edge[$];
+  realtime  answer_time[$];
+  realtime  answer_latency_min = 1.0e9;
+  realtime  answer_latency_max = 0.0;
+  realtime  answer_latency_sum = 0.0;
+  int       answer_count = 0;
+  bit       answer_hold = 0;
 
   function automatic byte payload_byte(int seed, int offset);
     return byte'((seed * 131 + offset * 7 + (offset >> 8) * 13) & 8'hff);
@@ -298,6 +305,16 @@ module host_tb;
       end
       if (placed_valid) placed_seen.push_back(int'(placed_ctx));
       if (rsp_valid) begin
+        realtime latency;
+        if (answer_time.size() == 0) begin
+          fail("response on the rx side without a write response");
+        end else begin
+          latency = ($realtime - 678.0 - answer_time.pop_front()) / 678.0;
+          answer_count++;
+          answer_latency_sum += latency;
+          if (latency < answer_latency_min) answer_latency_min = latency;
+          if (latency > answer_latency_max) answer_latency_max = latency;
+        end
         rsp_per_ctx[rsp_ctx]++;
         if (rsp_err) errs_per_ctx[rsp_ctx]++;
       end
@@ -387,6 +404,9 @@ module host_tb;
           responses.push_back(r);
         end
       end
+      if (bvalid && bready) begin
+        answer_time.push_back($realtime);
+      end
       if (bvalid) begin
         bvalid <= 1'b0;
       end
@@ -397,7 +417,7 @@ module host_tb;
           bit older;
           older = 0;
           for (int j = 0; j < i; j++) if (responses[j].id == responses[i].id) older = 1;
-          if (!older && responses[i].ready <= host_cycle && $urandom_range(3) == 0) pick = i;
+          if (!older && !answer_hold && responses[i].ready <= host_cycle && $urandom_range(3) == 0) pick = i;
         end
         if (pick >= 0 && bready) begin
           bvalid <= 1'b1;
@@ -504,6 +524,7 @@ module host_tb;
     repeat (4) @(posedge rx_clk);
     rx_rst = 1'b0;
     repeat (10) @(posedge rx_clk);
+    if (old_open !== 1'b0) fail("old_open not low after both resets");
 
     // aligned, then misaligned, each alone for the latency
     f = make_frame(ACT_PLACE, 256, 0, 0);
@@ -587,6 +608,56 @@ module host_tb;
     run_until_idle(400000);
     check_all("random");
 
+    // rx reset with responses held: old_open covers the bursts issued before it, and their responses are dropped
+    begin
+      int bursts_before;
+      int bursts_stale;
+      int rsp_before;
+      int stale_ctx;
+      bit seen_high;
+      bubble_percent = 0;
+      ready_percent = 100;
+      error_percent = 0;
+      answer_hold = 1;
+      bursts_before = burst_ctx_order.size();
+      f = make_frame(ACT_PLACE, 1000, 4096 - 300, 0);
+      stale_ctx = f.ctx;
+      add_frame(f);
+      while (slots.size() != 0 || decisions.size() != 0 || address_queue.size() != 0 || credits != FIFO_DEPTH) @(posedge rx_clk);
+      repeat (20) @(posedge rx_clk);
+      bursts_stale = burst_ctx_order.size() - bursts_before;
+      rsp_before = 0;
+      for (int c = 0; c < CONTEXTS; c++) rsp_before += rsp_per_ctx[c];
+      if (old_open !== 1'b0) fail("old_open high before the rx reset");
+      @(negedge rx_clk);
+      rx_rst = 1'b1;
+      seen_high = 0;
+      repeat (60) begin
+        @(posedge rx_clk);
+        if (old_open) seen_high = 1;
+      end
+      @(negedge rx_clk);
+      rx_rst = 1'b0;
+      if (!seen_high) fail("old_open did not rise during the rx reset");
+      repeat (200) begin
+        @(posedge rx_clk);
+        if (old_open !== 1'b1) fail("old_open fell while responses of old bursts were held");
+      end
+      answer_hold = 0;
+      while (responses.size() != 0) @(posedge rx_clk);
+      repeat (12) @(posedge rx_clk);
+      if (old_open !== 1'b0) fail("old_open still high after the last old response");
+      for (int c = 0; c < CONTEXTS; c++) rsp_before -= rsp_per_ctx[c];
+      if (rsp_before != 0) fail($sformatf("%0d responses of bursts issued before the rx reset reached the rx side", -rsp_before));
+      bursts_per_ctx[stale_ctx] -= bursts_stale;
+      answer_time.delete();
+      add_frame(make_frame(ACT_PLACE, 700, 96, 0));
+      run_until_idle(5000);
+      check_all("rx reset drain");
+    end
+
+    $display("write response to rx side: %0d responses, %.2f to %.2f rx_clk cycles from the handshake edge to the edge that raises rsp_valid, mean %.2f",
+             answer_count, answer_latency_min, answer_latency_max, answer_latency_sum / answer_count);
     $display("latency: %0d frames measured, worst %0d edges from the I0 capture edge to the fifo write edge", latency_count, latency_max);
     if (latency_max > 11) fail("latency above 11 edges");
     if (errors == 0) $display("PASS");
