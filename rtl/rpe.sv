@@ -248,11 +248,13 @@ module rpe #(
   logic [4:0]          park_return_blocks;
   logic [1:0]          park_return_records;
   logic                host_hold;
+  logic                old_open;
 
   rpe_ingress u_ingress (
     .clk                 (rx_clk_i),
     .rst                 (rx_rst),
     .host_rst_r          (host_rst_r),
+    .old_open            (old_open),
     .s_axis_tdata        (s_axis_tdata),
     .s_axis_tkeep        (s_axis_tkeep),
     .s_axis_tlast        (s_axis_tlast),
@@ -548,6 +550,7 @@ module rpe #(
     .inv_busy        (inv_busy),
     .request_mark        (request_mark),
     .request_drained     (request_drained),
+    .old_open        (old_open),
     .stat_ctx_busy   (stat_ctx_busy),
     .stat_inv_busy   (stat_inv_busy)
   );
@@ -739,7 +742,8 @@ module rpe #(
     .bready        (m_axi_bready),
     .rsp_valid     (rsp_valid),
     .rsp_ctx       (rsp_ctx),
-    .rsp_err       (rsp_err)
+    .rsp_err       (rsp_err),
+    .old_open      (old_open)
   );
 
   // scan outputs stay low until the chains are stitched in the layout

@@ -23,16 +23,11 @@ module rpe_cpl
   logic [1:0]          head;
   logic [1:0]          tail;
   logic [2:0]          count;
+  logic                push_take;
   logic                pop;
-  logic                load;
 
-  // the output register is loaded from the queue whenever it is empty or taken
-  assign load = count != '0 && (!cpl_valid || cpl_ready);
-  assign pop = load;
   // room is offered for the next push beside the one arriving now, which the
   // context file decided a cycle earlier
-  logic push_take;
-
   assign push_take = push_valid && count < 3'(DEPTH);
   assign push_room = count + 3'(push_valid) < 3'(DEPTH);
 
@@ -40,6 +35,17 @@ module rpe_cpl
     if (push_take)
       queue[tail] <= {push_length, push_status, push_opcode, push_qp};
   end
+
+  // the output register is loaded from the queue whenever it is empty or
+  // taken, and both counts are formed ahead of cpl_ready, which arrives late
+  logic       load;
+  logic [2:0] count_kept;
+  logic [2:0] count_popped;
+
+  assign load = count != '0 && (!cpl_valid || cpl_ready);
+  assign pop = load;
+  assign count_kept = count + 3'(push_take);
+  assign count_popped = count_kept - 3'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -51,7 +57,7 @@ module rpe_cpl
         tail <= tail + 2'd1;
       if (pop)
         head <= head + 2'd1;
-      count <= count + 3'(push_take) - 3'(pop);
+      count <= pop ? count_popped : count_kept;
     end
   end
 
@@ -64,8 +70,10 @@ module rpe_cpl
       cpl_valid <= 1'b0;
   end
 
+  // the output register also loads while the queue is empty, since
+  // cpl_valid then falls or stays low
   always_ff @(posedge clk) begin
-    if (load)
+    if (!cpl_valid || cpl_ready)
       cpl_data <= {15'd0, queue[head]};
   end
 

@@ -52,6 +52,7 @@ module rpe_ctx_file
   input  logic                inv_busy,
   output logic                request_mark,
   input  logic                request_drained,
+  input  logic                old_open,
 
   output logic [7:0]          stat_ctx_busy,
   output logic                stat_inv_busy
@@ -174,16 +175,24 @@ module rpe_ctx_file
   end
 
   // free context for the next decision, never one taken at this edge; the
-  // one freed at this edge is offered only when no other is free
+  // one freed at this edge is offered only when no other is free. The choice
+  // is made for both outcomes of the decision, which arrives late.
   logic [CONTEXTS-1:0] idle;
+  logic [CONTEXTS-1:0] idle_taken;
   logic [6:0]          idle_first;
+  logic [6:0]          idle_first_kept;
+  logic [6:0]          idle_first_taken;
 
   always_comb begin
-    for (int ctx = 0; ctx < CONTEXTS; ctx++)
-      idle[ctx] = !busy[ctx] && !(alloc_valid && alloc_ctx == CTX_W'(ctx));
+    for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
+      idle[ctx] = !busy[ctx];
+      idle_taken[ctx] = !busy[ctx] && alloc_ctx != CTX_W'(ctx);
+    end
   end
 
-  assign idle_first = first_set(64'(idle));
+  assign idle_first_kept = first_set(64'(idle));
+  assign idle_first_taken = first_set(64'(idle_taken));
+  assign idle_first = alloc_valid ? idle_first_taken : idle_first_kept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -230,6 +239,14 @@ module rpe_ctx_file
         logic       linked_next;
         logic       rest_next;
         logic       alloc_here;
+        logic       burst_add;
+        logic       burst_sub;
+        logic       pass_add;
+        logic       pass_sub;
+        logic       bursts_zero;
+        logic       bursts_one;
+        logic       passes_zero;
+        logic       ready;
 
         alloc_here = alloc_valid && alloc_ctx == CTX_W'(ctx);
         pass_count = passes[ctx];
@@ -284,9 +301,27 @@ module rpe_ctx_file
         rest[ctx] <= rest_next;
         passes[ctx] <= pass_count;
         bursts[ctx] <= burst_count;
+
+        // the counts after this edge are judged from the counts before it,
+        // beside the adders, because the events arrive late
+        burst_add = burst_valid && burst_ctx == CTX_W'(ctx);
+        burst_sub = rsp_valid && rsp_ctx == CTX_W'(ctx);
+        pass_sub = placed_valid && placed_ctx == CTX_W'(ctx);
+        pass_add = rest_valid && rest_ctx == CTX_W'(ctx) && rest_pass;
+        if (burst_add)
+          bursts_zero = burst_sub && bursts[ctx] == '0;
+        else
+          bursts_zero = bursts[ctx] == '0 || (burst_sub && bursts[ctx] == 6'd1);
+        if (burst_add)
+          bursts_one = burst_sub ? bursts[ctx] == 6'd1 : bursts[ctx] == '0;
+        else
+          bursts_one = burst_sub ? bursts[ctx] == 6'd2 : bursts[ctx] == 6'd1;
+        passes_zero = !pass_add && (passes[ctx] == '0 || (pass_sub && passes[ctx] == 2'd1));
+        ready = !free_now[ctx] && busy[ctx] && !linked[ctx] && !alloc_here && passes_zero && !rest_next;
+
         // a successor unlinked at this edge is seen as done one cycle later
-        done_held[ctx] <= busy_next && !linked[ctx] && !alloc_here && pass_count == '0 && !rest_next && burst_count == '0;
-        last_burst[ctx] <= busy_next && !linked[ctx] && !alloc_here && pass_count == '0 && !rest_next && burst_count == 6'd1;
+        done_held[ctx] <= ready && (abort_now[ctx] || bursts_zero);
+        last_burst[ctx] <= ready && !abort_now[ctx] && bursts_one;
       end
     end
   end
@@ -374,7 +409,7 @@ module rpe_ctx_file
           end
         end
         default: begin
-          if (drain == '0 && request_drained) begin
+          if (drain == '0 && request_drained && !old_open) begin
             cmd_done <= 1'b1;
             cmd_state <= CMD_IDLE;
           end
@@ -383,13 +418,22 @@ module rpe_ctx_file
     end
   end
 
-  // status
+  // status, with the busy count summed in two halves over two cycles
+  localparam int HALF = CONTEXTS / 2;
+
+  logic [7:0] busy_low;
+  logic [7:0] busy_high;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      busy_low <= '0;
+      busy_high <= '0;
       stat_ctx_busy <= '0;
       stat_inv_busy <= 1'b0;
     end else begin
-      stat_ctx_busy <= 8'($countones(busy));
+      busy_low <= 8'($countones(busy[HALF-1:0]));
+      busy_high <= 8'($countones(busy[CONTEXTS-1:HALF]));
+      stat_ctx_busy <= busy_low + busy_high;
       stat_inv_busy <= cmd_inv && cmd_state != CMD_IDLE;
     end
   end

@@ -123,8 +123,6 @@ module rpe_decide
 
   logic [PPN_W-1:0] stage_vpn_next;
 
-  assign stage_vpn_next = stage_vpn[0] + PPN_W'(1);
-
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= '0;
@@ -138,6 +136,7 @@ module rpe_decide
       stage_replay[0] <= look_replay;
       stage_kept_first[0] <= look_replay && kept_valid && kept_covers(look_va[63:12]);
       stage_vpn[0] <= look_va[63:12];
+      stage_vpn_next <= look_va[63:12] + PPN_W'(1);
       stage_offset[0] <= look_va[11:0];
       stage_length[0] <= look_length;
       stage_rest_length[0] <= look_rest_length;
@@ -179,15 +178,31 @@ module rpe_decide
     end
   end
 
-  // parked-queue-pair filter, read at D2 and written at D3
+  // parked-queue-pair filter, read at D2 and written at D3. The count is
+  // raised a cycle after D3, so a record parked at the last edge is matched
+  // beside the counts.
   logic [8:0]        filter_count [64];
   logic              filter_busy;
+  logic              filter_park;
+  logic [HASH_W-1:0] filter_park_list;
+  logic [HASH_W-1:0] filter_read_list;
 
   assign link_qp = stage_qp[STAGES-2];
+  assign filter_read_list = qp_hash(stage_qp[STAGES-2]);
 
   always_ff @(posedge clk) begin
     if (stage_valid[STAGES-2])
-      filter_busy <= filter_count[qp_hash(stage_qp[STAGES-2])] != '0;
+      filter_busy <= filter_count[filter_read_list] != '0 || (filter_park && filter_park_list == filter_read_list);
+  end
+
+  // the abort of a remainder's context is sampled a cycle ahead of D2. The
+  // context is fixed for the whole replay, and an abort raised later is seen
+  // through host_hold, which stays high past it.
+  logic replay_aborted;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[STAGES-2])
+      replay_aborted <= ctx_aborted[replay_ctx];
   end
 
   // D2 fields
@@ -329,7 +344,7 @@ module rpe_decide
       skip = rest_split;
       length_out = stage_rest_length[STAGES-1];
       split_out = stage_rest_length[STAGES-1];
-      if (host_hold || ctx_aborted[replay_ctx]) begin
+      if (host_hold || replay_aborted) begin
         outcome_kind = OUT_DONE;
         rest_event = 1'b1;
         rest_status_new = ST_ABORTED;
@@ -412,14 +427,22 @@ module rpe_decide
 
   // filter counts
   always_ff @(posedge clk) begin
+    if (rst)
+      filter_park <= 1'b0;
+    else
+      filter_park <= park_valid;
+    filter_park_list <= park_list;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       for (int list = 0; list < 64; list++)
         filter_count[list] <= '0;
     end else begin
       for (int list = 0; list < 64; list++) begin
-        if (park_valid && park_list == 6'(list) && !(list_free_valid && list_free == 6'(list)))
+        if (filter_park && filter_park_list == 6'(list) && !(list_free_valid && list_free == 6'(list)))
           filter_count[list] <= filter_count[list] + 9'd1;
-        else if (list_free_valid && list_free == 6'(list) && !(park_valid && park_list == 6'(list)))
+        else if (list_free_valid && list_free == 6'(list) && !(filter_park && filter_park_list == 6'(list)))
           filter_count[list] <= filter_count[list] - 9'd1;
       end
     end

@@ -4,6 +4,7 @@ module rpe_ingress
   input  logic                clk,
   input  logic                rst,
   input  logic                host_rst_r,
+  input  logic                old_open,
 
   input  logic [BEAT_W-1:0]   s_axis_tdata,
   input  logic [KEEP_W-1:0]   s_axis_tkeep,
@@ -91,70 +92,74 @@ module rpe_ingress
   logic                line_in_exact;
 
   logic                port_accept;
-  logic                port_head;
-  logic                port_last;
-  logic                slot_start;
-  logic                in_frame_next;
-  logic                replay_active_next;
-  logic                boundary_next;
-  logic                admit_ok;
+  logic                port_capture;
   logic                pull;
-  logic [5:0]          credits_next;
-  logic [6:0]          blocks_next;
-  logic [8:0]          records_next;
-
-  // port events
-  logic port_capture;
+  logic                replay_active_next;
 
   assign port_accept = s_axis_tvalid && s_axis_tready;
   assign port_capture = port_accept && capture;
-  assign port_head = port_accept && !in_frame && !capture;
-  assign port_last = port_accept && s_axis_tlast;
-  assign slot_start = port_head || held_grant || replay_grant || slot_fill || slot_key || slot_inv;
 
-  always_comb begin
-    in_frame_next = in_frame;
-    if (port_head)
-      in_frame_next = !s_axis_tlast;
-    else if (held_grant)
-      in_frame_next = !held_last;
-    else if (port_last && !port_capture)
-      in_frame_next = 1'b0;
-  end
+  function automatic logic [3:0] frame_blocks(input logic [LEN_W-1:0] length);
+    return 4'((9'(8'((length + 13'd31) >> 5)) + 9'd16) >> 4);
+  endfunction
+
+  function automatic logic frame_cross(input logic [11:0] offset, input logic [LEN_W-1:0] length);
+    return {1'b0, offset} + length > 13'd4096;
+  endfunction
 
   // header at I0
-  logic        head_at_i0;
-  logic        head_cross;
-  logic [7:0]  head_beats;
-  logic [3:0]  head_blocks;
+  logic head_at_i0;
 
   assign head_at_i0 = line_in_valid && line_in_head;
-  assign head_cross = {1'b0, look_va[11:0]} + look_length > 13'd4096;
-  assign head_beats = 8'((look_length + 13'd31) >> 5);
-  assign head_blocks = 4'((9'(head_beats) + 9'd16) >> 4);
 
-  // counts are formed without the port beat first and the beat is selected
-  // last, because s_axis_tvalid arrives late in the cycle.
-  logic [5:0] credits_base;
-  logic [6:0] blocks_base;
-  logic [8:0] records_base;
-
-  // a header's unused credit and parking blocks come back one cycle after I0
-  logic       refund_credit;
-  logic [6:0] refund_blocks;
+  // a header's unused credit and parking blocks come back one cycle after I0.
+  // They are sized from an own copy of the header fields, because the I0 data
+  // register drives the whole pipeline.
+  logic [11:0]      line_in_offset;
+  logic [LEN_W-1:0] line_in_length;
+  logic             refund_credit;
+  logic [6:0]       refund_blocks;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       refund_credit <= 1'b0;
       refund_blocks <= '0;
     end else begin
-      refund_credit <= head_at_i0 && !head_cross;
-      refund_blocks <= head_at_i0 && !line_in_replay && !line_in_exact ? MAX_FRAME_BLOCKS - 7'(head_blocks) : 7'd0;
+      refund_credit <= head_at_i0 && !frame_cross(line_in_offset, line_in_length);
+      refund_blocks <= head_at_i0 && !line_in_replay && !line_in_exact ? MAX_FRAME_BLOCKS - 7'(frame_blocks(line_in_length)) : 7'd0;
     end
   end
 
+  // returns from placement and parking are taken a cycle late. Credits
+  // returned while the credits are held full are dropped, as before.
+  logic [7:0] unused_seen;
+  logic [4:0] blocks_seen;
+  logic [1:0] records_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst || host_hold)
+      unused_seen <= '0;
+    else
+      unused_seen <= credit_unused;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      blocks_seen <= '0;
+      records_seen <= '0;
+    end else begin
+      blocks_seen <= park_return_blocks;
+      records_seen <= park_return_records;
+    end
+  end
+
+  // counts without the port beat
+  logic [5:0] credits_base;
+  logic [6:0] blocks_base;
+  logic [8:0] records_base;
+
   always_comb begin
-    credits_base = credits + 6'(wr_credit) + 6'(credit_unused) + 6'(refund_credit);
+    credits_base = credits + 6'(wr_credit) + 6'(unused_seen) + 6'(refund_credit);
     if (replay_grant || held_grant)
       credits_base = credits_base - 6'd2;
     if (pull)
@@ -162,30 +167,17 @@ module rpe_ingress
   end
 
   always_comb begin
-    blocks_base = blocks_free + 7'(park_return_blocks);
+    blocks_base = blocks_free + 7'(blocks_seen);
     if (dec_return)
       blocks_base = blocks_base + 7'(dec_return_blocks);
     blocks_base = blocks_base + refund_blocks;
     if (held_grant)
       blocks_base = blocks_base - 7'(held_blocks);
-    records_base = records_free + 9'(park_return_records);
+    records_base = records_free + 9'(records_seen);
     if (dec_return)
       records_base = records_base + 9'd1;
     if (held_grant)
       records_base = records_base - 9'd1;
-  end
-
-  always_comb begin
-    credits_next = credits_base;
-    blocks_next = blocks_base;
-    records_next = records_base;
-    if (port_head) begin
-      credits_next = credits_base - 6'd2;
-      blocks_next = blocks_base - MAX_FRAME_BLOCKS;
-      records_next = records_base - 9'd1;
-    end else if (port_accept && !capture) begin
-      credits_next = credits_base - 6'd1;
-    end
   end
 
   // replay beats are pulled from the parking buffer one credit at a time
@@ -200,13 +192,87 @@ module rpe_ingress
       replay_active_next = 1'b0;
   end
 
-  assign boundary_next = !in_frame_next && !slot_start && !replay_active_next;
-  logic admit_any;
-  logic admit_held;
+  // The next state is formed twice, for a port beat and for none, and
+  // s_axis_tvalid picks one at the registers, because it arrives late in the
+  // cycle.
+  logic [1:0] in_frame_next;
+  logic [5:0] credits_next [2];
+  logic [6:0] blocks_next [2];
+  logic [8:0] records_next [2];
+  logic [1:0] ready_next;
+  logic [1:0] capture_next;
+  logic [1:0] fill_next;
+  logic [1:0] key_next;
+  logic [1:0] inv_next;
+  logic [1:0] replay_next;
+  logic [1:0] held_next;
 
-  assign admit_any = !host_hold && !host_rst_r && credits_next >= 6'd2 && records_next != '0;
-  assign admit_ok = admit_any && blocks_next >= MAX_FRAME_BLOCKS;
-  assign admit_held = admit_any && blocks_next >= 7'(held_blocks);
+  always_comb begin
+    for (int valid = 0; valid < 2; valid++) begin
+      logic accept;
+      logic head;
+      logic boundary;
+      logic admit_any;
+      logic admit_ok;
+      logic admit_held;
+
+      accept = valid == 1 && s_axis_tready;
+      head = accept && !in_frame && !capture;
+
+      in_frame_next[valid] = in_frame;
+      if (head)
+        in_frame_next[valid] = !s_axis_tlast;
+      else if (held_grant)
+        in_frame_next[valid] = !held_last;
+      else if (accept && s_axis_tlast && !capture)
+        in_frame_next[valid] = 1'b0;
+
+      credits_next[valid] = credits_base;
+      blocks_next[valid] = blocks_base;
+      records_next[valid] = records_base;
+      if (head) begin
+        credits_next[valid] = credits_base - 6'd2;
+        blocks_next[valid] = blocks_base - MAX_FRAME_BLOCKS;
+        records_next[valid] = records_base - 9'd1;
+      end else if (accept && !capture) begin
+        credits_next[valid] = credits_base - 6'd1;
+      end
+
+      boundary = !in_frame_next[valid] && !replay_active_next
+                 && !(head || held_grant || replay_grant || slot_fill || slot_key || slot_inv);
+      admit_any = !host_hold && !host_rst_r && !old_open && credits_next[valid] >= 6'd2 && records_next[valid] != '0;
+      admit_ok = admit_any && blocks_next[valid] >= MAX_FRAME_BLOCKS;
+      admit_held = admit_any && blocks_next[valid] >= 7'(held_blocks);
+
+      ready_next[valid] = 1'b0;
+      capture_next[valid] = 1'b0;
+      fill_next[valid] = 1'b0;
+      key_next[valid] = 1'b0;
+      inv_next[valid] = 1'b0;
+      replay_next[valid] = 1'b0;
+      held_next[valid] = 1'b0;
+      if (in_frame_next[valid]) begin
+        ready_next[valid] = host_hold || credits_next[valid] != '0;
+      end else if (boundary && !walk_busy) begin
+        if (fill_pending && !inv_busy)
+          fill_next[valid] = 1'b1;
+        else if (key_pending)
+          key_next[valid] = 1'b1;
+        else if (inv_need)
+          inv_next[valid] = 1'b1;
+        else if (replay_valid && !host_hold && credits_next[valid] >= 6'd2)
+          replay_next[valid] = 1'b1;
+        else if (held && !held_grant && !replay_hold && admit_held)
+          held_next[valid] = 1'b1;
+        else if (!held && !(accept && capture) && !replay_hold && admit_ok)
+          ready_next[valid] = 1'b1;
+        else if (!held && !(accept && capture) && !replay_hold && admit_any && blocks_next[valid] != '0) begin
+          ready_next[valid] = 1'b1;
+          capture_next[valid] = 1'b1;
+        end
+      end
+    end
+  end
 
   // next cycle's owner of I0
   always_ff @(posedge clk) begin
@@ -219,33 +285,13 @@ module rpe_ingress
       held_grant <= 1'b0;
       capture <= 1'b0;
     end else begin
-      s_axis_tready <= 1'b0;
-      slot_fill <= 1'b0;
-      slot_key <= 1'b0;
-      slot_inv <= 1'b0;
-      replay_grant <= 1'b0;
-      held_grant <= 1'b0;
-      capture <= 1'b0;
-      if (in_frame_next) begin
-        s_axis_tready <= host_hold || credits_next != '0;
-      end else if (boundary_next && !walk_busy) begin
-        if (fill_pending && !inv_busy)
-          slot_fill <= 1'b1;
-        else if (key_pending)
-          slot_key <= 1'b1;
-        else if (inv_need)
-          slot_inv <= 1'b1;
-        else if (replay_valid && !host_hold && credits_next >= 6'd2)
-          replay_grant <= 1'b1;
-        else if (held && !held_grant && !replay_hold && admit_held)
-          held_grant <= 1'b1;
-        else if (!held && !port_capture && !replay_hold && admit_ok)
-          s_axis_tready <= 1'b1;
-        else if (!held && !port_capture && !replay_hold && admit_any && blocks_next != '0) begin
-          s_axis_tready <= 1'b1;
-          capture <= 1'b1;
-        end
-      end
+      s_axis_tready <= ready_next[s_axis_tvalid];
+      slot_fill <= fill_next[s_axis_tvalid];
+      slot_key <= key_next[s_axis_tvalid];
+      slot_inv <= inv_next[s_axis_tvalid];
+      replay_grant <= replay_next[s_axis_tvalid];
+      held_grant <= held_next[s_axis_tvalid];
+      capture <= capture_next[s_axis_tvalid];
     end
   end
 
@@ -259,11 +305,11 @@ module rpe_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (port_capture) begin
+    if (s_axis_tready && capture) begin
       held_data <= s_axis_tdata[108:0];
       held_user <= s_axis_tuser;
       held_last <= s_axis_tlast;
-      held_blocks <= 4'((9'(8'((s_axis_tdata[108:96] + 13'd31) >> 5)) + 9'd16) >> 4);
+      held_blocks <= frame_blocks(s_axis_tdata[108:96]);
     end
   end
 
@@ -274,7 +320,7 @@ module rpe_ingress
       replay_active <= 1'b0;
       replay_to_pull <= '0;
     end else begin
-      in_frame <= in_frame_next;
+      in_frame <= in_frame_next[s_axis_tvalid];
       replay_active <= replay_active_next;
       if (replay_grant)
         replay_to_pull <= replay_beats;
@@ -302,7 +348,7 @@ module rpe_ingress
     if (rst || host_hold)
       credits <= 6'(CREDITS);
     else
-      credits <= credits_next;
+      credits <= credits_next[s_axis_tvalid];
   end
 
   always_ff @(posedge clk) begin
@@ -310,8 +356,8 @@ module rpe_ingress
       blocks_free <= 7'(BLOCKS);
       records_free <= 9'(RECORDS);
     end else begin
-      blocks_free <= blocks_next;
-      records_free <= records_next;
+      blocks_free <= blocks_next[s_axis_tvalid];
+      records_free <= records_next[s_axis_tvalid];
     end
   end
 
@@ -325,43 +371,52 @@ module rpe_ingress
       line_in_valid <= (port_accept && !capture) || held_grant || replay_grant || replay_beat_valid;
   end
 
+  // The port beat is loaded whenever s_axis_tready is high, without
+  // s_axis_tvalid, to keep the late input off the enables of the wide
+  // register. A cycle without a beat leaves an invalid line entry.
   always_ff @(posedge clk) begin
-    if (port_accept && !capture) begin
-      line_in_data <= s_axis_tdata;
-      line_in_keep <= s_axis_tkeep;
-      line_in_last <= s_axis_tlast;
-      line_in_head <= !in_frame;
-      line_in_replay <= 1'b0;
-      line_in_exact <= 1'b0;
-    end else if (held_grant) begin
+    if (held_grant) begin
       line_in_data <= {147'd0, held_data};
       line_in_keep <= '1;
       line_in_last <= held_last;
       line_in_head <= 1'b1;
       line_in_replay <= 1'b0;
       line_in_exact <= 1'b1;
+      line_in_offset <= held_data[11:0];
+      line_in_length <= held_data[108:96];
     end else if (replay_grant) begin
       line_in_data <= replay_head_data;
       line_in_keep <= '1;
       line_in_last <= replay_beats == '0;
       line_in_head <= 1'b1;
       line_in_replay <= 1'b1;
+      line_in_offset <= replay_head_data[11:0];
+      line_in_length <= replay_head_data[108:96];
     end else if (replay_beat_valid) begin
       line_in_data <= replay_beat_data;
       line_in_keep <= replay_beat_keep;
       line_in_last <= replay_beat_last;
       line_in_head <= 1'b0;
       line_in_replay <= 1'b1;
+    end else if (s_axis_tready && !capture) begin
+      line_in_data <= s_axis_tdata;
+      line_in_keep <= s_axis_tkeep;
+      line_in_last <= s_axis_tlast;
+      line_in_head <= !in_frame;
+      line_in_replay <= 1'b0;
+      line_in_exact <= 1'b0;
+      line_in_offset <= s_axis_tdata[11:0];
+      line_in_length <= s_axis_tdata[108:96];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (port_head)
-      head_user <= s_axis_tuser;
-    else if (held_grant)
+    if (held_grant)
       head_user <= held_user;
     else if (replay_grant)
       head_user <= replay_head_user[55:0];
+    else if (s_axis_tready && !in_frame && !capture)
+      head_user <= s_axis_tuser;
   end
 
   // header decode

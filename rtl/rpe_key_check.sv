@@ -163,15 +163,13 @@ module rpe_key_check
     end
   end
 
-  // R2 tag compare
+  // R2 tag compare and bounds subtraction for every way
   logic              r2_valid;
   logic [WAYS-1:0]   r2_hit;
   logic [WAYS-1:0]   r2_pd_ok;
   logic [WAYS-1:0]   r2_write_ok;
-  logic [63:0]       r2_base [WAYS];
-  logic [63:0]       r2_len [WAYS];
-  logic [VA_W-1:0]   r2_va;
-  logic [LEN_W-1:0]  r2_length;
+  logic [64:0]       r2_offset [WAYS];
+  logic [64:0]       r2_room [WAYS];
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -186,20 +184,19 @@ module rpe_key_check
         r2_hit[way] <= r1_tag_word[way][63] && r1_tag_word[way][24:0] == r1_tag;
         r2_pd_ok[way] <= r1_tag_word[way][48:25] == r1_pd;
         r2_write_ok[way] <= r1_tag_word[way][49];
-        r2_base[way] <= r1_base[way];
-        r2_len[way] <= r1_len[way];
+        r2_offset[way] <= {1'b0, r1_va} - {1'b0, r1_base[way]};
+        r2_room[way] <= {1'b0, r1_len[way]} - {52'd0, r1_length};
       end
-      r2_va <= r1_va;
-      r2_length <= r1_length;
     end
   end
 
-  // D1 way select and bounds subtraction
+  // D1 bounds compare for every way, lowest hitting way selected
+  logic            d1_valid;
+  logic [WAYS-1:0] d1_select;
+  logic [WAYS-1:0] d1_pd_ok;
+  logic [WAYS-1:0] d1_write_ok;
+  logic [WAYS-1:0] d1_bounds_ok;
   logic [WAYS-1:0] select;
-  logic [63:0]     select_base;
-  logic [63:0]     select_len;
-  logic            select_pd_ok;
-  logic            select_write_ok;
 
   always_comb begin
     select = '0;
@@ -209,26 +206,6 @@ module rpe_key_check
     end
   end
 
-  always_comb begin
-    select_base = '0;
-    select_len = '0;
-    select_pd_ok = 1'b0;
-    select_write_ok = 1'b0;
-    for (int way = 0; way < WAYS; way++) begin
-      select_base = select_base | ({64{select[way]}} & r2_base[way]);
-      select_len = select_len | ({64{select[way]}} & r2_len[way]);
-      select_pd_ok = select_pd_ok | (select[way] & r2_pd_ok[way]);
-      select_write_ok = select_write_ok | (select[way] & r2_write_ok[way]);
-    end
-  end
-
-  logic        d1_valid;
-  logic        d1_hit;
-  logic        d1_pd_ok;
-  logic        d1_write_ok;
-  logic [64:0] d1_offset;
-  logic [64:0] d1_room;
-
   always_ff @(posedge clk) begin
     if (rst)
       d1_valid <= 1'b0;
@@ -236,31 +213,35 @@ module rpe_key_check
       d1_valid <= r2_valid;
   end
 
+  // a borrow out of either subtraction means base > va or length > region length
   always_ff @(posedge clk) begin
     if (r2_valid) begin
-      d1_hit <= |r2_hit;
-      d1_pd_ok <= select_pd_ok;
-      d1_write_ok <= select_write_ok;
-      d1_offset <= {1'b0, r2_va} - {1'b0, select_base};
-      d1_room <= {1'b0, select_len} - {52'd0, r2_length};
+      d1_select <= select;
+      d1_pd_ok <= r2_pd_ok;
+      d1_write_ok <= r2_write_ok;
+      for (int way = 0; way < WAYS; way++)
+        d1_bounds_ok[way] <= !r2_offset[way][64] && !r2_room[way][64] && r2_offset[way][63:0] <= r2_room[way][63:0];
     end
   end
 
-  // D2 bounds compare and status
-  logic       bounds_ok;
+  // D2 status of the selected way
+  logic       select_pd_ok;
+  logic       select_write_ok;
+  logic       select_bounds_ok;
   logic [3:0] status;
 
-  // a borrow out of either subtraction means base > va or length > region length
-  assign bounds_ok = !d1_offset[64] && !d1_room[64] && d1_offset[63:0] <= d1_room[63:0];
+  assign select_pd_ok = |(d1_select & d1_pd_ok);
+  assign select_write_ok = |(d1_select & d1_write_ok);
+  assign select_bounds_ok = |(d1_select & d1_bounds_ok);
 
   always_comb begin
-    if (!d1_hit)
+    if (d1_select == '0)
       status = ST_KEY_MISS;
-    else if (!d1_pd_ok)
+    else if (!select_pd_ok)
       status = ST_PD_ERR;
-    else if (!d1_write_ok)
+    else if (!select_write_ok)
       status = ST_RIGHTS_ERR;
-    else if (!bounds_ok)
+    else if (!select_bounds_ok)
       status = ST_BOUNDS_ERR;
     else
       status = ST_OK;

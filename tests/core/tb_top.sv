@@ -390,6 +390,27 @@ module tb_top;
     return count;
   endfunction
 
+  // edges from the capture of a live header at I0 to its first crossing FIFO
+  // write, counting the capture as edge 1
+  longint rx_cycles = 0;
+  longint head_cycle = 0;
+  bit     latency_armed = 1'b0;
+  bit     latency_head = 1'b0;
+  int     latency_edges = 0;
+
+  always @(posedge rx_clk) begin
+    rx_cycles <= rx_cycles + 1;
+    if (latency_armed && !latency_head && dut.u_ingress.line_in_valid && dut.u_ingress.line_in_head
+        && !dut.u_ingress.line_in_replay) begin
+      latency_head <= 1'b1;
+      head_cycle <= rx_cycles;
+    end
+    if (latency_armed && latency_head && dut.fifo_wr_en) begin
+      latency_armed <= 1'b0;
+      latency_edges <= int'(rx_cycles - head_cycle) + 2;
+    end
+  end
+
   task automatic check(input string name, input bit condition);
     checks++;
     if (!condition) begin
@@ -493,9 +514,13 @@ module tb_top;
     check_completion("miss and replay", 24'h000011, 1, ST_OK, 256);
     check_memory("miss and replay data", 1, 64'h0000_7000_0040, 256);
 
-    // hit on the filled page
+    // hit on the filled page, with the latency to the first FIFO write
+    latency_head = 1'b0;
+    latency_armed = 1'b1;
     send_frame(2, 24'h000011, 24'd5, 32'h0000_1203, 64'h0000_7000_0400, 100);
     check_completion("hit", 24'h000011, 2, ST_OK, 100);
+    $display("first FIFO write at edge %0d after the header", latency_edges);
+    check("first FIFO write within 11 edges", latency_edges >= 2 && latency_edges <= 11);
     check_memory("hit data", 2, 64'h0000_7000_0400, 100);
 
     // key miss writes nothing
