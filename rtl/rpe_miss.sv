@@ -150,6 +150,30 @@ module rpe_miss
   localparam logic [1:0] SLOT_ASKED = 2'd1;
   localparam logic [1:0] SLOT_ANSWERED = 2'd2;
 
+  // context aborts and invalidations are taken a cycle late. A remainder
+  // whose abort is not yet seen replays, and the decision then ends it.
+  logic [CONTEXTS-1:0] aborted;
+  logic                free_seen;
+  logic                inv_seen;
+  logic [1:0]          inv_seen_kind;
+  logic [42:0]         inv_seen_region;
+  logic [PD_W-1:0]     inv_seen_pd;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aborted <= '0;
+      free_seen <= 1'b0;
+      inv_seen <= 1'b0;
+    end else begin
+      aborted <= ctx_aborted;
+      free_seen <= free_valid;
+      inv_seen <= inv_start;
+    end
+    inv_seen_kind <= inv_kind;
+    inv_seen_region <= inv_region;
+    inv_seen_pd <= inv_pd;
+  end
+
   // parking records are appended one edge after the decision, which is still
   // before the frame's header leaves the delay line
   logic                append_valid;
@@ -220,6 +244,7 @@ module rpe_miss
 
   logic [7:0]   record_next [RECORDS];
   logic [7:0]   record_top;
+  logic [7:0]   record_second;
   logic [8:0]   records_used;
   logic         record_give;
   logic [7:0]   record_given;
@@ -239,10 +264,26 @@ module rpe_miss
   // the head record of a list leaves it
   logic             head_leave;
   logic [5:0]       head_leave_list;
+  logic [7:0]       head_leave_next;
+  logic             head_leave_last;
+  logic             list_empties;
+  logic             link_write;
+  logic [7:0]       append_tail;
+
+  // a list's tail is looked up when the park is announced, and the head
+  // that leaves brings its successor and whether it was the tail
+  assign list_empties = head_leave && head_leave_last && head_leave_list == append_list;
+  assign link_write = append_valid && list_busy[append_list] && !list_empties;
+
+  always_ff @(posedge clk) begin
+    if (park_valid)
+      append_tail <= append_valid && append_list == park_list ? record_top : list_tail[park_list];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       record_top <= '0;
+      record_second <= 8'd1;
       records_used <= '0;
       list_busy <= '0;
       for (int record = 0; record < RECORDS; record++)
@@ -251,33 +292,33 @@ module rpe_miss
       records_used <= records_used + 9'(append_valid) - 9'(record_give);
 
       // append at the tail, unless the list empties at this edge
-      if (append_valid && list_busy[append_list]
-          && !(head_leave && head_leave_list == append_list && list_head[append_list] == list_tail[append_list]))
-        record_next[list_tail[append_list]] <= record_top;
+      if (link_write)
+        record_next[append_tail] <= record_top;
       if (append_valid)
         list_tail[append_list] <= record_top;
 
       if (head_leave) begin
-        if (list_head[head_leave_list] == list_tail[head_leave_list])
+        if (head_leave_last)
           list_busy[head_leave_list] <= 1'b0;
         else
-          list_head[head_leave_list] <= record_next[list_head[head_leave_list]];
+          list_head[head_leave_list] <= head_leave_next;
       end
 
-      if (append_valid && (!list_busy[append_list]
-          || (head_leave && head_leave_list == append_list && list_head[append_list] == list_tail[append_list]))) begin
+      if (append_valid && (!list_busy[append_list] || list_empties)) begin
         list_busy[append_list] <= 1'b1;
         list_head[append_list] <= record_top;
       end
 
       if (record_give && append_valid) begin
-        record_next[record_given] <= record_next[record_top];
+        record_next[record_given] <= record_second;
         record_top <= record_given;
       end else if (record_give) begin
         record_next[record_given] <= record_top;
         record_top <= record_given;
+        record_second <= record_top;
       end else if (append_valid) begin
-        record_top <= record_next[record_top];
+        record_top <= record_second;
+        record_second <= record_next[record_second];
       end
     end
   end
@@ -364,7 +405,7 @@ module rpe_miss
   // a remainder keeps the header and the beats from the one holding the split
   assign write_beat = write_start
                       || (write_active && line_out_valid && !line_out_head && !line_out_replay
-                          && (!entry.rest || {1'b0, line_out_offset} + 14'd32 > {1'b0, entry.split}));
+                          && (!writing.rest || {1'b0, line_out_offset} + 14'd32 > {1'b0, writing.split}));
   assign write_new_block = write_start || (write_beat && write_index == '0);
   assign write_block = write_new_block ? block_top : write_last;
   assign write_position = write_start ? 4'd0 : write_index;
@@ -481,7 +522,10 @@ module rpe_miss
   logic [2:0]   replay_state;
   logic [5:0]   replay_list;
   logic [7:0]   replay_index;
+  logic [2:0]   replay_slot;
+  logic         replay_waits;
   record_t      replay_record;
+  logic         replay_aborted;
   logic         replay_outcome_seen;
   logic [1:0]   replay_outcome;
   logic [PPN_W-1:0] replay_outcome_vpn;
@@ -509,15 +553,23 @@ module rpe_miss
   logic [LISTS-1:0] list_ready;
   logic [LISTS-1:0] list_drop;
   logic [LISTS-1:0] list_unseen;
+  logic [LISTS-1:0] list_aborted;
+  logic [LISTS-1:0] list_answered;
+
+  // a list's abort and answer flags follow its context and slot a cycle
+  // late, inside the quiet time of the picks
+  always_ff @(posedge clk) begin
+    for (int list = 0; list < LISTS; list++) begin
+      list_aborted[list] <= aborted[CTX_W'(list_ctx[list])];
+      list_answered[list] <= slot_state[list_slot[list]] == SLOT_ANSWERED && !slot_stale[list_slot[list]];
+    end
+  end
 
   always_comb begin
     for (int list = 0; list < LISTS; list++) begin
-      logic slot_ok;
-      slot_ok = slot_state[list_slot[list]] == SLOT_ANSWERED && !slot_stale[list_slot[list]];
-      list_drop[list] = list_busy[list] && list_seen[list] && list_rest[list]
-                        && ctx_aborted[CTX_W'(list_ctx[list])];
-      list_ready[list] = list_busy[list] && list_seen[list] && (!list_waits[list] || slot_ok)
-                         && (list_rest[list] || free_valid) && !host_rst_r;
+      list_drop[list] = list_busy[list] && list_seen[list] && list_rest[list] && list_aborted[list];
+      list_ready[list] = list_busy[list] && list_seen[list] && (!list_waits[list] || list_answered[list])
+                         && (list_rest[list] || free_seen) && !host_rst_r;
       list_unseen[list] = list_busy[list] && !list_seen[list] && list_written[list];
     end
   end
@@ -531,7 +583,7 @@ module rpe_miss
   logic [5:0]  examine_list;
   logic        replay_read;
   logic        examine_busy;
-  logic [1:0]  examine_stage;
+  logic [2:0]  examine_stage;
   logic [5:0]  examine_pending_list;
 
   logic [LISTS-1:0] pick_vector;
@@ -640,7 +692,7 @@ module rpe_miss
   logic [7:0] next_head;
 
   assign pending_lands = record_pending && !rewrite;
-  assign next_head = record_next[list_head[head_leave_list]];
+  assign next_head = head_leave_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -660,8 +712,7 @@ module rpe_miss
     end else begin
       if (head_leave)
         list_written[head_leave_list] <= record_written[next_head] || (pending_lands && pending_index == next_head);
-      if (append_valid && (!list_busy[append_list]
-          || (head_leave && head_leave_list == append_list && list_head[append_list] == list_tail[append_list])))
+      if (append_valid && (!list_busy[append_list] || list_empties))
         list_written[append_list] <= 1'b0;
       if (pending_lands && list_busy[pending_list] && list_head[pending_list] == pending_index
           && !(head_leave && head_leave_list == pending_list))
@@ -686,6 +737,12 @@ module rpe_miss
   logic [2:0] slot_match;
   logic    slot_free_valid;
   logic [2:0] slot_free;
+  logic    found_match_valid;
+  logic [2:0] found_match;
+  logic    found_free_valid;
+  logic [2:0] found_free;
+  logic    match_kept;
+  logic [2:0] examine_slot;
   logic    examine_take_slot;
 
   always_ff @(posedge clk) begin
@@ -694,17 +751,17 @@ module rpe_miss
       examine_stage <= '0;
     end else if (examine_start) begin
       examine_busy <= 1'b1;
-      examine_stage <= 2'd1;
+      examine_stage <= 3'd1;
       examine_pending_list <= examine_list;
     end else if (examine_busy) begin
-      examine_stage <= examine_stage + 2'd1;
-      if (examine_stage == 2'd3)
+      examine_stage <= examine_stage + 3'd1;
+      if (examine_stage == 3'd4)
         examine_busy <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (examine_busy && examine_stage == 2'd1) begin
+    if (examine_busy && examine_stage == 3'd1) begin
       examine_rest <= queue_record.rest;
       examine_waits <= queue_record.waits;
       examine_ctx <= queue_record.ctx;
@@ -715,30 +772,45 @@ module rpe_miss
   end
 
   always_comb begin
-    slot_match_valid = 1'b0;
-    slot_match = '0;
-    slot_free_valid = 1'b0;
-    slot_free = '0;
+    found_match_valid = 1'b0;
+    found_match = '0;
+    found_free_valid = 1'b0;
+    found_free = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
       if (slot_state[slot] != SLOT_FREE && !slot_stale[slot]
           && slot_vpn[slot] == examine_vpn && slot_pd[slot] == examine_pd) begin
-        slot_match_valid = 1'b1;
-        slot_match = 3'(slot);
+        found_match_valid = 1'b1;
+        found_match = 3'(slot);
       end
       if (slot_state[slot] == SLOT_FREE && !outstanding[slot]) begin
-        slot_free_valid = 1'b1;
-        slot_free = 3'(slot);
+        found_free_valid = 1'b1;
+        found_free = 3'(slot);
       end
     end
   end
 
+  // the search is registered. Only the examiner takes slots, so a free slot
+  // stays free, and a matching slot is checked again for a release or an
+  // invalidation in between.
+  always_ff @(posedge clk) begin
+    if (examine_busy && examine_stage == 3'd2) begin
+      slot_match_valid <= found_match_valid;
+      slot_match <= found_match;
+      slot_free_valid <= found_free_valid;
+      slot_free <= found_free;
+    end
+  end
+
+  assign match_kept = slot_match_valid && slot_state[slot_match] != SLOT_FREE && !slot_stale[slot_match];
+  assign examine_slot = match_kept ? slot_match : slot_free;
+
   // a marked remainder is dropped at the head without asking the agent
   logic examine_marked;
 
-  assign examine_marked = examine_rest && ctx_aborted[CTX_W'(examine_ctx)];
-  assign examine_apply = examine_busy && examine_stage == 2'd2
-                         && (!examine_waits || examine_marked || slot_match_valid || slot_free_valid);
-  assign examine_take_slot = examine_apply && examine_waits && !examine_marked && !slot_match_valid;
+  assign examine_marked = examine_rest && aborted[CTX_W'(examine_ctx)];
+  assign examine_apply = examine_busy && examine_stage == 3'd3
+                         && (!examine_waits || examine_marked || match_kept || slot_free_valid);
+  assign examine_take_slot = examine_apply && examine_waits && !examine_marked && !match_kept;
 
   // replay scheduler
 
@@ -761,10 +833,13 @@ module rpe_miss
             replay_state <= RP_RECORD;
             replay_list <= pick_held_list;
             replay_index <= list_head[pick_held_list];
+            replay_slot <= list_slot[pick_held_list];
+            replay_waits <= list_waits[pick_held_list];
           end
         end
         RP_RECORD: begin
           replay_record <= queue_record;
+          replay_aborted <= aborted[CTX_W'(queue_record.ctx)];
           replay_state <= RP_HEADER;
         end
         RP_HEADER: begin
@@ -812,13 +887,18 @@ module rpe_miss
     end
   end
 
-  assign replay_drop_now = replay_state == RP_HEADER && replay_record.rest
-                           && ctx_aborted[CTX_W'(replay_record.ctx)];
+  assign replay_drop_now = replay_state == RP_HEADER && replay_record.rest && replay_aborted;
 
-  // header of the replay
+  // header of the replay, offered from registers
   logic [HEADER_END-1:0] header_beat;
+  logic [133:0]      head_data;
   logic [7:0]        payload_to_read;
   logic [7:0]        skip_beats;
+  logic [31:0]       head_keep;
+  logic [133:0]      offer_data;
+  logic [55:0]       offer_user;
+  logic [7:0]        offer_beats;
+  logic [7:0]        offer_skip;
 
   always_ff @(posedge clk) begin
     if (replay_state == RP_HEADER_WAIT) begin
@@ -835,39 +915,56 @@ module rpe_miss
     length = header_beat[108:96];
     split_at = 13'd4096 - {1'b0, va[11:0]};
     beats = 8'((length + 13'd31) >> 5);
-    replay_head_data = '0;
-    replay_head_data[108:0] = header_beat[108:0];
-    replay_head_user = {header_beat[HEADER_OPCODE +: OPC_W], header_beat[HEADER_PD +: PD_W], header_beat[HEADER_QP +: QP_W]};
+    head_data = '0;
+    head_data[108:0] = header_beat[108:0];
     payload_to_read = beats;
     skip_beats = '0;
     if (replay_record.rest) begin
-      replay_head_data[63:0] = {va[63:12] + PPN_W'(1), 12'd0};
-      replay_head_data[108:96] = length - split_at;
-      replay_head_data[121:109] = length;
-      replay_head_data[133:122] = va[11:0];
+      head_data[63:0] = {va[63:12] + PPN_W'(1), 12'd0};
+      head_data[108:96] = length - split_at;
+      head_data[121:109] = length;
+      head_data[133:122] = va[11:0];
       payload_to_read = beats - 8'(split_at >> 5);
       if (replay_record.converted)
         skip_beats = 8'(split_at >> 5);
     end
-    last_keep = '1;
+    head_keep = '1;
     if (length[4:0] != '0)
-      last_keep = (32'd1 << length[4:0]) - 32'd1;
+      head_keep = (32'd1 << length[4:0]) - 32'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_state == RP_HEADER_DATA) begin
+      offer_data <= head_data;
+      offer_user <= {header_beat[HEADER_OPCODE +: OPC_W], header_beat[HEADER_PD +: PD_W], header_beat[HEADER_QP +: QP_W]};
+      offer_beats <= payload_to_read;
+      offer_skip <= skip_beats;
+      last_keep <= head_keep;
+    end
   end
 
   assign replay_valid = replay_state == RP_OFFER;
-  assign replay_beats = payload_to_read;
+  assign replay_head_data = {122'd0, offer_data};
+  assign replay_head_user = offer_user;
+  assign replay_beats = offer_beats;
   assign replay_rest = replay_record.rest;
   assign replay_ctx = CTX_W'(replay_record.ctx);
   // live headers wait only while a list drains after one of its replays
   assign replay_hold = drain_valid;
 
-  // kept copy of the head record's slot
-  logic [2:0] replay_slot;
-
-  assign replay_slot = list_slot[replay_list];
-
+  // successor of the replayed record and whether it is its list's tail, as
+  // they stand after this edge's append
   always_ff @(posedge clk) begin
-    kept_valid <= replay_state != RP_IDLE && list_waits[replay_list]
+    if (link_write && append_tail == replay_index)
+      head_leave_next <= record_top;
+    else
+      head_leave_next <= record_next[replay_index];
+    head_leave_last <= !(append_valid && append_list == replay_list) && list_tail[replay_list] == replay_index;
+  end
+
+  // kept copy of the head record's slot
+  always_ff @(posedge clk) begin
+    kept_valid <= replay_state != RP_IDLE && replay_waits
                   && slot_state[replay_slot] == SLOT_ANSWERED && !slot_stale[replay_slot];
     kept_fail <= slot_fail[replay_slot];
     kept_vpn <= slot_vpn[replay_slot];
@@ -912,8 +1009,8 @@ module rpe_miss
     end else begin
       pulls <= pulls + 8'(replay_pull) - 8'(read_issue && !read_header);
       if (replay_state == RP_OFFER && replay_grant) begin
-        read_left <= payload_to_read;
-        read_skip <= skip_beats;
+        read_left <= offer_beats;
+        read_skip <= offer_skip;
         read_block <= replay_record.first;
         read_index <= 4'd1;
         pulls <= '0;
@@ -980,14 +1077,21 @@ module rpe_miss
   assign rest_gone_ctx = CTX_W'(replay_record.ctx);
 
   // reservations: the unused part of a parked frame at its end, a record's
-  // blocks and the record itself when it leaves
+  // blocks and the record itself when it leaves. Blocks come back a cycle
+  // after the record, which only delays admission.
+  logic [3:0] unused_return;
+  logic [3:0] record_return;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      unused_return <= '0;
+      record_return <= '0;
       park_return_blocks <= '0;
       park_return_records <= '0;
     end else begin
-      park_return_blocks <= (write_end ? 5'(write_unused) : 5'd0)
-                            + (record_done ? 5'(replay_record.blocks) : 5'd0);
+      unused_return <= write_end ? write_unused : 4'd0;
+      record_return <= record_done ? replay_record.blocks : 4'd0;
+      park_return_blocks <= 5'(unused_return) + 5'(record_return);
       park_return_records <= 2'(record_done);
     end
   end
@@ -1004,7 +1108,7 @@ module rpe_miss
         list_waits[examine_pending_list] <= examine_waits && !examine_marked;
         list_rest[examine_pending_list] <= examine_rest;
         list_ctx[examine_pending_list] <= examine_ctx;
-        list_slot[examine_pending_list] <= slot_match_valid ? slot_match : slot_free;
+        list_slot[examine_pending_list] <= examine_slot;
       end
       if (record_done || rewrite) begin
         list_seen[replay_list] <= 1'b0;
@@ -1025,25 +1129,33 @@ module rpe_miss
   logic [SLOTS-1:0] inv_match;
   logic        leave_waiter;
 
-  assign leave_waiter = (record_done || rewrite) && list_waits[replay_list];
+  assign leave_waiter = (record_done || rewrite) && replay_waits;
 
-  always_comb begin
-    request_load = 1'b0;
-    request_slot = '0;
+  // the slot to ask for is chosen a cycle ahead and checked again when loaded
+  logic        request_found;
+  logic [2:0]  request_next;
+
+  always_ff @(posedge clk) begin
+    request_found <= 1'b0;
+    request_next <= '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
       if (slot_state[slot] == SLOT_ASKED && !slot_sent[slot] && !outstanding[slot]) begin
-        request_load = !xlt_req_valid;
-        request_slot = 3'(slot);
+        request_found <= 1'b1;
+        request_next <= 3'(slot);
       end
     end
   end
 
+  assign request_slot = request_next;
+  assign request_load = request_found && !xlt_req_valid && slot_state[request_slot] == SLOT_ASKED
+                        && !slot_sent[request_slot] && !outstanding[request_slot];
+
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      case (inv_kind)
+      case (inv_seen_kind)
         INV_ALL: inv_match[slot] = 1'b1;
-        INV_PD: inv_match[slot] = slot_pd[slot] == inv_pd;
-        INV_PAGE: inv_match[slot] = slot_pd[slot] == inv_pd && slot_vpn[slot][51:9] == inv_region;
+        INV_PD: inv_match[slot] = slot_pd[slot] == inv_seen_pd;
+        INV_PAGE: inv_match[slot] = slot_pd[slot] == inv_seen_pd && slot_vpn[slot][51:9] == inv_seen_region;
         default: inv_match[slot] = 1'b0;
       endcase
     end
@@ -1095,10 +1207,9 @@ module rpe_miss
       for (int slot = 0; slot < SLOTS; slot++) begin
         logic [6:0] waiters;
         waiters = slot_waiters[slot];
-        if (examine_apply && examine_waits && !examine_marked
-            && (slot_match_valid ? slot_match : slot_free) == 3'(slot))
+        if (examine_apply && examine_waits && !examine_marked && examine_slot == 3'(slot))
           waiters = waiters + 7'd1;
-        if (leave_waiter && list_slot[replay_list] == 3'(slot))
+        if (leave_waiter && replay_slot == 3'(slot))
           waiters = waiters - 7'd1;
         slot_waiters[slot] <= waiters;
 
@@ -1120,7 +1231,7 @@ module rpe_miss
 
       // responses
       if (response_take && response_known && slot_state[response_tag] == SLOT_ASKED) begin
-        if (slot_stale[response_tag] || (inv_start && inv_match[response_tag])) begin
+        if (slot_stale[response_tag] || (inv_seen && inv_match[response_tag])) begin
           slot_stale[response_tag] <= 1'b0;
           slot_sent[response_tag] <= 1'b0;
         end else begin
@@ -1139,7 +1250,7 @@ module rpe_miss
         fill_hold <= 1'b0;
 
       // an invalidation makes open requests stale and discards kept copies
-      if (inv_start) begin
+      if (inv_seen) begin
         for (int slot = 0; slot < SLOTS; slot++) begin
           if (inv_match[slot] && slot_state[slot] == SLOT_ASKED && slot_sent[slot])
             slot_stale[slot] <= 1'b1;
@@ -1182,12 +1293,18 @@ module rpe_miss
 
   assign request_drained = drain_mask == '0;
 
-  // fill from the held response
+  // fill from the held response, from registers. No response is taken while
+  // a fill waits.
+  always_ff @(posedge clk) begin
+    if (response_take && !response_data[53] && !fill_hold) begin
+      fill_vpn <= slot_vpn[response_tag];
+      fill_pd <= slot_pd[response_tag];
+      fill_ppn <= response_data[51:0];
+      fill_size <= response_data[52];
+    end
+  end
+
   assign fill_pending = fill_hold;
-  assign fill_vpn = slot_vpn[fill_slot];
-  assign fill_pd = slot_pd[fill_slot];
-  assign fill_ppn = slot_ppn[fill_slot];
-  assign fill_size = slot_size[fill_slot];
 
   // status
   always_ff @(posedge clk) begin

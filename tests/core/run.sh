@@ -2,7 +2,7 @@
 # Unit tests of the rx core. Usage: tests/core/run.sh [test ...]
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/core
+out=${CORE_OUT:-$root/build/core}
 mkdir -p "$out"
 
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell

@@ -32,8 +32,9 @@ module tb_xlate;
 
   always #0.339 clk = !clk;
 
+  // the response is held a cycle before its fill slot, and the next header
+  // reaches I0 three cycles after the slot, as in the block
   task automatic fill(input logic [63:0] va, input logic [23:0] pd, input logic [63:0] pa, input logic size);
-    // the response is held a cycle before its fill slot, as in the block
     @(negedge clk);
     fill_vpn = va[63:12];
     fill_pd = pd;
@@ -43,6 +44,32 @@ module tb_xlate;
     fill_valid = 1'b1;
     @(negedge clk);
     fill_valid = 1'b0;
+    @(negedge clk);
+  endtask
+
+  // a fill slot given in the cycle after a header's I0, while its 2 MB sets are read
+  task automatic look_then_fill(input string name, input logic [63:0] va, input logic [23:0] pd,
+                                input logic [63:0] exp_first_pa, input logic [63:0] fill_va,
+                                input logic [63:0] fill_pa);
+    @(negedge clk);
+    fill_vpn = fill_va[63:12];
+    fill_pd = pd;
+    fill_ppn = fill_pa[63:12];
+    fill_size = 1'b0;
+    look_valid = 1'b1;
+    look_vpn = va[63:12];
+    look_pd = pd;
+    @(negedge clk);
+    look_valid = 1'b0;
+    fill_valid = 1'b1;
+    @(negedge clk);
+    fill_valid = 1'b0;
+    repeat (3) @(negedge clk);
+    checks++;
+    if (first_hit !== 1'b1 || first_ppn !== exp_first_pa[63:12]) begin
+      errors++;
+      $display("FAIL %s: first %0d %h", name, first_hit, first_ppn);
+    end
   endtask
 
   task automatic invalidate(input logic [1:0] kind, input logic [63:0] va, input logic [23:0] pd);
@@ -113,6 +140,10 @@ module tb_xlate;
     // crossing from a 4 KB page into the next 2 MB page
     fill(64'h0000_405F_F000, 24'd3, 64'h0000_0999_9000, 1'b0);
     look("4k into 2m", 64'h0000_405F_FF00, 24'd3, 1'b1, 64'h999_9000, 1'b1, 64'h8000_0000);
+
+    // a fill beside the 2 MB read of the header before it
+    look_then_fill("2m beside fill", 64'h0000_4061_2FF0, 24'd3, 64'h8001_2000, 64'h0000_7000_3000, 64'h0AAA_A000);
+    look("fill beside 2m", 64'h0000_7000_3000, 24'd3, 1'b1, 64'h0AAA_A000, 1'b0, 0);
 
     // crossing from a 2 MB page into the next, missing 2 MB page
     look("2m into miss", 64'h0000_407F_FF00, 24'd3, 1'b1, 64'h801F_F000, 1'b0, 0);
