@@ -11,7 +11,7 @@ Parameters
 ============== ======= ========================================================
 name           value   meaning
 ============== ======= ========================================================
-``CONTEXTS``   32      frame contexts in flight, set from trial synthesis
+``CONTEXTS``   16      frame contexts in flight, set from trial synthesis
                        (accepted range 8 to 40)
 ``SCAN_CHAINS`` 90     scan chains in all domains, the width of ``test_si`` and
                        ``test_so``, fixed from the flop counts of the trial

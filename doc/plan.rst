@@ -423,8 +423,37 @@ location after the first global placement, each within one domain and at most
 Sizes and margins
 -----------------
 
-The cell count and ``CONTEXTS`` are set from trial synthesis and recorded in
-the run table.
+``CONTEXTS`` is 16. Synthesis of the full RTL at the slow corner gives these
+cell counts, about 400 cells for each context:
+
+========== ========= ===================================================
+contexts   cells     testbench rates (rx cycles per frame)
+========== ========= ===================================================
+8          98,352    3.17 for aligned one-beat frames; fails
+12         100,063   2.00 aligned, 3.73 for small misaligned frames
+16         101,418   2.00 aligned, 2.46 for small misaligned frames
+24         105,424   2.00 aligned, 2.46 for small misaligned frames
+32         110,955   2.00 aligned, 2.46 for small misaligned frames
+========== ========= ===================================================
+
+No count in the accepted range reaches the planned 85,000 cells, since the
+rest of the block takes about 95,000. The count nearest to it that still
+meets the frame rate is 12, but there the contexts, not the host bus, bound
+a stream of small misaligned frames, which breaks the host bus bound stated
+under *Frame rate and payload rate*. Below 16 contexts a write response also
+cannot physically return within ``2 * CONTEXTS`` cycles of the header, since
+the first host write leaves the crossing FIFO about 18 cycles after it. 16 is
+therefore the smallest count at which every stated rate holds, and it keeps
+the netlist under the 110,000 cells at which the plan asks for fewer
+contexts.
+
+A context must be free again within about six ``rx_clk`` cycles of its last
+B handshake. The response path takes two to three cycles from the handshake
+to the context file, and the context is freed in the cycle the response
+arrives and can be taken at the next edge.
+
+Scan chains are counted from the synthesized flops at 300 flops a chain for
+each domain, and the spare scan ports shorten the ``rx_clk`` chains.
 
 Units
 -----

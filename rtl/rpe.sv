@@ -1,5 +1,5 @@
 module rpe #(
-  parameter int CONTEXTS = 32,
+  parameter int CONTEXTS = 16,
   parameter int SCAN_CHAINS = 90
 ) (
   // clocks and resets
