@@ -1,4 +1,5 @@
 BUILD := build
+export FLOW_HOME ?= /opt/orfs/flow
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 STAMPS := $(BUILD)/stamps
