@@ -8,17 +8,16 @@ in ``_n``. Times are in ``rx_clk`` cycles unless stated.
 Parameters
 ----------
 
-============== ======= ========================================================
-name           value   meaning
-============== ======= ========================================================
-``CONTEXTS``   16      frame contexts in flight, set from trial synthesis
-                       (accepted range 8 to 40)
-``SCAN_CHAINS`` 90     scan chains in all domains, the width of ``test_si`` and
-                       ``test_so``, fixed from the flop counts of the trial
-                       synthesis (76 ``rx_clk``, 9 ``host_clk`` and 2
-                       ``reg_clk`` chains of at most 300 flops, and three
-                       spare)
-============== ======= ========================================================
+================ ======= ========================================================
+name             value   meaning
+================ ======= ========================================================
+``CONTEXTS``     16      frame contexts in flight, set from trial synthesis
+                         (accepted range 8 to 40)
+``SCAN_CHAINS``  90      scan chains in all domains, the width of ``test_si``
+                         and ``test_so``. The chains of each domain are
+                         counted from its synthesized flops at 300 flops a
+                         chain, and the spare ports shorten the longest chains.
+================ ======= ========================================================
 
 Clocks and resets
 -----------------
@@ -328,7 +327,7 @@ replay against live traffic                      replayed and live frames of
                                                  ``ABORTED``; its remaining
                                                  beats and parked remainder are
                                                  dropped
-register access against ``rx_rst_n``            held unacknowledged until the
+register access against ``rx_rst_n``             held unacknowledged until the
                                                  ``rx_clk`` logic leaves reset
 ================================================ ===============================
 

@@ -396,15 +396,15 @@ control flop is cleared on the first synchronized edge.
 Modes and clock controllers
 ---------------------------
 
-============ ============= ========= =============================================
+============ ============= =========== ===========================================
 mode         ``test_mode`` ``test_se`` clocks
-============ ============= ========= =============================================
-``func``     0             0         ``rx_clk``, ``host_clk``, ``reg_clk``
-``shift``    1             1         ``scan_clk`` at every flop
-``capture``  1             free      ``rx_clk`` and ``host_clk`` through their
-                                     controllers, ``scan_clk`` for the
-                                     ``reg_clk`` domain
-============ ============= ========= =============================================
+============ ============= =========== ===========================================
+``func``     0             0           ``rx_clk``, ``host_clk``, ``reg_clk``
+``shift``    1             1           ``scan_clk`` at every flop
+``capture``  1             free        ``rx_clk`` and ``host_clk`` through their
+                                       controllers, ``scan_clk`` for the
+                                       ``reg_clk`` domain
+============ ============= =========== ===========================================
 
 Each fast domain has a clock controller (``rpe_occ``) at the root of its tree.
 In ``func`` it passes the PLL clock. In ``shift`` it selects ``scan_clk``. In

@@ -43,6 +43,14 @@ same in the testbench and in the model, so the case files hold no data. The
 opcode of each frame is the low byte of its frame number, which lets a
 completion be matched to its frame.
 
+Every input that a valid signal qualifies carries random data while its valid
+is low: the stream's data, keep, last and user fields, the agent's response
+and the slave's ``bid`` and ``bresp``. The register driver drops ``csr_req``
+zero to two ``reg_clk`` cycles after ``csr_ack`` rises. The slave, the agent
+and the completion sink hold their ready signals low until the power-on reset
+has acted, so that a random start state of the design is never taken as a
+transfer.
+
 Reference model and cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -95,15 +103,25 @@ Every run makes these checks. A failed check prints a line starting with
   outputs are low in ``host_clk`` reset and ``csr_ack`` is low in ``reg_clk``
   reset. No header is accepted while ``host_rst_n`` is low, and a register
   request raised during an ``rx_clk`` reset is not acknowledged before it ends.
+* Capture: after a shift, each rise of ``test_trig_host`` lets the host domain
+  move the write channel exactly twice, with write data waiting and
+  ``wready`` high.
 * No control output is unknown once the power-on reset has acted (four-state
   simulators only).
 
 Where the outcome depends on timing the checks are rules. A frame still open
 when ``rx_rst_n`` falls may complete or vanish, and its bytes may or may not
 land. A frame still open when ``host_rst_n`` falls may end ``OK`` or
-``ABORTED``, and the bytes it writes must be its own. The slave drops bursts
+``ABORTED``, and the bytes it writes must be its own, unless every one of its
+bytes was written and answered at least 30 ns before the pin fell. Such a
+frame has no data left to abort and must end ``OK``. The slave drops bursts
 without a response at a host reset, and lets data land only when it gives the
 response, so a write that reaches memory has always been answered.
+
+A frame of length zero is expected to end ``OK`` whatever its page, but the
+specification does not say whether such a frame is translated, and the design
+translates it (a header-only frame in a page that the agent fails ends
+``XLT_FAIL``). The cases keep zero-length frames in mapped pages.
 
 Runs
 ----
@@ -123,22 +141,31 @@ run               what it covers                                         R      
 ``shapes``        lengths 0 to 4,096 at every offset, crossings from     R1, R3,
                   4 KB into 2 MB pages and back, zero-length frames      R12
                   between frames of one queue pair, back-to-back
-                  misaligned 4 KB frames, small misaligned frames
+                  misaligned 4 KB frames, small misaligned frames,
+                  next pages in the even bank of 2 MB pages after a
+                  4 KB and after a 2 MB page
 ``errors``        missing, removed and mismatched keys, domain, rights   R12
                   and bounds errors at the region edges and at the top
                   of the address space, duplicate tags in one set,
                   zero-length error frames, failed first and next
                   pages, host error responses, errors behind a parked
-                  queue pair
-``miss``          misses, split frames and failed pages with a slow,     R6, R11    S2, S5
-                  reordering agent that holds ``xlt_req_ready`` low,
+                  queue pair, then 288 frames of every outcome on 16
+                  queue pairs with responses 300 to 700 cycles late,
+                  so that every context is taken and frames park for
+                  want of one
+``miss``          misses, split frames and failed pages with a slow,     R6, R10,   S2, S5
+                  reordering agent that holds ``xlt_req_ready`` low,     R11
                   five queue pairs on one translation set, a full
                   parking buffer with a 4 KB frame of a parked queue
                   pair waiting (``STATUS`` shows nine records), a slow
                   queue pair and a colliding one whose pages hit (no
                   request allowed from it), a busy queue pair after one
                   miss that must drain its records while its traffic
-                  goes on
+                  goes on, then one queue pair on each of the 64
+                  parking lists with a warm frame parked behind a cold
+                  one, requests held at the port, eight requests open
+                  across a key command, and pages moved under an
+                  invalidation by domain
 ``order``         a response freeing a context in each cycle around the  R13
                   next frame's decision, eight interleaved queue pairs
                   with one waiting for the agent and ``cpl_ready``
@@ -148,23 +175,30 @@ run               what it covers                                         R      
                   same-address frames of one queue pair, ``wready`` low
                   for 200 cycles inside a burst, ingress pauses of 500
                   cycles inside frames, ``cpl_ready`` low for 300
-                  cycles, ``xlt_req_ready`` low
+                  cycles, ``xlt_req_ready`` low, ``awready`` high in
+                  one cycle of ten while write data flows
 ``csr``           register reads, aliases and unmapped addresses, two    R9, R10    S1, S4
                   domains on one address, key removals swept across
                   frames in flight with slow responses, a key moving
                   its region, a parked frame whose key is removed, a
                   translation in flight invalidated while its page
                   moves, a 2 MB page moved, invalidation by domain and
-                  of everything with traffic
+                  of everything with traffic, pages of three domains
+                  moved under an invalidation of everything, key
+                  registers written without ``KEY_CMD`` and passed over
+                  by a status read
 ``reset_rx``      ``rx_rst_n`` in mid-traffic with responses slower      R4         S3
                   than the reset and the key rewrite, translation
-                  requests open across the reset (``stray_rsp``), a
+                  requests open across the reset and answered only
+                  after new requests are open (``stray_rsp``), a
                   frame and a register read offered in the first cycle
                   after it, new frames of the same queue pairs
 ``reset_host``    ``host_rst_n`` in mid-traffic, a split frame whose     R4         S6
                   remainder is parked when its first writes are cut,
                   48 new frames taking the freed contexts before the
-                  remainder's translation returns
+                  remainder's translation returns, 40 frames whose
+                  writes are all answered while their completions are
+                  held back across a host reset
 ``reset_sweep``   minimum-length ``rx_rst_n`` and ``host_rst_n`` at 48   R4         S3, S6
                   phases 0.73 ns apart after a header, then
                   ``rx_rst_n`` at eight phases against a register read
@@ -172,11 +206,13 @@ run               what it covers                                         R      
                   their minimum lengths at power-on, then each alone,
                   ``rx`` with ``host``, and all three, in mid-traffic,
                   with the register port used in the first cycle after
-                  ``reg_rst_n``
+                  ``reg_rst_n``, then a shift and three host capture
+                  triggers with write data waiting, and all resets
 ================= ====================================================== ========== ======
 
 Findings R5, R15 and R16 concern capture-mode timing, the outline and the clock
-tree, and are covered by the flow's own checks. The crossing FIFO of R1 cannot
+tree, and are covered by the flow's own checks. The capture part of
+``reset_min`` checks the pulse count of the host controller, not this timing. The crossing FIFO of R1 cannot
 be seen at the ports, so an overflow shows only as lost or wrong bytes in the
 host image.
 
@@ -202,7 +238,9 @@ by the testbench.
 Not tested
 ----------
 
-* Scan shift and capture modes, the clock controllers and ``test_so``.
+* Scan shift beyond its use as a way into capture, the ``rx_clk`` controller,
+  capture in the ``reg_clk`` domain and ``test_so``. Only the host
+  controller's two pulses for each trigger are checked.
 * Any ``CONTEXTS`` other than the design's own, since the testbench overrides
   no parameter. The frame-rate run reads the value from ``CONFIG``.
 * The exact cut of bursts and the AXI ID of a burst beyond its hash rule.

@@ -33,9 +33,12 @@ are unregistered module outputs across the floorplan and wide selects ahead of
 translation valid bits (2,048 flops) and the fault-queue record links (2,048
 flops) sit in flops with 256-way read muxes.
 
-The fixes that followed pipeline the list pick and the decision and key
-compare stages, register the port-crossing outputs, and move the valid bits
-into the SRAM entries.
+The fixes that followed pipelined the list pick and the decision and key
+compare stages, registered the outputs that cross the floorplan, and moved
+the translation valid bits into the SRAM entries (run r02). The record links
+stayed in flops: moving them into the fault-queue macros needs a
+read-modify-write on a port that a queue pair parking every frame already
+fills.
 
 The early sign-off on this DEF failed two constraint items (triggers timed for
 setup in shift with hold cut, and the PLL clocks reaching the controllers'

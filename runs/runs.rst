@@ -30,9 +30,21 @@ The records below the table explain the runs that decided something.
      - not run
      - not run
      - 381.89 x 190.08, 67.4%
+   * - r02
+     - ``645b21d``
+     - placement
+     - 101,418
+     - +50.2 / 0
+     - +33.6 / 0
+     - not run
+     - not run
+     - not run
+     - 371.52 x 185.76, 67.4%
 
 Records
 -------
 
 * ``r01_first_placement.rst``: the first full-size placement and why
   ``rx_clk`` missed.
+* ``r02_contexts_and_timing.rst``: the choice of ``CONTEXTS`` and the
+  placement that met the timing target.

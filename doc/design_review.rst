@@ -1,0 +1,196 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had only the
+requirements and the plan. Each finding below is a case that was worked
+through the plan and shown to fail. Findings R1 to R16 come from the first
+round. S1 to S6 come from a second reading of the plan and were taken into the
+specification with the fixes given here. Each row names the test or run that
+covers it. A run named ``test=NAME`` is a run of the top-level testbench, as
+listed in the *Rhyolite-RPE verification* document.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Admission by whole frames into the 32-entry crossing FIFO. A
+       misaligned 4 KB frame makes 129 entries at one a cycle while the host
+       drains 0.81 a cycle, so a second frame overflows about 70 beats in.
+       With ``wready`` low for 30 cycles the first frame overflows at beat 33.
+     - serious
+     - A credit for every accepted beat; ``s_axis_tready`` falls inside a
+       frame and bubbles pass down the delay line. The header's credit covers
+       the aligner's extra beat.
+     - ``test=workload``, ``test=backpressure`` (``wready`` low for 200
+       cycles mid-burst, assertion that no write meets a full FIFO)
+   * - R2
+     - Contexts freed only after the response FIFO and synchronizer give one
+       frame every 2.25 cycles at any context count.
+     - serious
+     - A context is taken at D3 and freed as its last response leaves the
+       response FIFO on the ``rx_clk`` side. A frame with no free context
+       parks whole.
+     - ``test=framerate`` (``rx_cycles_per_frame``)
+   * - R3
+     - 32-byte frames at host offset 16 need two write beats, which the host
+       bus cannot carry at one frame every two cycles.
+     - minor
+     - The frame rate is stated for frames of one host beat, and the host bus
+       bound otherwise.
+     - ``test=framerate``
+   * - R4
+     - A reset of one domain alone leaves the other side reading stale FIFO
+       entries or waiting forever for responses.
+     - serious
+     - Resets are synchronized into the other domain, both FIFO sides clear
+       until both are out, open bursts close with strobes low, and contexts
+       with writes outstanding end ``ABORTED``.
+     - ``test=reset_rx``, ``test=reset_host``, ``test=reset_min``
+   * - R5
+     - ``test_se`` held by case analysis in every mode leaves its fall before
+       the first capture pulse untimed.
+     - serious
+     - ``test_se`` is free in capture, the controller selects are held on
+       inner pins, and its paths to scan enables and clock-gate test pins are
+       bounded by 10 ns.
+     - capture-mode timing, controller simulation
+   * - R6
+     - Five queue pairs whose pages share one 4-way set miss together, and
+       their fills evict each other before the replays, without bound.
+     - serious
+     - The agent's response is kept with the head record, which replays from
+       it without a second lookup.
+     - protocol model, ``test=miss``
+   * - R7
+     - ``awid`` as the context index lets AXI reorder two same-address frames
+       of one queue pair.
+     - serious
+     - ``awid`` is the queue-pair hash, and a response frees the oldest open
+       burst of its ID.
+     - ``test=backpressure`` (slave reorders across IDs, final memory
+       checked)
+   * - R8
+     - AW issued with a burst's first beat stalls the write channel mid-burst
+       when ingress pauses.
+     - serious
+     - AW is issued once the burst's last beat is in the FIFO, at most one
+       burst ahead of write data.
+     - ``test=backpressure`` (500-cycle ingress pause, assertion that
+       ``wvalid`` never falls inside a burst)
+   * - R9
+     - A key invalidation is acknowledged while checked writes still sit in
+       the delay line and FIFO, and translations cannot be invalidated.
+     - serious
+     - Invalidation by key, page, protection domain or all, acknowledged by
+       the drain rule.
+     - ``test=csr``
+   * - R10
+     - A translation tag without the protection domain lets two domains share
+       a translation.
+     - serious
+     - The tag and the request hold the protection domain.
+     - ``test=miss``
+   * - R11
+     - A filter collision or an order-only park sends a needless request.
+     - minor
+     - A record whose own pages hit sends no request.
+     - ``test=miss`` (slow agent, assertion that the colliding queue pair
+       sends no request)
+   * - R12
+     - A zero-length write has no write and no response, so its context
+       never frees, and a one-beat frame breaks the lookup slot.
+     - minor
+     - A header-only frame completes without writes and is followed by one
+       idle cycle.
+     - ``test=errors``
+   * - R13
+     - A context freed in the cycle in which a younger frame of its queue
+       pair links to it can deadlock that queue pair's completions.
+     - serious
+     - Bypass of a free at D2 and D3 into the link being written.
+     - pipeline model, ``test=order``
+   * - R14
+     - The payload rate is met only by aligned frames of at least 160 bytes
+       in a steady window.
+     - minor
+     - The measuring workload is fixed in the specification.
+     - ``test=workload`` (``host_payload_bits_per_cycle``)
+   * - R15
+     - The outline arithmetic of the plan gives 61.3%, and Liberty macro
+       areas are 849 um2 below the LEF's.
+     - minor
+     - The outline is sized from the database's macro area and the
+       synthesized cells.
+     - floorplan check in CI
+   * - R16
+     - ``rx_clk`` insertion delay estimated at 360 to 400 ps against 380 ps.
+     - open risk
+     - Controller at the domain's centroid, clock wires on M5 and above.
+     - first clock tree, insertion-delay script (not yet run)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A frame parked whole, or a header that read the key cache just before
+       a removal and takes its context after it, writes after the removal
+       was acknowledged.
+     - serious
+     - A replay repeats the key check. The drain rule also waits for
+       contexts taken by headers whose lookup began before the command.
+     - protocol model, ``test=csr``
+   * - S2
+     - With parking space reserved per beat, a live frame waits mid-frame
+       for space that only a replay can free, and the replay waits for that
+       frame to end.
+     - serious
+     - Parking space is reserved for the whole frame at its header, so no
+       frame waits between beats and replays go ahead at frame boundaries.
+     - protocol model, ``test=miss``
+   * - S3
+     - After a short ``rx_rst_n`` pulse, a response to a burst from before
+       the reset frees a new burst of the same ID.
+     - serious
+     - The host side keeps its open-burst table through an ``rx_clk`` reset
+       and drops each response of a burst issued before it.
+     - ``test=reset_rx`` (slow responses across the reset)
+   * - S4
+     - An agent response in flight restores a translation whose
+       invalidation was already acknowledged.
+     - serious
+     - An invalidation marks matching request slots stale. A stale response
+       fills nothing and the record asks again.
+     - protocol model, ``test=csr``
+   * - S5
+     - After one miss, a busy queue pair alternates replayed and live frames
+       and stays near 60% of the payload rate.
+     - serious
+     - Replays go ahead of live headers at every frame boundary while a head
+       record is ready, so the queue pair drains.
+     - ``test=miss`` (rate after the agent answers)
+   * - S6
+     - After a ``host_rst_n`` pulse, a parked remainder replays into a context
+       that was freed and given to another frame.
+     - serious
+     - A host reset marks frames with data not yet acknowledged as aborted.
+       Their later beats and parked remainders are dropped, and the context
+       frees only when both are gone.
+     - protocol model, ``test=reset_host``
