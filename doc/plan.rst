@@ -30,7 +30,9 @@ borrowing. A zero-length frame passes the bounds check when
 nothing and completes with the status of the first failed check.
 
 A frame that passes is translated page by page. Its first page is the page
-holding ``va``. If the frame runs past the end of that page, its next page is
+holding ``va``. A zero-length frame is translated too, so it parks while its
+page misses and ends as ``XLT_FAIL`` if the agent fails the page, although it
+writes nothing. If the frame runs past the end of that page, its next page is
 translated in the same lookup. A page is translated by a 4 KB entry if one
 hits, else by a 2 MB entry. Both page sizes can be mixed: a frame may start in
 a 4 KB page and continue in a 2 MB page.
