@@ -29,7 +29,7 @@ $(STAMPS)/floorplan.hash: $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pins
 $(STAMPS)/scan_swap.hash: $(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl
 $(STAMPS)/global.hash: $(FLOW_DIR)/2_1_scan.odb $(FLOW_COMMON) flow/global.tcl
 $(STAMPS)/scan_stitch.hash: $(FLOW_DIR)/2_2_global.odb $(FLOW_COMMON) flow/domains.tcl flow/scan_stitch.tcl
-$(STAMPS)/place.hash: $(FLOW_DIR)/2_3_stitched.odb $(FLOW_COMMON) flow/domains.tcl flow/place.tcl
+$(STAMPS)/place.hash: $(FLOW_DIR)/2_3_stitched.odb $(FLOW_COMMON) flow/domains.tcl flow/place.tcl flow/check_layout.tcl
 $(STAMPS)/reports.hash: $(FLOW_DIR)/3_place.odb $(FLOW_COMMON) flow/report.tcl
 
 # synthesis

@@ -119,4 +119,8 @@ repair_timing -setup
 detailed_placement
 check_placement
 
+# scan flops and repair buffers join the supply nets
+global_connect
+source flow/check_layout.tcl
+
 save_stage 3_place

@@ -41,4 +41,7 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $swapped flops"
 
+# the scan flops join the supply nets
+global_connect
+
 save_stage 2_1_scan
