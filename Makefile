@@ -15,7 +15,7 @@ include tools/tools.mk
 NETLIST := $(SYNTH_DIR)/rpe.v
 export FLOW_DIR NETLIST SYNTH_DIR
 
-.PHONY: all synth floorplan place reports picture check-floorplan check-floorplan-fails early eqcheck eqcheck-layout ci ci-function ci-layout clean FORCE
+.PHONY: all synth floorplan place reports picture check-floorplan check-floorplan-fails early equivalence equivalence-layout ci ci-function ci-layout clean FORCE
 .DELETE_ON_ERROR:
 
 all: place reports check-floorplan
@@ -85,13 +85,13 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/rpe.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early
 
 # equivalence with the RTL, of the synthesized netlist and of the placed one with its chains
-eqcheck: $(NETLIST)
+equivalence: $(NETLIST)
 	$(call RUN_EQUIVALENCE,synth,$(NETLIST))
 
 $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb flow/netlist.tcl
 	$(call RUN_LAYOUT,flow/netlist.tcl) > $(FLOW_DIR)/netlist.log 2>&1
 
-eqcheck-layout: $(FLOW_DIR)/3_place.v
+equivalence-layout: $(FLOW_DIR)/3_place.v
 	$(call RUN_EQUIVALENCE,layout,$(realpath $(FLOW_DIR))/3_place.v)
 
 # continuous integration
@@ -100,7 +100,7 @@ ci: ci-function ci-layout
 ci-function:
 	signoff run signoff/rpe.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function -j 8
 
-ci-layout: place reports check-floorplan check-floorplan-fails early eqcheck-layout
+ci-layout: place reports check-floorplan check-floorplan-fails early equivalence-layout
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/eqcheck
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(EQUIVALENCE_DIR)
