@@ -135,8 +135,9 @@ At most eight requests are outstanding, each with its own tag. The agent may
 answer them in any order, and must answer each exactly once. A response whose
 tag has no outstanding request (for example one that was asked for before an
 ``rx_clk`` reset) is accepted and dropped, and counts in ``STATUS.stray_rsp``.
-``xlt_rsp_ready`` is low only while ``rx_clk`` logic is in reset or while a
-fill waits for its lookup slot.
+``xlt_rsp_ready`` is low while ``rx_clk`` logic is in reset, while a fill
+waits for its lookup slot, and for one cycle after each accepted response that
+is not a failure.
 
 Completions (north, ``rx_clk``)
 -------------------------------

@@ -178,9 +178,10 @@ stray tag        A frame misses page P and its request    No request uses the ol
                  for its minimum length, and a new frame  ``STATUS.stray_rsp`` counts it, and the
                  misses page Q. The model reissued tag 0  new frame is placed with Q's mapping.
                  while the agent held it (rule 3).
-key replay       Frame F misses and parks whole.          The removal is acknowledged at once, F
-                 ``KEY_CMD`` removes its key, and the     completes ``KEY_MISS`` and writes
-                 agent then answers. Without the key      nothing.
+key replay       Frame F misses and parks whole.          The removal is acknowledged once F's
+                 ``KEY_CMD`` removes its key, and the     request is answered (drain rule), F
+                 agent then answers. Without the key      completes ``KEY_MISS`` and writes
+                                                          nothing.
                  check at replay the model placed F after
                  the acknowledgement.
 stale answer     Frame F misses page P and its request is The response fills nothing, P is

@@ -228,8 +228,8 @@ Records are kept in 64 lists, one for each value of the queue-pair hash
 ``qp[5:0] ^ qp[11:6] ^ qp[17:12] ^ qp[23:18]``, in the order in which they
 parked. The parked-queue-pair filter is the count of records in each list. A
 frame whose list is not empty at D2 parks, whatever its lookup gave, including
-a frame that failed its key check, which parks as a record without payload so
-that its error completion stays in order. A collision between two queue pairs
+a frame that failed its key check, which parks with its payload and is
+checked again when it replays, so that its error completion stays in order. A collision between two queue pairs
 only parks a frame that could have been placed.
 
 Requests and kept copies
@@ -238,7 +238,10 @@ Requests and kept copies
 A request table of eight slots tracks the agent. A slot is taken when a list's
 head record needs a page that no open slot asks for, and holds the page, the
 protection domain and the queue pair until the head record has replayed. The
-slot number is the request tag. When the response arrives it fills the
+slot number is the request tag. A tag that is outstanding at an ``rx_rst_n`` stays taken until
+its response has arrived and been dropped. Tags are released without a
+response only when ``rx_rst_n`` and ``reg_rst_n`` are asserted together, which
+is taken as power-up. When the response arrives it fills the
 translation cache and is kept in the slot, and the head record replays from
 that copy without a second lookup. Each round trip therefore retires at least
 one record even if later fills evict the entry. A record that parked only for

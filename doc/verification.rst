@@ -2,8 +2,9 @@ Rhyolite-RPE verification
 =========================
 
 The top-level testbench ``rpe_tb`` drives every port of ``rpe`` in ``func``
-mode (``test_mode``, ``test_se``, ``test_si`` and both triggers low) and checks
-what leaves it against an untimed reference model. It was written from the
+mode (``test_mode``, ``test_se``, ``test_si`` and both triggers low), apart
+from one shift and capture in the ``reset_min`` run, and checks what leaves it
+against an untimed reference model. It was written from the
 specification and the interface document alone and never looks inside the
 design. Clocks run at their specified periods: ``rx_clk`` at the value of
 ``+period_ns`` (678 ps), ``host_clk`` at 833 ps, ``reg_clk`` and ``scan_clk``
@@ -22,7 +23,7 @@ leave as fast as the block takes them, so a command can meet frames in flight.
 module              role
 =================== ===========================================================
 ``rpe_tb``          clocks, resets, program interpreter, final image check,
-                    figures, watchdog
+                    figures, watchdog, scan capture check
 ``rpe_tb_pkg``      shared tables: frames, expected completions and memory,
                     host memory, revoked ranges, payload function
 ``rpe_tb_stream``   ingress driver: header and payload beats, ``tvalid`` gaps,
@@ -45,8 +46,10 @@ completion be matched to its frame.
 
 Every input that a valid signal qualifies carries random data while its valid
 is low: the stream's data, keep, last and user fields, the agent's response
-and the slave's ``bid`` and ``bresp``. The register driver drops ``csr_req``
-zero to two ``reg_clk`` cycles after ``csr_ack`` rises. The slave, the agent
+and the slave's ``bid`` and ``bresp``. The register driver also puts random
+values on ``csr_we``, ``csr_addr`` and ``csr_wdata`` between accesses and on
+``csr_wdata`` in reads, and drops ``csr_req`` zero to two ``reg_clk`` cycles
+after ``csr_ack`` rises. The slave, the agent
 and the completion sink hold their ready signals low until the power-on reset
 has acted, so that a random start state of the design is never taken as a
 transfer.
@@ -234,6 +237,98 @@ last, a window of more than 2,000 cycles, and fails the run if the window is
 shorter. ``rx_cycles_per_frame`` is the mean spacing of accepted headers over
 the middle 80% of the measured frames. The figures are printed and not judged
 by the testbench.
+
+Mutants and coverage
+--------------------
+
+The sign-off command judges the testbench by its mutants and by the RTL's line
+and branch coverage, from the project's root:
+
+.. code-block:: sh
+
+   signoff run signoff/rpe.toml --only bench,mutants --out build/signoff/verif-mutants -j 4
+   signoff run signoff/rpe.toml --only coverage --out build/signoff/verif-coverage -j 3
+
+The first column below is the testbench as it stood before the stimulus of this
+section was added, with only its ready signals held low until the power-on
+reset (without that, the Yosys view of the design started from all ones or at
+random and gave a completion at 1 ns, so no mutant could run). Both columns
+were measured while the ``rx_clk`` units were still being edited, so the draw
+of mutants is not the same in the two.
+
+=============================== =============== ===============
+figure                          before          after
+=============================== =============== ===============
+mutants caught, all             MUT_ALL_BEFORE  MUT_ALL_AFTER
+mutants caught, control logic   MUT_CTL_BEFORE  MUT_CTL_AFTER
+lines covered                   LINES_BEFORE    LINES_AFTER
+branches covered                BRANCH_BEFORE   BRANCH_AFTER
+all runs, CPU time              CPU_BEFORE      CPU_AFTER
+=============================== =============== ===============
+
+Most survivors of the first draw sat in one copy of a per-context or per-slot
+expression (contexts 19, 21, 25 and 30, request slots 4, 5 and 7, parking list
+23), which the runs never reached because free contexts and slots are taken
+lowest first. The stimulus added for them fills every context with slow
+responses while frames of every outcome pass (``errors``), keeps eight
+requests open on all 64 parking lists (``miss``), holds completions back
+across a host reset (``reset_host``), and answers stray responses late
+(``reset_rx``). The clock controller's survivors fell to the capture check in
+``reset_min``.
+
+The survivors of the last draw are listed below with the reason that no run
+catches them.
+
+============================================ ==================================
+mutant                                       why it survives
+============================================ ==================================
+``walk_busy`` of the key cache stuck low in  The key cache walk (128 sets) and
+the ingress hold (``rpe.sv``)                the translation walk (256 sets)
+                                             start on the same reset, so the
+                                             key walk never holds
+                                             ``s_axis_tready`` alone. It cannot
+                                             be seen at the ports.
+``filter_park_list`` compare stuck high for  The count of that list only grows,
+one list (``rpe_decide``)                    so its frames always park. They
+                                             replay in order without a request,
+                                             which changes timing and nothing
+                                             that the ports show.
+``inv_kind_reg`` written outside a write     The register is read only when an
+(``rpe_csr``)                                invalidation command is captured,
+                                             and that write sets it again.
+``settle[2]`` inverted (``rpe_ctx_file``)    The drain snapshot comes four
+                                             cycles early. A header in those
+                                             cycles must have writes that land
+                                             after every counted context and
+                                             the acknowledge crossing, which no
+                                             run arranges.
+``inv_drain`` ignored in ``inv_busy``        The settle window opens four cycles
+(``rpe_xlate``)                              early after an invalidation walk.
+                                             A lookup in those cycles would have
+                                             to read an entry that the last
+                                             walk step clears.
+slot state bit stuck in ``slot_stale`` for   Slot 4 must hold a sent request for
+slot 4 (``rpe_miss``)                        a moved page when an invalidation
+                                             takes effect. The ``miss`` run
+                                             reached this in one trial and lost
+                                             it when the RTL's timing moved.
+``slot_pd`` read at the neighbouring slot in The open requests at the
+``inv_match`` (``rpe_miss``)                 invalidation in ``miss`` all belong
+                                             to one domain, so the neighbour's
+                                             domain matches too. Requests of two
+                                             domains open together would catch
+                                             it.
+``list_drop`` without its busy and seen      Needs a remainder marked by a host
+terms for one list (``rpe_miss``)            reset on that list (39), and the
+                                             ``reset_host`` run marks one on
+                                             another list only.
+``list_written[23]`` stuck high              Needs a record of list 23 that is
+(``rpe_miss``)                               ready at once and becomes the head
+                                             while its beats are still being
+                                             written.
+============================================ ==================================
+
+COVERAGE_TEXT
 
 Not tested
 ----------
