@@ -256,15 +256,20 @@ random and gave a completion at 1 ns, so no mutant could run). Both columns
 were measured while the ``rx_clk`` units were still being edited, so the draw
 of mutants is not the same in the two.
 
-=============================== =============== ===============
-figure                          before          after
-=============================== =============== ===============
-mutants caught, all             MUT_ALL_BEFORE  MUT_ALL_AFTER
-mutants caught, control logic   MUT_CTL_BEFORE  MUT_CTL_AFTER
-lines covered                   LINES_BEFORE    LINES_AFTER
-branches covered                BRANCH_BEFORE   BRANCH_AFTER
-all runs, CPU time              CPU_BEFORE      CPU_AFTER
-=============================== =============== ===============
+=============================== ================== ================== ==========
+figure                          before             after              bar
+=============================== ================== ================== ==========
+mutants caught, all             14 of 30           24 of 30           26 of 30
+mutants caught, control logic   10 of 20           15 of 20           14 of 20
+lines covered                   99.16 % (2117 of   99.40 % (2170 of   90 %
+                                2135)              2183)
+branches covered                98.51 % (795 of    98.92 % (821 of    90 %
+                                807)               830)
+all runs, CPU time              7.4 s              9.4 s              40 s
+=============================== ================== ================== ==========
+
+The bar for all mutants is not met. The first draw also had one equivalent
+mutant in all and two in control logic, the last draw one and four.
 
 Most survivors of the first draw sat in one copy of a per-context or per-slot
 expression (contexts 19, 21, 25 and 30, request slots 4, 5 and 7, parking list
@@ -326,9 +331,52 @@ terms for one list (``rpe_miss``)            reset on that list (39), and the
 (``rpe_miss``)                               ready at once and becomes the head
                                              while its beats are still being
                                              written.
+reset of the ``reg_clk`` synchronizer into   Every ``rx_rst_n`` then clears the
+``rx_clk`` stuck high (``rpe_reset_sync``)   open request tags. ``reset_rx``
+                                             answers the requests open at its
+                                             reset 16,000 cycles late, so that a
+                                             reused tag shows, and caught this
+                                             mutant in the previous draw. It was
+                                             not caught in the last one, and
+                                             the cause was not found.
+``slot_fail`` written for slot 0 on every    A failed response for another slot
+response (``rpe_miss``)                      must arrive while slot 0 holds a
+                                             kept copy that waits for its
+                                             replay. Earlier draws caught it in
+                                             ``miss`` and ``errors``, and the
+                                             last one did not.
 ============================================ ==================================
 
-COVERAGE_TEXT
+The two last rows show that some catches rest on timing that any change of
+the RTL or of the random sequences moves. The scenarios for them should be
+made exact rather than left to chance.
+
+Coverage is well above its bar, and the added runs closed the register
+port's slow request release, a decision with no free context and the capture
+trigger. These points are still not reached:
+
+========================================== ===================================
+point                                      reason
+========================================== ===================================
+``rpe_csr``, ``PORT_FINISH`` waiting for   an ``rx_rst_n`` that falls between
+the ``rx_clk`` reset                       a command's acknowledge and its
+                                           release (``reset_sweep`` tries
+                                           eight phases and misses it)
+``rpe_ctx_file``, ``cpl_status`` made      an error response in the cycle in
+``HOST_ERR`` at the push                   which its context completes
+``rpe_miss``, a block given and taken,     a park and a release of the same
+and a record given and appended, in one    list or block in one cycle
+cycle, and an append to the list being
+parked
+``rpe_miss``, an asked slot freed with no  every waiter of an unsent request
+waiters                                    leaving, which needs a drop or a
+                                           reset while the port is held
+``rpe_miss``, an invalidation matching an  an invalidation that meets a kept
+answered slot or a held fill               copy or a fill waiting for its slot
+``rpe_miss``, ``STATUS`` parked count      more than 255 records, which the
+saturated                                  64 blocks of the parking buffer
+                                           never allow
+========================================== ===================================
 
 Not tested
 ----------

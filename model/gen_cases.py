@@ -35,6 +35,7 @@ OP_STATUS_WAIT = 20
 OP_CHECK_STRAY = 21
 OP_LIMIT = 22
 OP_READ_QUEUED = 23
+OP_CAPTURE = 24
 
 # knobs
 KNOB_GAP = 1
@@ -52,6 +53,7 @@ KNOB_CPL_STALL = 12
 KNOB_MEASURE = 13
 KNOB_FORBID_QP = 14
 KNOB_DUP_CHECK = 15
+KNOB_STRAY_DELAY = 16
 
 # figures
 FIGURE_PAYLOAD = 1
@@ -75,6 +77,7 @@ CSR_ID = 0x000
 CSR_STATUS = 0x008
 CSR_KEY_RKEY = 0x010
 CSR_KEY_BASE_LO = 0x014
+CSR_KEY_ATTR = 0x024
 CSR_INV_VA_LO = 0x030
 CSR_INV_PD = 0x038
 
@@ -234,6 +237,9 @@ class Case:
 
     def csr_write(self, address, data):
         self.put(OP_CSR_WRITE, b=address, c=data)
+
+    def capture(self, triggers):
+        self.put(OP_CAPTURE, a=triggers)
 
     def figure(self, which):
         self.put(OP_FIGURE, a=which)
@@ -399,6 +405,21 @@ def case_shapes():
     case.drain()
     case.knob(KNOB_MEASURE, 0)
     case.figure(FIGURE_MISALIGNED)
+
+    # next pages in the even bank of 2 MB pages, after a 4 KB and after a 2 MB page
+    even = 0x11_0000_0000
+    later = 0x11_0080_0000
+    case.key(0x1200, even - PAGE_SMALL, PAGE_SMALL + PAGE_LARGE, pd, way=1)
+    case.page(pd, even - PAGE_SMALL)
+    case.page(pd, even, size=PAGE_LARGE)
+    case.key(0x1201, later - PAGE_LARGE, 2 * PAGE_LARGE, pd, way=1)
+    case.page(pd, later - PAGE_LARGE, size=PAGE_LARGE)
+    case.page(pd, later, size=PAGE_LARGE)
+    for _ in range(2):
+        for n, length in enumerate([64, 1000, 4096, 2048]):
+            case.frame(qps[0], pd, even - 32 * (n + 1) - n * 256, 0x1200, length)
+            case.frame(qps[1], pd, later - 64 * (n + 1) - n * 512, 0x1201, length)
+        case.drain()
     return case
 
 
@@ -469,6 +490,47 @@ def case_errors():
     case.frame(qp_a, pd, cold + PAGE_SMALL + 100, 0x5C, 5000 - 4096)
     case.frame(qp_b, pd, base + 0x6000, 0x55, 700)
     case.drain()
+
+    # every kind of outcome while slow responses keep all contexts busy
+    load = 0x7400_0000
+    case.key(0x60, load, 18 * PAGE_SMALL, pd, way=1)
+    case.key(0x62, load, 18 * PAGE_SMALL, 2, way=1)
+    load_pages = [case.page(pd, load + i * PAGE_SMALL, fail=(i == 16)) for i in range(18)]
+    case.error_page(load_pages[17])
+    load_qps = queue_pairs(16, 0x540)
+    for i in list(range(16)) + [17]:
+        case.frame(load_qps[i % 16], pd, load + i * PAGE_SMALL + 3000, 0x60, 64)
+    case.drain()
+
+    case.knob(KNOB_B_MIN, 300)
+    case.knob(KNOB_B_MAX, 700)
+    kinds = ["ok", "ok", "ok", "long", "key", "pd", "bounds", "zero", "host", "split"]
+    for n in range(288):
+        qp = load_qps[n % 16]
+        kind = case.random.choice(kinds)
+        if kind == "ok":
+            length = case.random.choice([1, 32, 64, 100, 128])
+            case.frame(qp, pd, load + (n % 15) * PAGE_SMALL + (n // 15) * 128, 0x60, length)
+        elif kind == "long":
+            # each of four queue pairs keeps to its own pages
+            page = n % 15
+            case.frame(load_qps[page % 4], pd, load + page * PAGE_SMALL + 2560, 0x60, 416)
+        elif kind == "key":
+            case.frame(qp, pd, load, 0x61, 64)
+        elif kind == "pd":
+            case.frame(qp, pd, load + 64, 0x62, 64)
+        elif kind == "bounds":
+            case.frame(qp, pd, load + 18 * PAGE_SMALL - 32, 0x60, 64)
+        elif kind == "zero":
+            case.frame(qp, pd, load + case.random.randrange(16) * PAGE_SMALL, 0x60, 0)
+        elif kind == "host":
+            case.frame(qp, pd, load + 17 * PAGE_SMALL + (n % 32) * 64, 0x60, 64)
+        else:
+            # the same queue pair each time, because these frames share their first page's bytes
+            case.frame(load_qps[0], pd, load + 16 * PAGE_SMALL - 64, 0x60, 256)
+    case.drain()
+    case.knob(KNOB_B_MIN, 0)
+    case.knob(KNOB_B_MAX, 0)
     return case
 
 
@@ -569,6 +631,55 @@ def case_miss():
     case.drain()
     case.knob(KNOB_MEASURE, 0)
     case.figure(FIGURE_REPLAY)
+
+    # a queue pair on every parking list, each with a cold page behind a warm one
+    wide_pd = 14
+    wide = [h | 0x15 << 6 | 0x15 << 12 for h in range(64)]
+    wide_base = [0x7_0000_0000 + h * 0x2_2000 for h in range(64)]
+    # an rx reset empties the caches and the filter, so each list parks here for the first time
+    case.reset(rx_ps=40 * NS)
+    case.delay(500 * NS)
+    case.key(0x1100, wide_base[0], 0x100_0000, wide_pd, way=1)
+    for h in range(64):
+        # the first eight requests come back in tag order, the last one long after the others
+        latency = 1500 + 40 * h if h < 7 else 3500 if h == 7 else case.random.randint(300, 700)
+        case.page(wide_pd, wide_base[h])
+        case.page(wide_pd, wide_base[h] + PAGE_SMALL, latency=latency)
+        case.page(wide_pd, wide_base[h] + 2 * PAGE_SMALL, fail=(h % 4 == 0),
+                  latency=case.random.randint(100, 900))
+    # one queue pair of its own warms every first page
+    warm_qp = 0x15 << 6 | 0x15 << 12 | 0x15 << 18
+    for h in range(64):
+        case.frame(warm_qp, wide_pd, wide_base[h] + 2048, 0x1100, 64)
+    case.drain()
+
+    # requests held at the port, then eight open across a key command and an invalidation
+    case.knob(KNOB_REQ_READY, 0)
+    for h in range(65):
+        # the warm frame follows its cold one two headers later, past the filter's bypass
+        if h < 64:
+            case.frame(wide[h], wide_pd, wide_base[h] + PAGE_SMALL + 64, 0x1100, 4096 if h % 8 == 7 else 200)
+        if h > 0:
+            case.frame(wide[h - 1], wide_pd, wide_base[h - 1] + 256, 0x1100, 100)
+    for h in range(64):
+        case.frame(wide[h], wide_pd, wide_base[h] + 2 * PAGE_SMALL + 32, 0x1100, 64)
+    case.delay(400 * NS)
+    case.knob(KNOB_REQ_READY, 100)
+    case.delay(20 * NS)
+    case.key(0x17F, 0x7_F000_0000, PAGE_SMALL, wide_pd, way=2)
+    moved = []
+    for h in range(64):
+        va = wide_base[h] + PAGE_SMALL
+        moved.append(case.state.pages.small[(wide_pd, va >> 12)].pa)
+        case.page(wide_pd, va, latency=300)
+    case.inv(INV_PD, 0, wide_pd, queued=True)
+    for pa in moved:
+        case.revoke(pa, pa + PAGE_SMALL)
+    case.wait_csr()
+    for h in range(64):
+        case.frame(wide[h], wide_pd, wide_base[h] + PAGE_SMALL + 1024, 0x1100, 300)
+    case.drain()
+    case.unrevoke()
     return case
 
 
@@ -674,6 +785,15 @@ def case_backpressure():
     case.delay(300 * NS)
     case.knob(KNOB_REQ_READY, 100)
     case.drain()
+
+    # write addresses mostly refused while data flows
+    case.knob(KNOB_AWREADY, 10)
+    for n in range(96):
+        index = n % 6
+        length = 4096 - 96 * (n % 3) if n % 16 == 0 else 64
+        case.frame(qps[index], pd, bases[index] + 12 * PAGE_SMALL + (n // 6) * 128, 0x900 + index, length)
+    case.drain()
+    case.knob(KNOB_AWREADY, 100)
     return case
 
 
@@ -692,6 +812,11 @@ def case_csr():
     case.csr_read(CSR_INV_VA_LO, 0xDEADB000, 0xFFFFF000)
     case.csr_write(CSR_INV_PD, 0x00ABCDEF)
     case.csr_read(CSR_INV_PD, 0x00ABCDEF, 0x00FFFFFF)
+    # reads carry junk write data, so a second read shows a register that a read wrote
+    for _ in range(2):
+        case.csr_read(CSR_KEY_BASE_LO, 0xA5A5F00D, 0xFFFFFFFF)
+        case.csr_read(CSR_INV_VA_LO, 0xDEADB000, 0xFFFFF000)
+        case.csr_read(CSR_INV_PD, 0x00ABCDEF, 0x00FFFFFF)
     case.csr_read(CSR_STATUS, 0, 0x0100FFFF)
 
     # two protection domains, one virtual address
@@ -789,9 +914,33 @@ def case_csr():
         for n in range(8):
             case.frame(0xB10, 1, shared_va + (n % 4) * PAGE_SMALL + 2048, 0xB01, 1024)
             case.frame(0xE10, 5, big_va + n * 0x2000 + 0x4000, 0xE0A, 1024)
+            case.frame(0xB20, 2, shared_va + (n % 4) * PAGE_SMALL + 3072, 0xB02, 512)
         case.inv(kind, 0, 1, queued=True)
         case.wait_csr()
         case.drain()
+
+    # pages of three domains move under an invalidation of everything
+    moved = []
+    for pd, va in [(1, shared_va), (2, shared_va + PAGE_SMALL), (5, inv_va + PAGE_SMALL)]:
+        moved.append(case.state.pages.small[(pd, va >> 12)].pa)
+        case.page(pd, va)
+    case.inv(INV_ALL, queued=True)
+    for pa in moved:
+        case.revoke(pa, pa + PAGE_SMALL)
+    case.wait_csr()
+    case.frame(0xB10, 1, shared_va + 512, 0xB01, 256)
+    case.frame(0xB20, 2, shared_va + PAGE_SMALL + 512, 0xB02, 256)
+    case.frame(0xE00, 5, inv_va + PAGE_SMALL + 512, 0xE09, 256)
+    case.drain()
+    case.unrevoke()
+
+    # key registers without KEY_CMD, passed over by a status read
+    case.csr_write(CSR_KEY_RKEY, 0xB03)
+    case.csr_write(CSR_KEY_ATTR, 0x9000_0002)
+    case.csr_read(CSR_STATUS, 0, 0)
+    case.frame(0xB20, 2, shared_va + 128, 0xB03, 64)
+    case.frame(0xB20, 2, shared_va + 256, 0xB02, 64)
+    case.drain()
     case.csr_read(CSR_STATUS, 0, 0x0100FFFF)
     return case
 
@@ -834,18 +983,21 @@ def case_reset_rx():
     case.wait_header(fids[10])
     case.delay(3000)
     case.csr_read_queued(CSR_STATUS)
+    # requests open at the reset are answered only after new requests have been made
+    case.knob(KNOB_STRAY_DELAY, 16000)
     case.reset(rx_ps=40 * NS)
     case.frame(qps[0], pd, bases[0] + 60 * PAGE_SMALL, rkeys[0], 64)
     case.drain()
     case.wait_csr()
-    case.delay(600 * NS)
-    case.check_stray()
     keys()
 
     case.knob(KNOB_B_MIN, 100)
     case.knob(KNOB_B_MAX, 300)
     standard_traffic(case, qps, pd, bases, rkeys, 16, [64, 1024, 4096])
     case.drain()
+    case.delay(3000 * NS)
+    case.check_stray()
+    case.knob(KNOB_STRAY_DELAY, 0)
     return case
 
 
@@ -881,6 +1033,16 @@ def case_reset_host():
         case.frame(qps[index], pd, bases[index] + (20 + n % 8) * PAGE_SMALL + (n // 8) * 32,
                    rkeys[index], 32)
     standard_traffic(case, qps, pd, bases, rkeys, 12, [256, 4096])
+    case.drain()
+
+    # frames whose writes were all answered before a host reset still complete OK
+    case.knob(KNOB_CPL_STALL, 5000)
+    for n in range(40):
+        index = n % 4
+        va = bases[index] + (40 + n % 10) * PAGE_SMALL + (n // 10) * 64
+        case.frame(qps[index], pd, va, rkeys[index], 64)
+    case.delay(2000 * NS)
+    case.reset(host_ps=20 * NS)
     case.drain()
     return case
 
@@ -977,6 +1139,18 @@ def case_reset_min():
             keys()
         standard_traffic(case, qps, pd, bases, rkeys, 6, [64, 4096])
         case.drain()
+
+    # scan shift and capture with write data waiting, then every reset
+    case.knob(KNOB_WREADY, 0)
+    case.frame(qps[0], pd, bases[0] + 62 * PAGE_SMALL, rkeys[0], 900)
+    case.delay(400 * NS)
+    case.capture(3)
+    case.reset(rx_ps=40 * NS, host_ps=4 * NS, reg_ps=40 * NS)
+    case.knob(KNOB_WREADY, 100)
+    case.delay(500 * NS)
+    keys()
+    standard_traffic(case, qps, pd, bases, rkeys, 6, [64, 4096])
+    case.drain()
     return case
 
 

@@ -236,6 +236,16 @@ module rpe_tb;
     rx_cycle++;
   end
 
+  // write channel moves in capture
+  logic [65:0] write_seen = '0;
+
+  always @(posedge host_clk) begin
+    if (scan_active && {m_axi_wvalid, m_axi_wlast, m_axi_wdata[63:0]} != write_seen) begin
+      host_changes++;
+    end
+    write_seen <= {m_axi_wvalid, m_axi_wlast, m_axi_wdata[63:0]};
+  end
+
   logic [255:0] program_words [PROGRAM_WORDS];
   logic [255:0] completion_words [FRAMES];
   logic [255:0] memory_words [SEGMENTS];
@@ -260,6 +270,7 @@ module rpe_tb;
       completed[i] = 0;
       may_drop[i] = 0;
       may_abort[i] = 0;
+      acknowledged_time[i] = 0;
       expect_mask[i] = '0;
       expect_flags[i] = '0;
     end
@@ -356,12 +367,15 @@ module rpe_tb;
     if (host_ps != 0) begin
       host_rst_n = 1'b0;
       foreach (pending_frames[i]) begin
-        may_abort[pending_frames[i]] = 1;
+        if (!acknowledged_before(pending_frames[i], $realtime - 30.0)) begin
+          may_abort[pending_frames[i]] = 1;
+        end
       end
     end
     if (reg_ps != 0) begin
       reg_rst_n = 1'b0;
     end
+    scan_active = 0;
     fork
       begin
         if (rx_ps != 0) begin
@@ -521,6 +535,31 @@ module rpe_tb;
     end
   endfunction
 
+  // scan shift, then host capture triggers
+  task automatic capture(int triggers);
+    scan_active = 1;
+    test_mode = 1'b1;
+    test_se = 1'b1;
+    #100.0;
+    test_se = 1'b0;
+    #30.0;
+    scan_ready = 1;
+    #20.0;
+    for (int trigger = 0; trigger < triggers; trigger++) begin
+      host_changes = 0;
+      test_trig_host = 1'b1;
+      #40.0;
+      test_trig_host = 1'b0;
+      #20.0;
+      if (host_changes != 2) begin
+        fail($sformatf("capture trigger %0d moved the write channel %0d times, expected 2", trigger, host_changes));
+      end
+    end
+    scan_ready = 0;
+    test_mode = 1'b0;
+    #30.0;
+  endtask
+
   task automatic interpret();
     logic [255:0] word;
     logic [31:0] status;
@@ -548,6 +587,9 @@ module rpe_tb;
                       int'(field_b(word)));
         end
         OP_REVOKE: begin
+          if (revoke_count == REVOKES) begin
+            fail("too many revoked ranges");
+          end
           revoke_low[revoke_count] = field_c(word);
           revoke_high[revoke_count] = field_d(word);
           revoke_armed[revoke_count] = 1;
@@ -584,6 +626,9 @@ module rpe_tb;
           if (pc != 0) begin
             apply_reset(int'(field_b(word)), int'(field_c(word)), int'(field_d(word)));
           end
+        end
+        OP_CAPTURE: begin
+          capture(field_a(word));
         end
         OP_ERROR_PAGE: begin
           u_host.add_error_page(field_c(word));

@@ -144,12 +144,12 @@ module rpe_tb_agent
       rsp_valid <= 1'b0;
     end
 
-    // requests open at an rx reset are answered as soon as it ends
+    // requests open at an rx reset are answered the stray delay after it ends
     if (!rst_n) begin
       for (int t = 0; t < 8; t++) begin
         if (open[t]) begin
           stale[t] = 1;
-          due[t] = 0;
+          due[t] = rx_cycle + longint'(knob[KNOB_STRAY_DELAY]);
         end
       end
     end
@@ -172,7 +172,12 @@ module rpe_tb_agent
       end
     end
 
-    req_ready <= percent(seed, knob[KNOB_REQ_READY]);
+    // junk while not valid
+    if (current < 0) begin
+      rsp_data <= {32'(next_random(seed)), 32'(next_random(seed)), 32'(next_random(seed)), 32'(next_random(seed))};
+    end
+
+    req_ready <= percent(seed, knob[KNOB_REQ_READY]) && reset_done && !scan_active;
   end
 
 endmodule

@@ -99,7 +99,7 @@ module rpe_tb_cpl
       stall--;
       ready <= 1'b0;
     end else begin
-      ready <= percent(seed, knob[KNOB_CPL_READY]);
+      ready <= percent(seed, knob[KNOB_CPL_READY]) && reset_done && !scan_active;
     end
   end
 

@@ -17,6 +17,7 @@ module rpe_tb_csr
   bit running = 0;
   logic [31:0] last_read = '0;
   bit last_done = 0;
+  logic [31:0] seed = 32'h0C58_0001;
 
   initial begin
     req = 1'b0;
@@ -48,7 +49,7 @@ module rpe_tb_csr
     req <= 1'b1;
     we <= write;
     addr <= address;
-    wdata <= data;
+    wdata <= write ? data : 32'(next_random(seed));
     forever begin
       @(posedge clk);
       if (!rst_n) begin
@@ -57,12 +58,21 @@ module rpe_tb_csr
       end
       if (ack) begin
         value = rdata;
+        note_activity();
         break;
       end
+    end
+
+    // slow request release
+    repeat (next_random(seed) % 3) begin
+      @(posedge clk);
     end
     req <= 1'b0;
     forever begin
       @(posedge clk);
+      we <= 1'(next_random(seed));
+      addr <= 32'(next_random(seed));
+      wdata <= 32'(next_random(seed));
       if (!ack || !rst_n) begin
         break;
       end

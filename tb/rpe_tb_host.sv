@@ -179,6 +179,9 @@ module rpe_tb_host
     logic [255:0] data;
     logic [31:0] strobes;
     if (!burst_error[s]) begin
+      if (line_owner.exists(burst_address[s] >> 5)) begin
+        acknowledged_time[line_owner[burst_address[s] >> 5]] = $realtime;
+      end
       for (int k = 0; k < burst_beats[s]; k++) begin
         line = (burst_address[s] >> 5) + longint'(k);
         data = burst_data[longint'(s) * 16 + k];
@@ -257,14 +260,22 @@ module rpe_tb_host
       bid <= burst_id[pick];
       bresp <= burst_error[pick] ? 2'b10 : 2'b00;
     end else begin
+      // junk while not valid
       response_serial = -1;
       bvalid <= 1'b0;
+      bid <= 6'(next_random(seed));
+      bresp <= 2'(next_random(seed));
     end
   endfunction
 
   always @(posedge clk) begin
     host_cycle++;
-    if (!rst_n) begin
+    if (scan_active) begin
+      // in scan modes the slave takes whatever the capture pulses offer, and the next reset drops it
+      bvalid <= 1'b0;
+      awready <= scan_ready;
+      wready <= scan_ready;
+    end else if (!rst_n) begin
       drop_all();
       bvalid <= 1'b0;
       stall = 0;
@@ -351,13 +362,15 @@ module rpe_tb_host
     end
 
     // ready patterns
-    if (stall > 0) begin
-      stall--;
-      wready <= 1'b0;
-    end else begin
-      wready <= percent(seed, knob[KNOB_WREADY]);
+    if (!scan_active) begin
+      if (stall > 0) begin
+        stall--;
+        wready <= 1'b0;
+      end else begin
+        wready <= percent(seed, knob[KNOB_WREADY]) && reset_done;
+      end
+      awready <= percent(seed, knob[KNOB_AWREADY]) && reset_done;
     end
-    awready <= percent(seed, knob[KNOB_AWREADY]);
   end
 
 endmodule

@@ -3,7 +3,7 @@ package rpe_tb_pkg;
   localparam int FRAMES = 4096;
   localparam int PROGRAM_WORDS = 8192;
   localparam int SEGMENTS = 16384;
-  localparam int REVOKES = 16;
+  localparam int REVOKES = 128;
 
   // program operations, numbered as in the case generator
   localparam int OP_END = 0;
@@ -30,6 +30,7 @@ package rpe_tb_pkg;
   localparam int OP_CHECK_STRAY = 21;
   localparam int OP_LIMIT = 22;
   localparam int OP_READ_QUEUED = 23;
+  localparam int OP_CAPTURE = 24;
 
   localparam int KNOB_GAP = 1;
   localparam int KNOB_AWREADY = 2;
@@ -46,6 +47,7 @@ package rpe_tb_pkg;
   localparam int KNOB_MEASURE = 13;
   localparam int KNOB_FORBID_QP = 14;
   localparam int KNOB_DUP_CHECK = 15;
+  localparam int KNOB_STRAY_DELAY = 16;
 
   localparam int FIGURE_PAYLOAD = 1;
   localparam int FIGURE_FRAME_RATE = 2;
@@ -105,6 +107,11 @@ package rpe_tb_pkg;
   realtime last_activity = 0;
   bit reset_done = 0;
 
+  // scan modes
+  bit scan_active = 0;
+  bit scan_ready = 0;
+  int host_changes = 0;
+
   // frames from the program and what became of them
   logic [23:0] frame_qp [FRAMES];
   logic [23:0] frame_pd [FRAMES];
@@ -124,6 +131,7 @@ package rpe_tb_pkg;
   bit completed [FRAMES];
   bit may_drop [FRAMES];
   bit may_abort [FRAMES];
+  realtime acknowledged_time [FRAMES];
   int pending_frames [$];
 
   // expected memory
@@ -222,6 +230,23 @@ package rpe_tb_pkg;
         end
       end
     end
+  endfunction
+
+  // a frame whose every byte was answered well before a host reset has no data left to abort
+  function automatic bit acknowledged_before(int fid, realtime limit);
+    if (expect_mask[fid] != 8'h01 || (expect_flags[fid] & (FLAG_SHARED | FLAG_OPTIONAL)) != 0
+        || frame_segment_count[fid] == 0 || acknowledged_time[fid] == 0 || acknowledged_time[fid] > limit) begin
+      return 0;
+    end
+    for (int s = frame_segment_first[fid]; s < frame_segment_first[fid] + frame_segment_count[fid]; s++) begin
+      for (int i = 0; i < segment_length[s]; i++) begin
+        longint unsigned address = segment_pa[s] + longint'(i);
+        if (!memory_written.exists(address >> 5) || !memory_written[address >> 5][address[4:0]]) begin
+          return 0;
+        end
+      end
+    end
+    return 1;
   endfunction
 
   function automatic void check_revoked(longint unsigned line, logic [31:0] strobes);

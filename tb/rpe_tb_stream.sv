@@ -19,7 +19,9 @@ module rpe_tb_stream
   int idle = 0;
   bit paused = 0;
   int host_low = 0;
+  bit offered = 0;
   logic [31:0] seed = 32'h1234_5678;
+  logic [31:0] junk_seed = 32'h7A11_0E55;
 
   // header cycles of measured frames
   longint measured [$];
@@ -72,6 +74,19 @@ module rpe_tb_stream
     tlast <= (index == beats - 1);
     tuser <= {8'h00, frame_opcode[fid], frame_pd[fid], frame_qp[fid]};
     tvalid <= 1'b1;
+    offered = 1;
+  endfunction
+
+  // junk while not valid
+  function automatic void present_junk();
+    logic [255:0] data;
+    for (int word = 0; word < 8; word++) begin
+      data[word*32 +: 32] = 32'(next_random(junk_seed));
+    end
+    tdata <= data;
+    tkeep <= 32'(next_random(junk_seed));
+    tlast <= next_random(junk_seed) % 2 == 1;
+    tuser <= {32'(next_random(junk_seed)), 32'(next_random(junk_seed))};
   endfunction
 
   function automatic void accept_header(int fid);
@@ -95,6 +110,7 @@ module rpe_tb_stream
 
   always @(posedge clk) begin
     bit moved;
+    offered = 0;
     host_low <= host_rst_n ? 0 : host_low + 1;
     moved = tvalid && tready;
     if (moved) begin
@@ -141,6 +157,9 @@ module rpe_tb_stream
           present(current, beat);
         end
       end
+    end
+    if (!offered && (moved || !tvalid)) begin
+      present_junk();
     end
   end
 
