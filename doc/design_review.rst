@@ -111,12 +111,13 @@ First round
      - minor
      - A header-only frame completes without writes and is followed by one
        idle cycle.
-     - ``test=errors``
+     - ``test=shapes``, ``test=errors``
    * - R13
      - A context freed in the cycle in which a younger frame of its queue
        pair links to it can deadlock that queue pair's completions.
      - serious
-     - Bypass of a free at D2 and D3 into the link being written.
+     - Bypass of a free at D2 and D3 into the link being written. The
+       pipeline model showed that both compares are needed.
      - pipeline model, ``test=order``
    * - R14
      - The payload rate is met only by aligned frames of at least 160 bytes
@@ -135,7 +136,7 @@ First round
      - ``rx_clk`` insertion delay estimated at 360 to 400 ps against 380 ps.
      - open risk
      - Controller at the domain's centroid, clock wires on M5 and above.
-     - first clock tree, insertion-delay script (not yet run)
+     - first clock tree and the insertion-delay script, neither built yet
 
 Second round
 ------------
@@ -171,7 +172,8 @@ Second round
      - serious
      - The host side keeps its open-burst table through an ``rx_clk`` reset
        and drops each response of a burst issued before it.
-     - ``test=reset_rx`` (slow responses across the reset)
+     - ``test=reset_rx`` (slow responses across the reset),
+       ``test=reset_sweep``
    * - S4
      - An agent response in flight restores a translation whose
        invalidation was already acknowledged.
@@ -193,4 +195,4 @@ Second round
      - A host reset marks frames with data not yet acknowledged as aborted.
        Their later beats and parked remainders are dropped, and the context
        frees only when both are gone.
-     - protocol model, ``test=reset_host``
+     - protocol model, ``test=reset_host``, ``test=reset_sweep``
