@@ -15,7 +15,7 @@ include tools/tools.mk
 NETLIST := $(SYNTH_DIR)/rpe.v
 export FLOW_DIR NETLIST SYNTH_DIR
 
-.PHONY: all synth floorplan place reports picture check-floorplan check-floorplan-fails early equivalence equivalence-layout ci ci-function ci-layout clean FORCE
+.PHONY: all synth floorplan place reports picture check-floorplan check-floorplan-fails early equivalence equivalence-layout unit ci ci-function ci-layout clean FORCE
 .DELETE_ON_ERROR:
 
 all: place reports check-floorplan
@@ -94,8 +94,15 @@ $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb flow/netlist.tcl
 equivalence-layout: $(FLOW_DIR)/3_place.v
 	$(call RUN_EQUIVALENCE,layout,$(realpath $(FLOW_DIR))/3_place.v)
 
+# unit testbenches of the controllers, the register port, the host path and the rx core
+unit:
+	sh tests/occ/run.sh
+	sh tests/csr/run.sh
+	sh tests/host/run.sh
+	sh tests/core/run.sh
+
 # continuous integration
-ci: ci-function ci-layout
+ci: ci-function unit ci-layout
 
 ci-function:
 	signoff run signoff/rpe.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function -j 8
