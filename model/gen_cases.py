@@ -680,6 +680,41 @@ def case_miss():
         case.frame(wide[h], wide_pd, wide_base[h] + PAGE_SMALL + 1024, 0x1100, 300)
     case.drain()
     case.unrevoke()
+
+    # two domains in neighbouring request slots, each invalidated in turn while all eight are out
+    pair_pd = [20, 21]
+    pair_base = [0x8_0000_0000, 0x8_1000_0000]
+    pair_qps = queue_pairs(8, 0xA00)
+    for side in range(2):
+        case.key(0x1200 + side, pair_base[side], 8 * PAGE_SMALL, pair_pd[side], way=2 + side)
+    for victim in range(2):
+        for side in range(2):
+            for page in range(4):
+                va = pair_base[side] + (4 * victim + page) * PAGE_SMALL
+                case.page(pair_pd[side], va, latency=3000)
+        for n in range(8):
+            side = n % 2
+            va = pair_base[side] + (4 * victim + n // 2) * PAGE_SMALL + 128
+            case.frame(pair_qps[n], pair_pd[side], va, 0x1200 + side, 512)
+        case.wait_sent()
+        case.delay(300 * NS)
+
+        # old answers come back after the command, and their writes are held past its acknowledge
+        case.knob(KNOB_B_MIN, 1200)
+        case.knob(KNOB_B_MAX, 1500)
+        moved = []
+        for page in range(4):
+            va = pair_base[victim] + (4 * victim + page) * PAGE_SMALL
+            moved.append(case.state.pages.small[(pair_pd[victim], va >> 12)].pa)
+            case.page(pair_pd[victim], va)
+        case.inv(INV_PD, 0, pair_pd[victim], queued=True)
+        for pa in moved:
+            case.revoke(pa, pa + PAGE_SMALL)
+        case.wait_csr()
+        case.drain()
+        case.unrevoke()
+        case.knob(KNOB_B_MIN, 0)
+    case.knob(KNOB_B_MAX, 0)
     return case
 
 
@@ -997,6 +1032,30 @@ def case_reset_rx():
     case.drain()
     case.delay(3000 * NS)
     case.check_stray()
+
+    # every tag open at the reset stays taken until its stray answer, so new requests must use others
+    late_bases = [0xB_8000_0000 + i * 0x100_0000 for i in range(4)]
+    late_rkeys = [0xA10 + i for i in range(4)]
+    for index in range(4):
+        case.key(late_rkeys[index], late_bases[index], 8 * PAGE_SMALL, pd)
+        for page in range(8):
+            case.page(pd, late_bases[index] + page * PAGE_SMALL, latency=8000 if page < 2 else 0)
+    case.knob(KNOB_B_MIN, 0)
+    case.knob(KNOB_B_MAX, 0)
+    for index in range(4):
+        for page in range(2):
+            case.frame(qps[index], pd, late_bases[index] + page * PAGE_SMALL + 64, late_rkeys[index], 256)
+    case.wait_sent()
+    case.delay(500 * NS)
+    case.reset(rx_ps=40 * NS)
+    case.delay(100 * NS)
+    for index in range(4):
+        case.key(late_rkeys[index], late_bases[index], 8 * PAGE_SMALL, pd)
+    for index in range(4):
+        for page in range(2, 8):
+            case.frame(qps[index], pd, late_bases[index] + page * PAGE_SMALL + 64, late_rkeys[index], 256)
+    case.drain()
+    case.delay(12000 * NS)
     case.knob(KNOB_STRAY_DELAY, 0)
     return case
 
@@ -1021,6 +1080,8 @@ def case_reset_host():
     case.knob(KNOB_B_MAX, 1800)
     standard_traffic(case, qps, pd, bases, rkeys, 12, [1024, 4096])
     split = case.frame(qps[1], pd, bases[1] + 33 * PAGE_SMALL - 1024, rkeys[1], 3000, cut=True)
+    # a second one parks on list 39, whose hash no other queue pair here shares
+    split = case.frame(0xC17, pd, bases[2] + 33 * PAGE_SMALL - 1024, rkeys[2], 3000, cut=True)
     case.wait_header(split)
     case.delay(300 * NS)
     case.reset(host_ps=20 * NS)
