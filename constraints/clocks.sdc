@@ -8,6 +8,9 @@ set_clock_uncertainty -setup 25 [get_clocks host_clk]
 set_clock_uncertainty -setup 200 [get_clocks {reg_clk scan_clk}]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock slew
+set_max_transition 60 -clock_path [all_clocks]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

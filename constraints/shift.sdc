@@ -22,3 +22,11 @@ foreach {inputs outputs} [list $ingress_inputs $ingress_outputs $agent_inputs $a
 }
 
 source $constraints/controllers.sdc
+
+# pll gates
+# in shift the pulse counters run on scan_clk and hold both pll gates closed, so their enables cross
+# from scan_clk into the pll clocks; they are bounded to one tester period like the other test inputs
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks scan_clk] \
+  -to [get_pins {u_occ_rx.u_pll_gate.u_icg/ENA u_occ_host.u_pll_gate.u_icg/ENA}]
+set_false_path -hold -from [get_clocks scan_clk] \
+  -to [get_pins {u_occ_rx.u_pll_gate.u_icg/ENA u_occ_host.u_pll_gate.u_icg/ENA}]
