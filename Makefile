@@ -6,6 +6,14 @@ STAMPS := $(BUILD)/stamps
 RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(CONSTRAINTS)
+KLAYOUT_PYTHON ?= /opt/eda/bin/python3
+
+# kit views that the stream reads where they lie
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach flavour,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+MEMORY_LEFS := $(foreach memory,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_32x46,$(PLATFORM)/lef/$(memory).lef)
+CELL_GDS := $(foreach flavour,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 .DEFAULT_GOAL := all
 
@@ -15,7 +23,7 @@ include tools/tools.mk
 NETLIST := $(SYNTH_DIR)/rpe.v
 export FLOW_DIR NETLIST SYNTH_DIR
 
-.PHONY: all synth floorplan place reports picture check-floorplan check-floorplan-fails early equivalence equivalence-layout unit ci ci-function ci-layout clean FORCE
+.PHONY: all synth floorplan place cts global-route route final views reports picture check-floorplan check-floorplan-fails early equivalence equivalence-layout equivalence-final route-check route-check-fails scan-shift scan-shift-fails reset-x reset-x-fails occ-netlist occ-netlist-fails latency latency-fails endpoints endpoints-fails unit ci ci-function ci-layout clean FORCE
 .DELETE_ON_ERROR:
 
 all: place reports check-floorplan
@@ -31,6 +39,14 @@ $(STAMPS)/global.hash: $(FLOW_DIR)/2_1_scan.odb $(FLOW_COMMON) flow/global.tcl
 $(STAMPS)/scan_stitch.hash: $(FLOW_DIR)/2_2_global.odb $(FLOW_COMMON) flow/domains.tcl flow/scan_stitch.tcl
 $(STAMPS)/place.hash: $(FLOW_DIR)/2_3_stitched.odb $(FLOW_COMMON) flow/domains.tcl flow/place.tcl flow/check_layout.tcl
 $(STAMPS)/reports.hash: $(FLOW_DIR)/3_place.odb $(FLOW_COMMON) flow/report.tcl
+$(STAMPS)/cts.hash: $(FLOW_DIR)/3_place.odb $(FLOW_COMMON) flow/domains.tcl flow/cts.tcl flow/check_layout.tcl
+$(STAMPS)/global_route.hash: $(FLOW_DIR)/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/check_layout.tcl
+$(STAMPS)/detail_route.hash: $(FLOW_DIR)/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl
+$(STAMPS)/fill.hash: $(FLOW_DIR)/5_2_route.odb $(FLOW_COMMON) flow/fill.tcl flow/check_layout.tcl
+$(STAMPS)/final.hash: $(FLOW_DIR)/5_3_fill.odb $(FLOW_COMMON) flow/final.tcl
+$(STAMPS)/gds.hash: $(FLOW_DIR)/6_final.odb scripts/merge_gds.py
+$(STAMPS)/view_%.hash: $(FLOW_DIR)/6_final.odb $(FLOW_COMMON) flow/timing_view.tcl
+$(STAMPS)/route_report.hash: $(FLOW_DIR)/6_final.odb $(FLOW_COMMON) flow/route_report.tcl
 
 # synthesis
 synth: $(SYNTH_DIR)/report.txt
@@ -46,6 +62,10 @@ $(SYNTH_DIR)/report.txt: $(NETLIST) flow/synth_report.tcl flow/domains.tcl
 # layout
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+global-route: $(FLOW_DIR)/5_1_grt.odb
+route: $(FLOW_DIR)/5_3_fill.odb
+final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds views
 
 $(FLOW_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.hash
 	mkdir -p $(FLOW_DIR)
@@ -62,6 +82,36 @@ $(FLOW_DIR)/2_3_stitched.odb: $(STAMPS)/scan_stitch.hash
 
 $(FLOW_DIR)/3_place.odb: $(STAMPS)/place.hash
 	$(call RUN_LAYOUT,flow/place.tcl) > $(FLOW_DIR)/3_place.log 2>&1
+
+$(FLOW_DIR)/4_cts.odb: $(STAMPS)/cts.hash
+	$(call RUN_LAYOUT,flow/cts.tcl) > $(FLOW_DIR)/4_cts.log 2>&1
+
+$(FLOW_DIR)/5_1_grt.odb: $(STAMPS)/global_route.hash
+	$(call RUN_LAYOUT,flow/global_route.tcl) > $(FLOW_DIR)/5_1_grt.log 2>&1
+
+$(FLOW_DIR)/5_2_route.odb: $(STAMPS)/detail_route.hash
+	$(call RUN_LAYOUT,flow/detail_route.tcl) > $(FLOW_DIR)/5_2_route.log 2>&1
+
+$(FLOW_DIR)/5_3_fill.odb: $(STAMPS)/fill.hash
+	$(call RUN_LAYOUT,flow/fill.tcl) > $(FLOW_DIR)/5_3_fill.log 2>&1
+
+$(FLOW_DIR)/6_final.odb: $(STAMPS)/final.hash
+	$(call RUN_LAYOUT,flow/final.tcl) > $(FLOW_DIR)/6_final.log 2>&1
+
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
+
+# the memories have no layout in the kit and stay black boxes in the stream
+$(FLOW_DIR)/6_final.gds: $(STAMPS)/gds.hash
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FLOW_DIR)/6_final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	  --black-box 'fake.*' --out $@ > $(FLOW_DIR)/6_final_gds.log 2>&1
+	tail -n 1 $(FLOW_DIR)/6_final_gds.log
+
+# timing views, one corner a session
+views: $(foreach corner,SS TT FF,$(FLOW_DIR)/views/rpe_$(corner).lib)
+
+$(FLOW_DIR)/views/rpe_%.lib: $(STAMPS)/view_%.hash
+	VIEW_CORNER=$* $(call RUN_LAYOUT,flow/timing_view.tcl) > $(FLOW_DIR)/view_$*.log 2>&1
 
 # timing after placement, slow corner, func and capture
 reports: $(FLOW_DIR)/timing_func.txt $(FLOW_DIR)/timing_capture.txt
@@ -84,6 +134,21 @@ check-floorplan-fails: $(FLOW_DIR)/3_place.odb
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/rpe.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early
 
+# routed timing at every scene, the router's design rules and untimed ends, against signoff/pending
+UNTIMED := $(foreach mode,func capture shift,$(FLOW_DIR)/6_final_unconstrained_$(mode).txt)
+
+$(FLOW_DIR)/6_final_timing.tsv: $(STAMPS)/route_report.hash
+	STAGE=6_final $(call RUN_LAYOUT,flow/route_report.tcl) > $(FLOW_DIR)/route_report.log 2>&1
+
+route-check: $(FLOW_DIR)/6_final_timing.tsv
+	python3 scripts/check_route.py --timing $< --drc $(FLOW_DIR)/6_final_drc.rpt --untimed $(UNTIMED)
+
+# the same check on a timing table with one failing scene that no pending row lists
+route-check-fails: $(FLOW_DIR)/6_final_timing.tsv
+	awk -F'\t' 'BEGIN { OFS = "\t" } NR == 2 { $$3 = -1.0; $$5 = 1 } { print }' $< > $(FLOW_DIR)/6_final_timing_broken.tsv
+	! python3 scripts/check_route.py --timing $(FLOW_DIR)/6_final_timing_broken.tsv \
+	  --drc $(FLOW_DIR)/6_final_drc.rpt --untimed $(UNTIMED) --pending /dev/null
+
 # equivalence with the RTL, of the synthesized netlist and of the placed one with its chains
 equivalence: $(NETLIST)
 	$(call RUN_EQUIVALENCE,synth,$(NETLIST))
@@ -93,6 +158,46 @@ $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb flow/netlist.tcl
 
 equivalence-layout: $(FLOW_DIR)/3_place.v
 	$(call RUN_EQUIVALENCE,layout,$(realpath $(FLOW_DIR))/3_place.v)
+
+equivalence-final: $(FLOW_DIR)/6_final.v
+	$(call RUN_EQUIVALENCE,final,$(realpath $(FLOW_DIR))/6_final.v)
+
+# netlist simulations of the final layout: every scan chain shifted, no control output unknown after
+# reset, and the clock controllers' pulses; each beside a run on a damaged copy that must fail
+SIM_NETLIST ?= $(FLOW_DIR)/6_final.v
+
+scan-shift: $(SIM_NETLIST)
+	sh tests/scan/run.sh $(SIM_NETLIST)
+
+scan-shift-fails: $(SIM_NETLIST)
+	BREAK=cut sh tests/scan/run.sh $(SIM_NETLIST) | grep -q '^shift: chain 0 '
+	BREAK=swap sh tests/scan/run.sh $(SIM_NETLIST) | grep -q '^shift: chain 1 '
+
+reset-x: $(SIM_NETLIST)
+	sh tests/reset_x/run.sh $(SIM_NETLIST)
+
+reset-x-fails: $(SIM_NETLIST)
+	BREAK=1 sh tests/reset_x/run.sh $(SIM_NETLIST) | grep -q '^cpl_valid .* FAIL$$'
+
+occ-netlist: $(SIM_NETLIST)
+	sh tests/occ_netlist/run.sh $(SIM_NETLIST)
+
+occ-netlist-fails: $(SIM_NETLIST)
+	sh tests/occ_netlist/run.sh --break $(SIM_NETLIST); test $$? -eq 1
+
+# latency from a frame's first beat to its first crossing fifo write, on the RTL
+latency:
+	sh tests/latency/run.sh
+
+latency-fails:
+	sh tests/latency/run.sh --break framerate; test $$? -eq 1
+
+# every fast-domain endpoint timed in func is timed at full rate in capture
+endpoints: $(FLOW_DIR)/6_final.odb
+	python3 scripts/endpoints.py --db $(FLOW_DIR)/6_final.odb
+
+endpoints-fails: $(FLOW_DIR)/6_final.odb
+	python3 scripts/endpoints.py --db $(FLOW_DIR)/6_final.odb --break; test $$? -eq 1
 
 # unit testbenches of the controllers, the register port, the host path and the rx core
 unit:

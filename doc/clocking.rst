@@ -105,6 +105,41 @@ mode        ``set_case_analysis 0``           clock left at the output
 ``capture``. The enable path of ``u_pll_gate`` (from ``pulses[0]``) is then
 timed as a clock-gating check on the PLL clock in capture.
 
+In ``shift`` the pulse counters run on ``scan_clk`` and hold both PLL gates
+closed, so the enable of each ``u_pll_gate`` crosses from ``scan_clk`` into
+its PLL clock. That path is bounded to one tester period (10 ns) with
+``set_max_delay`` and has no hold check, like the other test inputs.
+
+Clock trees
+-----------
+
+Each domain's tree starts below its controller (``u_occ_rx``,
+``u_occ_host``) or below the register clock mux, and the controller stands
+at the centroid of its domain's flops with its clock pin on the south edge
+below it. The trees are built from SLVT buffers (``BUFx16f`` at the root,
+``BUFx12f``, ``BUFx8``, ``BUFx6f`` and ``BUFx4f`` below), with clock wires
+priced on M5 and routed on M5 to M7. The builder aims at 40 ps of skew, which
+leaves 20 ps of the 60 ps target to routing. The constraints limit the slew
+at every pin of the clock network to 60 ps in every mode and at every corner
+(``set_max_transition -clock_path``), and the tree is built to meet it at the
+slow corner.
+
+The memories' clock pins are taken off the clock nets while the trees are
+built, since the builder would otherwise give them a macro tree of their own
+that reaches them long before or after the flops. Each memory clock pin then
+gets a buffer of its own, of the kind that drives the nearest leaf net and fed
+from that leaf buffer's input, so the memory is clocked at the same depth of
+the tree as its neighbouring flops. A first tree that hung the pins directly
+on the nearest leaf nets put up to eight memory clock pins on one leaf buffer,
+with 480 ps of slew and 640 ps of latency at the translation cache.
+
+From the tree on, every stage times the three modes at the slow (SS) and the
+fast (FF) corner in one session, six scenes in all, and repairs setup at the
+slow corner and hold at the fast one with 5 ps of margin. The kit's hold
+delay cells (``HB1xp67`` to ``HB4xp67``), barred before the tree with every
+other cell below unit drive, are freed from then on, since one of them replaces
+two or three buffers on a short path.
+
 Cells and models
 ----------------
 

@@ -65,10 +65,14 @@ proc place_fixed {inst x y orient} {
 }
 
 # pairs stand back to back along a wall, each a mirrored macro, a pin channel and an upright macro,
-# so that the two pin columns face each other across the channel
+# so that the two pin columns face each other across the channel; a small gap between pairs keeps
+# the supply bars of neighbouring macros apart, which the router flags where they abut
 proc place_pairs {insts x y} {
   set width [microns [[[lindex $insts 0] getMaster] getWidth]]
+  set first 1
   foreach {left right} $insts {
+    if {!$first} { set x [expr {$x + $::macro_gap}] }
+    set first 0
     set x [snap $x]
     place_fixed $left $x $y MY
     set x [snap [expr {$x + $width + $::pin_channel}]]
@@ -99,7 +103,7 @@ set translation_end [place_pairs $translation 0 [expr {$height - $translation_he
 # key cache, south wall west, two rows of pairs
 set row_size [expr {[llength $keys] / 2}]
 set key_end [place_pairs [lrange $keys 0 [expr {$row_size - 1}]] 0 0]
-place_pairs [lrange $keys $row_size end] 0 $key_height
+place_pairs [lrange $keys $row_size end] 0 [expr {$key_height + $row_gap}]
 
 # parking buffer, south wall east, starting clear of the translation cache
 set parking_start [expr {$translation_end + 2 * $halo}]

@@ -2,13 +2,29 @@ proc pin_names {pattern} {
   lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]
 }
 
+# M5 straps
+# the core grid's M5 straps run to the top and bottom edges, so pins there keep clear of them
+lassign $strap_m5 strap_width strap_spacing strap_pitch strap_offset
+set strap_span [expr {2 * $strap_width + $strap_spacing}]
+set strap_edges {}
+for {set strap $strap_offset} {$strap < $width} {set strap [expr {$strap + $strap_pitch}]} {
+  lappend strap_edges [expr {$strap - $strap_keepout}] [expr {$strap + $strap_span + $strap_keepout}]
+}
+
+proc clear_of_straps {x} {
+  foreach {low high} $::strap_edges {
+    if {$x > $low && $x < $high} { return [expr {$high + 0.048}] }
+  }
+  return $x
+}
+
 proc fixed_pin {name x edge} {
   set y [expr {$edge eq "bottom" ? 0 : $::height}]
-  place_pin -pin_name $name -layer $::pin_layer_along -location [list $x $y] -force_to_die_boundary
+  place_pin -pin_name $name -layer $::pin_layer_along -location [list [clear_of_straps $x] $y] -force_to_die_boundary
 }
 
 set margin [expr {2 * $halo}]
-set west_low [expr {2 * $key_height + $margin}]
+set west_low [expr {2 * $key_height + $row_gap + $margin}]
 set west_high [expr {$height - $translation_height - $margin}]
 set gap_low [expr {$key_end + $margin}]
 set gap_high [expr {$parking_start - $margin}]
@@ -55,4 +71,11 @@ foreach input $scan_ports {
   set x [expr {$x + $step}]
 }
 
-place_pins -hor_layers $pin_layer_across -ver_layers $pin_layer_along -min_distance $pin_spacing -min_distance_in_tracks
+set excluded {}
+foreach {low high} $strap_edges {
+  foreach edge {top bottom} {
+    lappend excluded -exclude $edge:[format %.3f $low]-[format %.3f $high]
+  }
+}
+place_pins -hor_layers $pin_layer_across -ver_layers $pin_layer_along -min_distance $pin_spacing -min_distance_in_tracks \
+  {*}$excluded

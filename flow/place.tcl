@@ -108,8 +108,88 @@ foreach {interface patterns} $port_interfaces {
     [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
 }
 
+# pin channels
+# cells in a channel between two macros can only reach the rest of the core over the macros, so
+# the channels hold the buffers at the macro pins and little else
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set channels 0
+set channel_blockages {}
+foreach left $macros {
+  set left_box [$left getBBox]
+  foreach right $macros {
+    set right_box [$right getBBox]
+    set gap [expr {[$right_box xMin] - [$left_box xMax]}]
+    if {$gap <= 0 || $gap > 2 * $pin_channel * $dbu} continue
+    set y1 [expr {max([$left_box yMin], [$right_box yMin])}]
+    set y2 [expr {min([$left_box yMax], [$right_box yMax])}]
+    if {$y2 <= $y1} continue
+    lappend channel_blockages [create_blockage -region [list [expr {double([$left_box xMax]) / $dbu}] [expr {double($y1) / $dbu}] \
+      [expr {double([$right_box xMin]) / $dbu}] [expr {double($y2) / $dbu}]] -max_density $channel_density]
+    incr channels
+  }
+}
+puts "channels: $channels held to $channel_density% density"
+
+# delay line
+# the six stages of the payload delay line are spread in equal steps from the ingress registers to
+# the crossing fifo column, each in a box just clear of the wall below it; left alone the placer
+# packed them into the parking buffer's pin channels
+proc wall_top {x1 x2} {
+  set core [$::block getCoreArea]
+  set top [$core yMin]
+  foreach inst $::macros {
+    set box [$inst getBBox]
+    if {[$box yMin] < ([$core yMin] + [$core yMax]) / 2 && [$box xMin] < $x2 && [$box xMax] > $x1} {
+      set top [expr {max($top, [$box yMax])}]
+    }
+  }
+  return $top
+}
+
+set fifo_x [tcl::mathfunc::min {*}[lmap inst $macros {
+  expr {[[$inst getMaster] getName] eq "fakeregfile_32x46" ? [[$inst getBBox] xMin] : [continue]} }]]
+lassign $delay_line_size box_width box_height
+set line_start [expr {$port_band * $dbu}]
+set line_step [expr {($fifo_x - $line_start) / 7.0}]
+for {set stage 0} {$stage < 6} {incr stage} {
+  set centre [expr {$line_start + ($stage + 1) * $line_step}]
+  set x1 [expr {round($centre - $box_width * $dbu / 2)}]
+  set x2 [expr {round($centre + $box_width * $dbu / 2)}]
+  set y1 [expr {[wall_top $x1 $x2] + round($halo * $dbu)}]
+  set y2 [expr {$y1 + round($box_height * $dbu)}]
+  # a box that meets a controller's region moves above it, since the controller's few cells would
+  # otherwise find no room among the stage's flops
+  foreach other [$block getRegions] {
+    foreach other_box [$other getBoundaries] {
+      if {[$other_box xMin] < $x2 && [$other_box xMax] > $x1 && [$other_box yMin] < $y2 && [$other_box yMax] > $y1} {
+        set y1 [expr {[$other_box yMax] + round($halo * $dbu)}]
+        set y2 [expr {$y1 + round($box_height * $dbu)}]
+      }
+    }
+  }
+  set region [odb::dbRegion_create $block delay_line_$stage]
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region delay_line_$stage]
+  set members 0
+  set prefix "u_place.g_line\\\[$stage\\\]."
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [$inst getName]] == 0} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts [format "delay line: stage %d, %d cells in %.1f %.1f %.1f %.1f um" $stage $members \
+    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
+}
+
 # timing-driven placement from the stitched spread
 global_placement -timing_driven -incremental -density $density
+
+# the channel blockages cover the channels' tap cells, which the legality check refuses, so they
+# serve global placement only
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # design rules, with the tree of test_se, and setup against ideal clocks
 repair_design

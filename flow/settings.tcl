@@ -12,6 +12,8 @@ set utilization 0.63
 set aspect 0.5
 set halo 1.0
 set pin_channel 6.0
+set macro_gap 0.432
+set row_gap 2.16
 set fifo_gap 12.0
 set east_strip 18.0
 set width_step 1.728
@@ -28,6 +30,7 @@ set m7_reserved 0.144
 set pin_layer_across M4
 set pin_layer_along M5
 set pin_spacing 2
+set strap_keepout 0.1
 
 # power grid
 set tap_distance 25
@@ -61,6 +64,8 @@ set controllers {rx {rx_clk u_occ_rx} host {host_clk u_occ_host} reg {reg_clk u_
 set density 0.68
 set placement_mode capture
 set controller_box 10.0
+set channel_density 40
+set delay_line_size {40.0 40.0}
 
 # port registers
 # the registers next to each interface's ports are held in a band along its edge, so that a port's
@@ -68,3 +73,31 @@ set controller_box 10.0
 set port_band 24.0
 set port_depth 3
 set port_interfaces {ingress {s_axis_*} agent {xlt_* cpl_*} host {m_axi_*} register {csr_*}}
+
+# corners
+# stages from the clock tree on repair setup at the slow corner and hold at the fast one, in every mode
+set corners {SS FF}
+set modes {func capture shift}
+
+# clock tree
+# SLVT buffers keep the rx_clk tree inside its insertion budget; the tree aims at 40 ps of skew to leave
+# room for routing within the 60 ps target
+set tree_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set tree_root BUFx16f_ASAP7_75t_SL
+set tree_skew 40
+set tree_wire_layer M5
+set memory_clock_pins {clk wclk rclk}
+set hold_margin 5
+
+# hold repair
+# the delay cells, barred with every other sub-unit cell, are freed from the clock tree on, because
+# one of them replaces two or three buffers on a short path
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# routing
+# every signal layer keeps a quarter of its capacity in global routing for the detailed router
+set route_adjustment 0.25
+set route_iterations 64
+# each threshold flavour needs fillers of its own, since the rows take the implant of their neighbours
+set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

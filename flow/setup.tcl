@@ -7,14 +7,24 @@ file mkdir $build
 set_thread_count $threads
 
 # libraries
-foreach flavour $flavours {
-  set vt [dict get {L LVT SL SLVT R RVT} $flavour]
-  foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{SEQ,INVBUF,SIMPLE,AO,OA}_${vt}_${corner}_*.lib*]] {
-    read_liberty $file
+# the stages up to placement time the slow corner alone, and later stages name their corners in
+# stage_corners before sourcing this file
+if {![info exists stage_corners]} { set stage_corners [list $corner] }
+set corner_libraries [dict create]
+foreach stage_corner $stage_corners {
+  foreach flavour $flavours {
+    set vt [dict get {L LVT SL SLVT R RVT} $flavour]
+    foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{SEQ,INVBUF,SIMPLE,AO,OA}_${vt}_${stage_corner}_*.lib*]] {
+      read_liberty $file
+      dict lappend corner_libraries $stage_corner $file
+    }
   }
 }
 foreach memory $memories {
   read_liberty $platform/lib/NLDM/$memory.lib
+  foreach stage_corner $stage_corners {
+    dict lappend corner_libraries $stage_corner $platform/lib/NLDM/$memory.lib
+  }
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -38,5 +48,27 @@ proc load_stage {name {stage_mode ""}} {
   read_sdc constraints/$mode.sdc
   source $platform/setRC.tcl
   set_dont_use $dont_use
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# every mode at every corner of the stage, each mode with its own constraints
+proc load_scenes {name modes} {
+  global build platform dont_use signal_layers clock_layers stage_corners corner_libraries
+  read_db $build/$name.odb
+  foreach scene_mode $modes {
+    read_sdc -mode $scene_mode constraints/$scene_mode.sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_mode $scene_mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  foreach scene_mode $modes {
+    foreach stage_corner $stage_corners {
+      define_scene ${scene_mode}_$stage_corner -mode $scene_mode -liberty [dict get $corner_libraries $stage_corner]
+    }
+  }
+  source $platform/setRC.tcl
+  set_dont_use $dont_use
+  unset_dont_use $::hold_cells
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }

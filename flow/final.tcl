@@ -1,0 +1,23 @@
+source flow/settings.tcl
+set stage_corners $corners
+set ::clock_tree_built 1
+source flow/setup.tcl
+load_scenes 5_3_fill $modes
+
+# routing and wiring
+# the router's own check runs again on the filled layout, and the CI gate reads its report
+drt::check_drc -output_file $build/6_final_drc.rpt
+set faults [check_wiring]
+if {$faults > 0} {
+  error "final: check_wiring found $faults faults"
+}
+
+# hand-off views
+file mkdir $build/views
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/6_final.v
+foreach view_mode $modes {
+  write_sdc -mode $view_mode -digits 3 $build/views/rpe_$view_mode.sdc
+}
+write_abstract_lef -bloat_occupied_layers $build/views/rpe.lef
+
+save_stage 6_final
