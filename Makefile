@@ -23,7 +23,7 @@ include tools/tools.mk
 NETLIST := $(SYNTH_DIR)/rpe.v
 export FLOW_DIR NETLIST SYNTH_DIR
 
-.PHONY: all synth floorplan place cts global-route route final views reports picture check-floorplan check-floorplan-fails early equivalence equivalence-layout equivalence-final route-check route-check-fails scan-shift scan-shift-fails reset-x reset-x-fails occ-netlist occ-netlist-fails latency latency-fails endpoints endpoints-fails unit ci ci-function ci-layout clean FORCE
+.PHONY: all synth floorplan place cts global-route route final views reports picture check-floorplan check-floorplan-fails early equivalence equivalence-layout equivalence-final route-check route-check-fails check-clocks check-clocks-fails check-layout-figures check-layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails occ-netlist occ-netlist-fails latency latency-fails endpoints endpoints-fails unit signoff ci ci-function ci-layout clean FORCE
 .DELETE_ON_ERROR:
 
 all: place reports check-floorplan
@@ -33,11 +33,11 @@ $(STAMPS)/%.hash: FORCE
 	@python3 scripts/stamp.py $@ $(filter-out FORCE,$^)
 
 $(STAMPS)/synth.hash: $(RTL) $(CONSTRAINTS) tools/synth.tcl
-$(STAMPS)/floorplan.hash: $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/grid.tcl
+$(STAMPS)/floorplan.hash: $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/straps.tcl flow/grid.tcl
 $(STAMPS)/scan_swap.hash: $(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl
-$(STAMPS)/global.hash: $(FLOW_DIR)/2_1_scan.odb $(FLOW_COMMON) flow/global.tcl
+$(STAMPS)/global.hash: $(FLOW_DIR)/2_1_scan.odb $(FLOW_COMMON) flow/global.tcl flow/guides.tcl
 $(STAMPS)/scan_stitch.hash: $(FLOW_DIR)/2_2_global.odb $(FLOW_COMMON) flow/domains.tcl flow/scan_stitch.tcl
-$(STAMPS)/place.hash: $(FLOW_DIR)/2_3_stitched.odb $(FLOW_COMMON) flow/domains.tcl flow/place.tcl flow/check_layout.tcl
+$(STAMPS)/place.hash: $(FLOW_DIR)/2_3_stitched.odb $(FLOW_COMMON) flow/domains.tcl flow/straps.tcl flow/guides.tcl flow/place.tcl flow/check_layout.tcl
 $(STAMPS)/reports.hash: $(FLOW_DIR)/3_place.odb $(FLOW_COMMON) flow/report.tcl
 $(STAMPS)/cts.hash: $(FLOW_DIR)/3_place.odb $(FLOW_COMMON) flow/domains.tcl flow/cts.tcl flow/check_layout.tcl
 $(STAMPS)/global_route.hash: $(FLOW_DIR)/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/check_layout.tcl
@@ -98,7 +98,8 @@ $(FLOW_DIR)/5_3_fill.odb: $(STAMPS)/fill.hash
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/final.hash
 	$(call RUN_LAYOUT,flow/final.tcl) > $(FLOW_DIR)/6_final.log 2>&1
 
-$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
+$(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb ;
+$(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 
 # the memories have no layout in the kit and stay black boxes in the stream
 $(FLOW_DIR)/6_final.gds: $(STAMPS)/gds.hash
@@ -120,9 +121,11 @@ $(FLOW_DIR)/timing_%.txt: $(STAMPS)/reports.hash
 	MODE=$* $(call RUN_LAYOUT,flow/report.tcl) > $(FLOW_DIR)/report_$*.log 2>&1
 	cat $@
 
-picture: $(FLOW_DIR)/3_place.odb
+picture: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE=doc/layout_placed.png \
 	  openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE=doc/layout_routed.png PICTURE_ROUTED=1 \
+	  openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1
 
 # floorplan and scan targets, and the same check on a layout broken on purpose
 check-floorplan: $(FLOW_DIR)/3_place.odb
@@ -144,7 +147,7 @@ route-check: $(FLOW_DIR)/6_final_timing.tsv
 	python3 scripts/check_route.py --timing $< --drc $(FLOW_DIR)/6_final_drc.rpt --untimed $(UNTIMED)
 
 # the same check on a timing table with one failing scene that no pending row lists
-route-check-fails: $(FLOW_DIR)/6_final_timing.tsv
+route-check-fails: $(FLOW_DIR)/6_final_timing.tsv | route-check
 	awk -F'\t' 'BEGIN { OFS = "\t" } NR == 2 { $$3 = -1.0; $$5 = 1 } { print }' $< > $(FLOW_DIR)/6_final_timing_broken.tsv
 	! python3 scripts/check_route.py --timing $(FLOW_DIR)/6_final_timing_broken.tsv \
 	  --drc $(FLOW_DIR)/6_final_drc.rpt --untimed $(UNTIMED) --pending /dev/null
@@ -162,6 +165,47 @@ equivalence-layout: $(FLOW_DIR)/3_place.v
 equivalence-final: $(FLOW_DIR)/6_final.v
 	$(call RUN_EQUIVALENCE,final,$(realpath $(FLOW_DIR))/6_final.v)
 
+# clock trees by mode and corner, and the utilization and SLVT share
+CLOCK_DIR := $(BUILD)/clockcheck
+CLOCK_STAGE ?= 6_final
+CLOCK_STAGES := 4_cts 5_3_fill 6_final
+clock_reports = $(foreach mode,func shift capture,$(foreach corner,SS TT FF,$(CLOCK_DIR)/$(1)/$(mode)_$(corner).tsv))
+
+define clock_stage
+$(call clock_reports,$(1)): $(CLOCK_DIR)/$(1)/%.tsv: $(FLOW_DIR)/$(1).odb flow/clock_report.tcl $(FLOW_COMMON)
+	mkdir -p $$(@D)
+	DATABASE=$(FLOW_DIR)/$(1).odb MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) CLOCK_REPORT=$$@ \
+	  $$(call RUN_LAYOUT,flow/clock_report.tcl) > $$(@:.tsv=.log) 2>&1
+endef
+$(foreach stage,$(CLOCK_STAGES),$(eval $(call clock_stage,$(stage))))
+
+check-clocks: $(call clock_reports,$(CLOCK_STAGE))
+	python3 scripts/check_clocks.py $(CLOCK_DIR)/$(CLOCK_STAGE)
+
+# the same check on two damaged sessions: heavy loads on leaf nets of each tree, and constraints
+# without the clock slew limit
+check-clocks-fails: $(FLOW_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl $(FLOW_COMMON)
+	for damage in leaf_load slew_limit; do \
+	  mkdir -p $(CLOCK_DIR)/damaged/$$damage && \
+	  DATABASE=$(FLOW_DIR)/$(CLOCK_STAGE).odb MODE=func CORNER=SS CLOCK_DAMAGE=$$damage \
+	    CLOCK_REPORT=$(CLOCK_DIR)/damaged/$$damage/func_SS.tsv \
+	    $(call RUN_LAYOUT,flow/clock_report.tcl) > $(CLOCK_DIR)/damaged/$$damage.log 2>&1 || exit 1; \
+	done
+	python3 scripts/check_clocks.py $(CLOCK_DIR)/damaged/leaf_load --modes func --corners SS \
+	  --expect-failure "rx: skew" "host: skew" "reg: skew"
+	python3 scripts/check_clocks.py $(CLOCK_DIR)/damaged/slew_limit --modes func --corners SS \
+	  --expect-failure "no clock-path max transition"
+
+LAYOUT_FIGURES = python3 scripts/check_layout_figures.py --netlist $(NETLIST) --floorplan $(FLOW_DIR)/1_floorplan.def \
+  --layout $(FLOW_DIR)/$(CLOCK_STAGE).def --out $(CLOCK_DIR)/figures
+
+check-layout-figures: $(NETLIST) $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/$(CLOCK_STAGE).def
+	$(LAYOUT_FIGURES)
+
+check-layout-figures-fails: $(NETLIST) $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/$(CLOCK_STAGE).def
+	$(LAYOUT_FIGURES) --break slvt --expect-failure "SLVT share"
+	$(LAYOUT_FIGURES) --break utilization --expect-failure "starting utilization"
+
 # netlist simulations of the final layout: every scan chain shifted, no control output unknown after
 # reset, and the clock controllers' pulses; each beside a run on a damaged copy that must fail
 SIM_NETLIST ?= $(FLOW_DIR)/6_final.v
@@ -169,34 +213,34 @@ SIM_NETLIST ?= $(FLOW_DIR)/6_final.v
 scan-shift: $(SIM_NETLIST)
 	sh tests/scan/run.sh $(SIM_NETLIST)
 
-scan-shift-fails: $(SIM_NETLIST)
+scan-shift-fails: $(SIM_NETLIST) | scan-shift
 	BREAK=cut sh tests/scan/run.sh $(SIM_NETLIST) | grep -q '^shift: chain 0 '
 	BREAK=swap sh tests/scan/run.sh $(SIM_NETLIST) | grep -q '^shift: chain 1 '
 
 reset-x: $(SIM_NETLIST)
 	sh tests/reset_x/run.sh $(SIM_NETLIST)
 
-reset-x-fails: $(SIM_NETLIST)
+reset-x-fails: $(SIM_NETLIST) | reset-x
 	BREAK=1 sh tests/reset_x/run.sh $(SIM_NETLIST) | grep -q '^cpl_valid .* FAIL$$'
 
 occ-netlist: $(SIM_NETLIST)
 	sh tests/occ_netlist/run.sh $(SIM_NETLIST)
 
-occ-netlist-fails: $(SIM_NETLIST)
+occ-netlist-fails: $(SIM_NETLIST) | occ-netlist
 	sh tests/occ_netlist/run.sh --break $(SIM_NETLIST); test $$? -eq 1
 
 # latency from a frame's first beat to its first crossing fifo write, on the RTL
 latency:
 	sh tests/latency/run.sh
 
-latency-fails:
+latency-fails: | latency
 	sh tests/latency/run.sh --break framerate; test $$? -eq 1
 
 # every fast-domain endpoint timed in func is timed at full rate in capture
 endpoints: $(FLOW_DIR)/6_final.odb
 	python3 scripts/endpoints.py --db $(FLOW_DIR)/6_final.odb
 
-endpoints-fails: $(FLOW_DIR)/6_final.odb
+endpoints-fails: $(FLOW_DIR)/6_final.odb | endpoints
 	python3 scripts/endpoints.py --db $(FLOW_DIR)/6_final.odb --break; test $$? -eq 1
 
 # unit testbenches of the controllers, the register port, the host path and the rx core
@@ -206,13 +250,31 @@ unit:
 	sh tests/host/run.sh
 	sh tests/core/run.sh
 
+# the whole sign-off of the final layout, then the project's own checks; the hand-off views take
+# their parasitics from the sign-off extraction
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS := check-clocks check-clocks-fails check-layout-figures check-layout-figures-fails \
+  route-check route-check-fails scan-shift scan-shift-fails reset-x reset-x-fails \
+  occ-netlist occ-netlist-fails latency latency-fails endpoints endpoints-fails
+
+signoff: final
+	status=0; \
+	signoff run signoff/rpe.toml --out $(BUILD)/signoff/rpe -j $(SIGNOFF_JOBS) || status=1; \
+	mkdir -p $(FLOW_DIR)/views; \
+	cp $(BUILD)/signoff/rpe/parasitics/*.spef $(FLOW_DIR)/views/ || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
 # continuous integration
 ci: ci-function unit ci-layout
 
 ci-function:
-	signoff run signoff/rpe.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function -j 8
+	signoff run signoff/rpe.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j 8
 
-ci-layout: place reports check-floorplan check-floorplan-fails early equivalence-layout
+ci-layout: place reports check-floorplan check-floorplan-fails early route-check route-check-fails \
+  check-clocks check-clocks-fails check-layout-figures check-layout-figures-fails \
+  equivalence-final scan-shift scan-shift-fails reset-x reset-x-fails occ-netlist occ-netlist-fails \
+  latency latency-fails endpoints endpoints-fails
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(EQUIVALENCE_DIR)

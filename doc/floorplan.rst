@@ -61,6 +61,11 @@ crossing FIFO          8 ``fakeregfile_32x46`` column         330.00 to 336.08, 
                        (6.08 x 16.8 um)                       162.24, pins face west
 ====================== ======================= ============== ==================================
 
+Pairs along a wall stand 0.432 um apart, and the upper row of the key cache
+stands 2.16 um above the lower one. Abutting macros put their M4 supply bars
+and pin shapes within the spacing rules of each other, which the router
+reported as spacing faults and shorts at every joint.
+
 The parking buffer starts 2 um east of the translation cache's end, so no x
 position has 84 um macros on both walls. The fault queue starts a quarter of the
 way from the translation cache's end to the parking buffer's end, which leaves
@@ -72,7 +77,25 @@ Channels and keep-outs
 
 Rows are cut back 1 um from every macro edge, which keeps cells out of that
 halo and leaves a 4 um strip of rows in each pin channel for the hold buffers
-at the macro pins. Each row piece gets a tap cell at both ends.
+at the macro pins. Each row piece gets a tap cell at both ends. While the
+placer spreads the cells, each pin channel is held to 40% density, because a
+cell in a channel reaches the rest of the core only over the macros, on M6
+and M7.
+
+Two parts of the datapath are guided to regions of their own, 40 um wide and
+24 um tall, just clear of the south wall:
+
+* The six stages of the payload delay line (``u_place.g_line[k]``) stand in
+  equal steps from the ingress registers to the crossing FIFO column, so that
+  no hop of the 256-bit line crosses the core. Left to itself the placer put
+  them into the parking buffer's pin channels.
+* The replay beat register (``u_miss.replay_beat_data``) stands in the gap
+  of the south wall between the key cache and the parking buffer, which
+  splits the replay's way back to the ingress registers into two hops.
+
+The guides are set before the first spread, so that the scan chains are
+stitched from the cells' final neighbourhood, and are made again once the
+controllers have their regions, moving up where they meet one.
 
 =========================================== ==============
 channel                                     size
@@ -92,7 +115,8 @@ Pins
 ----
 
 Pins on the west and east edges are on M4, pins on the north and south edges on
-M5, which passes over the macros. The registers next to each interface's ports
+M5, which passes over the macros. The core grid's M5 straps run to the north
+and south edges, so pins there keep 0.1 um clear of each strap pair. The registers next to each interface's ports
 (those that a port reaches through at most three gates) are held in a band of
 24 um along the pins' edge, so that each port's budget is spent on the wire to
 its pin.

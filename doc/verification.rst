@@ -412,12 +412,69 @@ saturated                                  64 blocks of the parking buffer
                                            never allow
 ========================================== ===================================
 
+Netlist and layout checks
+-------------------------
+
+These checks cover what the sign-off command does not measure as the
+specification defines it. Each has a make target, and a second target that
+runs it on a damaged copy of its input and passes only if the check fails.
+
+======================== ============================================ ==============================
+target                   what it checks                               damaged input
+======================== ============================================ ==============================
+``scan-shift``           every chain traced from ``test_si[k]`` to    one scan-in pin tied low, and
+                         ``test_so[k]`` on the netlist, held to the   two scan-in pins swapped
+                         chain table, and a random pattern shifted
+                         through all chains at once on ``scan_clk``
+                         with the PLL clocks running
+``reset-x``              four-state netlist run from X: no valid,     a flop behind ``cpl_valid``
+                         ready or acknowledge output is unknown at    cut from its reset
+                         any edge of its clock for 4 us after the
+                         shortest resets, and the RTL agrees
+``occ-netlist``          both controllers on the netlist: two full    the rx PLL gate's enable tied
+                         PLL pulses per trigger, none in shift, no    low
+                         runt pulse at any switch
+``latency``              first beat at the port to the frame's first  two more register stages on
+                         crossing FIFO write, at most 12 ``rx_clk``   the way into the FIFO
+                         cycles, for every frame of ``workload``,
+                         ``framerate`` and ``shapes`` that waited on
+                         nothing
+``endpoints``            every ``rx_clk`` and ``host_clk`` setup      six ``u_cpl`` registers
+                         endpoint timed in ``func`` is timed at full  relaxed in capture
+                         period in ``capture``
+``check-clocks``         skew at most 60 ps and insertion at most     heavy loads on leaf nets, and
+                         380 ps per domain, and the slew at every     constraints without the slew
+                         pin of the clock network within the          limit
+                         constraints' limit, in every mode at the
+                         slow, typical and fast corner
+``check-layout-figures`` utilization at the floorplan (63% of the     half the LVT cells made SLVT,
+                         core, cells and macros by their LEF size)    and the outline cut by a tenth
+                         and SLVT at most 28% of the cells
+``route-check``          router markers, negative slack in any of     one scene made to fail
+                         the six scenes and untimed ends, against
+                         the pending list
+======================== ============================================ ==============================
+
+Skew is taken as the spread of the late latencies at the flops of a domain
+and, separately, of the early ones, over all flops of the domain rather than
+over launch and capture pairs. Insertion is the latest late latency from the
+block's clock pin, the controller included. Memory clock pins are reported
+beside the flops but not counted in the skew.
+
+The netlist runs have no delays, so they check connections and logic, not
+timing, and the cell models are the kit's RVT ones renamed to the LVT and
+SLVT cells. The reset run covers one case, idle inputs with all three resets
+at their shortest together. The latency monitor follows the lookup and
+decision strobes inside the design to leave out frames that waited. The
+endpoint check compares the worst path to each endpoint from each launching
+clock, so a false path on only some start points of an endpoint would not be
+seen. The flat design needs no timing across a hierarchy.
+
 Not tested
 ----------
 
-* Scan shift beyond its use as a way into capture, the ``rx_clk`` controller,
-  capture in the ``reg_clk`` domain and ``test_so``. Only the host
-  controller's two pulses for each trigger are checked.
+* Scan shift at speed or with delays, and capture in the ``reg_clk`` domain.
+  The chains are shifted on the netlist without delays (see above).
 * Any ``CONTEXTS`` other than the design's own, since the testbench overrides
   no parameter. The frame-rate run reads the value from ``CONFIG``.
 * The exact cut of bursts and the AXI ID of a burst beyond its hash rule.

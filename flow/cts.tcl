@@ -62,8 +62,10 @@ proc driver {net} {
   return ""
 }
 
-# each memory clock pin gets a buffer of its own, of the kind that drives the nearest leaf net and
-# fed from that leaf buffer's input, so that it sits at the same depth of the tree as the flops
+# each memory clock pin gets a buffer of its own, fed from the input of the nearest leaf buffer, so
+# that it sits at the same depth of the tree as the flops; it is a strong one, halfway between the
+# feeding driver and the pin, since the memory's clock pin is a heavy load and a buffer at the pin
+# left the slew at its input over the limit
 set dbu [$block getDbUnitsPerMicron]
 set leaves [dict create]
 set count 0
@@ -94,7 +96,7 @@ foreach entry $memory_clocks {
     if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set feed [$input getNet] }
   }
   set name clkbuf_memory_$count
-  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] $name]
   set net [odb::dbNet_create $block clknet_memory_$count]
   $net setSigType CLOCK
   foreach pin [$buffer getITerms] {
@@ -102,7 +104,12 @@ foreach entry $memory_clocks {
     if {[$pin isOutputSignal]} { $pin connect $net }
   }
   $iterm connect $net
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  set feed_x $x
+  set feed_y $y
+  foreach pin [$feed getITerms] {
+    if {[$pin isOutputSignal]} { lassign [centre [$pin getInst]] feed_x feed_y }
+  }
+  $buffer setLocation [expr {int(($x + $feed_x) / 2)}] [expr {int(($y + $feed_y) / 2)}]
   $buffer setPlacementStatus PLACED
   incr count
 }

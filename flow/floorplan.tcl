@@ -132,7 +132,7 @@ if {$east_room < $east_strip} {
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_$base_flavour \
   -endcap_master TAPCELL_ASAP7_75t_$base_flavour -halo_width_x $halo -halo_width_y $halo
 
-source flow/pins.tcl
 source flow/grid.tcl
+source flow/pins.tcl
 
 save_stage 1_floorplan

@@ -2,25 +2,12 @@ proc pin_names {pattern} {
   lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]
 }
 
-# M5 straps
-# the core grid's M5 straps run to the top and bottom edges, so pins there keep clear of them
-lassign $strap_m5 strap_width strap_spacing strap_pitch strap_offset
-set strap_span [expr {2 * $strap_width + $strap_spacing}]
-set strap_edges {}
-for {set strap $strap_offset} {$strap < $width} {set strap [expr {$strap + $strap_pitch}]} {
-  lappend strap_edges [expr {$strap - $strap_keepout}] [expr {$strap + $strap_span + $strap_keepout}]
-}
-
-proc clear_of_straps {x} {
-  foreach {low high} $::strap_edges {
-    if {$x > $low && $x < $high} { return [expr {$high + 0.048}] }
-  }
-  return $x
-}
+source flow/straps.tcl
+set strap_edges [edge_straps]
 
 proc fixed_pin {name x edge} {
   set y [expr {$edge eq "bottom" ? 0 : $::height}]
-  place_pin -pin_name $name -layer $::pin_layer_along -location [list [clear_of_straps $x] $y] -force_to_die_boundary
+  place_pin -pin_name $name -layer $::pin_layer_along -location [list [clear_of_straps $x $edge] $y] -force_to_die_boundary
 }
 
 set margin [expr {2 * $halo}]
@@ -72,10 +59,11 @@ foreach input $scan_ports {
 }
 
 set excluded {}
-foreach {low high} $strap_edges {
-  foreach edge {top bottom} {
+dict for {edge intervals} $strap_edges {
+  foreach {low high} $intervals {
     lappend excluded -exclude $edge:[format %.3f $low]-[format %.3f $high]
   }
 }
+puts "pins: [expr {[llength $excluded] / 2}] stretches of the north and south edges kept clear of straps"
 place_pins -hor_layers $pin_layer_across -ver_layers $pin_layer_along -min_distance $pin_spacing -min_distance_in_tracks \
   {*}$excluded

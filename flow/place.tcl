@@ -8,6 +8,8 @@ set dbu [$block getDbUnitsPerMicron]
 # each controller is held in a small region at the centroid of its domain's flops, which the placer
 # would not find as it leaves clock nets out; its clock pin moves on the south edge to below it
 source flow/domains.tcl
+source flow/straps.tcl
+set strap_edges [edge_straps]
 foreach {domain root} $clock_roots {
   set places [lmap inst [domain_flops $root] { centre $inst }]
   set x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
@@ -22,10 +24,12 @@ foreach {domain root} $clock_roots {
       $group addInst $inst
     }
   }
-  set pin_x [expr {double($x) / $dbu}]
+  set pin_x [clear_of_straps [expr {double($x) / $dbu}] bottom]
   place_pin -pin_name $pin -layer $pin_layer_along -location [list $pin_x 0] -force_to_die_boundary
-  if {$domain eq "reg"} {
-    place_pin -pin_name scan_clk -layer $pin_layer_along -location [list [expr {$pin_x + 2}] 0] -force_to_die_boundary
+  # scan_clk feeds all three, and enters beside rx_clk, whose domain is the deepest tree
+  if {$domain eq "rx"} {
+    place_pin -pin_name scan_clk -layer $pin_layer_along -location [list [clear_of_straps [expr {$pin_x + 2}] bottom] 0] \
+      -force_to_die_boundary
   }
   puts [format "controller: %s at %.1f %.1f um" $prefix $pin_x [expr {double($y) / $dbu}]]
 }
@@ -100,96 +104,47 @@ foreach {interface patterns} $port_interfaces {
     set y1 [expr {$y1 <= [$core yMin] ? [$core yMin] : $y2 - $band}]
     set y2 [expr {$y1 + $band}]
   }
+  # a band that meets a controller's region is cut around it, so that the controller's few cells find
+  # room among the port registers
+  set vertical [expr {$x2 - $x1 < $y2 - $y1}]
+  set pieces [list [expr {$vertical ? $y1 : $x1}] [expr {$vertical ? $y2 : $x2}]]
+  foreach other [$block getRegions] {
+    if {[string match guide_* [$other getName]]} continue
+    foreach box [$other getBoundaries] {
+      if {!([$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1)} continue
+      set low [expr {($vertical ? [$box yMin] : [$box xMin]) - round($halo * $dbu)}]
+      set high [expr {($vertical ? [$box yMax] : [$box xMax]) + round($halo * $dbu)}]
+      set cut {}
+      foreach {start end} $pieces {
+        if {$start < $low} { lappend cut $start [expr {min($end, $low)}] }
+        if {$end > $high} { lappend cut [expr {max($start, $high)}] $end }
+      }
+      set pieces $cut
+    }
+  }
   set region [odb::dbRegion_create $block $interface]
-  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  foreach {start end} $pieces {
+    if {$vertical} {
+      odb::dbBox_create $region $x1 $start $x2 $end
+    } else {
+      odb::dbBox_create $region $start $y1 $end $y2
+    }
+  }
   set group [odb::dbGroup_create $region $interface]
   foreach inst [dict values $registers] { $group addInst $inst }
   puts [format "ports: %s, %d registers in %.1f %.1f %.1f %.1f um" $interface [dict size $registers] \
     [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
 }
 
-# pin channels
-# cells in a channel between two macros can only reach the rest of the core over the macros, so
-# the channels hold the buffers at the macro pins and little else
-set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
-set channels 0
-set channel_blockages {}
-foreach left $macros {
-  set left_box [$left getBBox]
-  foreach right $macros {
-    set right_box [$right getBBox]
-    set gap [expr {[$right_box xMin] - [$left_box xMax]}]
-    if {$gap <= 0 || $gap > 2 * $pin_channel * $dbu} continue
-    set y1 [expr {max([$left_box yMin], [$right_box yMin])}]
-    set y2 [expr {min([$left_box yMax], [$right_box yMax])}]
-    if {$y2 <= $y1} continue
-    lappend channel_blockages [create_blockage -region [list [expr {double([$left_box xMax]) / $dbu}] [expr {double($y1) / $dbu}] \
-      [expr {double([$right_box xMin]) / $dbu}] [expr {double($y2) / $dbu}]] -max_density $channel_density]
-    incr channels
-  }
-}
-puts "channels: $channels held to $channel_density% density"
-
-# delay line
-# the six stages of the payload delay line are spread in equal steps from the ingress registers to
-# the crossing fifo column, each in a box just clear of the wall below it; left alone the placer
-# packed them into the parking buffer's pin channels
-proc wall_top {x1 x2} {
-  set core [$::block getCoreArea]
-  set top [$core yMin]
-  foreach inst $::macros {
-    set box [$inst getBBox]
-    if {[$box yMin] < ([$core yMin] + [$core yMax]) / 2 && [$box xMin] < $x2 && [$box xMax] > $x1} {
-      set top [expr {max($top, [$box yMax])}]
-    }
-  }
-  return $top
-}
-
-set fifo_x [tcl::mathfunc::min {*}[lmap inst $macros {
-  expr {[[$inst getMaster] getName] eq "fakeregfile_32x46" ? [[$inst getBBox] xMin] : [continue]} }]]
-lassign $delay_line_size box_width box_height
-set line_start [expr {$port_band * $dbu}]
-set line_step [expr {($fifo_x - $line_start) / 7.0}]
-for {set stage 0} {$stage < 6} {incr stage} {
-  set centre [expr {$line_start + ($stage + 1) * $line_step}]
-  set x1 [expr {round($centre - $box_width * $dbu / 2)}]
-  set x2 [expr {round($centre + $box_width * $dbu / 2)}]
-  set y1 [expr {[wall_top $x1 $x2] + round($halo * $dbu)}]
-  set y2 [expr {$y1 + round($box_height * $dbu)}]
-  # a box that meets a controller's region moves above it, since the controller's few cells would
-  # otherwise find no room among the stage's flops
-  foreach other [$block getRegions] {
-    foreach other_box [$other getBoundaries] {
-      if {[$other_box xMin] < $x2 && [$other_box xMax] > $x1 && [$other_box yMin] < $y2 && [$other_box yMax] > $y1} {
-        set y1 [expr {[$other_box yMax] + round($halo * $dbu)}]
-        set y2 [expr {$y1 + round($box_height * $dbu)}]
-      }
-    }
-  }
-  set region [odb::dbRegion_create $block delay_line_$stage]
-  odb::dbBox_create $region $x1 $y1 $x2 $y2
-  set group [odb::dbGroup_create $region delay_line_$stage]
-  set members 0
-  set prefix "u_place.g_line\\\[$stage\\\]."
-  foreach inst [$block getInsts] {
-    if {[string first $prefix [$inst getName]] == 0} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  puts [format "delay line: stage %d, %d cells in %.1f %.1f %.1f %.1f um" $stage $members \
-    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
-}
+# datapath guides, clear of the controllers
+source flow/guides.tcl
+guide_datapath
+set channels [hold_channels]
 
 # timing-driven placement from the stitched spread
 global_placement -timing_driven -incremental -density $density
 
-# the channel blockages cover the channels' tap cells, which the legality check refuses, so they
-# serve global placement only
-foreach blockage $channel_blockages {
-  odb::dbBlockage_destroy $blockage
-}
+release_channels $channels
 
 # design rules, with the tree of test_se, and setup against ideal clocks
 repair_design

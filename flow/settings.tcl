@@ -30,7 +30,7 @@ set m7_reserved 0.144
 set pin_layer_across M4
 set pin_layer_along M5
 set pin_spacing 2
-set strap_keepout 0.1
+set strap_keepout 0.15
 
 # power grid
 set tap_distance 25
@@ -65,7 +65,7 @@ set density 0.68
 set placement_mode capture
 set controller_box 10.0
 set channel_density 40
-set delay_line_size {40.0 40.0}
+set guide_size {40.0 24.0}
 
 # port registers
 # the registers next to each interface's ports are held in a band along its edge, so that a port's
@@ -87,6 +87,7 @@ set tree_root BUFx16f_ASAP7_75t_SL
 set tree_skew 40
 set tree_wire_layer M5
 set memory_clock_pins {clk wclk rclk}
+set memory_clock_buffer BUFx12f_ASAP7_75t_SL
 set hold_margin 5
 
 # hold repair

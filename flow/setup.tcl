@@ -14,7 +14,10 @@ set corner_libraries [dict create]
 foreach stage_corner $stage_corners {
   foreach flavour $flavours {
     set vt [dict get {L LVT SL SLVT R RVT} $flavour]
-    foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{SEQ,INVBUF,SIMPLE,AO,OA}_${vt}_${stage_corner}_*.lib*]] {
+    # the kit has two releases of the fast RVT SIMPLE library under one library name, and the older
+    # one, like the other corners', is read
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      set file [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${stage_corner}_*.lib*]] 0]
       read_liberty $file
       dict lappend corner_libraries $stage_corner $file
     }
