@@ -256,18 +256,32 @@ module rpe_axi_wr #(
   assign spare_free = ~open_valid;
   assign other_free = spare_free & ~(OPEN'(1) << spare_slot);
 
-  always_comb begin
-    other_slot = '0;
-    any_slot = '0;
-    for (int slot = OPEN - 1; slot >= 0; slot--) begin
-      if (other_free[slot]) begin
-        other_slot = 6'(slot);
-      end
-      if (spare_free[slot]) begin
-        any_slot = 6'(slot);
-      end
+  // the lowest free slot is found in groups of eight, so that the search is no ripple through all
+  // 64 slots, and is 0 when none is free
+  function automatic logic [2:0] first_of_eight(input logic [6:0] vector);
+    logic [2:0] quarter;
+    logic [2:0] index;
+    index[2] = vector[3:0] == '0;
+    quarter = index[2] ? vector[6:4] : vector[2:0];
+    index[1] = quarter[1:0] == '0;
+    index[0] = index[1] ? !quarter[2] : !quarter[0];
+    return index;
+  endfunction
+
+  function automatic logic [5:0] first_free(input logic [OPEN-1:0] vector);
+    logic [GROUPS-1:0] group_any;
+    logic [2:0]        group_first [GROUPS];
+    logic [2:0]        group;
+    for (int part = 0; part < GROUPS; part++) begin
+      group_any[part] = |vector[part*GROUP +: GROUP];
+      group_first[part] = first_of_eight(vector[part*GROUP +: GROUP-1]);
     end
-  end
+    group = first_of_eight(group_any[GROUPS-2:0]);
+    return group_any == '0 ? 6'd0 : {group, group_first[group]};
+  endfunction
+
+  assign other_slot = first_free(other_free);
+  assign any_slot = first_free(spare_free);
 
   always_comb begin
     if (burst_start) begin
