@@ -25,6 +25,7 @@ export FLOW_DIR NETLIST SYNTH_DIR
 
 .PHONY: all synth floorplan place cts global-route route final views reports picture check-floorplan check-floorplan-fails early equivalence equivalence-layout equivalence-final route-check route-check-fails check-clocks check-clocks-fails check-layout-figures check-layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails occ-netlist occ-netlist-fails latency latency-fails endpoints endpoints-fails unit signoff ci ci-function ci-layout clean FORCE
 .DELETE_ON_ERROR:
+.SECONDARY:
 
 all: place reports check-floorplan
 
@@ -144,13 +145,15 @@ $(FLOW_DIR)/6_final_timing.tsv: $(STAMPS)/route_report.hash
 	STAGE=6_final $(call RUN_LAYOUT,flow/route_report.tcl) > $(FLOW_DIR)/route_report.log 2>&1
 
 route-check: $(FLOW_DIR)/6_final_timing.tsv
-	python3 scripts/check_route.py --timing $< --drc $(FLOW_DIR)/6_final_drc.rpt --untimed $(UNTIMED)
+	python3 scripts/check_route.py --timing $< --drc $(FLOW_DIR)/6_final_drc.rpt --untimed $(UNTIMED) \
+	  --unused $(FLOW_DIR)/6_final_unused_inputs.txt
 
 # the same check on a timing table with one failing scene that no pending row lists
 route-check-fails: $(FLOW_DIR)/6_final_timing.tsv | route-check
 	awk -F'\t' 'BEGIN { OFS = "\t" } NR == 2 { $$3 = -1.0; $$5 = 1 } { print }' $< > $(FLOW_DIR)/6_final_timing_broken.tsv
 	! python3 scripts/check_route.py --timing $(FLOW_DIR)/6_final_timing_broken.tsv \
-	  --drc $(FLOW_DIR)/6_final_drc.rpt --untimed $(UNTIMED) --pending /dev/null
+	  --drc $(FLOW_DIR)/6_final_drc.rpt --untimed $(UNTIMED) --unused $(FLOW_DIR)/6_final_unused_inputs.txt \
+	  --pending /dev/null
 
 # equivalence with the RTL, of the synthesized netlist and of the placed one with its chains
 equivalence: $(NETLIST)
@@ -259,7 +262,7 @@ OWN_CHECKS := check-clocks check-clocks-fails check-layout-figures check-layout-
 
 signoff: final
 	status=0; \
-	signoff run signoff/rpe.toml --out $(BUILD)/signoff/rpe -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/rpe.toml -D build=$(BUILD) --out $(BUILD)/signoff/rpe -j $(SIGNOFF_JOBS) || status=1; \
 	mkdir -p $(FLOW_DIR)/views; \
 	cp $(BUILD)/signoff/rpe/parasitics/*.spef $(FLOW_DIR)/views/ || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \

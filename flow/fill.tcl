@@ -11,7 +11,7 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 puts "route: final"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

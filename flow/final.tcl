@@ -14,10 +14,12 @@ if {$faults > 0} {
 
 # hand-off views
 file mkdir $build/views
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/6_final.v
 foreach view_mode $modes {
   write_sdc -mode $view_mode -digits 3 $build/views/rpe_$view_mode.sdc
 }
 write_abstract_lef -bloat_occupied_layers $build/views/rpe.lef
 
 save_stage 6_final
+
+# the netlist is written last, so that it is never older than the database
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/6_final.v

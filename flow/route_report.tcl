@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
 load_scenes $stage $modes
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # worst and total slack of each scene, setup at the slow corner and hold at both
 set report [open $build/${stage}_timing.tsv w]
@@ -39,3 +39,14 @@ foreach scene_mode $modes {
 report_clock_skew -digits 1 > $build/${stage}_clocks.txt
 report_clock_latency -digits 1 >> $build/${stage}_clocks.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${stage}_design_rules.txt
+
+# inputs that reach no cell, which the timer lists among the untimed ends
+set report [open $build/${stage}_unused_inputs.txt w]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    puts $report [$bterm getName]
+  }
+}
+close $report

@@ -40,10 +40,14 @@ def count_markers(path):
     return len(re.findall(r"^\s*violation type", text, re.M | re.I))
 
 
-def count_untimed(path):
+def read_untimed(path, unused):
     text = path.read_text()
     found = re.findall(r"(\d+)\s+unconstrained endpoints", text, re.I)
-    return sum(int(number) for number in found)
+    listed = [line.strip() for line in text.splitlines()
+              if line.startswith(" ") and line.strip()]
+    if sum(int(number) for number in found) != len(listed):
+        sys.exit(f"route check: {path} gives a count that its list does not match")
+    return [name for name in listed if name not in unused], len([name for name in listed if name in unused])
 
 
 def main():
@@ -51,10 +55,12 @@ def main():
     parser.add_argument("--timing", required=True, type=pathlib.Path)
     parser.add_argument("--drc", required=True, type=pathlib.Path)
     parser.add_argument("--untimed", nargs="+", required=True, type=pathlib.Path)
+    parser.add_argument("--unused", required=True, type=pathlib.Path,
+                        help="input ports that reach no cell, which the timer counts as untimed ends")
     parser.add_argument("--pending", default="signoff/pending", type=pathlib.Path)
     args = parser.parse_args()
 
-    for path in [args.timing, args.drc, *args.untimed]:
+    for path in [args.timing, args.drc, args.unused, *args.untimed]:
         if not path.exists():
             sys.exit(f"route check: {path} is missing")
 
@@ -71,8 +77,16 @@ def main():
     if markers:
         failures["route_drc"] = [f"{markers} markers"]
 
-    untimed = sum(count_untimed(path) for path in args.untimed)
-    print(f"unconstrained endpoints: {untimed}")
+    unused = set(args.unused.read_text().split())
+    untimed = 0
+    skipped = 0
+    for path in args.untimed:
+        names, left = read_untimed(path, unused)
+        untimed += len(names)
+        skipped += left
+        for name in names[:10]:
+            print(f"  untimed in {path.name}: {name}")
+    print(f"unconstrained endpoints: {untimed} ({skipped} more are inputs that reach no cell)")
     if untimed:
         failures["route_untimed"] = [f"{untimed} endpoints"]
 

@@ -99,6 +99,11 @@ class Netlist:
             if current in seen:
                 continue
             seen.add(current)
+            # a cell that drives an output port by name ends the way there
+            port = self.ports.get(re.sub(r"\[\d+\]$", "", current))
+            if current != net and port is not None and port[0] == "output":
+                found.append((None, current, inverted))
+                continue
             for instance, pin in self.loads.get(current, []):
                 if instance is None and re.sub(r"\[\d+\]$", "", pin) in self.ports:
                     found.append((None, pin, inverted))
