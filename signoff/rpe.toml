@@ -45,6 +45,61 @@ names = ["xlt_rsp_data[62]", "xlt_rsp_data[63]", "xlt_rsp_data[64]", "xlt_rsp_da
   "xlt_rsp_data[126]", "xlt_rsp_data[127]"]
 reason = "response bits 127:62 are reserved and zero (Rhyolite-RPE interface, section Translation agent)"
 
+# scan
+[[inserted]]
+hold = { test_se = 0, test_mode = 0 }
+ports = ["test_si*", "test_so*"]
+stage = "layout"
+reason = "the flops become scan flops and are stitched into chains after the floorplan; the RTL ties the scan outputs low"
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["test_trig_rx", "test_trig_host"]
+reason = "the tester's capture triggers, asynchronous to the PLL clocks (Clocking and resets, section Clock controllers)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_fifo.write_gray", "u_cdc_fifo.read_gray", "u_cdc_fifo.burst_gray", "u_axi_wr.u_rsp_fifo.write_gray",
+  "u_axi_wr.u_rsp_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.xfer_req", "u_csr.xfer_ack", "u_csr.xfer_busy", "u_axi_wr.old_pending"]
+reason = "handshake levels held until the other side answers (Clocking and resets, section Register port crossing)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "host_rst_n", "reg_rst_n"]
+reason = "asynchronous reset pins, each into the reset synchronizers of the domains that it resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rx_rst_sync.stage[2]"]
+reason = "the rx reset reaches the register domain through a reset synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.key_*_reg", "u_csr.inv_*_reg", "u_csr.xfer_kind"]
+reason = "command fields held from the request on; the rx side takes them after xfer_req has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.status_hold"]
+reason = "status held until the acknowledge, which the register side takes through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi_wr.u_rsp_fifo.slots", "u_axi_wr.u_rsp_fifo.slot_keep", "u_axi_wr.u_rsp_fifo.slot_err"]
+reason = "response FIFO words, read only after their write pointer has passed the Gray synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["test_so"]
+reason = "chain ends reach the scan outputs, which the tester samples only while the chains shift on scan_clk"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
