@@ -7,7 +7,7 @@ a shared channel, and the logic fills the centre band between the walls. Data
 enters on the west edge, passes the key and translation checks between the two
 western walls, moves east along the delay line and the aligner, and leaves
 through the crossing FIFO column and the AXI master at the east edge. The
-figures below are those of the first layout of the full RTL (placement stage).
+figures below are those of run r06 (commit ``c67c66b``), routed to GDS.
 
 Outline
 -------
@@ -19,15 +19,16 @@ macros 29,027 um2, 849 um2 more than their Liberty areas.
 ==================================== ===========================================
 figure                               value
 ==================================== ===========================================
-standard cells (synthesis)           16,503 um2
+standard cells (synthesis)           14,526 um2
 macros (38)                          29,027 um2
-core area at 63%                     72,270 um2
-height (sqrt(area / 2), in steps     190.08 um (88 steps)
+core area at 63%                     69,014 um2
+height (sqrt(area / 2), in steps     185.76 um (86 steps)
 of 2.16 um)
-width (area / height, in steps of    380.16 um (220 steps)
+width (area / height, in steps of    371.52 um (215 steps)
 1.728 um)
-utilization at the floorplan         63.0% (cells and macros)
-utilization after placement          68.1% (cells, taps, buffers and macros)
+utilization at the floorplan         63.1% (cells and macros)
+utilization after routing            68.4% (cells, taps, clock and repair
+                                     buffers and macros; fillers aside)
 ==================================== ===========================================
 
 The height step of 2.16 um is the least common multiple of the row height
@@ -50,15 +51,15 @@ under ``u_xlate``, the parking buffer every other ``fakeram_256x128``.
 ====================== ======================= ============== ==================================
 group                  macros                  place          x range (um)
 ====================== ======================= ============== ==================================
-translation cache      8 ``fakeram_256x128``   north wall     0 to 157.98, pins open south
+translation cache      8 ``fakeram_256x128``   north wall     0 to 159.28, pins open south
                        (16.72 x 84.0 um)
-key cache              12 ``fakeram7_128x64``  south wall,    0 to 118.48, pins open north
+key cache              12 ``fakeram7_128x64``  south wall,    0 to 119.34, pins open north
                        (16.72 x 21.6 um)       two rows
-parking buffer         8 ``fakeram_256x128``   south wall     159.98 to 317.97, pins open north
-fault queue            2 ``fakeram_256x64``    north wall     198.00 to 237.47, pins open south
+parking buffer         8 ``fakeram_256x128``   south wall     161.28 to 320.56, pins open north
+fault queue            2 ``fakeram_256x64``    north wall     199.63 to 239.10, pins open south
                        (16.72 x 42.0 um)
-crossing FIFO          8 ``fakeregfile_32x46`` column         330.00 to 336.08, y 27.84 to
-                       (6.08 x 16.8 um)                       162.24, pins face west
+crossing FIFO          8 ``fakeregfile_32x46`` column         332.59 to 338.67, y 25.68 to
+                       (6.08 x 16.8 um)                       160.08, pins face west
 ====================== ======================= ============== ==================================
 
 Pairs along a wall stand 0.432 um apart, and the upper row of the key cache
@@ -101,14 +102,14 @@ controllers have their regions, moving up where they meet one.
 channel                                     size
 =========================================== ==============
 pin channel of a pair                       6.03 um wide
-centre band, west (key cache to             62.9 um tall
+centre band, west (key cache to             56.4 um tall
 translation cache)
-centre band, under the fault queue          64.1 um tall
-centre band, east of the fault queue        106.1 um tall
-south wall gap (key cache to parking        41.5 um wide
+centre band, under the fault queue          59.8 um tall
+centre band, east of the fault queue        101.8 um tall
+south wall gap (key cache to parking        41.9 um wide
 buffer)
 FIFO column to parking buffer               12.0 um wide
-east strip (FIFO column to east edge)       44.1 um wide
+east strip (FIFO column to east edge)       32.9 um wide
 =========================================== ==============
 
 Pins
@@ -124,11 +125,11 @@ its pin.
 ======== ========================================== ========================= ===================
 edge     ports                                      range (um)                port registers
 ======== ========================================== ========================= ===================
-west     ``s_axis_*``                               y 45.2 to 104.1, between  347
+west     ``s_axis_*``                               y 47.4 to 99.7, between   561
                                                     the macro walls
-north    ``xlt_*``, ``cpl_*``                       x 160.0 to 235.5          267
-east     ``m_axi_*``                                whole edge                462
-south    ``csr_*``, ``test_mode``, ``test_se``,     x 120.5 to 158.0, the     307
+north    ``xlt_*``, ``cpl_*``                       x 161.3 to 222.3          260
+east     ``m_axi_*``                                whole edge                450
+south    ``csr_*``, ``test_mode``, ``test_se``,     x 121.4 to 157.7, the     307
          ``test_trig_*``                            gap in the south wall
 south    ``test_si[k]`` and ``test_so[k]``          pairs spread along the
                                                     edge outside the gap
@@ -173,15 +174,15 @@ Each fast domain is clocked through its controller and the register domain
 through its clock mux. After the first timing-driven placement each controller
 is held in a 10 um region at the centroid of its domain's flops, and its clock
 pin is moved on the south edge to below it. ``scan_clk`` enters 2 um beside
-``reg_clk``.
+``rx_clk``, since it feeds all three and the ``rx_clk`` tree is the deepest.
 
 ============== ================ ================= ============== =========
 domain         controller       centroid (um)     clock pin      flops
 ============== ================ ================= ============== =========
-``rx_clk``     ``u_occ_rx``     197.7, 100.7      ``rx_clk``     22,313
-``host_clk``   ``u_occ_host``   338.1, 99.7       ``host_clk``   2,565
-register       ``u_reg_mux``    110.0, 52.4       ``reg_clk``,   316
+``rx_clk``     ``u_occ_rx``     201.5, 110.7      ``rx_clk``,    19,913
                                                   ``scan_clk``
+``host_clk``   ``u_occ_host``   353.5, 54.9       ``host_clk``   3,282
+register       ``u_reg_mux``    113.3, 64.0       ``reg_clk``    316
 ============== ================ ================= ============== =========
 
 The controllers' own 14 flops run on the PLL clocks and stay plain.
@@ -200,16 +201,16 @@ synchronizer. ``SDFH`` passes its complement, so data inverts at every flop of
 a chain.
 
 ========== ======== ============ =================
-domain     flops    chains       flops per chain
+domain     flops    chains       longest chain
 ========== ======== ============ =================
-rx         22,313   77           290
-host       2,565    9            285
+rx         19,913   75           266
+host       3,282    13           253
 register   316      2            158
 ========== ======== ============ =================
 
-These 88 chains need ``SCAN_CHAINS`` = 88. At 300 flops a chain the domains
-need 75, 9 and 2, so the block needs at least 86 chains, and the spare ones
-shorten the longest chains.
+The 90 scan ports (``SCAN_CHAINS`` = 90) are shared out so that every domain
+has the chains that it needs at 300 flops, and the spare ones shorten the
+longest chains.
 
 Checks
 ------

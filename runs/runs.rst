@@ -1,10 +1,13 @@
 Runs
 ====
 
-Each row is a run of the flow on a committed state of the project, at the slow
-corner (SS, 0.63 V, 100 C) with 5% OCV, the specification's setup
-uncertainty and ideal clocks, since no clock tree is built yet. Hold, routing
-overflow and DRC columns stay empty until the stages that give them have run.
+Each row is a run of the flow, at the slow corner (SS, 0.63 V, 100 C) for
+setup and the fast corner (FF) for hold, with 5% OCV and the specification's
+uncertainty. r01 and r02 have ideal clocks and no hold. From r03 on, setup
+and hold are the worst over the three modes, with estimated wires up to
+global routing and extracted ones after detailed routing; overflow is that of
+global routing against the adjusted capacity, and DRC the router's markers.
+r03 and r04 ran on working trees between two commits, as their record says.
 The records below the table explain the runs that decided something.
 
 .. list-table::
@@ -40,6 +43,46 @@ The records below the table explain the runs that decided something.
      - not run
      - not run
      - 371.52 x 185.76, 67.4%
+   * - r03
+     - after ``f6c56c3``
+     - global route
+     - 101,418
+     - -506.1 (all clocks, after repair)
+     - in the column before
+     - -62.3
+     - 4,630 (before repair)
+     - not run
+     - 371.52 x 185.76
+   * - r04
+     - after ``fb0a516``
+     - detailed route
+     - 101,418
+     - -161.6 (routed, before repair)
+     - in the column before
+     - +6.3
+     - 69
+     - 82
+     - 371.52 x 185.76
+   * - r05
+     - ``9334bd3``
+     - GDS
+     - 101,418
+     - -148.2 / -2,169 (all clocks)
+     - in the column before
+     - met
+     - 128 (before repair)
+     - 0
+     - 371.52 x 185.76
+   * - r06
+     - ``c67c66b``
+     - GDS
+     - 101,832
+     - +11.2 / 0 (all clocks)
+     - in the column before
+     - +8.0
+     - 41
+     - 0
+     - 371.52 x 185.76, 68.4%
 
 Records
 -------
@@ -48,3 +91,7 @@ Records
   ``rx_clk`` missed.
 * ``r02_contexts_and_timing.rst``: the choice of ``CONTEXTS`` and the
   placement that met the timing target.
+* ``r03_first_clock_trees.rst``: the first clock trees and routes, the
+  memory clock buffers, and the floorplan faults that the router found.
+* ``r05_first_full_pass.rst``: the first runs to GDS, the free-slot search
+  that missed setup after routing, and the sign-off configuration.

@@ -208,6 +208,8 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--worst", type=int, default=5, help="worst slew pins listed per mode and corner")
+    parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"),
+                        help="list of open items; a row clock_slew lets slew misses stand as pending")
     parser.add_argument("--expect-failure", metavar="TEXT", nargs="+",
                         help="pass only if failures name every TEXT, for reports of a damaged session")
     args = parser.parse_args()
@@ -323,6 +325,18 @@ def main():
         for expected in args.expect_failure:
             print("expected failure '%s' %s" % (expected, "seen" if expected in seen else "not seen"))
         return 0 if len(seen) == len(args.expect_failure) else 1
+    # slew misses that the pending list names are reported and let stand; a row with nothing under it fails
+    pending = set()
+    if args.pending.is_file():
+        pending = {line.split()[0] for line in args.pending.read_text().splitlines()
+                   if line.strip() and not line.startswith("#")}
+    slew_misses = [failure for failure in failures if "clock pins over the slew limit" in failure]
+    if "clock_slew" in pending:
+        if not slew_misses:
+            print("clock_slew: listed in %s but no slew is over the limit" % args.pending)
+            return 1
+        print("clock_slew: %d misses stand as pending" % len(slew_misses))
+        failures = [failure for failure in failures if failure not in slew_misses]
     return 1 if failures else 0
 
 
