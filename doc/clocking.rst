@@ -119,7 +119,9 @@ at the centroid of its domain's flops with its clock pin on the south edge
 below it. The trees are built from SLVT buffers (``BUFx16f`` at the root,
 ``BUFx12f``, ``BUFx8``, ``BUFx6f`` and ``BUFx4f`` below), with clock wires
 priced on M5 and routed on M5 to M7. The builder aims at 40 ps of skew, which
-leaves 20 ps of the 60 ps target to routing. The constraints limit the slew
+leaves 20 ps of the 60 ps target to routing. ``scan_clk`` enters beside
+``rx_clk`` and reaches the register mux and the host controller from there,
+so in ``shift`` every domain's insertion delay includes that way. The constraints limit the slew
 at every pin of the clock network to 60 ps in every mode and at every corner
 (``set_max_transition -clock_path``), and the tree is built to meet it at the
 slow corner.
@@ -127,9 +129,9 @@ slow corner.
 The memories' clock pins are taken off the clock nets while the trees are
 built, since the builder would otherwise give them a macro tree of their own
 that reaches them long before or after the flops. Each memory clock pin then
-gets a buffer of its own, of the kind that drives the nearest leaf net and fed
-from that leaf buffer's input, so the memory is clocked at the same depth of
-the tree as its neighbouring flops. A first tree that hung the pins directly
+gets a ``BUFx12f`` of its own, fed from the input of the nearest leaf buffer
+and placed halfway between that net's driver and the memory, so the memory is
+clocked at the same depth of the tree as its neighbouring flops. A first tree that hung the pins directly
 on the nearest leaf nets put up to eight memory clock pins on one leaf buffer,
 with 480 ps of slew and 640 ps of latency at the translation cache.
 
