@@ -53,6 +53,14 @@ stage = "layout"
 reason = "the flops become scan flops and are stitched into chains after the floorplan; the RTL ties the scan outputs low"
 
 # clock domain crossings
+# the chain ends come first, so that a synchronizer or held register at the end of a chain is taken
+# by this entry on its way to the scan output; registers only, so that no input port counts as named
+[[crossing]]
+scheme = "other"
+from = ["u_*"]
+to = ["test_so"]
+reason = "chain ends reach the scan outputs, which the tester samples only while the chains shift on scan_clk"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["test_trig_rx", "test_trig_host"]
@@ -94,11 +102,6 @@ scheme = "qualified"
 from = ["u_axi_wr.u_rsp_fifo.slots", "u_axi_wr.u_rsp_fifo.slot_keep", "u_axi_wr.u_rsp_fifo.slot_err"]
 reason = "response FIFO words, read only after their write pointer has passed the Gray synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["test_so"]
-reason = "chain ends reach the scan outputs, which the tester samples only while the chains shift on scan_clk"
 
 [[mode]]
 name = "func"
