@@ -227,6 +227,7 @@ class Checker:
     def macro_walls(self):
         layout = self.layout
         channel = float(self.settings["pin_channel"])
+        row_gap = float(self.settings["row_gap"])
         problems = []
         boxes = {name: box(c, self.sizes) for name, c in self.macros.items()}
         for name, component in self.macros.items():
@@ -250,8 +251,9 @@ class Checker:
                 problems.append("%s has a macro in its pin channel" % name)
             if not partner or self.macros[partner[0]]["orient"] == component["orient"]:
                 problems.append("%s has no mirrored partner across a %.0f um channel" % (name, channel))
+            # a second row stands the settings' row gap above a macro on the south wall
             flush = bottom < TOLERANCE or abs(top - layout.height) < TOLERANCE or any(
-                abs(other_box[3] - bottom) < TOLERANCE and other_box[1] < TOLERANCE
+                abs(other_box[3] + row_gap - bottom) < TOLERANCE and other_box[1] < TOLERANCE
                 and other_box[0] < right and left < other_box[2] for other_box in boxes.values())
             if not flush:
                 problems.append("%s stands off the north and south walls" % name)
