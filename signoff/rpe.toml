@@ -130,17 +130,3 @@ model = ["models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.sv"]
-
-# the clock gates of each controller's PLL leg see the PLL clock in every mode, shift included,
-# although no flop does there
-[[timing.clock]]
-name = ["rx_clk"]
-modes = ["shift"]
-period_ns = 0.678
-uncertainty_ns = [0.008, 0.020]
-
-[[timing.clock]]
-name = ["host_clk"]
-modes = ["shift"]
-period_ns = 0.833
-uncertainty_ns = [0.008, 0.025]
