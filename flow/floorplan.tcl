@@ -25,14 +25,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $inst]}]
   }
 }
-# a trial netlist may ask for another utilization
-if {[info exists ::env(UTILIZATION)]} {
-  set utilization $::env(UTILIZATION)
-}
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {$height_step * round(sqrt($core_area * $aspect) / $height_step)}]
-set width [expr {$width_step * round($core_area / $height / $width_step)}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $width $height]
+lassign $die_size width height
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 

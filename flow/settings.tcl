@@ -8,8 +8,9 @@ set memories {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_32x46}
 set dont_use {*_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFASR* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # floorplan
-set utilization 0.63
-set aspect 0.5
+# the outline is frozen at 63% utilization of the frozen RTL's netlist, so port buffers and repair
+# change the utilization and never the die
+set die_size {371.52 185.76}
 set halo 1.0
 set pin_channel 6.0
 set macro_gap 0.432

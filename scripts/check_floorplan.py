@@ -3,7 +3,6 @@
 import argparse
 import collections
 import fnmatch
-import math
 import os
 import pathlib
 import re
@@ -199,15 +198,13 @@ class Checker:
         area = sum(self.sizes[c["master"]][0] * self.sizes[c["master"]][1]
                    for c in layout.components.values() if c["master"] in self.sizes)
         used = area / core
-        aspect = layout.height / layout.width
-        target = float(self.settings["aspect"])
-        self.result("outline", abs(aspect - target) < 0.02,
-                    "core %.2f x %.2f um, height over width %.3f (target %.2f)"
-                    % (layout.width, layout.height, aspect, target))
+        width, height = (float(value) for value in self.settings["die_size"].split())
+        self.result("outline", abs(layout.width - width) < 1e-3 and abs(layout.height - height) < 1e-3,
+                    "core %.2f x %.2f um (frozen at %.2f x %.2f um)" % (layout.width, layout.height, width, height))
         least = self.utilization
         most = self.utilization + 0.12
         self.result("utilization", least - 0.01 <= used <= most,
-                    "%.1f%% of the core for cells, taps and macros (sized at %.0f%%, at most %.0f%% placed)"
+                    "%.1f%% of the core for cells, taps and macros (starting %.0f%%, at most %.0f%% placed)"
                     % (100 * used, 100 * least, 100 * most))
 
     def keepouts(self):
@@ -448,8 +445,8 @@ def damage(layout, kind, settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
-    parser.add_argument("--utilization", type=float,
-                        default=float(os.environ.get("UTILIZATION", "nan")))
+    parser.add_argument("--utilization", type=float, default=0.63,
+                        help="the starting utilization that the outline was frozen at")
     parser.add_argument("--break", dest="damage", choices=["pins", "keepout", "macros", "tracks", "chains", "all"],
                         help="damage the layout as read in this way, to see the checks fail")
     args = parser.parse_args()
@@ -459,9 +456,7 @@ def main():
     layout = Layout(args.def_file)
     if args.damage:
         damage(layout, args.damage, settings)
-    utilization = args.utilization if not math.isnan(args.utilization) else float(settings["utilization"])
-
-    checker = Checker(layout, settings, sizes, utilization)
+    checker = Checker(layout, settings, sizes, args.utilization)
     checker.outline()
     checker.keepouts()
     checker.macro_walls()
