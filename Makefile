@@ -23,7 +23,7 @@ include tools/tools.mk
 NETLIST := $(SYNTH_DIR)/rpe.v
 export FLOW_DIR NETLIST SYNTH_DIR
 
-.PHONY: all synth floorplan place cts global-route route final views reports picture check-floorplan check-floorplan-fails early equivalence equivalence-layout equivalence-final route-check route-check-fails check-clocks check-clocks-fails check-layout-figures check-layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails occ-netlist occ-netlist-fails latency latency-fails endpoints endpoints-fails unit signoff ci ci-function ci-layout clean FORCE
+.PHONY: all synth floorplan place cts global-route route final views reports picture check-floorplan check-floorplan-fails ir-estimate ir-split early equivalence equivalence-layout equivalence-final route-check route-check-fails check-clocks check-clocks-fails check-layout-figures check-layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails occ-netlist occ-netlist-fails latency latency-fails endpoints endpoints-fails unit signoff ci ci-function ci-layout clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -167,6 +167,32 @@ equivalence-layout: $(FLOW_DIR)/3_place.v
 
 equivalence-final: $(FLOW_DIR)/6_final.v
 	$(call RUN_EQUIVALENCE,final,$(realpath $(FLOW_DIR))/6_final.v)
+
+# static drop estimate on the final layout, with the instance powers of the last sign-off run; the
+# split takes the levels from the M9 pins downwards as ideal conductors, one after another
+IR_POWER ?= $(BUILD)/signoff/rpe/power/instances.tsv
+IR_DIR := $(BUILD)/ir
+IR_LEVELS := M9 V8 M8 V7 M7 V6 M6 V5 M5 V4,V3,V2 V1 M2,M1
+
+ir-estimate: $(FLOW_DIR)/6_final.odb flow/ir_estimate.tcl $(FLOW_COMMON)
+	test -s $(IR_POWER)
+	mkdir -p $(IR_DIR)
+	for net in VDD VSS; do \
+	  IR_DATABASE=$< IR_NET=$$net IR_OUT=$(IR_DIR)/$$net IR_POWER=$(IR_POWER) \
+	    $(call RUN_LAYOUT,flow/ir_estimate.tcl) > $(IR_DIR)/$$net.log 2>&1 || exit 1; \
+	  grep -A9 'IR report' $(IR_DIR)/$$net.log | grep 'Net\|Worstcase IR\|Percentage'; \
+	done
+
+ir-split: $(FLOW_DIR)/6_final.odb flow/ir_estimate.tcl scripts/ir_split.py $(FLOW_COMMON)
+	test -s $(IR_POWER)
+	mkdir -p $(IR_DIR)/split
+	ideal=""; index=0; for level in "" $(IR_LEVELS); do \
+	  ideal="$$ideal $$(echo $$level | tr , ' ')"; \
+	  echo "$$(printf %02d $$index) $$ideal"; index=$$((index + 1)); \
+	done | xargs -P 4 -L 1 sh -c 'IR_IDEAL="$$*" IR_DATABASE=$(FLOW_DIR)/6_final.odb IR_NET=VDD \
+	  IR_OUT=$(IR_DIR)/split/VDD_$$0 IR_POWER=$(IR_POWER) $(call RUN_LAYOUT,flow/ir_estimate.tcl) \
+	  > $(IR_DIR)/split/VDD_$$0.log 2>&1'
+	python3 scripts/ir_split.py $(IR_DIR)/split VDD M9 V8 M8 V7 M7 V6 M6 V5 M5 V2-V4 V1 M1+M2
 
 # clock trees by mode and corner, and the utilization and SLVT share
 CLOCK_DIR := $(BUILD)/clockcheck

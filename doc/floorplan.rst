@@ -12,8 +12,9 @@ figures below are those of run r06 (commit ``c67c66b``), routed to GDS.
 Outline
 -------
 
-The core is sized from the synthesized cells and the macros, both taken from
-their LEF outlines, so that they fill 63% of it. The LEF outlines give the
+The core was sized from the synthesized cells of the frozen RTL and the
+macros, both taken from their LEF outlines, so that they fill 63% of it, and
+is now fixed at that size in the settings. The LEF outlines give the
 macros 29,027 um2, 849 um2 more than their Liberty areas.
 
 ==================================== ===========================================
@@ -148,24 +149,73 @@ x = 0.144 + 0.192k, holds nothing of the block.
 Power grid
 ----------
 
+The grid is sized for the workload's power of 350 mW at the typical corner
+(sign-off power of run r06, memories' own figures included), of which 182 mW
+is drawn inside the 38 memories. Over the 69,014 um2 of the die that is
+7.2 uA/um2 on average, but the cells reach about 10 uA/um2 in a 10 um window
+and each register file of the crossing FIFO draws 12 mA over its 102 um2
+(117 uA/um2). The drop must stay under 2% of 0.7 V (14 mV) on each net, fed
+over the M9 straps, which are the block's supply pins.
+
 =========== ====================== ============ ===============================
 layer       width (um)             pitch (um)   use
 =========== ====================== ============ ===============================
 M1, M2      0.018                  0.54         rails along the rows
 M5          0.12                   5.4          straps, vertical
-M6          0.288                  5.4          straps, horizontal
-M7          0.032 (one track)      10.752       ground on the first kept pattern,
-                                                power on the second
-M8          1.6                    21.6         top grid, horizontal
-M9          1.6                    21.6         top grid, vertical, block pins
+M6          0.288                  5.4          straps, horizontal, ground and
+                                                power 2.7 um apart
+M7          0.032 (one track)      5.376        landings of the stacks from M6
+                                                to M8 only, on kept tracks
+M8          1.6                    5.4          straps, horizontal, each over the
+                                                M6 strap of its net
+M9          1.6                    5.4          straps, vertical, block pins
 =========== ====================== ============ ===============================
 
-M6 and M8 both run east to west, so they meet only through the M7 straps. Each
-M7 strap is one kept track wide, and its pitch is 56 periods of the track
-pattern, so every via stack from M6 to M8 stands on a kept track. The macros'
-supply pins are M4 bars across the whole macro, reached by their own M5 straps
-inside the macro outline, which join the core's M6 straps. Taps stand every
-25 um along each row (the limit is 30 um).
+M6 and M8 both run east to west, and each M8 strap lies centred over the M6
+strap of its own net, so that the two meet through a stack of four V6 cuts, a
+short M7 landing and four V7 cuts wherever an M7 strap crosses them. The M7
+straps are drawn on the kept tracks (ground on the first pattern, power on the
+second) and then cut back to those landings, so M7 holds no supply wire between
+the M6 and M8 pairs and the reserved pattern holds none at all. Each landing is
+1.6 um long, the width of the M8 strap, because the V7 array spans the whole
+overlap. Over the macros the landings stand denser: every period of the track
+pattern over a register file, every eighth over the other memories. The
+memories' supply pins are M4 bars across the whole macro, reached by their own
+M5 straps inside the outline (0.216 um wide, every 1.08 um over a register
+file and every 2.16 um over the other memories), which join the core's M6
+straps. Taps stand every 25 um along each row (the limit is 30 um).
+
+The budget below is the drop that each level adds at the worst point of the
+block, computed from the M9 pins downwards by taking the levels above as ideal
+conductors, one after another, with the workload's instance powers of run r06
+placed on the r06 layout. The same split of the r06 grid shows where its drop
+came from: the one-track M7 straps 10.75 um apart, fed from M8 straps 21.6 um
+apart, and the register files' single M5 strap pair.
+
+=============== ============== ============== ============== ==============
+level           r06 grid,      r06 grid,      new grid,      new grid,
+                register file  worst cell     register file  worst cell
+                (mV)           (mV)           (mV)           (mV)
+=============== ============== ============== ============== ==============
+M8, V8          1.1            1.2            0.3            0.1
+V7              1.4            1.3            0.3            0.3
+M7              50.9           52.2           1.5            1.3
+V6              8.2            4.3            0.5            0.3
+M6, V5          6.9            0.9            0.5            0.2
+M5              36.1           0.0            4.4            0.4
+V2 to V4        6.4            0.4            0.2            2.8
+M1, M2, V1      0.0            0.2            0.0            5.8
+total           121.6          60.5           8.0            11.4
+=============== ============== ============== ============== ==============
+
+The estimate is the project's own (``make ir-estimate``): the router's supply
+analysis on the kit's sheet and via resistances, with M8 and M9 at M7's sheet
+resistance. On the r06 grid it read 121.6 mV where the sign-off run read
+97.4 mV at the same register file, so it errs on the high side. The worst
+point of the new grid lies in a pin channel of the key cache, where the rows
+end 4 um from the last M5 strap and the rails carry the current of the memory
+clock buffers and the hold buffers there. Further straps in the channels would
+take M5 tracks from the macro pins, so they are left out.
 
 Clocking
 --------

@@ -12,28 +12,128 @@ add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing 
 lassign $strap_m6 strap_width strap_spacing strap_pitch strap_offset
 add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 
-# M7 straps of one track each, ground on the first kept pattern and power on the second, so that the
-# stacks from M6 to M8 stand on kept tracks only
+# M7 carries only the landings of the stacks from M6 to M8, on kept tracks, ground on the first pattern
+# and power on the second; the straps drawn here are cut back to those landings below
 add_pdn_stripe -grid core -layer M7 -width [expr {$m7_pitch / 2}] -spacing [expr {$m7_pitch / 2}] \
   -pitch $strap_m7_pitch -offset [lindex $m7_kept 0]
 
-lassign $strap_top strap_width strap_spacing strap_pitch
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
+# M8 pairs lie over the M6 pairs, so that each stack is a short M7 landing
+lassign $strap_m8 strap_width strap_spacing strap_pitch strap_offset
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+lassign $strap_m9 strap_width strap_spacing strap_pitch strap_offset
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # memories
-# their supply pins are M4 bars across the whole macro, reached by M5 straps that stay inside its outline
-define_pdn_grid -name memories -macro -cells {fakeram.* fakeregfile.*} -halo 0 -voltage_domains CORE
-lassign $strap_memory strap_width strap_spacing strap_pitch strap_offset
-add_pdn_stripe -grid memories -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
+# their supply pins are M4 bars across the whole macro, reached by M5 straps inside its outline, and
+# M7 landings on the kept tracks above it; the register files of the crossing fifo draw the most
+# current for their area and get the densest of both
+set grid_block [ord::get_db_block]
+set grid_dbu [$grid_block getDbUnitsPerMicron]
+foreach inst [$grid_block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
+    set straps $strap_register_file
+    set landing $landing_register_file
+  } else {
+    set straps $strap_memory
+    set landing $landing_memory
+  }
+  set grid memory_[$inst getName]
+  set x [expr {double([[$inst getBBox] xMin]) / $grid_dbu}]
+  set offset [expr {fmod([lindex $m7_kept 0] - $x, $m7_period)}]
+  if {$offset < 0} { set offset [expr {$offset + $m7_period}] }
+  regsub -all {[^A-Za-z0-9_]} [$inst getName] {\\&} pattern
+  define_pdn_grid -name $grid -macro -instances [list ^$pattern$] -halo 0 -voltage_domains CORE
+  lassign $straps strap_width strap_spacing strap_pitch strap_offset
+  add_pdn_stripe -grid $grid -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+  add_pdn_stripe -grid $grid -layer M7 -width [expr {$m7_pitch / 2}] -spacing [expr {$m7_pitch / 2}] \
+    -pitch $landing -offset $offset
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch 0.078 -max_rows 4
+}
 
 pdngen
+
+# M7 landings
+# each M7 strap keeps a piece around every group of its vias, so that the tracks between the M6 and M8
+# pairs stay free for signal routes
+proc cut_landings {} {
+  set block [ord::get_db_block]
+  set reach [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+  set pieces 0
+  foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+      set straps {}
+      set vias {}
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+          set via [$wire getBlockVia]
+          if {$via eq "NULL"} { set via [$wire getTechVia] }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+          if {"M7" in $layers} { lappend vias [$wire getBox] }
+        } elseif {[[$wire getTechLayer] getName] eq "M7"} {
+          lappend straps $wire
+        }
+      }
+      foreach strap $straps {
+        set spans {}
+        foreach box $vias {
+          if {[$box xMax] <= [$strap xMin] || [$box xMin] >= [$strap xMax]} continue
+          if {[$box yMax] <= [$strap yMin] || [$box yMin] >= [$strap yMax]} continue
+          lappend spans [list [$box yMin] [$box yMax]]
+        }
+        set merged {}
+        foreach span [lsort -integer -index 0 $spans] {
+          lassign $span low high
+          if {[llength $merged] && $low <= [lindex $merged end 1] + $reach} {
+            lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+          } else {
+            lappend merged [list $low $high]
+          }
+        }
+        set layer [$strap getTechLayer]
+        set x1 [$strap xMin]
+        set x2 [$strap xMax]
+        foreach span $merged {
+          odb::dbSBox_create $swire $layer $x1 [lindex $span 0] $x2 [lindex $span 1] STRIPE
+          incr pieces
+        }
+        odb::dbSBox_destroy $strap
+      }
+    }
+  }
+  # the straps' ends on the die edge became pin shapes, which the landings no longer reach
+  foreach supply {VDD VSS} {
+    foreach bterm [[$block findNet $supply] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set kept {}
+        set cut 0
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] eq "M7"} {
+            incr cut
+          } else {
+            lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+        if {!$cut} continue
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        if {![llength $kept]} continue
+        set bpin [odb::dbBPin_create $bterm]
+        foreach box $kept { odb::dbBox_create $bpin {*}$box }
+        $bpin setPlacementStatus $status
+      }
+    }
+  }
+  puts "grid: $pieces M7 landings"
+}
+cut_landings

@@ -37,10 +37,16 @@ set strap_keepout 0.15
 set tap_distance 25
 set rail_width 0.018
 set strap_m5 {0.12 0.072 5.4 0.3}
-set strap_m6 {0.288 0.096 5.4 0.513}
-set strap_memory {0.12 0.072 5.4 1.0}
-set strap_m7_pitch 10.752
-set strap_top {1.6 2.0 21.6}
+set strap_m6 {0.288 2.412 5.4 1.0}
+set strap_memory {0.216 0.3 2.16 1.0}
+set strap_register_file {0.216 0.3 1.08 0.3}
+set landing_memory 1.536
+set landing_register_file 0.192
+# power of the memories beyond their Liberty views, from the specification's limits
+set memory_power_mw {fakeram_256x128 4.0 fakeram_256x64 2.5 fakeram7_128x64 1.5 fakeregfile_32x46 1.0}
+set strap_m7_pitch 5.376
+set strap_m8 {1.6 1.1 5.4 0.344}
+set strap_m9 {1.6 1.1 5.4 1.0}
 
 # routing
 set signal_layers M2-M7
