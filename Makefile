@@ -23,6 +23,8 @@ include tools/tools.mk
 NETLIST := $(SYNTH_DIR)/rpe.v
 export FLOW_DIR NETLIST SYNTH_DIR
 
+include views.mk
+
 .PHONY: all synth floorplan place cts global-route route final views reports picture check-floorplan check-floorplan-fails ir-estimate ir-split early equivalence equivalence-layout equivalence-final route-check route-check-fails check-clocks check-clocks-fails check-layout-figures check-layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails occ-netlist occ-netlist-fails latency latency-fails endpoints endpoints-fails unit signoff ci ci-function ci-layout clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -46,7 +48,6 @@ $(STAMPS)/detail_route.hash: $(FLOW_DIR)/5_1_grt.odb $(FLOW_COMMON) flow/detail_
 $(STAMPS)/fill.hash: $(FLOW_DIR)/5_2_route.odb $(FLOW_COMMON) flow/fill.tcl flow/check_layout.tcl
 $(STAMPS)/final.hash: $(FLOW_DIR)/5_3_fill.odb $(FLOW_COMMON) flow/final.tcl
 $(STAMPS)/gds.hash: $(FLOW_DIR)/6_final.odb scripts/merge_gds.py
-$(STAMPS)/view_%.hash: $(FLOW_DIR)/6_final.odb $(FLOW_COMMON) flow/timing_view.tcl
 $(STAMPS)/route_report.hash: $(FLOW_DIR)/6_final.odb $(FLOW_COMMON) flow/route_report.tcl
 
 # synthesis
@@ -108,12 +109,6 @@ $(FLOW_DIR)/6_final.gds: $(STAMPS)/gds.hash
 	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
 	  --black-box 'fake.*' --out $@ > $(FLOW_DIR)/6_final_gds.log 2>&1
 	tail -n 1 $(FLOW_DIR)/6_final_gds.log
-
-# timing views, one corner a session
-views: $(foreach corner,SS TT FF,$(FLOW_DIR)/views/rpe_$(corner).lib)
-
-$(FLOW_DIR)/views/rpe_%.lib: $(STAMPS)/view_%.hash
-	VIEW_CORNER=$* $(call RUN_LAYOUT,flow/timing_view.tcl) > $(FLOW_DIR)/view_$*.log 2>&1
 
 # timing after placement, slow corner, func and capture
 reports: $(FLOW_DIR)/timing_func.txt $(FLOW_DIR)/timing_capture.txt

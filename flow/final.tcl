@@ -12,13 +12,6 @@ if {$faults > 0} {
   error "final: check_wiring found $faults faults"
 }
 
-# hand-off views
-file mkdir $build/views
-foreach view_mode $modes {
-  write_sdc -mode $view_mode -digits 3 $build/views/rpe_$view_mode.sdc
-}
-write_abstract_lef -bloat_occupied_layers $build/views/rpe.lef
-
 save_stage 6_final
 
 # the netlist is written last, so that it is never older than the database
