@@ -13,9 +13,10 @@ lassign $strap_m6 strap_width strap_spacing strap_pitch strap_offset
 add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 
 # M7 carries only the landings of the stacks from M6 to M8, on kept tracks, ground on the first pattern
-# and power on the second; the straps drawn here are cut back to those landings below
+# and power on the second; the straps drawn here are cut back to those landings below, and start one
+# period in from the west edge, where the vias' enclosures would leave the die
 add_pdn_stripe -grid core -layer M7 -width [expr {$m7_pitch / 2}] -spacing [expr {$m7_pitch / 2}] \
-  -pitch $strap_m7_pitch -offset [lindex $m7_kept 0]
+  -pitch $strap_m7_pitch -offset [expr {[lindex $m7_kept 0] + $m7_period}]
 
 # M8 pairs lie over the M6 pairs, so that each stack is a short M7 landing
 lassign $strap_m8 strap_width strap_spacing strap_pitch strap_offset
@@ -49,6 +50,7 @@ foreach inst [$grid_block getInsts] {
   set x [expr {double([[$inst getBBox] xMin]) / $grid_dbu}]
   set offset [expr {fmod([lindex $m7_kept 0] - $x, $m7_period)}]
   if {$offset < 0} { set offset [expr {$offset + $m7_period}] }
+  set offset [expr {$offset + $m7_period}]
   regsub -all {[^A-Za-z0-9_]} [$inst getName] {\\&} pattern
   define_pdn_grid -name $grid -macro -instances [list ^$pattern$] -halo 0 -voltage_domains CORE
   lassign $straps strap_width strap_spacing strap_pitch strap_offset
@@ -65,15 +67,19 @@ pdngen
 
 # M7 landings
 # each M7 strap keeps a piece around every group of its vias, so that the tracks between the M6 and M8
-# pairs stay free for signal routes
+# pairs stay free for signal routes; straps of the core and of a memory on one track are taken together,
+# and a piece is never shorter than the layer's minimum area asks
 proc cut_landings {} {
   set block [ord::get_db_block]
-  set reach [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(0.3 * $dbu)}]
+  set shortest [expr {round(0.1 * $dbu)}]
   set pieces 0
   foreach supply {VDD VSS} {
-    foreach swire [[$block findNet $supply] getSWires] {
-      set straps {}
-      set vias {}
+    set tracks [dict create]
+    set vias {}
+    set swires [[$block findNet $supply] getSWires]
+    foreach swire $swires {
       foreach wire [$swire getWires] {
         if {[$wire isVia]} {
           set via [$wire getBlockVia]
@@ -81,36 +87,44 @@ proc cut_landings {} {
           set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
           if {"M7" in $layers} { lappend vias [$wire getBox] }
         } elseif {[[$wire getTechLayer] getName] eq "M7"} {
-          lappend straps $wire
+          dict lappend tracks "[$wire xMin] [$wire xMax]" $wire
+          set layer [$wire getTechLayer]
         }
       }
+    }
+    set target [lindex $swires 0]
+    dict for {track straps} $tracks {
+      lassign $track x1 x2
+      set spans {}
       foreach strap $straps {
-        set spans {}
         foreach box $vias {
-          if {[$box xMax] <= [$strap xMin] || [$box xMin] >= [$strap xMax]} continue
+          if {[$box xMax] <= $x1 || [$box xMin] >= $x2} continue
           if {[$box yMax] <= [$strap yMin] || [$box yMin] >= [$strap yMax]} continue
           lappend spans [list [$box yMin] [$box yMax]]
         }
-        set merged {}
-        foreach span [lsort -integer -index 0 $spans] {
-          lassign $span low high
-          if {[llength $merged] && $low <= [lindex $merged end 1] + $reach} {
-            lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
-          } else {
-            lappend merged [list $low $high]
-          }
-        }
-        set layer [$strap getTechLayer]
-        set x1 [$strap xMin]
-        set x2 [$strap xMax]
-        foreach span $merged {
-          odb::dbSBox_create $swire $layer $x1 [lindex $span 0] $x2 [lindex $span 1] STRIPE
-          incr pieces
-        }
-        odb::dbSBox_destroy $strap
       }
+      set merged {}
+      foreach span [lsort -integer -index 0 $spans] {
+        lassign $span low high
+        if {$high - $low < $shortest} {
+          set middle [expr {($low + $high) / 2}]
+          set low [expr {$middle - $shortest / 2}]
+          set high [expr {$middle + $shortest / 2}]
+        }
+        if {[llength $merged] && $low <= [lindex $merged end 1] + $reach} {
+          lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+        } else {
+          lappend merged [list $low $high]
+        }
+      }
+      foreach span $merged {
+        odb::dbSBox_create $target $layer $x1 [lindex $span 0] $x2 [lindex $span 1] STRIPE
+        incr pieces
+      }
+      foreach strap $straps { odb::dbSBox_destroy $strap }
     }
   }
+
   # the straps' ends on the die edge became pin shapes, which the landings no longer reach
   foreach supply {VDD VSS} {
     foreach bterm [[$block findNet $supply] getBTerms] {
