@@ -121,7 +121,12 @@ M5, which passes over the macros. The core grid's M5 straps run to the north
 and south edges, so pins there keep 0.1 um clear of each strap pair. The registers next to each interface's ports
 (those that a port reaches through at most three gates) are held in a band of
 24 um along the pins' edge, so that each port's budget is spent on the wire to
-its pin.
+its pin. Every switching port meets one buffer (``BUFx4f_ASAP7_75t_SL``),
+placed at its pin and held in the same band, so that the neighbouring block
+sees one known load and the wire inside the block is driven. ``test_mode`` is
+constant in the placement mode and gets its buffer by hand. The buffers are
+kept from later repair, which could otherwise remove them. An LVT buffer cost
+the write master's response inputs their margin (run r07), hence SLVT.
 
 ======== ========================================== ========================= ===================
 edge     ports                                      range (um)                port registers
@@ -176,7 +181,10 @@ strap of its own net, so that the two meet through a stack of four V6 cuts, a
 short M7 landing and four V7 cuts wherever an M7 strap crosses them. The M7
 straps are drawn on the kept tracks (ground on the first pattern, power on the
 second) and then cut back to those landings, so M7 holds no supply wire between
-the M6 and M8 pairs and the reserved pattern holds none at all. Each landing is
+the M6 and M8 pairs and the reserved pattern holds none at all. Landings of the
+core and of a memory on one track are merged, no landing is shorter than
+0.1 um (the minimum area of M7), and the first stands one track period in from
+the west edge, where the vias' enclosures would leave the die. Each landing is
 1.6 um long, the width of the M8 strap, because the V7 array spans the whole
 overlap. Over the macros the landings stand denser: every period of the track
 pattern over a register file, every eighth over the other memories. The

@@ -132,9 +132,45 @@ foreach {interface patterns} $port_interfaces {
   }
   set group [odb::dbGroup_create $region $interface]
   foreach inst [dict values $registers] { $group addInst $inst }
+  dict set port_groups $interface $group
   puts [format "ports: %s, %d registers in %.1f %.1f %.1f %.1f um" $interface [dict size $registers] \
     [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
 }
+
+# port buffers
+# every switching port meets one buffer, placed at its pin in the port band of its interface; test_mode
+# is constant in this mode, which buffer_ports passes over, so it gets its buffer by hand
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+insert_buffer -net test_mode -buffer_cell $port_buffer -buffer_name port_test_mode -net_name port_test_mode
+
+proc port_buffer {bterm} {
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $::port_buffer} { return $inst }
+  }
+  return ""
+}
+
+set buffered 0
+set inset [expr {round($port_inset * $dbu)}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  set inst [port_buffer $bterm]
+  if {$inst eq ""} continue
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  foreach {interface patterns} $port_interfaces {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { [dict get $port_groups $interface] addInst $inst }
+    }
+  }
+  incr buffered
+}
+puts "ports: $buffered port buffers"
 
 # datapath guides, clear of the controllers
 source flow/guides.tcl

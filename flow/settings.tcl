@@ -80,6 +80,8 @@ set guide_size {40.0 24.0}
 set port_band 24.0
 set port_depth 3
 set port_interfaces {ingress {s_axis_*} agent {xlt_* cpl_*} host {m_axi_*} register {csr_*}}
+set port_buffer BUFx4f_ASAP7_75t_SL
+set port_inset 1.0
 
 # corners
 # stages from the clock tree on repair setup at the slow corner and hold at the fast one, in every mode
