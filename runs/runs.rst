@@ -7,7 +7,9 @@ uncertainty. r01 and r02 have ideal clocks and no hold. From r03 on, setup
 and hold are the worst over the three modes, with estimated wires up to
 global routing and extracted ones after detailed routing; overflow is that of
 global routing against the adjusted capacity, and DRC the router's markers.
-r03 and r04 ran on working trees between two commits, as their record says.
+r03, r04 and r07 ran on working trees between two commits, as their record
+says, and r08 on a tree equal to its commit but for one setting that no
+script read.
 The records below the table explain the runs that decided something.
 
 .. list-table::
@@ -83,6 +85,26 @@ The records below the table explain the runs that decided something.
      - 41
      - 0
      - 371.52 x 185.76, 68.4%
+   * - r07
+     - after ``dc7e758``
+     - fill
+     - 101,832
+     - -0.5 (all clocks, after fill)
+     - in the column before
+     - +7.8
+     - 48
+     - 142 (supply wires)
+     - 371.52 x 185.76
+   * - r08
+     - ``650133f``
+     - GDS
+     - 101,832
+     - +11.4 / 0 (all clocks, after fill)
+     - in the column before
+     - +8.5
+     - 103
+     - 0
+     - 371.52 x 185.76
 
 Records
 -------
@@ -95,3 +117,9 @@ Records
   memory clock buffers, and the floorplan faults that the router found.
 * ``r05_first_full_pass.rst``: the first runs to GDS, the free-slot search
   that missed setup after routing, and the sign-off configuration.
+* ``r06_gatesim_reset_min.rst``: why the final netlist of r06 fails the
+  ``reset_min`` run in gate-level simulation.
+* ``r07_designed_grid.rst``: the split of r06's static drop by level, the new
+  power grid, the port buffers and a clock-tree bound that made things worse.
+* ``r08_grid_closed.rst``: the routed layout with the new grid, its sign-off
+  figures and what stays open.
