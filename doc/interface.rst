@@ -135,6 +135,14 @@ At most eight requests are outstanding, each with its own tag. The agent may
 answer them in any order, and must answer each exactly once. A response whose
 tag has no outstanding request (for example one that was asked for before an
 ``rx_clk`` reset) is accepted and dropped, and counts in ``STATUS.stray_rsp``.
+The count holds the stray responses accepted since the ``rx_clk`` logic last
+left reset and saturates at 255. ``rx_rst_n`` clears it, while ``host_rst_n``
+and ``reg_rst_n`` leave it. A tag outstanding at an ``rx_clk`` reset stays
+outstanding to the agent, so its response counts after the reset in which it
+arrives. A response accepted in the synchronizer cycles after ``rx_rst_n``
+falls, before the ``rx_clk`` logic enters reset, is cleared with the count. No
+response is accepted while the ``rx_clk`` logic is in reset, and a response
+held at the port through the release counts once it is accepted.
 ``xlt_rsp_ready`` is low while ``rx_clk`` logic is in reset, while a fill
 waits for its lookup slot, and for one cycle after each accepted response that
 is not a failure.
@@ -254,7 +262,8 @@ address   register          type fields
 0x000     ``ID``            RO   ``0x52504501``
 0x004     ``CONFIG``        RO   7:0 ``CONTEXTS``, 15:8 ``SCAN_CHAINS``
 0x008     ``STATUS``        RO   7:0 contexts busy, 15:8 parked records (255 at
-                                 most), 23:16 ``stray_rsp`` count (saturating),
+                                 most), 23:16 ``stray_rsp`` count since the
+                                 last ``rx_clk`` reset (saturating),
                                  24 invalidation in progress
 0x010     ``KEY_RKEY``      RW   31:0 remote key of the entry
 0x014     ``KEY_BASE_LO``   RW   31:0 region base, bits 31:0

@@ -315,12 +315,12 @@ slot 4 (``rpe_miss``)                                       open in alternate sl
 ``inv_match`` (``rpe_miss``)                                each domain, so that the mutated
                                                             slot compares against the other
                                                             domain whichever slot it is.
-``list_drop`` without its busy and seen      ``reset_host`` A second split frame leaves its
-terms for list 39 (``rpe_miss``)                            remainder on list 39 at the host
-                                                            reset. The mutant drops the list
-                                                            when it is not busy or not yet
-                                                            examined, and bursts appear that
-                                                            belong to no frame.
+``list_drop`` without its busy and seen      ``reset_host`` A split frame leaves stale state on
+terms for list 50 (``rpe_miss``)                            list 50 at the host reset. The
+                                                            mutant drops the list when it is
+                                                            not busy or not yet examined, and
+                                                            bursts appear that belong to no
+                                                            frame.
 reset of the ``reg_clk`` synchronizer into   ``reset_rx``   Requests are open at a second
 ``rx_clk`` stuck high (``rpe_reset_sync``)                  ``rx_rst_n`` with answers due
                                                             11 µs later. The mutant forgets
@@ -329,10 +329,11 @@ reset of the ``reg_clk`` synchronizer into   ``reset_rx``   Requests are open at
                                                             while those requests are open.
 ============================================ ============== ===================================
 
-The ``STATUS`` stray count after that second reset was one lower than the
-agent's count in the RTL simulation (four against five) and equal to it in the
-netlist started at random, so ``reset_rx`` does not read the count there. The
-cause was not found.
+``reset_rx`` reads the ``STATUS`` stray count after the second reset and
+compares it with the stray responses that the agent gave since that reset,
+as the interface document (section *Translation agent*) defines the count.
+The agent had counted from power-on, which gave four against five whenever a
+stray answer came before the last reset.
 
 The survivors of the directed run are listed below with the reason that no run
 catches them.
@@ -475,8 +476,10 @@ Not tested
 
 * Scan shift at speed or with delays, and capture in the ``reg_clk`` domain.
   The chains are shifted on the netlist without delays (see above).
-* Any ``CONTEXTS`` other than the design's own, since the testbench overrides
-  no parameter. The frame-rate run reads the value from ``CONFIG``.
+* Any ``CONTEXTS`` other than the design's own and 8. ``make contexts8``
+  runs ``reset_host`` with ``CONTEXTS`` = 8, where every context is busy when
+  the split frames arrive, so they are parked whole and replay after the host
+  reset; such a frame may end ``OK`` with every byte written, or ``ABORTED``.
 * The exact cut of bursts and the AXI ID of a burst beyond its hash rule.
 * The fault queue limit of 256 records, which the parking buffer's 64 blocks
   reach first.

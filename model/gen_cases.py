@@ -67,11 +67,13 @@ TIMED_TWICE_CONTEXTS = 0xFFFFFFFF
 # memory expectation kinds
 SEG_FRAME = 1
 SEG_IMAGE = 2
+SEG_REST = 3
 
 # completion flags
 FLAG_RACY = 1
 FLAG_SHARED = 2
 FLAG_OPTIONAL = 4
+FLAG_CUT = 8
 
 CSR_ID = 0x000
 CSR_STATUS = 0x008
@@ -185,8 +187,11 @@ class Case:
             states = [self.state] if pending.last else pending.states
             expected = self.reference.settle(pending.frame, states, self.error_pages)
             if pending.cut:
-                # a frame cut by a host reset may have written its first page, and nothing after it
+                # a frame cut by a host reset may have written its first page, and nothing after it.
+                # One that has no context at the reset is parked whole and replays after it instead,
+                # which the testbench tells by the frame's writes before the reset.
                 expected.mask = 1 << ABORTED
+                expected.cut = True
                 self.reference.forget(pending.frame.fid, keep_first=True)
         self.inflight = []
 
@@ -247,8 +252,8 @@ class Case:
     def status_wait(self, field, value, timeout, before_sent=False):
         self.put(OP_STATUS_WAIT, a=field | (0x8000 if before_sent else 0), b=timeout, c=value)
 
-    def check_stray(self):
-        self.put(OP_CHECK_STRAY)
+    def check_stray(self, at_least=0):
+        self.put(OP_CHECK_STRAY, a=at_least)
 
     # output
     def write(self, folder):
@@ -264,7 +269,8 @@ class Case:
             for expected in self.reference.expected:
                 frame = expected.frame
                 flags = ((FLAG_RACY if expected.racy else 0) | (FLAG_SHARED if expected.shared else 0)
-                         | (FLAG_OPTIONAL if expected.optional else 0))
+                         | (FLAG_OPTIONAL if expected.optional else 0)
+                         | (FLAG_CUT if expected.cut else 0))
                 out.write(record(1, a=frame.fid, b=expected.mask, e=frame.qp, f=flags,
                                  g=(frame.opcode << 13) | frame.length) + "\n")
             out.write(record(0) + "\n")
@@ -272,6 +278,9 @@ class Case:
         with open(os.path.join(folder, f"{self.name}_mem.hex"), "w") as out:
             out.write(header + "\n")
             for expected in self.reference.expected:
+                if expected.cut:
+                    for pa, length, offset in expected.rest:
+                        out.write(record(SEG_REST, a=expected.frame.fid, b=length, c=pa, d=offset) + "\n")
                 if expected.optional:
                     continue
                 for pa, length, offset in expected.segments:
@@ -1056,6 +1065,8 @@ def case_reset_rx():
             case.frame(qps[index], pd, late_bases[index] + page * PAGE_SMALL + 64, late_rkeys[index], 256)
     case.drain()
     case.delay(12000 * NS)
+    # the count starts again at the second reset, and the four tags open across it answer late
+    case.check_stray(at_least=4)
     case.knob(KNOB_STRAY_DELAY, 0)
     return case
 

@@ -174,6 +174,26 @@ def place(state, frame, error_pages=()):
     return Outcome(status, segments)
 
 
+class StrayCount:
+    """STATUS.stray_rsp: stray responses accepted since the last rx_clk reset.
+
+    An rx_clk reset clears the count, a host_clk or reg_clk reset alone leaves it.
+    A response that the block accepts before its rx_clk logic enters reset is
+    cleared with the count, and none is accepted until the logic leaves reset.
+    """
+
+    LIMIT = 255
+
+    def __init__(self):
+        self.value = 0
+
+    def rx_reset(self):
+        self.value = 0
+
+    def accept(self):
+        self.value = min(self.value + 1, self.LIMIT)
+
+
 @dataclass
 class Expected:
     frame: Frame
@@ -182,6 +202,10 @@ class Expected:
     optional: bool
     racy: bool
     shared: bool = False
+    # a frame that a host reset cuts keeps the segments past its first in rest, which it writes only
+    # if it was parked whole at the reset and replays after it
+    cut: bool = False
+    rest: list = field(default_factory=list)
 
 
 class Reference:
@@ -247,6 +271,7 @@ class Reference:
                     self.candidates[pa + i] = kept
                 else:
                     self.candidates.pop(pa + i, None)
+        record.rest = record.segments[1:] if keep_first else list(record.segments)
         record.segments = record.segments[:1] if keep_first else []
 
     def image(self):

@@ -7,7 +7,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases
 from rpe_ref import (BOUNDS_ERR, HOST_ERR, KEY_MISS, OK, PAGE_LARGE, PAGE_SMALL, PD_ERR, RIGHTS_ERR,
-                     XLT_FAIL, Frame, KeyEntry, Mapping, Reference, State, key_status, place, qp_hash)
+                     XLT_FAIL, Frame, KeyEntry, Mapping, Reference, State, StrayCount, key_status, place,
+                     qp_hash)
 
 BASE = 0x4000_0000
 
@@ -134,6 +135,30 @@ def test_cut_frame_keeps_only_its_first_page():
     reference.settle(frame(BASE + PAGE_SMALL - 32, 64, fid=4), [state])
     reference.forget(4, keep_first=True)
     assert reference.image() == [(4, 0x10_0000_0000 + PAGE_SMALL - 32, 32, 0, False)]
+    assert reference.by_fid[4].rest == [(0x10_0000_0000 + 3 * PAGE_SMALL, 32, 32)]
+
+
+def test_stray_count_starts_again_at_each_rx_reset():
+    count = StrayCount()
+    count.rx_reset()
+    count.accept()
+    count.rx_reset()
+    for _ in range(4):
+        count.accept()
+    assert count.value == 4
+    for _ in range(300):
+        count.accept()
+    assert count.value == 255
+
+
+def test_reset_rx_reads_the_stray_count_after_both_resets():
+    case = gen_cases.case_reset_rx()
+    ops = [(int(line, 16) >> 248, (int(line, 16) >> 232) & 0xFFFF) for line in case.lines]
+    resets = [i for i, (op, _) in enumerate(ops) if op == gen_cases.OP_RESET]
+    checks = [i for i, (op, _) in enumerate(ops) if op == gen_cases.OP_CHECK_STRAY]
+    assert len(resets) == 2
+    assert any(resets[0] < i < resets[1] for i in checks)
+    assert any(i > resets[1] and ops[i][1] > 0 for i in checks)
 
 
 def test_generated_cases(tmp_path):

@@ -271,6 +271,7 @@ module rpe_tb;
       may_drop[i] = 0;
       may_abort[i] = 0;
       acknowledged_time[i] = 0;
+      burst_seen[i] = 0;
       expect_mask[i] = '0;
       expect_flags[i] = '0;
     end
@@ -353,6 +354,40 @@ module rpe_tb;
           line_owner[line] = segment_fid[s];
         end
       end
+      if (field_op(word) == SEG_REST) begin
+        if (rest_count == RESTS) begin
+          fail("too many cut frame segments");
+        end else begin
+          rest_fid[rest_count] = field_a(word);
+          rest_length[rest_count] = int'(field_b(word));
+          rest_pa[rest_count] = field_c(word);
+          rest_offset[rest_count] = int'(field_d(word));
+          rest_count++;
+        end
+      end
+    end
+  endfunction
+
+  // a cut frame with no write before the host reset may have been parked whole for want of a context,
+  // and then it replays after the reset, writes every page and ends OK
+  function automatic void parked_whole(int fid);
+    $display("frame %0d has written nothing at the host reset and may replay whole", fid);
+    expect_mask[fid] = expect_mask[fid] | 8'(1 << ST_OK);
+    for (int r = 0; r < rest_count; r++) begin
+      if (rest_fid[r] == fid) begin
+        int s = segment_count;
+        segment_kind[s] = SEG_IMAGE;
+        segment_fid[s] = fid;
+        segment_length[s] = rest_length[r];
+        segment_pa[s] = rest_pa[r];
+        segment_offset[s] = rest_offset[r];
+        segment_certain[s] = 0;
+        segment_count++;
+        for (longint unsigned line = rest_pa[r] >> 5; line <= (rest_pa[r] + longint'(rest_length[r]) - 1) >> 5;
+             line++) begin
+          line_owner[line] = fid;
+        end
+      end
     end
   endfunction
 
@@ -366,6 +401,15 @@ module rpe_tb;
     end
     if (host_ps != 0) begin
       host_rst_n = 1'b0;
+      foreach (pending_frames[i]) begin
+        if ((expect_flags[pending_frames[i]] & FLAG_CUT) != 0) begin
+          if (burst_seen[pending_frames[i]]) begin
+            $display("frame %0d is cut by the host reset", pending_frames[i]);
+          end else begin
+            parked_whole(pending_frames[i]);
+          end
+        end
+      end
       foreach (pending_frames[i]) begin
         if (!acknowledged_before(pending_frames[i], $realtime - 30.0)) begin
           may_abort[pending_frames[i]] = 1;
@@ -648,9 +692,13 @@ module rpe_tb;
         end
         OP_CHECK_STRAY: begin
           register_read(32'h008, status);
-          if (int'(status[23:16]) != (u_agent.stray_count > 255 ? 255 : u_agent.stray_count)) begin
-            fail($sformatf("STATUS counts %0d stray responses, the agent gave %0d", status[23:16],
-                           u_agent.stray_count));
+          if (int'(status[23:16]) != (u_agent.stray_since_reset > 255 ? 255 : u_agent.stray_since_reset)) begin
+            fail($sformatf("STATUS counts %0d stray responses, the agent gave %0d since the last rx reset (%0d in all)",
+                           status[23:16], u_agent.stray_since_reset, u_agent.stray_count));
+          end
+          if (u_agent.stray_since_reset < int'(field_a(word))) begin
+            fail($sformatf("the agent gave %0d stray responses since the last rx reset, the case needs %0d",
+                           u_agent.stray_since_reset, field_a(word)));
           end
         end
         default: begin

@@ -29,6 +29,7 @@ module rpe_tb_agent
   longint requests = 0;
   int current = -1;
   int stray_count = 0;
+  int stray_since_reset = 0;
   logic [31:0] seed = 32'hC0FF_EE11;
 
   initial begin
@@ -136,6 +137,7 @@ module rpe_tb_agent
       note_activity();
       if (stale[current] && rst_n) begin
         stray_count++;
+        stray_since_reset++;
       end
       open[current] = 0;
       stale[current] = 0;
@@ -144,8 +146,10 @@ module rpe_tb_agent
       rsp_valid <= 1'b0;
     end
 
-    // requests open at an rx reset are answered the stray delay after it ends
+    // requests open at an rx reset are answered the stray delay after it ends, and the STATUS count
+    // starts again from zero with the reset
     if (!rst_n) begin
+      stray_since_reset = 0;
       for (int t = 0; t < 8; t++) begin
         if (open[t]) begin
           stale[t] = 1;

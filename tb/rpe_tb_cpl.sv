@@ -83,6 +83,8 @@ module rpe_tb_cpl
                      status_name(status), expect_mask[fid]));
     end else if (status == ST_OK && (expect_flags[fid] & FLAG_OPTIONAL) == 0) begin
       check_frame_written(fid);
+    end else if (status == ST_OK && (expect_flags[fid] & FLAG_CUT) != 0) begin
+      check_cut_written(fid);
     end
   endfunction
 

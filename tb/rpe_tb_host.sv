@@ -117,6 +117,7 @@ module rpe_tb_host
       fail($sformatf("burst at %h belongs to no frame", request.address));
     end else begin
       owner = line_owner[line];
+      burst_seen[owner] = 1;
       if (request.id != qp_hash(frame_qp[owner])) begin
         fail($sformatf("awid %0d for frame %0d of queue pair %h", request.id, owner, frame_qp[owner]));
       end

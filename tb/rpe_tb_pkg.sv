@@ -4,6 +4,7 @@ package rpe_tb_pkg;
   localparam int PROGRAM_WORDS = 8192;
   localparam int SEGMENTS = 16384;
   localparam int REVOKES = 128;
+  localparam int RESTS = 64;
 
   // program operations, numbered as in the case generator
   localparam int OP_END = 0;
@@ -56,9 +57,11 @@ package rpe_tb_pkg;
 
   localparam int SEG_FRAME = 1;
   localparam int SEG_IMAGE = 2;
+  localparam int SEG_REST = 3;
 
   localparam int FLAG_SHARED = 2;
   localparam int FLAG_OPTIONAL = 4;
+  localparam int FLAG_CUT = 8;
 
   localparam logic [3:0] ST_OK = 4'd0;
   localparam logic [3:0] ST_ABORTED = 4'd7;
@@ -132,6 +135,7 @@ package rpe_tb_pkg;
   bit may_drop [FRAMES];
   bit may_abort [FRAMES];
   realtime acknowledged_time [FRAMES];
+  bit burst_seen [FRAMES];
   int pending_frames [$];
 
   // expected memory
@@ -144,6 +148,13 @@ package rpe_tb_pkg;
   bit segment_certain [SEGMENTS];
   int frame_segment_first [FRAMES];
   int frame_segment_count [FRAMES];
+
+  // the rest of a frame that a host reset cuts, written only if the frame was parked whole at the reset
+  int rest_count = 0;
+  int rest_fid [RESTS];
+  longint unsigned rest_pa [RESTS];
+  int rest_length [RESTS];
+  int rest_offset [RESTS];
 
   // host memory, one 32-byte line per entry
   logic [255:0] memory_data [longint unsigned];
@@ -226,6 +237,26 @@ package rpe_tb_pkg;
             && memory_data[line][lane*8 +: 8] != payload_byte(fid, segment_offset[s] + i)) begin
           fail($sformatf("frame %0d completed OK but byte %0d at %h holds %h", fid,
                          segment_offset[s] + i, address, memory_data[line][lane*8 +: 8]));
+          return;
+        end
+      end
+    end
+  endfunction
+
+  // a cut frame that replayed whole after the host reset and ended OK wrote all of its bytes
+  function automatic void check_cut_written(int fid);
+    for (int s = 0; s < segment_count; s++) begin
+      if (segment_kind[s] != SEG_IMAGE || segment_fid[s] != fid) begin
+        continue;
+      end
+      for (int i = 0; i < segment_length[s]; i++) begin
+        longint unsigned address = segment_pa[s] + longint'(i);
+        longint unsigned line = address >> 5;
+        int lane = int'(address[4:0]);
+        if (!memory_written.exists(line) || !memory_written[line][lane]
+            || memory_data[line][lane*8 +: 8] != payload_byte(fid, segment_offset[s] + i)) begin
+          fail($sformatf("frame %0d replayed whole and completed OK without byte %0d at %h", fid,
+                         segment_offset[s] + i, address));
           return;
         end
       end
