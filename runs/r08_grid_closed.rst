@@ -1,0 +1,70 @@
+r08: the new grid routed clean, with port buffers
+=================================================
+
+Run r08 is the flow from the r06 netlist to GDS and the hand-off views with
+the grid of r07, mended where the router had flagged it, the port buffers in
+SLVT and the clock tree built as in r06. It ran on a working tree equal to
+``650133f`` but for one setting that no script read (the tree bound of r07).
+
+Routing and timing
+------------------
+
+Global routing left 103 gcell edges over the adjusted capacity after repair,
+all with free tracks (r06: 41). Detailed routing ended with no marker, so
+the grid's mends (the first landing one period in from the west edge, merged
+landings along a track, none under 0.1 um) cleared all 142 markers of r07.
+After repair on extracted wires and fill, the worst setup slack over the six
+scenes was +11.4 ps and the worst hold slack +8.5 ps. ``make route-check``::
+
+   router DRC markers: 0
+   unconstrained endpoints: 0 (192 more are inputs that reach no cell)
+   route check: PASS
+
+Clock trees
+-----------
+
+``make check-clocks`` on the final database::
+
+   rx     func     slow      19913    325.2    338.6    362.7    37.5    32.6  pass
+   host   shift    slow       3282    351.1    355.8    361.5    10.4     8.6  pass
+   reg    shift    slow        316    342.3    344.0    346.6     4.3     3.6  pass
+   func slow: 31 clock pins over the slew limit, worst clkbuf_leaf_57__026839_/A at 73.0 ps against 60
+
+Skew and insertion delay meet their limits in every mode and corner. The
+clock-network slew still misses at 31 leaf-buffer inputs at the slow corner
+(worst 73.0 ps), against 41 (76.2 ps) in r06; the tree is built as in r06, so
+the change follows the new placement, not a fix.
+
+Layout figures
+--------------
+
+=================================== ============ ============
+figure                              r06          r08
+=================================== ============ ============
+utilization, routed                 68.4%        68.49%
+SLVT share                          11.6%        14.48%
+port buffers                        none         1,264
+router markers                      0            0
+setup WNS after fill (SS)           +11.2 ps     +11.4 ps
+hold WNS (FF)                       +8.0 ps      +8.5 ps
+rx insertion, worst                 353.9 ps     362.7 ps
+clock pins over 60 ps (SS)          41           31
+=================================== ============ ============
+
+Sign-off
+--------
+
+A run of the groups ``slack``, ``electrical``, ``ir``, ``grid``, ``routing``
+and ``clocks`` was started on r08 with three jobs. It passed ``grid`` (7 of 7
+items, 264 s) and had not finished timing its nine scenes when this record
+was written, so the sign-off figures of the port buffers and of the static
+drop on the new grid are not in it.
+
+The project's own estimate on the final database (``make ir-estimate``, with
+the instance powers of r06's sign-off run, which match 339.5 of 350 mW) reads
+10.8 mV (1.54%) on VDD and 10.7 mV (1.53%) on VSS, worst at a memory clock
+buffer in a pin channel of the fault queue (138.1, 170.4 um) and of the key
+cache.
+
+Not run on r08: the whole sign-off (``drc``, ``lvs``, ``gatesim`` and the rest),
+the netlist simulations and the equivalence proof of the final netlist.
