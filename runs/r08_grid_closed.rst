@@ -66,5 +66,8 @@ the instance powers of r06's sign-off run, which match 339.5 of 350 mW) reads
 buffer in a pin channel of the fault queue (138.1, 170.4 um) and of the key
 cache.
 
-Not run on r08: the whole sign-off (``drc``, ``lvs``, ``gatesim`` and the rest),
-the netlist simulations and the equivalence proof of the final netlist.
+On the final netlist, ``make scan-shift`` (90 chains, 23,511 flops, 564
+cycles), ``make reset-x`` and ``make occ-netlist`` pass. Not run or not ended
+on r08: the whole sign-off (``drc``, ``lvs``, ``gatesim`` and the rest), the
+equivalence proof of the final netlist (still searching after 5 minutes when
+this was written) and ``make views-check``.
