@@ -10,7 +10,7 @@ platform=$FLOW_HOME/platforms/asap7
 rm -rf "$work"
 mkdir -p "$work/in"
 scan=no
-if grep -q "assign test_so\[" "$netlist"; then
+if grep -q "SDFH" "$netlist"; then
   scan=yes
 fi
 python3 scripts/netlist_for_proof.py "$netlist" "$work/in/rpe.v" $scan
