@@ -68,6 +68,8 @@ cache.
 
 On the final netlist, ``make scan-shift`` (90 chains, 23,511 flops, 564
 cycles), ``make reset-x`` and ``make occ-netlist`` pass. Not run or not ended
-on r08: the whole sign-off (``drc``, ``lvs``, ``gatesim`` and the rest), the
-equivalence proof of the final netlist (still searching after 5 minutes when
-this was written) and ``make views-check``.
+on r08: the whole sign-off (``drc``, ``lvs``, ``gatesim`` and the rest) and
+``make views-check``. The equivalence proof first failed on ``test_so[0]``,
+because the wrapper told a scan netlist by scan outputs assigned from flops,
+which the port buffers now drive; with scan flops as the mark it is
+EQUIVALENT (functional mode, ``test_se`` and ``test_mode`` held low).
