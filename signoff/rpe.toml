@@ -1,5 +1,6 @@
 include = "signoff/rpe.limits.toml"
 design = "design.json"
+patience = 3
 
 [vars]
 build = "build"
