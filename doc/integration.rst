@@ -1,0 +1,449 @@
+Rhyolite-RPE integration notes
+==============================
+
+Rhyolite-RPE is delivered as one hard block, ``rpe``, of 371.52 x 185.76 um in
+ASAP7 with its 38 SRAM macros inside. The ingress stream enters on the west
+edge. The translation agent and the completions are on the north edge and the
+AXI4 write master on the east edge. The register port, the test controls, the
+scan chains, the clocks and the resets are on the south edge. Signals are
+routed on M2 to M7, and the block's supply pins are its M9 straps.
+
+The layout figures in this document come from run r08 (commit ``650133f``),
+the flow from synthesis to GDS and the hand-off views. They will be replaced
+by those of the release run.
+
+.. image:: layout_routed.png
+   :width: 600
+   :alt: routed block of run r08, signal wires on M2 to M7 over the macro walls
+
+The picture shows the routed block of run r08 with its memory walls on the
+north and south edges, the crossing FIFO column near the east edge and the
+port bands along the edges.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the final database into
+``build/flow/views``, each in a session of its own, and ``make final`` builds
+them as well. ``make views-check`` reads each view back against the final
+netlist.
+
+=============================== ===============================================
+file                            contents
+=============================== ===============================================
+``rpe.odb``, ``rpe.def``        the routed database and its DEF, as the final
+                                stage left them, fillers and decaps included
+``rpe.gds``                     the layout, streamed from the DEF with the
+                                cells' layouts. The kit has no layout for the
+                                four memory masters, so they stand in the
+                                stream as empty cells of their names, and
+                                their layouts must be merged at the top.
+``rpe.v``                       the final netlist with the scan chains, port
+                                buffers, clock trees and repair cells, without
+                                taps, fillers and decaps
+``rpe.lef``                     the abstract: outline, 1,364 signal pins, the
+                                supply pins and an obstruction over the whole
+                                outline on M1 to M9
+``rpe_SS.lib``, ``rpe_TT.lib``, timing models of the block, each written with
+``rpe_FF.lib``                  one corner loaded, in ``func`` on extracted
+                                wires (below)
+``rpe_rc0.spef``                parasitics, one file for each model of the
+                                kit's extraction rules. The ASAP7 rules hold
+                                one model, so one file serves all corners.
+``rpe_func.sdc``,               the constraints of each mode as the flow times
+``rpe_shift.sdc``,              them, written out stand-alone
+``rpe_capture.sdc``
+``rpe_pins.csv``                the signal pins in order, clockwise from the
+                                south-west corner, with its direction, edge,
+                                layer, centre and interface
+``rpe_pins.rst``                the pins summed up by interface (section
+                                *Pins*)
+``rpe_endpoints.txt``,          the endpoint report by mode
+``rpe_endpoints.tsv``
+=============================== ===============================================
+
+Each timing model gives the nominal conditions of its corner's cell libraries
+(SS 0.63 V and 100 C, TT 0.7 V and 25 C, FF 0.77 V and 0 C) and clock-tree-path
+arcs for ``rx_clk``, ``host_clk`` and ``reg_clk``. The models sweep the input
+slew themselves, so the driving cell that the constraints assume does not
+enter them. The SDC files refer the port delays to the clock pin of an
+inner register (``-reference_pin``, see *Port budgets*), so they are read with
+the netlist and its SPEF rather than with a timing model. Their driving cells
+are named without a library, so that they load beside the libraries of any
+corner. The timing models cover ``func`` alone, and ``shift`` and ``capture``
+are timed with the netlist, the SPEF and the mode's SDC.
+
+The endpoint report of run r08 passes. It counts 43,630 ``rx_clk`` and 6,994
+``host_clk`` setup endpoints, and the paths timed in ``func`` are timed alike
+in ``capture``. Of these, 43,539 and 6,962 are timed at full rate in
+``capture`` and 91 and 32 are reached only by paths bounded with
+``set_max_delay`` (crossings, resets and test inputs).
+
+The views of run r08 have not yet been read back. ``make views-check`` has
+read back those of run r06.
+
+Clocks
+------
+
+=============== ========== =========== ================ ================ ======================
+port            period     frequency   setup            hold             reaches
+                                       uncertainty      uncertainty
+=============== ========== =========== ================ ================ ======================
+``rx_clk``      678 ps     1.475 GHz   20 ps            8 ps             the ``rx_clk`` domain
+                                                                         through ``u_occ_rx``
+``host_clk``    833 ps     1.2 GHz     25 ps            8 ps             the ``host_clk``
+                                                                         domain through
+                                                                         ``u_occ_host``
+``reg_clk``     10 ns      100 MHz     200 ps           8 ps             the register domain
+                                                                         through ``u_reg_mux``
+``scan_clk``    10 ns      100 MHz     200 ps           8 ps             all flops in
+                                                                         ``shift``, the
+                                                                         register domain in
+                                                                         ``capture``
+=============== ========== =========== ================ ================ ======================
+
+The constraints limit the slew on the clock network to 60 ps in all modes and
+at all corners. The two PLL clocks are asynchronous to each
+other and to ``reg_clk``.
+
+Insertion delay is the clock latency from the block's clock pin to the clock
+pin of each flop, through the clock controller or the register clock mux, with
+the constraints' 5% late derate. Skew is the spread of the late latencies over
+all flops of a domain, whether or not a path joins them. The memories' clock
+pins are left out of the skew. The figures below are those of
+``make check-clocks`` on the final database of run r08, in ps. ``rx_clk`` and
+``host_clk`` give the same figures in ``func`` and ``capture``, and the
+register domain runs on ``scan_clk`` in ``shift`` and ``capture``.
+
+======== ======================== ============ ====== ======= ======= ======= =======
+domain   modes                    clock pin    corner min     mean    max     skew
+======== ======================== ============ ====== ======= ======= ======= =======
+rx       ``func``, ``capture``    ``rx_clk``   SS     325.2   338.6   362.7   37.5
+\                                              TT     245.5   257.4   277.8   32.3
+\                                              FF     200.9   213.9   232.6   31.6
+rx       ``shift``                ``scan_clk`` SS     324.1   337.4   361.6   37.5
+\                                              TT     244.7   256.6   277.0   32.3
+\                                              FF     200.4   213.4   232.0   31.6
+host     ``func``, ``capture``    ``host_clk`` SS     199.4   204.1   209.8   10.4
+\                                              TT     145.8   150.4   155.7   9.8
+\                                              FF     117.4   122.0   127.3   10.0
+host     ``shift``                ``scan_clk`` SS     351.1   355.8   361.5   10.4
+\                                              TT     265.4   270.0   275.2   9.8
+\                                              FF     218.9   223.6   228.9   10.0
+register ``func``                 ``reg_clk``  SS     162.3   164.0   166.6   4.3
+\                                              TT     122.1   123.8   126.2   4.1
+\                                              FF     100.3   102.0   104.4   4.1
+register ``shift``, ``capture``   ``scan_clk`` SS     342.3   344.0   346.6   4.3
+\                                              TT     260.4   262.0   264.5   4.1
+\                                              FF     215.7   217.4   219.8   4.1
+======== ======================== ============ ====== ======= ======= ======= =======
+
+The limits are 380 ps of insertion and 60 ps of skew, and all rows meet them.
+In ``shift``, ``scan_clk`` reaches the flops of all three domains between
+324.1 and 361.6 ps at SS. The timing models give the insertion of each clock
+pin as clock-tree-path arcs. The clock-network slew still misses its limit at
+the slow corner (section *Open items*).
+
+Port budgets
+------------
+
+Each interface's ports get an outside delay on the clock of their domain, the
+maximum below and 0 as the minimum, for inputs and outputs alike. The
+delays count from the clock at the register whose latency is nearest the mean
+latency of the domain, so the budgets hold when the top clocks the neighbouring
+registers at the block's mean insertion delay of the mode and corner (table
+above). The block's share is what the outside delay and the setup uncertainty
+leave of the period.
+
+================================= ============== ============== ======= ===========
+ports                             modes          clock          outside block's
+                                                                (share) share
+================================= ============== ============== ======= ===========
+``s_axis_*``                      ``func``,      ``rx_clk``     270 ps  388 ps
+                                  ``capture``                   (39.8%)
+``xlt_*``, ``cpl_*``              ``func``,      ``rx_clk``     340 ps  318 ps
+                                  ``capture``                   (50.1%)
+``m_axi_*``                       ``func``,      ``host_clk``   450 ps  358 ps
+                                  ``capture``                   (54.0%)
+``csr_*``                         ``func``       ``reg_clk``    4.0 ns  5.8 ns
+                                                                (40%)
+``csr_*``                         ``capture``    ``scan_clk``   4.0 ns  5.8 ns
+                                                                (40%)
+``test_mode``, ``test_se``,       all modes      ``scan_clk``   5.0 ns  4.8 ns
+``test_trig_*``, ``test_si*``,                                  (50%)
+``test_so*``
+all ports                         ``shift``      ``scan_clk``   5.0 ns  4.8 ns
+                                                                (50%)
+================================= ============== ============== ======= ===========
+
+The constraints drive each input with a ``BUFx4_ASAP7_75t_R`` and load each
+output with 5 fF. Inside the block each switching port meets one
+``BUFx4f_ASAP7_75t_SL`` at its pin, and the registers that a port reaches through at most three gates
+stand in a band of 24 um along the port's edge (the *Rhyolite-RPE floorplan
+and clocking* document, section *Pins*). The timing models give each pin's
+capacitance, wire to its buffer included.
+
+A few ports are timed by bounds rather than budgets:
+
+* The resets are asynchronous at the pins. Each reaches only the first stage
+  of a reset synchronizer, and that path is bounded to 678 ps with no hold
+  check.
+* ``test_trig_rx`` and ``test_trig_host`` enter their controllers through a
+  synchronizer on the PLL clock, and their paths are bounded to 10 ns with no
+  hold check.
+* In ``capture``, ``test_se`` is bounded to 10 ns to the scan enables and
+  clock-gate test pins, with no hold check against the PLL clocks.
+* In ``func`` and ``capture`` the scan inputs and outputs are bounded to
+  10 ns against the functional clocks of the chains, with no hold check,
+  since the chains shift on ``scan_clk`` alone.
+
+Pins
+----
+
+Pins on the west and east edges are on M4 and pins on the north and south
+edges on M5. Each pin is a shape of 0.024 x 0.084 um at the die edge. Pins
+stand at least two tracks (0.096 um) apart, but for a few fixed pins on the
+south edge that stand one track (0.048 um) from a neighbour. ``rpe_pins.csv``
+in the views gives each pin with its place. The summary of run r08 by
+interface:
+
+================= ===== ====== ======= ===== ===== ================
+interface         pins  inputs outputs edge  layer range (um)
+================= ===== ====== ======= ===== ===== ================
+``s_axis_*``      355   354    1       west  M4    y 47.4 to 99.7
+``xlt_*``,        326   131    195     north M5    x 161.3 to 222.3
+``cpl_*``
+``m_axi_*``       393   11     382     east  M4    y 26.7 to 143.3
+``csr_*``         99    66     33      south M5    x 121.4 to 157.7
+``test_*``        184   94     90      south M5    x 4.0 to 368.7
+clocks and resets 7     7      0       south M5    x 113.1 to 357.1
+================= ===== ====== ======= ===== ===== ================
+
+``test_mode``, ``test_se`` and both triggers stand with the register port in
+the gap of the south wall. The pins of each pair ``test_si[k]`` and
+``test_so[k]`` stand within 2 um of each other, and the pairs are spread along
+the rest of the south edge. Each clock pin stands below its controller, and
+the reset pins stand in the gap or beside ``host_clk``:
+
+============== ========= ======== ========
+pin            direction x (um)   edge
+============== ========= ======== ========
+``reg_clk``    input     113.100  south
+``rx_rst_n``   input     138.300  south
+``reg_rst_n``  input     146.316  south
+``rx_clk``     input     200.940  south
+``scan_clk``   input     203.100  south
+``host_clk``   input     353.820  south
+``host_rst_n`` input     357.084  south
+============== ========= ======== ========
+
+The columns of ``rpe_pins.csv`` are ``order``, ``pin``, ``direction``,
+``edge``, ``layer``, ``x_um``, ``y_um`` and ``interface``, with the centre of
+each pin's shape in um.
+
+M7 tracks for the top
+---------------------
+
+M7 runs north to south with tracks every 0.064 um, in three patterns of
+period 0.192 um. The block uses two of them, at x = 0.016 + 0.192k and
+x = 0.080 + 0.192k, for its signals, its clock wires and the short M7 landings
+of its supply stacks. The third pattern, x = 0.144 + 0.192k, holds nothing of
+the block and is kept for the top: 1,935 tracks across the width of the block.
+
+A bus that crosses the block must run north to south on M7, on that third
+pattern alone. No other layer is kept for the top over the block, so no bus
+can cross it east to west. The floorplan check holds the placed layout to two
+M7 track patterns and no supply shape on the third (the *Rhyolite-RPE
+floorplan and clocking* document, section *Checks*), and the block's routes
+use only the tracks of those two patterns.
+
+The abstract of run r08 obstructs M7 over the whole outline, so a router that
+reads it will not use the kept tracks (section *Open items*).
+
+Supply pins
+-----------
+
+The supply pins are the vertical M9 straps, each 1.6 um wide and running over
+the whole height of the block. They stand in pairs of pitch 5.4 um, with
+1.1 um between a ground strap and the next power strap.
+
+====== ======= ================================== =============
+net    straps  left edge (um)                     width (um)
+====== ======= ================================== =============
+VSS    69      0.2 + 5.4k, k = 0 to 68            1.6
+VDD    68      2.9 + 5.4k, k = 0 to 67            1.6
+====== ======= ================================== =============
+
+The abstract and the DEF also mark as pins the ends of the M1, M2, M5, M6 and
+M8 supply wires at the die edge. The drop figures below assume a feed on M9
+alone.
+
+The grid below M9 is described in the *Rhyolite-RPE floorplan and clocking*
+document, section *Power grid*. It was sized for the workload's 350 mW at the
+typical corner (sign-off power of run r06), 182 mW of it inside the memories,
+so each net carries about 0.5 A. The limit is a static drop of 2% of 0.7 V
+(14 mV) on each net.
+
+Both the project's estimate and the sign-off's static drop check feed each net
+along its M9 straps over their whole length. The sign-off configuration names
+no feed points, so the check feeds a net over its block pins on their highest
+layer. The estimate of run r08 holds all points of the M9 straps at the
+supply voltage, and no current flows along M9 in it. The figures therefore
+hold only if the top joins each M9 strap of both nets to its grid along the
+strap's length.
+
+============================================= ============ ============
+figure                                        VDD          VSS
+============================================= ============ ============
+estimate, run r08 (``make ir-estimate``)      10.8 mV      10.7 mV
+                                              (1.54%)      (1.53%)
+left of the 14 mV limit                       3.2 mV       3.3 mV
+sign-off, run r08                             not yet read not yet read
+============================================= ============ ============
+
+The estimate uses the instance powers of run r06's sign-off run, which match
+339.5 of the 350 mW, and its worst point is a memory clock buffer in a pin
+channel of the fault queue.
+
+Resets
+------
+
+``rx_rst_n``, ``host_rst_n`` and ``reg_rst_n`` are active low and asynchronous
+at the pins. Each is sampled by a three-stage synchronizer in its own domain
+and in each other domain that shares a crossing with it, and the clocks must
+run while a reset is low, since the synchronizers act only on clock edges. The
+minimum length covers three edges of the slowest clock that samples the reset
+and one more for the asynchronous edge (the *Rhyolite-RPE specification*,
+section *Resets*).
+
+============== ============================= =================
+reset          slowest clock that samples it minimum low time
+============== ============================= =================
+``rx_rst_n``   ``reg_clk``                   40 ns
+``reg_rst_n``  ``reg_clk``                   40 ns
+``host_rst_n`` ``host_clk``                  4 ns
+============== ============================= =================
+
+No order is needed between the three resets. They can be asserted and released
+alone or together, and both sides of each crossing FIFO leave reset only when
+both have seen the reset end. At power-on all three should be asserted
+together, because ``rx_rst_n`` with ``reg_rst_n`` is taken as power-up and
+releases the translation agent's request tags without waiting for their
+responses. The testbench's ``reset_min`` run covers all three resets together
+at their minimum lengths at power-on, then each alone, ``rx_rst_n`` with
+``host_rst_n`` and all three in mid-traffic (the *Rhyolite-RPE verification*
+document, section *Runs*).
+
+After ``rx_rst_n`` the caches are emptied by a walk of 256 ``rx_clk`` cycles,
+during which ``s_axis_tready`` stays low. ``s_axis_tready`` also stays low, and
+no register command is acknowledged, until all bursts issued before the reset
+have their write responses, so the block resumes only once the AXI slave has
+answered those bursts.
+
+Test
+----
+
+================ ============= ============= ====================================
+mode             ``test_mode`` ``test_se``   clocks
+================ ============= ============= ====================================
+``func``         0             0             ``rx_clk``, ``host_clk``,
+                                             ``reg_clk``
+``shift``        1             1             ``scan_clk`` at all flops
+``capture``      1             0             ``rx_clk`` and ``host_clk`` through
+                                             their controllers, ``scan_clk`` for
+                                             the register domain
+================ ============= ============= ====================================
+
+The block has 90 scan chains, chain k running from ``test_si[k]`` to
+``test_so[k]``, each within one clock domain and at most 300 flops long. The
+controllers' 14 flops are left off the chains. The chains of run r08:
+
+========== ======= ======= ============= =========================================
+domain     flops   chains  flops a chain scan ports k
+========== ======= ======= ============= =========================================
+rx         19,913  75      265 or 266    0 to 13, 15 to 19, 21 to 69, 71, 72,
+                                         75, 77, 79, 82, 85
+host       3,282   13      252 or 253    70, 73, 74, 76, 78, 80, 81, 83, 84,
+                                         86 to 89
+register   316     2       158           14, 20
+========== ======= ======= ============= =========================================
+
+The flow writes each chain's domain, length and first and last flop to
+``chains.tsv`` in ``build/flow``. The scan flop passes its complement, so data
+inverts at each flop of a chain, and a chain of odd length (43 of the 90 in
+run r08) returns the complement of what entered it. A full load takes 266
+``scan_clk`` cycles. ``make scan-shift`` shifts all 90 chains of the final
+netlist of run r08 (23,511 flops) without delays.
+
+Each fast domain's controller gives two back-to-back PLL pulses for
+each rising edge of its trigger that follows the fall of ``test_se``. The
+first pulse comes about four PLL cycles after the trigger. A capture runs as
+follows (the *Clocking and resets* document, section *Clock controllers*):
+
+1. Hold ``test_mode`` high and ``test_se`` high, and shift the chains on
+   ``scan_clk``.
+2. Drop ``test_se`` at least 10 ns (one ``scan_clk`` period) before the
+   trigger rises.
+3. Raise ``test_trig_rx`` or ``test_trig_host``, or both. Each trigger stays
+   high, and then low, for at least three PLL periods (2.1 ns on ``rx_clk``,
+   2.5 ns on ``host_clk``). The register domain captures on a ``scan_clk``
+   pulse.
+4. Raise ``test_se`` only after the second capture pulse, and shift out.
+
+``test_mode`` changes only while the clocks are low or stopped. While
+``test_se`` is high the controllers pass no PLL pulse, so a trigger that rises
+during shift starts nothing. The capture constraints time ``test_se`` to the
+scan enables within the 10 ns (section *Port budgets*).
+
+Estimates from typical memory views
+-----------------------------------
+
+The memories have only typical views (0.7 V, 25 C), and the same view is
+loaded at all corners. The sign-off configuration names a behavioural model
+for each memory and no Liberty or layout of its own. These figures therefore
+rest on typical memory views and are estimates:
+
+* Setup and hold at the memory pins at SS and FF, and the paths through the
+  memories. The constraints give the memories' cells twice the derate of the
+  other cells (0.90 early and 1.10 late against 0.95 and 1.05) to cover this.
+* The latency of each memory clock pin (at SS in run r08, 282.7 to 356.4 ps in
+  the ``rx_clk`` domain and 171.1 to 206.9 ps in the ``host_clk`` domain, in
+  ``func``).
+* The block's timing models at SS and FF, written with the same memory views.
+* The memories' power, the typical view's figure plus a fixed figure for each
+  instance (4.0 mW for a ``fakeram_256x128``, 2.5 mW for a
+  ``fakeram_256x64``, 1.5 mW for a ``fakeram7_128x64`` and 1.0 mW for a
+  ``fakeregfile_32x46``), and with it the static drop.
+* Gate-level simulation and the equivalence proof, which use the project's
+  behavioural models of the memories.
+
+The memories stand in the GDS as empty cells, so the block's DRC and LVS do
+not cover their insides.
+
+Open items
+----------
+
+* Sign-off: no whole run on r08 has ended with a verdict yet, DRC included.
+  The whole run of r06 did not end in over two hours.
+* Static drop: sign-off has not yet read the grid of r08. Its last figures,
+  13.9% on VDD and 11.1% on VSS, are those of r06's grid. The project's
+  estimate on r08 misses the power of r08's new cells (10.5 of 350 mW).
+* Port buffers: sign-off's electrical check has not yet read r08, in which
+  each switching port has its buffer (1,264 inserted). On r06, 252 ports met
+  logic with no buffer.
+* Clock-network slew: 31 leaf-buffer inputs are over 60 ps at SS in all three
+  modes, worst 73.0 ps (run r08). The nets above the leaf buffers (16 to 20
+  loads over 80 to 107 um) need splitting or an ECO on the routed database.
+* Duty cycle: the steady low phase at an ``rx_clk`` leaf register is 324.4 ps
+  at SS, 14.6 ps under half the PLL period (run r06, with the layout's
+  delays).
+* Gate-level simulation of the final netlist fails ``reset_min``. The cause is
+  the testbench, which keeps its handshake rules armed during the scan shift
+  and expects the functional state to survive it (the run record *r06: the
+  final netlist in reset_min*).
+* The netlist simulations of reset and scan run without delays, and the views
+  of r08 have not been read back.
+* The abstract obstructs M7 over the whole outline, so it does not show the
+  tracks kept for the top. An abstract that leaves the third M7 pattern open
+  is not yet written.
+* Mutant survivors are listed in the *Rhyolite-RPE verification* document.
