@@ -126,6 +126,28 @@ at every pin of the clock network to 60 ps in every mode and at every corner
 (``set_max_transition -clock_path``), and the tree is built to meet it at the
 slow corner.
 
+The tree's budget follows from the two clock limits of the requirements, at
+most 60 ps of skew in each domain and mode and at most 380 ps of insertion
+delay from the clock pin to the flops, controller included. The skew is split
+between the builder and routing as above. Most of the insertion is the way
+that all flops of a domain share, from the clock pin on the south edge
+through the controller to the last buffer level. In run r08 at SS the
+earliest ``rx_clk`` flop is reached after 325.2 ps and the latest after
+362.7 ps, so 37.5 ps of the insertion is skew. Both figures are largest at
+SS. For the host and register domains ``shift`` decides, because
+``scan_clk`` crosses the block from its pin beside ``rx_clk`` to the host
+controller and the register clock mux, which adds 151.7 ps and 180.0 ps at SS
+to the insertion that their own clocks see. ``make check-clocks`` on run
+r08:
+
+======== ====================== ========= ============ ======= ===========
+domain   deciding modes         insertion under 380 ps skew    under 60 ps
+======== ====================== ========= ============ ======= ===========
+rx       ``func``, ``capture``  362.7 ps  17.3 ps      37.5 ps 22.5 ps
+host     ``shift``              361.5 ps  18.5 ps      10.4 ps 49.6 ps
+register ``shift``, ``capture`` 346.6 ps  33.4 ps      4.3 ps  55.7 ps
+======== ====================== ========= ============ ======= ===========
+
 The memories' clock pins are taken off the clock nets while the trees are
 built, since the builder would otherwise give them a macro tree of their own
 that reaches them long before or after the flops. Each memory clock pin then
