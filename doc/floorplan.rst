@@ -142,6 +142,27 @@ south    ``test_si[k]`` and ``test_so[k]``          pairs spread along the
 south    clocks and resets                          below their controllers
 ======== ========================================== ========================= ===================
 
+The ranges follow from the walls, each kept 2 um (twice the halo) clear of a
+macro. The ingress range runs from the key cache's upper row, whose top
+stands at 2 x 21.6 + 2.16 = 45.36 um, to the translation cache's foot at
+185.76 - 84.0 = 101.76 um, which gives 47.36 to 99.76 um. The agent range
+starts at 161.28 um, 2 um east of the translation cache, and may run to
+237.10 um, 2 um short of the fault queue's east end. The register port and
+the test controls take the south wall's gap, 121.34 to 159.28 um. Pins stand
+at least two tracks (0.096 um) apart, so the ingress range has room for about
+545 pins against its 355 ports and the east edge for about 1,935 against 393.
+On the north and south edges the stretches kept clear of the straps take part
+of each range, and in run r08 the agent's 326 pins end at x = 222.3 um and
+the gap's pins at x = 159.2 um.
+
+The band's depth bounds the wire from a pin to its port register. The block's
+share of a port path is what the outside delay and the setup uncertainty leave
+of the period (the *Rhyolite-RPE integration notes*, section *Port budgets*),
+and the smallest is the agent's 318 ps. A wire across the whole 24 um costs
+about 24 ps at the rate of the replay wire of run r04 (243 um for 234 ps),
+under a tenth of that share, which leaves the rest to the port buffer, the
+three gates and the register.
+
 Routing and the M7 reservation
 ------------------------------
 
