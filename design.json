@@ -75,7 +75,8 @@
    "tb/rpe_tb_cpl.sv",
    "tb/rpe_tb_csr.sv",
    "tb/rpe_tb_rules.sv",
-   "tb/rpe_tb.sv"
+   "tb/rpe_tb.sv",
+   "tb/rpe_tb_meet.sv"
   ],
   "inc": [],
   "data": [

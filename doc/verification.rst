@@ -37,6 +37,8 @@ module              role
                     commands with the drain rule check
 ``rpe_tb_rules``    reset behaviour of every port, held handshakes, no unknown
                     control output after reset
+``rpe_tb_meet``     no ingress beat after an ``rx_clk`` reset while bursts from
+                    before it are open, bound into ``rpe_tb``
 =================== ===========================================================
 
 Payload bytes are a fixed function of the frame number and the byte offset, the
@@ -106,6 +108,8 @@ Every run makes these checks. A failed check prints a line starting with
   outputs are low in ``host_clk`` reset and ``csr_ack`` is low in ``reg_clk``
   reset. No header is accepted while ``host_rst_n`` is low, and a register
   request raised during an ``rx_clk`` reset is not acknowledged before it ends.
+  After an ``rx_clk`` reset no beat is taken while a burst issued before it has
+  no response.
 * Capture: after a shift, each rise of ``test_trig_host`` lets the host domain
   move the write channel exactly twice, with write data waiting and
   ``wready`` high.
