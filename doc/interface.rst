@@ -87,8 +87,11 @@ outside this specification.
 
 ``s_axis_tready`` may fall on any beat, the header included, when crossing
 FIFO credit runs out, when parking space for the frame cannot be reserved,
-after a header-only frame (one idle cycle), while a replay or a translation fill
-holds the lookup slot, and while ``rx_clk`` logic is in reset.
+after a header-only frame (one idle cycle), while a replay, a translation fill,
+a key write or an invalidation step holds the lookup slot, and while
+``rx_clk`` logic is in reset. It also stays low at frame boundaries after an
+``rx_clk`` reset (case M15 under *Meeting requests*) and around a ``host_clk``
+reset (case M19).
 
 Translation agent (north, ``rx_clk``)
 -------------------------------------
@@ -138,14 +141,14 @@ tag has no outstanding request (for example one that was asked for before an
 The count holds the stray responses accepted since the ``rx_clk`` logic last
 left reset and saturates at 255. ``rx_rst_n`` clears it, while ``host_rst_n``
 and ``reg_rst_n`` leave it. A tag outstanding at an ``rx_clk`` reset stays
-outstanding to the agent, so its response counts after the reset in which it
-arrives. A response accepted in the synchronizer cycles after ``rx_rst_n``
-falls, before the ``rx_clk`` logic enters reset, is cleared with the count. No
-response is accepted while the ``rx_clk`` logic is in reset, and a response
-held at the port through the release counts once it is accepted.
-``xlt_rsp_ready`` is low while ``rx_clk`` logic is in reset, while a fill
-waits for its lookup slot, and for one cycle after each accepted response that
-is not a failure.
+outstanding to the agent (except in case M18 under *Meeting requests*), so its
+response counts after the reset in which it arrives. A response accepted in the
+synchronizer cycles after ``rx_rst_n`` falls, before the ``rx_clk`` logic
+enters reset, is cleared with the count. No response is accepted while the
+``rx_clk`` logic is in reset, and a response held at the port through the
+release counts once it is accepted. ``xlt_rsp_ready`` is low while ``rx_clk``
+logic is in reset, while a fill waits for its lookup slot, and for one cycle
+after each accepted response that is not a failure.
 
 Completions (north, ``rx_clk``)
 -------------------------------
@@ -182,12 +185,14 @@ status name             meaning
 ====== ================ =========================================================
 
 Checks are made in the order of the table, and the first that fails gives the
-status. A frame that ends as ``KEY_MISS`` to ``BOUNDS_ERR`` writes nothing. A
-frame that ends as ``XLT_FAIL`` writes nothing past the first page that failed.
-Every accepted frame gets exactly one completion. Completions of one queue pair
-leave in the order in which their headers were accepted. Between queue pairs
-the order is free. An ``OK`` completion leaves only after every write response
-of the frame has been received.
+status, except that a frame cut by a ``host_clk`` reset ends ``ABORTED``
+whatever it has met before (case M19 under *Meeting requests*). A frame that
+ends as ``KEY_MISS`` to ``BOUNDS_ERR`` writes nothing. A frame that ends as
+``XLT_FAIL`` writes nothing past the first page that failed. Every accepted
+frame gets exactly one completion. Completions of one queue pair leave in the
+order in which their headers were accepted. Between queue pairs the order is
+free. An ``OK`` completion leaves only after every write response of the frame
+has been received.
 
 AXI4 write master (east, ``host_clk``)
 --------------------------------------
@@ -296,50 +301,161 @@ effect in the caches. The acknowledgement is given only after every frame that
 read the old state has ended its host writes: every context that was busy at T
 or taken by a header whose lookup began before T has had all its write
 responses, every translation request outstanding at T has been answered, and
-no response or kept copy from before T will be used. A parked record that
-replays after T is checked again against the key cache and, if its kept
-translation predates an invalidation, asks the agent again.
+no response or kept copy from before T will be used. A frame parked whole
+that replays after T is checked again against the key cache. Parked
+remainders and kept translations are covered by cases M3 and M8 below.
 
 Meeting requests
 ----------------
 
-================================================ ===============================
-requests that meet                               outcome
-================================================ ===============================
-key update or removal against a lookup in        the lookup sees either the old
-flight                                           or the new entry, whole; it
-                                                 never mixes fields
-key removal against a parked frame               the frame is checked again at
-                                                 replay and ends ``KEY_MISS``
-translation invalidation against a fill in the   the fill is dropped if its
-same cycle or an agent response in flight        request was outstanding at the
-                                                 invalidation; the record asks
-                                                 again
-fill against a lookup of the same set            the lookup sees the set before
-                                                 the fill; a miss that follows
-                                                 only asks the agent if no
-                                                 request for that page is open
-two frames of one queue pair to the same address the later frame's data is in
-                                                 memory at the end (same
-                                                 ``awid``, AXI keeps the order)
-replay against live traffic                      replayed and live frames of
-                                                 different queue pairs are
-                                                 ordered freely; a live frame
-                                                 of a queue pair with parked
-                                                 records parks behind them
-``rx_rst_n`` against a transfer between clocks   the host side finishes open
-                                                 bursts with strobes low, keeps
-                                                 its open-burst table, and
-                                                 drops each response of a burst
-                                                 issued before the reset
-``host_rst_n`` against a transfer                every frame with data not yet
-                                                 acknowledged completes
-                                                 ``ABORTED``; its remaining
-                                                 beats and parked remainder are
-                                                 dropped
-register access against ``rx_rst_n``             held unacknowledged until the
-                                                 ``rx_clk`` logic leaves reset
-================================================ ===============================
+Requests that meet on one key, page, address, tag or transfer have the
+outcomes below. Where the table allows two outcomes, the exact timing of the
+requests decides between them, and either is correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 62
+
+   * - case
+     - requests that meet
+     - outcome
+   * - M1
+     - ``KEY_CMD`` against a lookup of the same key, from the header at the
+       port to its decision
+     - The key write takes a lookup slot of its own and writes the whole entry
+       in it, so a lookup sees either the old or the new entry and never a mix
+       of their fields. Which of the two it sees is free. The acknowledgement
+       waits for the frame under the drain rule.
+   * - M2
+     - ``KEY_CMD`` against a frame parked whole that carries the key
+     - The frame is checked again when it replays and ends with the status
+       that the new entry gives (``KEY_MISS`` after a removal).
+   * - M3
+     - ``KEY_CMD`` against a split frame whose remainder is parked
+     - The remainder is not checked again, because its frame passed the check
+       at its header. The frame ends with the status of its pages, and the
+       acknowledgement waits until the remainder has been written and
+       answered.
+   * - M4
+     - two valid entries with the same key in one set
+     - The lowest way is used.
+   * - M5
+     - ``KEY_CMD`` or ``INV_CMD`` against write bursts and translation
+       requests in flight
+     - The command is acknowledged only once the drain rule holds.
+   * - M6
+     - ``INV_CMD`` against a lookup in flight, or a lookup between the steps
+       of the invalidation walk
+     - The frame uses the translation that it found, old or new. The
+       acknowledgement waits for its writes under the drain rule.
+   * - M7
+     - ``INV_CMD`` against a matching translation request that has been sent,
+       whether it is still held at the request port or waits for its answer
+     - The request is made stale. Its answer, a fill or a failure, is accepted,
+       fills nothing and is not used, and the waiting record sends a new
+       request. An invalidation by page matches every request of ``INV_PD``
+       in the same 2 MB region as ``INV_VA``, because a 2 MB answer to any of
+       them would hold the page, so neighbouring pages can be requested again
+       too.
+   * - M8
+     - ``INV_CMD`` against a matching answer already taken, either kept for
+       its record's replay or waiting for a lookup slot to fill the cache
+     - The kept answer and the waiting fill are discarded, and the record
+       sends a new request. A fill that was given its lookup slot before the
+       command took effect is written, and the invalidation walk then removes
+       the entry.
+   * - M9
+     - a fill against a lookup of the same set
+     - The fill takes a lookup slot of its own, so a lookup sees the set whole,
+       either before or after the fill. Fills wait while an invalidation walk
+       runs.
+   * - M10
+     - two frames that miss one page of one protection domain
+     - One request is sent, and every record that waits for the page replays
+       from its answer. No second request for a page is sent while a request
+       for it that is not stale is open.
+   * - M11
+     - two frames of one queue pair writing the same bytes
+     - The later frame's data is in memory at the end, because both use one
+       ``awid`` and AXI keeps their order.
+   * - M12
+     - frames of different queue pairs writing the same bytes
+     - The order is free, and each byte holds the data of one of the frames.
+   * - M13
+     - replay against live traffic
+     - Replayed and live frames of different queue pairs are ordered freely. A
+       live frame of a queue pair with parked records parks behind them.
+   * - M14
+     - ``rx_rst_n`` against a frame in flight
+     - The frame ends without a completion, and its bytes may or may not land.
+       A completion offered at the port and not yet taken is withdrawn. A
+       frame partly taken at the port is lost, and the first beat taken after
+       the reset is read as a header, so the transport block must drop the
+       rest of that frame.
+   * - M15
+     - ``rx_rst_n`` against write bursts
+     - The host side finishes each open burst with its strobes low, keeps its
+       table of open bursts and drops each response of a burst issued before
+       the reset. ``s_axis_tready`` stays low, and no key or invalidation
+       command is acknowledged, until every such burst has its response. The
+       ingress also stays closed for the cache walk after the reset
+       (specification, section *Resets*).
+   * - M16
+     - ``rx_rst_n`` against translation requests
+     - A tag outstanding at the reset is not sent again until its answer has
+       arrived and been dropped as stray. A request still offered at the
+       request port when the ``rx_clk`` logic enters reset is withdrawn.
+   * - M17
+     - a stray response against a reset
+     - The response is counted as the section *Translation agent* states, in
+       the count since the last ``rx_clk`` reset.
+   * - M18
+     - ``rx_rst_n`` and ``reg_rst_n`` asserted together, against translation
+       requests
+     - The pair is taken as power-up. Every outstanding tag is forgotten and
+       can be sent again at once. The agent must be reset with them or have
+       answered every request, because a late answer to a forgotten tag would
+       be taken for a new request on that tag.
+   * - M19
+     - ``host_rst_n`` against a frame in flight
+     - Every frame with data not yet acknowledged completes ``ABORTED``. Its
+       remaining beats are taken at the port and dropped, and so is its parked
+       remainder. A frame that reaches its decision while admission is held
+       for the reset also ends ``ABORTED``, without writes, unless it parks.
+       A frame with nothing left to write or acknowledge keeps its status,
+       and a frame parked whole stays parked and replays after the reset. No header is taken while ``host_clk`` logic is in reset.
+   * - M20
+     - ``host_rst_n`` against write bursts
+     - The AXI outputs fall at once, and the open bursts and their responses
+       are forgotten. The slave must be reset with ``host_rst_n``, because a
+       response to a burst from before the reset finds no open burst and is
+       dropped.
+   * - M21
+     - ``rx_rst_n`` and ``host_rst_n`` against one frame
+     - The frame ends as in M14. The host reset ends the wait of M15 for
+       bursts issued before the ``rx_clk`` reset.
+   * - M22
+     - a register access against ``rx_rst_n``
+     - The access is not acknowledged until the ``rx_clk`` logic has left
+       reset, and a key or invalidation command also waits as in M15. A
+       command that meets the reset is carried out again after the cache
+       walk, and a status read returns the status from before or after the
+       reset. A key command can also have taken effect just before the reset,
+       which then clears its entry, so every key must be written again after
+       an ``rx_rst_n``.
+   * - M23
+     - a register access against ``reg_rst_n``
+     - A command that had already passed to the ``rx_clk`` side is carried out
+       there with its own values, and its acknowledgement is lost. A request
+       held through the reset is served after it with the registers at zero,
+       so a held write to ``KEY_CMD`` removes way 0 of key set 0 and a held
+       write to ``INV_CMD`` invalidates with ``INV_VA`` and ``INV_PD`` at
+       zero. The requester should drop ``csr_req`` when ``reg_rst_n`` is
+       asserted.
+   * - M24
+     - a key or invalidation command against ``host_rst_n``
+     - The reset does not hold the command. It is acknowledged once the frames
+       that the reset aborts have ended and the drain rule holds.
 
 Scan and test (south)
 ---------------------
