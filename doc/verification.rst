@@ -230,6 +230,163 @@ tree, and are covered by the flow's own checks. The capture part of
 be seen at the ports, so an overflow shows only as lost or wrong bytes in the
 host image.
 
+Meeting requests
+----------------
+
+Each case of the interface document's table (section *Meeting requests*) is
+judged by the runs below, or is not checked for the reason given. Where the
+interface allows two outcomes, the checks accept either and judge what must
+hold in both: the revoked ranges, the drain rule and the final host image.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 74
+
+   * - case
+     - runs
+     - check
+   * - M1
+     - ``csr``
+     - Key removals swept across frames in flight with slow responses, and a
+       key that moves its region. A frame may end with the status of the old
+       or the new entry, no write lands in the revoked pages after the
+       acknowledgement, and the register driver's drain check holds.
+   * - M2
+     - ``csr``
+     - A parked frame whose key is removed must end ``KEY_MISS`` and write
+       nothing, since the model evaluates it only under the state after the
+       removal.
+   * - M3
+     - not checked
+     - No run removes a key while a split frame's remainder is parked. The
+       model evaluates a frame under every key state that it may meet, so it
+       would also accept ``KEY_MISS`` here.
+   * - M4
+     - ``errors``
+     - Duplicate tags in one set. The frames end with the status of the lowest
+       way's entry.
+   * - M5
+     - all runs with commands, ``miss``
+     - The register driver's drain check at every key and invalidation
+       command. In ``miss`` eight translation requests are open across a key
+       command.
+   * - M6
+     - ``csr``, ``miss``
+     - Invalidations by domain and of everything with traffic, a 2 MB page
+       moved, and pages moved under an invalidation by domain, judged by the
+       revoked ranges and the drain check.
+   * - M7
+     - ``csr``, ``miss``
+     - A translation in flight is invalidated while its page moves, and its
+       frame must write the new page (``csr``). Eight requests of two domains
+       are open when each domain is invalidated in turn and its old answers
+       come after the command (``miss``). The second requests for neighbouring
+       pages are allowed but not required.
+   * - M8
+     - not checked
+     - An answer waits for its replay or its fill for a few cycles only, and
+       no run times an invalidation into that window (coverage point under
+       *Mutants and coverage*).
+   * - M9
+     - ``miss``
+     - Five queue pairs whose pages share one translation set. Only the
+       completions and the final image judge it, because the ports do not
+       show when a fill is written. The wait of a fill during an invalidation
+       walk is not checked.
+   * - M10
+     - all runs but ``csr``
+     - The agent fails a second request for a page while an earlier one that
+       it has not seen go stale is open. ``csr`` turns this check off, since
+       the agent cannot tell a request that follows an invalidation from a
+       second one.
+   * - M11
+     - ``backpressure``
+     - Two same-address frames of one queue pair, with responses reordered
+       across IDs. The final image must hold the later frame's bytes.
+   * - M12
+     - not checked
+     - The case generator refuses frames of different queue pairs that write
+       one byte, so no run has them.
+   * - M13
+     - ``miss``, ``errors``, ``order``
+     - Completions of each queue pair leave in header order while records are
+       parked behind a cold frame, errors wait behind a parked queue pair and
+       a busy queue pair drains its records.
+   * - M14
+     - ``reset_rx``, ``reset_sweep``, ``reset_min``
+     - A frame open at the reset may complete or vanish and writes only its
+       own bytes, and the other completions keep their order. The stream
+       drops a cut frame and offers a new header at once, which the block
+       must take as a header.
+   * - M15
+     - ``reset_rx``, ``reset_sweep``, ``reset_min``
+     - The AXI rules hold through the reset, beats with low strobes write
+       nothing, and an ``OK`` completion needs its own bytes answered, so an
+       old response that freed a new burst would show. ``rpe_tb_meet`` fails
+       a beat taken while a burst from before the reset is open, which only
+       ``reset_rx`` arranges (responses 8,000 ``host_clk`` cycles late), and
+       the drain check covers the key rewrite after it. The hold for the cache
+       walk is not checked, because no run offers a beat inside the walk with
+       no burst open.
+   * - M16
+     - ``reset_rx``
+     - Requests open across two resets are answered only after new requests
+       are out, and the agent fails a tag that is sent again while open. The
+       withdrawal of a request offered at the reset is not checked.
+   * - M17
+     - ``reset_rx``
+     - ``STATUS`` is read after each of two resets and must count the stray
+       answers since that reset. No run gives a stray answer before a
+       ``host_rst_n`` or ``reg_rst_n`` and reads the count after it.
+   * - M18
+     - not checked
+     - It is a requirement on the agent. The testbench agent answers the
+       requests open at the combined resets of ``reset_min`` as soon as the
+       block takes responses again, so a late answer to a forgotten tag is
+       never tried.
+   * - M19
+     - ``reset_host``, ``reset_sweep``, ``reset_min``, ``make contexts8``
+     - A frame open at the reset may end ``OK`` or ``ABORTED`` and writes only
+       its own bytes. One whose bytes were all answered 30 ns before the pin
+       fell must end ``OK``, and one parked whole may replay and end ``OK``
+       with every byte. The stream fails a header taken while ``host_rst_n``
+       is low. ``ABORTED`` in place of an earlier error is accepted but not
+       required, since the checker allows it for every frame open at the
+       reset.
+   * - M20
+     - ``reset_host``, ``reset_sweep``, ``reset_min``
+     - The AXI outputs must be low in ``host_clk`` reset. The testbench slave
+       is reset with the pin, so a late response is never tried.
+   * - M21
+     - ``reset_min``
+     - ``rx_rst_n`` with ``host_rst_n``, and all three resets, in
+       mid-traffic, judged as in M14.
+   * - M22
+     - ``reset_sweep``, ``reset_rx``
+     - A status read meets ``rx_rst_n`` at eight phases (``reset_sweep``) and
+       is raised just before a reset (``reset_rx``), and a request raised
+       during an ``rx_clk`` reset must not be acknowledged before it ends. No key or
+       invalidation command is cut by the reset, and the phase between an
+       acknowledge and its release is not reached (coverage point under
+       *Mutants and coverage*).
+   * - M23
+     - ``reset_min``
+     - A status read is cut by ``reg_rst_n``, and the reads in the first
+       cycle after it must find the registers at zero. No key or
+       invalidation command is cut.
+   * - M24
+     - not checked
+     - No command meets a host reset.
+
+``rpe_tb_meet`` was seen to fail in ``reset_rx`` on a copy of the RTL whose
+ingress ignores the bursts open from before the reset. It took the first
+beat after the reset while 20 such bursts had no response.
+
+The RTL does not record a request as outstanding if the agent takes it at
+the first ``rx_clk`` edge at which the logic is in reset, so its tag can be
+sent again before the agent has answered it. The interface document leaves
+this case open, and no run arranges it.
+
 Figures
 -------
 
@@ -489,7 +646,5 @@ Not tested
   reach first.
 * Exact ``STATUS`` counts outside the full parking buffer, the stray responses
   and the idle state.
-* Which outcome a frame takes when it meets a key or page change. Either is
-  accepted, and only the revoked ranges and the drain rule are judged.
-* A ``reg_rst_n`` that cuts a key or invalidation command (only reads are cut).
+* The meeting cases marked not checked under *Meeting requests*.
 * Translation cache replacement and fill order, which the ports do not show.
