@@ -64,6 +64,7 @@ views-check-fails: views | views-check
 	  test $$status -eq 1
 	grep -q '^FAIL LEF: direction of 1 pins' $(BUILD)/viewcheck_broken.log
 	grep -q '^FAIL LEF: missing 1 ports' $(BUILD)/viewcheck_broken.log
+	grep -q '^FAIL LEF: M7 obstruction covers 52 reserved tracks' $(BUILD)/viewcheck_broken.log
 	grep -q '^FAIL Liberty SS: missing 1 ports' $(BUILD)/viewcheck_broken.log
 	grep -q '^FAIL Liberty FF: nom_voltage 0.7,' $(BUILD)/viewcheck_broken.log
 	grep -q '^FAIL SDC func: sources 1 files' $(BUILD)/viewcheck_broken.log

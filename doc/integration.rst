@@ -43,7 +43,8 @@ file                            contents
                                 taps, fillers and decaps
 ``rpe.lef``                     the abstract: outline, 1,364 signal pins, the
                                 supply pins and an obstruction over the whole
-                                outline on M1 to M9
+                                outline on M1 to M9, apart from the M7 tracks
+                                kept for the top
 ``rpe_SS.lib``, ``rpe_TT.lib``, timing models of the block, each written with
 ``rpe_FF.lib``                  one corner loaded, in ``func`` on extracted
                                 wires (below)
@@ -257,8 +258,12 @@ M7 track patterns and no supply shape on the third (the *Rhyolite-RPE
 floorplan and clocking* document, section *Checks*), and the block's routes
 use only the tracks of those two patterns.
 
-The abstract of run r08 obstructs M7 over the whole outline, so a router that
-reads it will not use the kept tracks (section *Open items*).
+The abstract covers M7 with strips that leave each kept track open, with
+0.048 um on either side of its centre, which is where the block's wires on
+the neighbouring tracks begin. ``make views-check`` fails an abstract that
+covers a kept track or leaves one of the block's tracks open. The GDS of run
+r08 was read for M7 shapes inside those open strips, and none was found
+among its 94,734 M7 shapes.
 
 Supply pins
 -----------
@@ -443,7 +448,4 @@ Open items
   final netlist in reset_min*).
 * The netlist simulations of reset and scan run without delays, and the views
   of r08 have not been read back.
-* The abstract obstructs M7 over the whole outline, so it does not show the
-  tracks kept for the top. An abstract that leaves the third M7 pattern open
-  is not yet written.
 * Mutant survivors are listed in the *Rhyolite-RPE verification* document.

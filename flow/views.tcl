@@ -26,3 +26,27 @@ foreach view_mode $modes {
 
 # abstract
 write_abstract_lef -bloat_occupied_layers $build/views/rpe.lef
+
+# reserved M7 tracks open in the abstract
+# the abstract covers every used layer whole, which would bar the top's buses from the M7 tracks
+# that the block leaves them, so the M7 cover is cut into strips that keep each reserved track
+# and its spacing to the block's wires on the neighbouring tracks free
+set stream [open $build/views/rpe.lef]
+set text [read $stream]
+close $stream
+set obstruction [string first "\n  OBS\n" $text]
+if {$obstruction < 0 || ![regexp -start $obstruction -indices {\n    LAYER M7 ;\n(\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\n)} $text -> cover]} {
+  error "views: no M7 obstruction in the abstract"
+}
+regexp -start $obstruction {\n    LAYER M7 ;\n\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\n} $text -> left bottom right top
+set half_gap [expr {$m7_pitch - $m7_pitch / 4.0}]
+set strips ""
+for {set track $m7_reserved} {$track < $right} {set track [expr {$track + $m7_period}]} {
+  append strips [format "     RECT %.3f %s %.3f %s ;\n" $left $bottom [expr {$track - $half_gap}] $top]
+  set left [expr {$track + $half_gap}]
+}
+append strips [format "     RECT %.3f %s %s %s ;\n" $left $bottom $right $top]
+set text [string replace $text [lindex $cover 0] [lindex $cover 1] $strips]
+set stream [open $build/views/rpe.lef w]
+puts -nonewline $stream $text
+close $stream

@@ -76,6 +76,54 @@ def lef_pins(path):
     return signals, supplies, shapes
 
 
+def lef_cover(path, layer):
+    rects = []
+    inside = False
+    current = None
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words[:1] == ["OBS"]:
+                inside = True
+            elif inside and words[:1] == ["END"]:
+                inside = False
+            elif inside and words[:1] == ["LAYER"]:
+                current = words[1]
+            elif inside and words[:1] == ["RECT"] and current == layer:
+                rects.append(tuple(float(value) for value in words[1:5]))
+    return rects
+
+
+def m7_tracks():
+    text = (ROOT / "flow" / "settings.tcl").read_text()
+    values = {}
+    for name in ("m7_pitch", "m7_period", "m7_reserved"):
+        match = re.search(rf"^set {name} (\S+)$", text, flags=re.M)
+        if not match:
+            raise ValueError(f"flow/settings.tcl sets no {name}")
+        values[name] = float(match.group(1))
+    return values["m7_pitch"], values["m7_period"], values["m7_reserved"]
+
+
+def reserved_tracks(rects, pitch, period, reserved):
+    """Reserved tracks covered, and kept tracks left open, by the M7 obstruction."""
+    right = max(rect[2] for rect in rects)
+    half_width = pitch / 4
+    def covered(x):
+        return any(rect[0] < x + half_width and rect[2] > x - half_width for rect in rects)
+    blocked = []
+    opened = []
+    track = reserved
+    while track < right:
+        if covered(track):
+            blocked.append(track)
+        for kept in (track - pitch, track + pitch):
+            if 0 < kept < right and not covered(kept):
+                opened.append(kept)
+        track += period
+    return blocked, opened
+
+
 def def_pins(path):
     pins = {}
     with open(path) as stream:
@@ -222,6 +270,7 @@ def damage(views, out):
     victim = [name for name in pins if name not in SUPPLIES][-1]
     text = re.sub(rf"^  PIN {re.escape(victim)}\n.*?^  END {re.escape(victim)}\n", "", text, count=1,
                   flags=re.M | re.S)
+    text = re.sub(r"^(    LAYER M7 ;\n)", r"\1     RECT 100.000 0 110.000 50.000 ;\n", text, count=1, flags=re.M)
     (broken / "rpe.lef").write_text(text)
 
     path = broken / "rpe_SS.lib"
@@ -286,6 +335,17 @@ def main():
     if supplies != SUPPLIES:
         failures.append(f"LEF: supply pins {supplies}, expected {SUPPLIES}")
     print(f"LEF: {len(signals)} signal pins, supplies {', '.join(sorted(supplies))}")
+    cover = lef_cover(views / "rpe.lef", "M7")
+    if not cover:
+        failures.append("LEF: no M7 obstruction")
+    else:
+        blocked, opened = reserved_tracks(cover, *m7_tracks())
+        if blocked:
+            failures.append(f"LEF: M7 obstruction covers {len(blocked)} reserved tracks, first at x {blocked[0]:.3f}")
+        if opened:
+            failures.append(f"LEF: M7 obstruction leaves {len(opened)} of the block's tracks open, first at x "
+                            f"{opened[0]:.3f}")
+        print(f"LEF: M7 obstruction in {len(cover)} strips, reserved tracks open")
     failures += compare("DEF", ports, def_pins(views / "rpe.def"))
     order = {}
     for number, line in enumerate((views / "rpe_pins.csv").read_text().splitlines()[1:], start=2):
