@@ -724,7 +724,31 @@ def case_miss():
         case.unrevoke()
         case.knob(KNOB_B_MIN, 0)
     case.knob(KNOB_B_MAX, 0)
+
+    failed_answer_kept(case)
     return case
+
+
+def failed_answer_kept(case):
+    # slot 0 takes a failed answer and slot 1 a good one while a live frame is paused mid-stream, so
+    # the failed record replays only after a later response has been taken
+    pd = 22
+    base = 0x9_2000_0000
+    qps = queue_pairs(3, 0xA40)
+    case.knob(KNOB_REQ_READY, 100)
+    case.key(0x1351, base, 4 * PAGE_SMALL, pd)
+    case.page(pd, base, fail=True, latency=600)
+    case.page(pd, base + PAGE_SMALL, latency=1200)
+    case.page(pd, base + 2 * PAGE_SMALL)
+    case.frame(qps[2], pd, base + 2 * PAGE_SMALL, 0x1351, 64)
+    case.drain()
+
+    case.frame(qps[0], pd, base + 64, 0x1351, 64)
+    case.wait_sent()
+    case.delay(100 * NS)
+    case.frame(qps[1], pd, base + PAGE_SMALL + 64, 0x1351, 64)
+    case.frame(qps[2], pd, base + 2 * PAGE_SMALL + 256, 0x1351, 2048, pause_beat=2, pause_len=3000)
+    case.drain()
 
 
 def case_order():
