@@ -726,6 +726,7 @@ def case_miss():
     case.knob(KNOB_B_MAX, 0)
 
     failed_answer_kept(case)
+    stale_head_record(case)
     return case
 
 
@@ -749,6 +750,26 @@ def failed_answer_kept(case):
     case.frame(qps[1], pd, base + PAGE_SMALL + 64, 0x1351, 64)
     case.frame(qps[2], pd, base + 2 * PAGE_SMALL + 256, 0x1351, 2048, pause_beat=2, pause_len=3000)
     case.drain()
+
+
+def stale_head_record(case):
+    # a cold 4 KB frame on list 23 takes over the record freed last, which a queue pair whose page now
+    # hits left behind. A request from that queue pair could come only from the stale record.
+    pd = 22
+    base = 0x9_3000_0000
+    former = 0xA81
+    later = 0xABD
+    assert qp_hash(later) == 23 and qp_hash(former) != 23
+    case.key(0x1352, base, 4 * PAGE_SMALL, pd)
+    case.page(pd, base, latency=200)
+    case.page(pd, base + PAGE_SMALL, latency=300)
+    case.frame(former, pd, base + 64, 0x1352, 64)
+    case.drain()
+
+    case.knob(KNOB_FORBID_QP, former + 1)
+    case.frame(later, pd, base + PAGE_SMALL, 0x1352, 4096)
+    case.drain()
+    case.knob(KNOB_FORBID_QP, 0)
 
 
 def case_order():
