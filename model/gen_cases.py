@@ -36,6 +36,7 @@ OP_CHECK_STRAY = 21
 OP_LIMIT = 22
 OP_READ_QUEUED = 23
 OP_CAPTURE = 24
+OP_CHECK_SLOT = 25
 
 # knobs
 KNOB_GAP = 1
@@ -54,6 +55,7 @@ KNOB_MEASURE = 13
 KNOB_FORBID_QP = 14
 KNOB_DUP_CHECK = 15
 KNOB_STRAY_DELAY = 16
+KNOB_SLOT_HOLD = 17
 
 # figures
 FIGURE_PAYLOAD = 1
@@ -254,6 +256,9 @@ class Case:
 
     def check_stray(self, at_least=0):
         self.put(OP_CHECK_STRAY, a=at_least)
+
+    def check_slot(self):
+        self.put(OP_CHECK_SLOT)
 
     # output
     def write(self, folder):
@@ -1031,7 +1036,37 @@ def case_csr():
     case.frame(0xB20, 2, shared_va + 256, 0xB02, 64)
     case.drain()
     case.csr_read(CSR_STATUS, 0, 0x0100FFFF)
+
+    key_slot_gap(case)
     return case
+
+
+def key_slot_gap(case):
+    # 32-byte frames of their own queue pairs stream across a key removal. The frame whose header
+    # comes last before the command's lookup slot holds its write responses, so the acknowledge must
+    # wait for a context taken after the slot.
+    pd = 24
+    va = 0xC_0000_0000
+    rkey = 0x1433
+    case.key(rkey, va, PAGE_LARGE, pd)
+    pa = case.page(pd, va, size=PAGE_LARGE)
+    case.frame(0x3000, pd, va, rkey, 32)
+    case.drain()
+
+    # responses come at once, so that no context runs short and the command's slot is the only gap
+    case.knob(KNOB_B_MIN, 0)
+    case.knob(KNOB_B_MAX, 0)
+    case.knob(KNOB_SLOT_HOLD, 3000)
+    case.key(rkey, va, PAGE_LARGE, pd, valid=False, queued=True)
+    case.revoke(pa, pa + PAGE_LARGE)
+    case.delay(150 * NS)
+    for n in range(400):
+        case.frame(0x3001 + n, pd, va + 32 * (n + 1), rkey, 32)
+    case.wait_csr()
+    case.drain()
+    case.check_slot()
+    case.unrevoke()
+    case.knob(KNOB_SLOT_HOLD, 0)
 
 
 def standard_traffic(case, qps, pd, bases, rkeys, count, lengths):

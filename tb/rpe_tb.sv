@@ -577,6 +577,21 @@ module rpe_tb;
       u_stream.clear_measure();
       u_host.clear_measure();
     end
+    if (which == KNOB_SLOT_HOLD) begin
+      slot_fid = 0;
+    end
+  endfunction
+
+  // the frame before the lookup slot read the old key entry and the one after it the removed entry,
+  // which shows that the slot was the key command's
+  function automatic void check_slot();
+    if (slot_fid == 0) begin
+      fail("no lookup slot was seen between two frames while the response hold was set");
+    end else if (!completed[slot_fid] || completion_status[slot_fid] != ST_OK
+                 || !completed[slot_fid + 1] || completion_status[slot_fid + 1] != ST_KEY_MISS) begin
+      fail($sformatf("frames %0d and %0d around the lookup slot ended with status %0d and %0d, not OK and KEY_MISS",
+                     slot_fid, slot_fid + 1, completion_status[slot_fid], completion_status[slot_fid + 1]));
+    end
   endfunction
 
   // scan shift, then host capture triggers
@@ -689,6 +704,9 @@ module rpe_tb;
         OP_STATUS_WAIT: begin
           status_wait(field_a(word) & 16'h7FFF, (field_a(word) & 16'h8000) != 0, int'(field_b(word)),
                       int'(field_c(word)));
+        end
+        OP_CHECK_SLOT: begin
+          check_slot();
         end
         OP_CHECK_STRAY: begin
           register_read(32'h008, status);

@@ -130,6 +130,9 @@ module rpe_tb_host
     int delay;
     line = burst_address[s] >> 5;
     owner = line_owner.exists(line) ? line_owner[line] : 0;
+    if (owner != 0 && owner == slot_fid && knob[KNOB_SLOT_HOLD] != 0) begin
+      return header_time[owner] + knob[KNOB_SLOT_HOLD] * rx_period_ns;
+    end
     if (owner != 0 && frame_b_delay[owner] != 0) begin
       return header_time[owner] + frame_b_delay[owner] * rx_period_ns;
     end

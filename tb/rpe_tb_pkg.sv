@@ -32,6 +32,7 @@ package rpe_tb_pkg;
   localparam int OP_LIMIT = 22;
   localparam int OP_READ_QUEUED = 23;
   localparam int OP_CAPTURE = 24;
+  localparam int OP_CHECK_SLOT = 25;
 
   localparam int KNOB_GAP = 1;
   localparam int KNOB_AWREADY = 2;
@@ -49,6 +50,7 @@ package rpe_tb_pkg;
   localparam int KNOB_FORBID_QP = 14;
   localparam int KNOB_DUP_CHECK = 15;
   localparam int KNOB_STRAY_DELAY = 16;
+  localparam int KNOB_SLOT_HOLD = 17;
 
   localparam int FIGURE_PAYLOAD = 1;
   localparam int FIGURE_FRAME_RATE = 2;
@@ -64,6 +66,7 @@ package rpe_tb_pkg;
   localparam int FLAG_CUT = 8;
 
   localparam logic [3:0] ST_OK = 4'd0;
+  localparam logic [3:0] ST_KEY_MISS = 4'd1;
   localparam logic [3:0] ST_ABORTED = 4'd7;
 
   // record fields
@@ -132,6 +135,7 @@ package rpe_tb_pkg;
   realtime header_time [FRAMES];
   longint header_cycle [FRAMES];
   bit completed [FRAMES];
+  logic [3:0] completion_status [FRAMES];
   bit may_drop [FRAMES];
   bit may_abort [FRAMES];
   realtime acknowledged_time [FRAMES];
@@ -160,6 +164,10 @@ package rpe_tb_pkg;
   logic [255:0] memory_data [longint unsigned];
   logic [31:0] memory_written [longint unsigned];
   int line_owner [longint unsigned];
+
+  // the frame whose header came last before the first lookup slot seen between two frames while
+  // KNOB_SLOT_HOLD is set; its write responses are held for the knob's number of rx_clk cycles
+  int slot_fid = 0;
 
   // bursts and translation requests not yet answered
   bit burst_pending [int];

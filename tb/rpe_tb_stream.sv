@@ -26,6 +26,12 @@ module rpe_tb_stream
   // header cycles of measured frames
   longint measured [$];
 
+  // a lookup slot between two frames holds the next header for two cycles right after a last beat
+  longint cycle = 0;
+  int ended_fid = 0;
+  longint ended_cycle = 0;
+  int header_waits = 0;
+
   initial begin
     tdata = '0;
     tkeep = '0;
@@ -111,18 +117,28 @@ module rpe_tb_stream
   always @(posedge clk) begin
     bit moved;
     offered = 0;
+    cycle++;
     host_low <= host_rst_n ? 0 : host_low + 1;
     moved = tvalid && tready;
     if (moved) begin
       note_activity();
       if (beat == 0) begin
         accept_header(current);
+        if (knob[KNOB_SLOT_HOLD] != 0 && slot_fid == 0 && header_waits == 2 && cycle == ended_cycle + 3) begin
+          slot_fid = ended_fid;
+          $display("lookup slot between frames %0d and %0d at %0.3f ns", ended_fid, current, $realtime);
+        end
       end
       beat++;
       tvalid <= 1'b0;
+      header_waits = 0;
       if (beat == beats) begin
+        ended_fid = current;
+        ended_cycle = cycle;
         current = -1;
       end
+    end else if (tvalid && beat == 0) begin
+      header_waits++;
     end
 
     if (!rst_n) begin
