@@ -105,6 +105,7 @@ class Pending:
         self.states = [state]
         self.last = last
         self.cut = cut
+        self.abort = False
 
 
 class Case:
@@ -172,12 +173,13 @@ class Case:
 
     # traffic
     def frame(self, qp, pd, va, rkey, length, pre_gap=0, pause_beat=0, pause_len=0,
-              b_delay=0, last=False, cut=False):
+              b_delay=0, last=False, cut=False, abort=False):
         fid = self.next_fid
         self.next_fid += 1
         frame = Frame(fid, qp, pd, fid & 0xFF, va, rkey, length)
         pending = Pending(frame, self.state, last, cut)
         pending.states = self.queued + [self.state]
+        pending.abort = abort
         self.inflight.append(pending)
         timing = (pause_beat << 48) | (pause_len << 32) | (pre_gap << 16) | b_delay
         self.put(OP_FRAME, a=fid, b=rkey, c=va, d=timing, e=qp, f=pd,
@@ -195,6 +197,11 @@ class Case:
                 expected.mask = 1 << ABORTED
                 expected.cut = True
                 self.reference.forget(pending.frame.fid, keep_first=True)
+            if pending.abort:
+                # the block is idle with contexts free when the host reset falls, so the frame can
+                # neither park whole nor have a write answered
+                expected.mask = 1 << ABORTED
+                self.reference.forget(pending.frame.fid, keep_first=False)
         self.inflight = []
 
     def drain(self):
@@ -1196,7 +1203,25 @@ def case_reset_host():
     case.delay(2000 * NS)
     case.reset(host_ps=20 * NS)
     case.drain()
+
+    lone_frame_at_host_reset(case, pd, bases[3], rkeys[3])
     return case
+
+
+def lone_frame_at_host_reset(case, pd, base, rkey):
+    # a frame of list 20 meets a host reset in an idle block, after a park on another list. It has a
+    # context and no parked record ahead of it, so it ends ABORTED, and its held response means that
+    # no write can have been answered.
+    lone = 0xC24
+    assert qp_hash(lone) == 20 and qp_hash(0xC05) != 20
+    case.frame(0xC05, pd, base + 61 * PAGE_SMALL, rkey, 64)
+    case.frame(0xC03, pd, base + 60 * PAGE_SMALL, rkey, 64)
+    case.drain()
+
+    fid = case.frame(lone, pd, base + 60 * PAGE_SMALL + 1024, rkey, 256, b_delay=2000, abort=True)
+    case.wait_header(fid)
+    case.reset(host_ps=20 * NS)
+    case.drain()
 
 
 def case_reset_sweep():
