@@ -27,7 +27,8 @@ module              role
 ``rpe_tb_pkg``      shared tables: frames, expected completions and memory,
                     host memory, revoked ranges, payload function
 ``rpe_tb_stream``   ingress driver: header and payload beats, ``tvalid`` gaps,
-                    pauses inside a frame, idle cycles before a header
+                    pauses inside a frame, idle cycles before a header,
+                    lookup slots seen between frames
 ``rpe_tb_host``     AXI4 slave with host memory: ready patterns, response
                     delays and order, error pages, AXI rules
 ``rpe_tb_agent``    translation agent: page table per protection domain,
@@ -98,6 +99,12 @@ Every run makes these checks. A failed check prints a line starting with
   accepted before its request must have had its response and every translation
   request open before it must have been answered. After the acknowledgement no
   write may land in the physical ranges that the command revoked.
+* Lookup slot: while the slot hold is set, the frame whose header came last
+  before the first lookup slot between two frames (the next header waits
+  exactly two cycles after a last beat) has its write responses held. The
+  ``csr`` run sets it across a key removal and checks that this frame ended
+  ``OK`` and the next one ``KEY_MISS``, which shows that the slot was the
+  command's.
 * Translation requests: reserved bits zero, tags below eight and never reused
   while open, no second request for a page that an open request asks for, and
   in the miss run none from a queue pair whose pages hit.
@@ -117,7 +124,9 @@ when ``rx_rst_n`` falls may complete or vanish, and its bytes may or may not
 land. A frame still open when ``host_rst_n`` falls may end ``OK`` or
 ``ABORTED``, and the bytes it writes must be its own, unless every one of its
 bytes was written and answered at least 30 ns before the pin fell. Such a
-frame has no data left to abort and must end ``OK``. The slave drops bursts
+frame has no data left to abort and must end ``OK``. A frame alone in an idle
+block when ``host_rst_n`` falls has a free context and no parked record ahead of
+it, so it cannot park whole and must end ``ABORTED``. The slave drops bursts
 without a response at a host reset, and lets data land only when it gives the
 response, so a write that reaches memory has always been answered.
 
@@ -171,7 +180,11 @@ run               what it covers                                         R      
                   invalidation by domain, and eight requests of two
                   domains in alternate slots, with each domain
                   invalidated in turn while its pages move and its old
-                  answers are still to come
+                  answers are still to come, then a failed answer kept
+                  in slot 0 while slot 1 is answered behind a paused
+                  frame, and a cold 4 KB frame on list 23 that takes
+                  over the fault queue record of a queue pair whose
+                  page hits
 ``order``         a response freeing a context in each cycle around the  R13
                   next frame's decision, eight interleaved queue pairs
                   with one waiting for the agent and ``cpl_ready``
@@ -192,7 +205,9 @@ run               what it covers                                         R      
                   of everything with traffic, pages of three domains
                   moved under an invalidation of everything, key
                   registers written without ``KEY_CMD`` and passed over
-                  by a status read
+                  by a status read, then 400 frames of 32 bytes
+                  streaming across a key removal, with the responses of
+                  the last frame before its lookup slot held
 ``reset_rx``      ``rx_rst_n`` in mid-traffic with responses slower      R4         S3
                   than the reset and the key rewrite, translation
                   requests open across the reset and answered only
@@ -208,7 +223,8 @@ run               what it covers                                         R      
                   48 new frames taking the freed contexts before the
                   remainder's translation returns, 40 frames whose
                   writes are all answered while their completions are
-                  held back across a host reset
+                  held back across a host reset, and a lone frame of
+                  list 20 at a host reset in an idle block
 ``reset_sweep``   minimum-length ``rx_rst_n`` and ``host_rst_n`` at 48   R4         S3, S6
                   phases 0.73 ns apart after a header, then
                   ``rx_rst_n`` at eight phases against a register read
@@ -263,27 +279,28 @@ random and gave a completion at 1 ns, so no mutant could run). The first two
 columns were measured while the ``rx_clk`` units were still being edited, so
 their draws of mutants differ. The third column comes from the same draw as
 the second, after the directed scenarios for its survivors were added, and was
-measured with:
+measured with ``--out build/verif2/mutants``. The fourth comes from the same
+draw again, after the exact scenarios for four more survivors were added, and
+was measured with:
 
 .. code-block:: sh
 
-   signoff run signoff/rpe.toml --only bench,mutants --out build/verif2/mutants -j 4
+   signoff run signoff/rpe.toml --only bench,mutants --out /var/cache/rpe-build/mutwork/mutants -j 4
+   signoff run signoff/rpe.toml --only coverage --out /var/cache/rpe-build/mutwork/coverage -j 3
 
-Coverage was not measured again for it.
+=============================== ============== ============== ============== ============== ==========
+figure                          first          second         directed       exact          bar
+=============================== ============== ============== ============== ============== ==========
+mutants caught, all             14 of 30       24 of 30       28 of 30       29 of 30       26 of 30
+mutants caught, control logic   10 of 20       15 of 20       15 of 20       18 of 20       14 of 20
+lines covered                   99.16 % (2117  99.40 % (2170  not measured   99.41 % (2179  90 %
+                                of 2135)       of 2183)                      of 2192)
+branches covered                98.51 % (795   98.92 % (821   not measured   98.80 % (822   90 %
+                                of 807)        of 830)                       of 832)
+all runs, CPU time              7.4 s          9.4 s          11.2 s         10.2 s         40 s
+=============================== ============== ============== ============== ============== ==========
 
-=============================== ============== ============== ============== ==========
-figure                          first          second         directed       bar
-=============================== ============== ============== ============== ==========
-mutants caught, all             14 of 30       24 of 30       28 of 30       26 of 30
-mutants caught, control logic   10 of 20       15 of 20       15 of 20       14 of 20
-lines covered                   99.16 % (2117  99.40 % (2170  not measured   90 %
-                                of 2135)       of 2183)
-branches covered                98.51 % (795   98.92 % (821   not measured   90 %
-                                of 807)        of 830)
-all runs, CPU time              7.4 s          9.4 s          11.2 s         40 s
-=============================== ============== ============== ============== ==========
-
-Both bars are met in the directed run. Each draw had one equivalent mutant
+Both bars are met in the last two runs. Each draw had one equivalent mutant
 in all, and the control logic had two in the first draw and four in the
 second.
 
@@ -297,9 +314,12 @@ across a host reset (``reset_host``), and answers stray responses late
 (``reset_rx``). The clock controller's survivors fell to the capture check in
 ``reset_min``.
 
-Four survivors of the second draw are now caught by scenarios that set up
+Eight survivors of the second draw are now caught by scenarios that set up
 their case exactly rather than by chance. Each was first run against its
-mutant alone in the mutated netlist.
+mutant alone, the first four in the mutated netlist and the last four on a
+copy of the RTL with the one change made by hand, in the simulator of the
+project's own make targets. Each of the last four runs passed on the RTL and
+failed on its mutant.
 
 ============================================ ============== ===================================
 mutant                                       run            how it fails
@@ -327,7 +347,51 @@ reset of the ``reg_clk`` synchronizer into   ``reset_rx``   Requests are open at
                                                             their tags, so the key commands
                                                             after the reset are acknowledged
                                                             while those requests are open.
+``slot_fail`` of slot 0 written on every     ``miss``       Slot 0 is answered with a failure
+fresh response (``rpe_miss``)                               and slot 1 with a good page while
+                                                            a live frame is paused mid-stream,
+                                                            so no record replays between the
+                                                            two answers. The mutant takes the
+                                                            fail bit of the second, and the
+                                                            failed frame writes its page and
+                                                            ends ``OK`` instead of
+                                                            ``XLT_FAIL``.
+``list_written[23]`` stuck high              ``miss``       A cold 4 KB frame on list 23
+(``rpe_miss``)                                              takes over the fault queue record
+                                                            that queue pair 0xA81 freed last.
+                                                            The mutant examines the head
+                                                            before the new record lands and
+                                                            asks the agent for the old page
+                                                            of 0xA81, whose requests are
+                                                            forbidden once that page hits.
+``settle[2]`` inverted (``rpe_ctx_file``)    ``csr``        Frames of 32 bytes stream across a
+                                                            key removal, and the slave holds
+                                                            the responses of the frame whose
+                                                            header came last before the
+                                                            command's lookup slot. The mutant
+                                                            takes the drain snapshot four
+                                                            cycles early, before that frame's
+                                                            context is taken, and its writes
+                                                            land in the revoked page after
+                                                            the acknowledge.
+``filter_park_list`` compare stuck high for  ``reset_host`` A lone frame of list 20 meets a
+list 20 (``rpe_decide``)                                    host reset in an idle block after
+                                                            a park on another list, and must
+                                                            end ``ABORTED``. The mutant's
+                                                            count of list 20 grows with every
+                                                            park, so the frame parks whole,
+                                                            replays after the reset and ends
+                                                            ``OK``.
 ============================================ ============== ===================================
+
+The slot hold of the ``csr`` run finds the command's slot at the port, so the
+held frame does not depend on how long the register accesses take. The 400
+frames start 150 ns after the command is queued and last about 540 ns, and the
+slot fell at the 166th. The check that the held frame ends ``OK`` and the next
+one ``KEY_MISS`` was seen to fail when the key was rewritten valid instead of
+removed. The write responses of that scenario are given at once, because
+slower ones leave frames without a free context, and the stalls that follow
+merge with the command's slot.
 
 ``reset_rx`` reads the ``STATUS`` stray count after the second reset and
 compares it with the stray responses that the agent gave since that reset,
@@ -335,55 +399,70 @@ as the interface document (section *Translation agent*) defines the count.
 The agent had counted from power-on, which gave four against five whenever a
 stray answer came before the last reset.
 
-The survivors of the directed run are listed below with the reason that no run
-catches them.
+The survivors of the last run cannot be seen at the ports, for the reasons
+below.
 
 ============================================ ==================================
 mutant                                       why it survives
 ============================================ ==================================
 ``walk_busy`` of the key cache stuck low in  The key cache walk (128 sets) and
 the ingress hold (``rpe.sv``)                the translation walk (256 sets)
-                                             start on the same reset, so the
-                                             key walk never holds
-                                             ``s_axis_tready`` alone. It cannot
-                                             be seen at the ports.
-``filter_park_list`` compare stuck high for  The count of that list only grows,
-one list (``rpe_decide``)                    so its frames always park. They
-                                             replay in order without a request,
-                                             which changes timing and nothing
-                                             that the ports show.
-``inv_kind_reg`` written outside a write     The register is read only when an
-(``rpe_csr``)                                invalidation command is captured,
-                                             and that write sets it again.
-``settle[2]`` inverted (``rpe_ctx_file``)    The drain snapshot comes four
-                                             cycles early. A header in those
-                                             cycles must have writes that land
-                                             after every counted context and
-                                             the acknowledge crossing, which no
-                                             run arranges.
-``inv_drain`` ignored in ``inv_busy``        The settle window opens four cycles
-(``rpe_xlate``)                              early after an invalidation walk.
-                                             A lookup in those cycles would have
-                                             to read an entry that the last
-                                             walk step clears.
-``list_written[23]`` stuck high              The head record of list 23 is then
-(``rpe_miss``)                               examined before it lands, and the
-                                             stale record at its index is read.
-                                             Long cold frames paused inside,
-                                             alone or ahead of a warm one on
-                                             list 23, were tried in
-                                             ``reset_host`` and ``miss`` and
-                                             did not fail. What the stale
-                                             record must hold to change an
-                                             output was not found.
-``slot_fail`` written for slot 0 on every    A failed response for another slot
-response (``rpe_miss``)                      must arrive while slot 0 holds a
-                                             kept copy that waits for its
-                                             replay. Earlier draws caught it in
-                                             ``miss`` and ``errors``, and the
-                                             last two runs did not, so this
-                                             catch rests on timing and should
-                                             be made exact.
+                                             both start on the ``rx_clk``
+                                             reset, from the same cycle, so
+                                             the key walk is busy only while
+                                             the translation walk is. The OR
+                                             of the two equals the translation
+                                             term in every cycle after the
+                                             power-on reset has acted, and no
+                                             output is judged before that.
+``inv_kind_reg`` written outside a write     The rx side copies the register
+(``rpe_csr``)                                when a command crosses and uses
+                                             it only for an invalidation. That
+                                             crossing starts at the
+                                             ``reg_clk`` edge that writes
+                                             ``INV_CMD``, where the RTL writes
+                                             the register too, and the copy is
+                                             taken two or three ``rx_clk``
+                                             cycles later, before the next
+                                             ``reg_clk`` edge. In an ``rx_clk``
+                                             reset the copy is repeated until
+                                             the reset ends, but the requester
+                                             holds ``csr_addr`` and
+                                             ``csr_wdata`` until ``csr_ack``,
+                                             so the mutant writes the same
+                                             kind again. Its other writes
+                                             (idle junk, reads of 0x03C) are
+                                             overwritten before any copy. Only
+                                             a requester that breaks the
+                                             four-phase handshake could see
+                                             it, and the specification
+                                             defines no outcome for that.
+``inv_drain`` ignored in ``inv_busy``        ``inv_busy`` stays high for four
+(``rpe_xlate``)                              cycles after the last clear of an
+                                             invalidation walk, which holds
+                                             back a waiting fill and the
+                                             start of the drain settle window.
+                                             Without it the fill may take the
+                                             slot right after the walk, and
+                                             the drain snapshot comes about
+                                             six cycles earlier. The fill
+                                             still reads and writes its set
+                                             after the last clear, and no fill
+                                             that the invalidation matches is
+                                             left: a waiting one is dropped
+                                             when the walk begins, or cleared
+                                             by it if it took the slot in that
+                                             cycle, and answers to matching
+                                             requests are dropped as stale. Headers after the walk
+                                             read the cache after the last
+                                             clear, and every context that
+                                             the drain must count is taken by
+                                             the walk's last slot, since the
+                                             walk holds every slot from its
+                                             first step on. Only the time of
+                                             the fill and of the acknowledge
+                                             changes, and the specification
+                                             bounds neither.
 ============================================ ==================================
 
 Coverage is well above its bar, and the added runs closed the register
@@ -393,6 +472,8 @@ trigger. These points are still not reached:
 ========================================== ===================================
 point                                      reason
 ========================================== ===================================
+``rpe_axi_wr``, no free entry found in     63 or more bursts open at once,
+the open-burst table                       which no run holds
 ``rpe_csr``, ``PORT_FINISH`` waiting for   an ``rx_rst_n`` that falls between
 the ``rx_clk`` reset                       a command's acknowledge and its
                                            release (``reset_sweep`` tries
@@ -486,6 +567,7 @@ Not tested
 * Exact ``STATUS`` counts outside the full parking buffer, the stray responses
   and the idle state.
 * Which outcome a frame takes when it meets a key or page change. Either is
-  accepted, and only the revoked ranges and the drain rule are judged.
+  accepted, and only the revoked ranges and the drain rule are judged, apart
+  from the two frames around the key command's lookup slot in ``csr``.
 * A ``reg_rst_n`` that cuts a key or invalidation command (only reads are cut).
 * Translation cache replacement and fill order, which the ports do not show.
