@@ -36,6 +36,7 @@ OP_CHECK_STRAY = 21
 OP_LIMIT = 22
 OP_READ_QUEUED = 23
 OP_CAPTURE = 24
+OP_CHECK_SLOT = 25
 
 # knobs
 KNOB_GAP = 1
@@ -54,6 +55,7 @@ KNOB_MEASURE = 13
 KNOB_FORBID_QP = 14
 KNOB_DUP_CHECK = 15
 KNOB_STRAY_DELAY = 16
+KNOB_SLOT_HOLD = 17
 
 # figures
 FIGURE_PAYLOAD = 1
@@ -103,6 +105,7 @@ class Pending:
         self.states = [state]
         self.last = last
         self.cut = cut
+        self.abort = False
 
 
 class Case:
@@ -170,12 +173,13 @@ class Case:
 
     # traffic
     def frame(self, qp, pd, va, rkey, length, pre_gap=0, pause_beat=0, pause_len=0,
-              b_delay=0, last=False, cut=False):
+              b_delay=0, last=False, cut=False, abort=False):
         fid = self.next_fid
         self.next_fid += 1
         frame = Frame(fid, qp, pd, fid & 0xFF, va, rkey, length)
         pending = Pending(frame, self.state, last, cut)
         pending.states = self.queued + [self.state]
+        pending.abort = abort
         self.inflight.append(pending)
         timing = (pause_beat << 48) | (pause_len << 32) | (pre_gap << 16) | b_delay
         self.put(OP_FRAME, a=fid, b=rkey, c=va, d=timing, e=qp, f=pd,
@@ -193,6 +197,11 @@ class Case:
                 expected.mask = 1 << ABORTED
                 expected.cut = True
                 self.reference.forget(pending.frame.fid, keep_first=True)
+            if pending.abort:
+                # the block is idle with contexts free when the host reset falls, so the frame can
+                # neither park whole nor have a write answered
+                expected.mask = 1 << ABORTED
+                self.reference.forget(pending.frame.fid, keep_first=False)
         self.inflight = []
 
     def drain(self):
@@ -254,6 +263,9 @@ class Case:
 
     def check_stray(self, at_least=0):
         self.put(OP_CHECK_STRAY, a=at_least)
+
+    def check_slot(self):
+        self.put(OP_CHECK_SLOT)
 
     # output
     def write(self, folder):
@@ -724,7 +736,52 @@ def case_miss():
         case.unrevoke()
         case.knob(KNOB_B_MIN, 0)
     case.knob(KNOB_B_MAX, 0)
+
+    failed_answer_kept(case)
+    stale_head_record(case)
     return case
+
+
+def failed_answer_kept(case):
+    # slot 0 takes a failed answer and slot 1 a good one while a live frame is paused mid-stream, so
+    # the failed record replays only after a later response has been taken
+    pd = 22
+    base = 0x9_2000_0000
+    qps = queue_pairs(3, 0xA40)
+    case.knob(KNOB_REQ_READY, 100)
+    case.key(0x1351, base, 4 * PAGE_SMALL, pd)
+    case.page(pd, base, fail=True, latency=600)
+    case.page(pd, base + PAGE_SMALL, latency=1200)
+    case.page(pd, base + 2 * PAGE_SMALL)
+    case.frame(qps[2], pd, base + 2 * PAGE_SMALL, 0x1351, 64)
+    case.drain()
+
+    case.frame(qps[0], pd, base + 64, 0x1351, 64)
+    case.wait_sent()
+    case.delay(100 * NS)
+    case.frame(qps[1], pd, base + PAGE_SMALL + 64, 0x1351, 64)
+    case.frame(qps[2], pd, base + 2 * PAGE_SMALL + 256, 0x1351, 2048, pause_beat=2, pause_len=3000)
+    case.drain()
+
+
+def stale_head_record(case):
+    # a cold 4 KB frame on list 23 takes over the record freed last, which a queue pair whose page now
+    # hits left behind. A request from that queue pair could come only from the stale record.
+    pd = 22
+    base = 0x9_3000_0000
+    former = 0xA81
+    later = 0xABD
+    assert qp_hash(later) == 23 and qp_hash(former) != 23
+    case.key(0x1352, base, 4 * PAGE_SMALL, pd)
+    case.page(pd, base, latency=200)
+    case.page(pd, base + PAGE_SMALL, latency=300)
+    case.frame(former, pd, base + 64, 0x1352, 64)
+    case.drain()
+
+    case.knob(KNOB_FORBID_QP, former + 1)
+    case.frame(later, pd, base + PAGE_SMALL, 0x1352, 4096)
+    case.drain()
+    case.knob(KNOB_FORBID_QP, 0)
 
 
 def case_order():
@@ -986,7 +1043,37 @@ def case_csr():
     case.frame(0xB20, 2, shared_va + 256, 0xB02, 64)
     case.drain()
     case.csr_read(CSR_STATUS, 0, 0x0100FFFF)
+
+    key_slot_gap(case)
     return case
+
+
+def key_slot_gap(case):
+    # 32-byte frames of their own queue pairs stream across a key removal. The frame whose header
+    # comes last before the command's lookup slot holds its write responses, so the acknowledge must
+    # wait for a context taken after the slot.
+    pd = 24
+    va = 0xC_0000_0000
+    rkey = 0x1433
+    case.key(rkey, va, PAGE_LARGE, pd)
+    pa = case.page(pd, va, size=PAGE_LARGE)
+    case.frame(0x3000, pd, va, rkey, 32)
+    case.drain()
+
+    # responses come at once, so that no context runs short and the command's slot is the only gap
+    case.knob(KNOB_B_MIN, 0)
+    case.knob(KNOB_B_MAX, 0)
+    case.knob(KNOB_SLOT_HOLD, 3000)
+    case.key(rkey, va, PAGE_LARGE, pd, valid=False, queued=True)
+    case.revoke(pa, pa + PAGE_LARGE)
+    case.delay(150 * NS)
+    for n in range(400):
+        case.frame(0x3001 + n, pd, va + 32 * (n + 1), rkey, 32)
+    case.wait_csr()
+    case.drain()
+    case.check_slot()
+    case.unrevoke()
+    case.knob(KNOB_SLOT_HOLD, 0)
 
 
 def standard_traffic(case, qps, pd, bases, rkeys, count, lengths):
@@ -1116,7 +1203,25 @@ def case_reset_host():
     case.delay(2000 * NS)
     case.reset(host_ps=20 * NS)
     case.drain()
+
+    lone_frame_at_host_reset(case, pd, bases[3], rkeys[3])
     return case
+
+
+def lone_frame_at_host_reset(case, pd, base, rkey):
+    # a frame of list 20 meets a host reset in an idle block, after a park on another list. It has a
+    # context and no parked record ahead of it, so it ends ABORTED, and its held response means that
+    # no write can have been answered.
+    lone = 0xC24
+    assert qp_hash(lone) == 20 and qp_hash(0xC05) != 20
+    case.frame(0xC05, pd, base + 61 * PAGE_SMALL, rkey, 64)
+    case.frame(0xC03, pd, base + 60 * PAGE_SMALL, rkey, 64)
+    case.drain()
+
+    fid = case.frame(lone, pd, base + 60 * PAGE_SMALL + 1024, rkey, 256, b_delay=2000, abort=True)
+    case.wait_header(fid)
+    case.reset(host_ps=20 * NS)
+    case.drain()
 
 
 def case_reset_sweep():
