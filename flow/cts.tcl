@@ -124,6 +124,35 @@ foreach scene_mode $modes {
 set_mode func
 estimate_parasitics -placement
 
+# clock drivers over the slew target
+# the tree builder left drivers of 14 and 15 buffers spread over 75 to 92 um at 67 and 73 ps
+# at the slow corner (run r08), so each tree buffer whose own output or loads read over the
+# target is sized up, a step a round, and the parent nets are read again in the next round
+for {set round 1} {$round <= 4} {incr round} {
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] || [string match clkbuf_memory_* $name]} continue
+    set size [lsearch $tree_sizes [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $tree_sizes] - 1} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set worst 0
+    foreach pin [get_pins -of_objects [get_nets [[$output getNet] getName]]] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $tree_slew_target} {
+      replace_cell [get_cells $name] [lindex $tree_sizes [expr {$size + 1}]]
+      incr resized
+    }
+  }
+  puts "clock tree: sizing round $round, $resized drivers sized up"
+  if {!$resized} break
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+
 puts "clock tree: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
