@@ -226,9 +226,16 @@ module rpe_tb;
     end
   end
 
+  // the rise time is set before the edge, for the shift check below
+  realtime scan_rise = 0;
+
   initial begin
     forever begin
-      #5.0 scan_clk = ~scan_clk;
+      #5.0;
+      if (!scan_clk) begin
+        scan_rise = $realtime;
+      end
+      scan_clk = ~scan_clk;
     end
   end
 
@@ -244,6 +251,23 @@ module rpe_tb;
       host_changes++;
     end
     write_seen <= {m_axi_wvalid, m_axi_wlast, m_axi_wdata[63:0]};
+  end
+
+  // host outputs in shift and after it
+  // in shift only scan_clk may clock the host domain, and after it nothing may until test_mode falls
+  bit shifting = 0;
+  bit holding = 0;
+  realtime shift_moved = -1;
+  realtime held_moved = -1;
+
+  always @(m_axi_awid or m_axi_awaddr or m_axi_awlen or m_axi_awvalid or m_axi_wdata or m_axi_wstrb
+           or m_axi_wlast or m_axi_wvalid or m_axi_bready) begin
+    if (shifting && $realtime != scan_rise && shift_moved < 0) begin
+      shift_moved = $realtime;
+    end
+    if (holding && held_moved < 0) begin
+      held_moved = $realtime;
+    end
   end
 
   logic [255:0] program_words [PROGRAM_WORDS];
@@ -393,6 +417,9 @@ module rpe_tb;
 
   // resets
   task automatic apply_reset(int rx_ps, int host_ps, int reg_ps);
+    if (scan_shifted && (rx_ps == 0 || host_ps == 0 || reg_ps == 0)) begin
+      fail("a shift must be followed by a reset of every domain");
+    end
     if (rx_ps != 0) begin
       rx_rst_n = 1'b0;
       foreach (pending_frames[i]) begin
@@ -440,6 +467,7 @@ module rpe_tb;
         end
       end
     join
+    scan_shifted = 0;
   endtask
 
   // register port
@@ -579,16 +607,28 @@ module rpe_tb;
     end
   endfunction
 
-  // scan shift, then host capture triggers
+  // test_mode changes only while every clock is low
+  task automatic clocks_low();
+    @(negedge scan_clk);
+    wait (!reg_clk);
+    wait (!rx_clk && !host_clk);
+  endtask
+
+  // host capture triggers, then a shift
+  // the capture comes first because a shift keeps the functional state only where the flops are not stitched
+  // into chains, and the ready signals drop before test_mode rises so that no handshake is lost
   task automatic capture(int triggers);
     scan_active = 1;
+    clocks_low();
     test_mode = 1'b1;
-    test_se = 1'b1;
-    #100.0;
-    test_se = 1'b0;
     #30.0;
     scan_ready = 1;
-    #20.0;
+    #10.0;
+    host_changes = 0;
+    #10.0;
+    if (host_changes != 0) begin
+      fail($sformatf("the write channel moved %0d times in capture before any trigger", host_changes));
+    end
     for (int trigger = 0; trigger < triggers; trigger++) begin
       host_changes = 0;
       test_trig_host = 1'b1;
@@ -598,6 +638,31 @@ module rpe_tb;
       if (host_changes != 2) begin
         fail($sformatf("capture trigger %0d moved the write channel %0d times, expected 2", trigger, host_changes));
       end
+    end
+
+    // ten scan_clk edges with a trigger rising in the shift, which must start nothing
+    clocks_low();
+    scan_shifted = 1;
+    shift_moved = -1;
+    held_moved = -1;
+    shifting = 1;
+    test_se = 1'b1;
+    #30.0;
+    test_trig_host = 1'b1;
+    #70.0;
+    test_se = 1'b0;
+    shifting = 0;
+    holding = 1;
+    #30.0;
+    test_trig_host = 1'b0;
+    #30.0;
+    clocks_low();
+    holding = 0;
+    if (shift_moved >= 0) begin
+      fail($sformatf("the host outputs changed at %0.3f ns in shift, off the scan_clk edges", shift_moved));
+    end
+    if (held_moved >= 0) begin
+      fail($sformatf("the host outputs changed at %0.3f ns after the shift with no capture trigger", held_moved));
     end
     scan_ready = 0;
     test_mode = 1'b0;

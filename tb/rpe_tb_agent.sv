@@ -133,7 +133,8 @@ module rpe_tb_agent
       take_request();
     end
 
-    if (rsp_valid && rsp_ready) begin
+    // the design's rx_clk logic is stopped or shifting in scan modes, so no handshake is taken there
+    if (rsp_valid && rsp_ready && !scan_active && !scan_shifted) begin
       note_activity();
       if (stale[current] && rst_n) begin
         stray_count++;
@@ -158,7 +159,7 @@ module rpe_tb_agent
       end
     end
 
-    if (current < 0) begin
+    if (current < 0 && !scan_active && !scan_shifted) begin
       ready_count = 0;
       choice = -1;
       for (int t = 0; t < 8; t++) begin
@@ -181,7 +182,7 @@ module rpe_tb_agent
       rsp_data <= {32'(next_random(seed)), 32'(next_random(seed)), 32'(next_random(seed)), 32'(next_random(seed))};
     end
 
-    req_ready <= percent(seed, knob[KNOB_REQ_READY]) && reset_done && !scan_active;
+    req_ready <= percent(seed, knob[KNOB_REQ_READY]) && reset_done && !scan_active && !scan_shifted;
   end
 
 endmodule

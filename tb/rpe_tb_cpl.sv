@@ -101,7 +101,7 @@ module rpe_tb_cpl
       stall--;
       ready <= 1'b0;
     end else begin
-      ready <= percent(seed, knob[KNOB_CPL_READY]) && reset_done && !scan_active;
+      ready <= percent(seed, knob[KNOB_CPL_READY]) && reset_done && !scan_active && !scan_shifted;
     end
   end
 

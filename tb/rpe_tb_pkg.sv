@@ -111,8 +111,11 @@ package rpe_tb_pkg;
   bit reset_done = 0;
 
   // scan modes
+  // a shift leaves the chains' contents in every stitched flop, so the outputs mean nothing from the first
+  // shift until the reset that follows has ended
   bit scan_active = 0;
   bit scan_ready = 0;
+  bit scan_shifted = 0;
   int host_changes = 0;
 
   // frames from the program and what became of them

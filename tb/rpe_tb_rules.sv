@@ -81,40 +81,40 @@ module rpe_tb_rules
   end
 
   // handshakes hold their data
-  assert property (@(posedge rx_clk) disable iff (!rx_rst_n || !reset_done)
+  assert property (@(posedge rx_clk) disable iff (!rx_rst_n || !reset_done || scan_active || scan_shifted)
                    xlt_req_valid && !xlt_req_ready |=> xlt_req_valid && $stable(xlt_req_data))
     else fail("translation request changed before it was accepted");
 
-  assert property (@(posedge rx_clk) disable iff (!rx_rst_n || !reset_done)
+  assert property (@(posedge rx_clk) disable iff (!rx_rst_n || !reset_done || scan_active || scan_shifted)
                    cpl_valid && !cpl_ready |=> cpl_valid && $stable(cpl_data))
     else fail("completion changed before it was accepted");
 
-  // no unknown control outputs once reset has acted
-  assert property (@(posedge rx_clk) disable iff (!reset_done)
+  // no unknown control outputs once reset has acted, and not from a shift until the next reset
+  assert property (@(posedge rx_clk) disable iff (!reset_done || scan_shifted)
                    !$isunknown({s_axis_tready, xlt_req_valid, xlt_rsp_ready, cpl_valid}))
     else fail("unknown rx_clk control output");
 
-  assert property (@(posedge rx_clk) disable iff (!reset_done)
+  assert property (@(posedge rx_clk) disable iff (!reset_done || scan_shifted)
                    xlt_req_valid |-> !$isunknown(xlt_req_data))
     else fail("unknown translation request data");
 
-  assert property (@(posedge rx_clk) disable iff (!reset_done)
+  assert property (@(posedge rx_clk) disable iff (!reset_done || scan_shifted)
                    cpl_valid |-> !$isunknown(cpl_data))
     else fail("unknown completion data");
 
-  assert property (@(posedge host_clk) disable iff (!reset_done)
+  assert property (@(posedge host_clk) disable iff (!reset_done || scan_shifted)
                    !$isunknown({m_axi_awvalid, m_axi_wvalid, m_axi_bready}))
     else fail("unknown host_clk control output");
 
-  assert property (@(posedge host_clk) disable iff (!reset_done)
+  assert property (@(posedge host_clk) disable iff (!reset_done || scan_shifted)
                    m_axi_awvalid |-> !$isunknown({m_axi_awid, m_axi_awaddr, m_axi_awlen}))
     else fail("unknown write address");
 
-  assert property (@(posedge host_clk) disable iff (!reset_done)
+  assert property (@(posedge host_clk) disable iff (!reset_done || scan_shifted)
                    m_axi_wvalid |-> !$isunknown({m_axi_wstrb, m_axi_wlast}))
     else fail("unknown write strobes");
 
-  assert property (@(posedge reg_clk) disable iff (!reset_done)
+  assert property (@(posedge reg_clk) disable iff (!reset_done || scan_shifted)
                    !$isunknown(csr_ack) && (!csr_ack || !$isunknown(csr_rdata)))
     else fail("unknown register port output");
 
