@@ -3,8 +3,8 @@ Rhyolite-RPE verification
 
 The top-level testbench ``rpe_tb`` drives every port of ``rpe`` in ``func``
 mode (``test_mode``, ``test_se``, ``test_si`` and both triggers low), apart
-from one shift and capture in the ``reset_min`` run, and checks what leaves it
-against an untimed reference model. It was written from the
+from one capture and one shift in the ``reset_min`` run, and checks what
+leaves it against an untimed reference model. It was written from the
 specification and the interface document alone and never looks inside the
 design. Clocks run at their specified periods: ``rx_clk`` at the value of
 ``+period_ns`` (678 ps), ``host_clk`` at 833 ps, ``reg_clk`` and ``scan_clk``
@@ -52,7 +52,9 @@ values on ``csr_we``, ``csr_addr`` and ``csr_wdata`` between accesses and on
 after ``csr_ack`` rises. The slave, the agent
 and the completion sink hold their ready signals low until the power-on reset
 has acted, so that a random start state of the design is never taken as a
-transfer.
+transfer. For the same reason the agent and the completion sink hold them low
+in scan modes and from a shift until the reset after it has ended, and the
+agent gives no response then.
 
 Reference model and cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -106,11 +108,15 @@ Every run makes these checks. A failed check prints a line starting with
   outputs are low in ``host_clk`` reset and ``csr_ack`` is low in ``reg_clk``
   reset. No header is accepted while ``host_rst_n`` is low, and a register
   request raised during an ``rx_clk`` reset is not acknowledged before it ends.
-* Capture: after a shift, each rise of ``test_trig_host`` lets the host domain
-  move the write channel exactly twice, with write data waiting and
-  ``wready`` high.
+* Capture: with ``test_mode`` high and no shift before it, the write channel
+  does not move before the first trigger, and each rise of ``test_trig_host``
+  moves it exactly twice, with write data waiting and ``wready`` high.
+* Shift: in a shift of ten ``scan_clk`` edges the host outputs change only at
+  rising edges of ``scan_clk``. A ``test_trig_host`` rise in the shift starts
+  no pulse, so the host outputs do not change from the fall of ``test_se``
+  until ``test_mode`` falls. A reset of every domain must follow the shift.
 * No control output is unknown once the power-on reset has acted (four-state
-  simulators only).
+  simulators only), except from a shift until the reset after it has ended.
 
 Where the outcome depends on timing the checks are rules. A frame still open
 when ``rx_rst_n`` falls may complete or vanish, and its bytes may or may not
@@ -216,8 +222,9 @@ run               what it covers                                         R      
                   their minimum lengths at power-on, then each alone,
                   ``rx`` with ``host``, and all three, in mid-traffic,
                   with the register port used in the first cycle after
-                  ``reg_rst_n``, then a shift and three host capture
-                  triggers with write data waiting, and all resets
+                  ``reg_rst_n``, then three host capture triggers with
+                  write data waiting, a shift with a trigger in it, and
+                  all resets
 ================= ====================================================== ========== ======
 
 Findings R5, R15 and R16 concern capture-mode timing, the outline and the clock
@@ -413,6 +420,79 @@ saturated                                  64 blocks of the parking buffer
                                            never allow
 ========================================== ===================================
 
+Gate-level runs
+---------------
+
+The sign-off command runs every run of the testbench on the synthesized and
+on the final netlist, from three random starts and from all ones, with no
+delays:
+
+.. code-block:: sh
+
+   signoff run signoff/rpe.toml -D build=BUILD --only gatesim --out OUT -j 4
+
+The testbench does not know which design it drives, and the three differ only
+in shift. The RTL and the synthesized netlist have no scan flops, so a shift
+runs every flop's own logic on ``scan_clk`` and the functional state survives
+it. In the final netlist every flop outside the clock controllers is a scan
+flop, and a shift loads each from its chain predecessor. ``reset_min``
+therefore takes its scan steps in an order in which every check holds on all
+three:
+
+=========== ================================================================
+step        stimulus and checks
+=========== ================================================================
+capture     ``test_mode`` rises with write data waiting, ``wready`` goes
+            high, and three ``test_trig_host`` pulses follow (40 ns high,
+            20 ns low). No move of the write channel before the first
+            trigger, exactly two for each trigger.
+shift       ``test_se`` high for ten ``scan_clk`` edges, ``test_trig_host``
+            rising after the third and falling 30 ns after ``test_se``. Host
+            outputs change only at ``scan_clk`` rises in shift, and not at
+            all from the fall of ``test_se`` until ``test_mode`` falls.
+reset       ``test_mode`` falls, and all three resets follow at their
+            minimum lengths.
+=========== ================================================================
+
+``test_mode`` changes only while ``scan_clk``, ``reg_clk`` and both PLL
+clocks are low, as the *Clocking and resets* document (section *Clock
+controllers*) requires. The ready signals of the agent, the completion sink
+and the slave fall at least one cycle before ``test_mode`` rises, because the
+design's fast domains stop then while the testbench's models run on. In scan
+modes these three take no handshake, and the rules that a translation
+request and a completion hold their data are off, as the slave's AXI rules
+are. From the rise of ``test_se`` until the reset after the shift has ended,
+the agent and the completion sink still take nothing and the unknown-output
+rules are off too. On a stitched netlist the shift leaves ``cpl_valid`` and
+``xlt_req_valid`` high at random, and they stay so for the three ``rx_clk``
+edges that the reset synchronizer takes to assert.
+
+A stitched netlist cannot show at its ports whether the functional state
+survives a shift, nor whether a captured pattern is right, since the
+testbench has neither the chain order nor the expected capture response. The
+chains are checked by ``make scan-shift`` (below) instead. On the RTL the
+capture check is as strong as before, with exactly two pulses per trigger.
+The shift adds a check that no PLL pulse comes while ``test_se`` is high.
+The write channel moves on every ``scan_clk`` edge there, so a PLL pulse
+shows as a move between those edges.
+
+Each new check was seen to fail on a scratch copy of the testbench or of
+``rpe_occ``, built with the bench's build command (``build.log.cmd`` beside
+the bench log) pointed at the copy, and run with ``reset_min``'s plusargs:
+
+============================================== ================================================
+damaged copy                                   first failure
+============================================== ================================================
+capture check expecting 3 moves per trigger    capture trigger 0 moved the write channel 2
+                                               times
+``pulses`` loaded with ``01`` on a trigger     capture trigger 0 moved the write channel 1
+                                               times, expected 2
+``pulses`` not held while ``shift_sync`` is    the host outputs changed at 19530.306 ns in
+high                                           shift, off the scan_clk edges
+``trig_seen`` held while ``shift_sync`` is     the host outputs changed at 19574.508 ns after
+high                                           the shift with no capture trigger
+============================================== ================================================
+
 Netlist and layout checks
 -------------------------
 
@@ -476,6 +556,9 @@ Not tested
 
 * Scan shift at speed or with delays, and capture in the ``reg_clk`` domain.
   The chains are shifted on the netlist without delays (see above).
+* The functional state after a shift, and the capture of a shifted-in
+  pattern, on a stitched netlist. ``reset_min`` captures before its shift and
+  resets every domain after it (see *Gate-level runs*).
 * Any ``CONTEXTS`` other than the design's own and 8. ``make contexts8``
   runs ``reset_host`` with ``CONTEXTS`` = 8, where every context is busy when
   the split frames arrive, so they are parked whole and replay after the host
