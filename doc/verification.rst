@@ -290,7 +290,10 @@ branches covered                98.51 % (795   98.92 % (821   not measured   90 
 all runs, CPU time              7.4 s          9.4 s          11.2 s         40 s
 =============================== ============== ============== ============== ==========
 
-Both bars are met in the directed run. Each draw had one equivalent mutant
+Both bars are met in the directed run. With the scan steps of ``reset_min``
+reordered (section *Gate-level runs*) the same draw gives the same figures
+and survivors, and its four clock controller mutants still fail
+``reset_min``. Each draw had one equivalent mutant
 in all, and the control logic had two in the first draw and four in the
 second.
 
@@ -464,8 +467,8 @@ request and a completion hold their data are off, as the slave's AXI rules
 are. From the rise of ``test_se`` until the reset after the shift has ended,
 the agent and the completion sink still take nothing and the unknown-output
 rules are off too. On a stitched netlist the shift leaves ``cpl_valid`` and
-``xlt_req_valid`` high at random, and they stay so for the three ``rx_clk``
-edges that the reset synchronizer takes to assert.
+``xlt_req_valid`` high at random, and they can stay high until the reset
+synchronizer asserts, three ``rx_clk`` edges after ``rx_rst_n`` falls.
 
 A stitched netlist cannot show at its ports whether the functional state
 survives a shift, nor whether a captured pattern is right, since the
@@ -492,6 +495,24 @@ high                                           shift, off the scan_clk edges
 ``trig_seen`` held while ``shift_sync`` is     the host outputs changed at 19574.508 ns after
 high                                           the shift with no capture trigger
 ============================================== ================================================
+
+On the layout of run r08 every run passes on both netlists from all four
+starts (``gatesim``, 24 of 24 items). The run took 1,120 s with four jobs. A
+copy of the testbench that printed its counts was run on the final netlist
+from seed 1 and from all ones. Each trigger moved the write channel twice,
+and the host outputs changed at all ten ``scan_clk`` rises of the shift.
+Between the shift and the reset, ``cpl_valid`` was high at about 120
+``rx_clk`` edges and ``xlt_req_valid`` at about 190, none of which the
+testbench took. In the table, *before* is run r06 on its own netlists.
+
+=========================== ================== ================== ================
+design                      ``reset_min``,     ``reset_min``,     other runs
+                            before             after
+=========================== ================== ================== ================
+RTL                         PASS               PASS               PASS
+synthesized netlist         PASS               PASS               PASS
+final netlist               FAIL               PASS               PASS
+=========================== ================== ================== ================
 
 Netlist and layout checks
 -------------------------

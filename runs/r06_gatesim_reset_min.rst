@@ -112,3 +112,44 @@ run (sign-off builds, reset_min)  synthesized      final
 seed 1, 2, 3 and all ones         PASS             FAIL (9 to 13)
 all zero                          PASS             FAIL (11)
 ================================= ================ ================
+
+Fix outcome
+-----------
+
+The testbench was changed in ``7392d29``. ``reset_min`` now gives its three
+host capture triggers with ``test_mode`` high and no shift before them, and
+each must still move the write channel exactly twice. The shift follows as a
+step of its own: ten ``scan_clk`` edges with a trigger rising in them, in
+which the host outputs may change only at ``scan_clk`` rises, and after which
+they must not change until ``test_mode`` falls. A reset of every domain
+follows. The translation-request and completion rules are off in scan modes.
+From the shift until that reset has ended, the agent and the completion sink
+take no handshake and the unknown-output rules are off as well.
+
+The sign-off's gate-level run on the netlists of r08 (output folder
+``/var/cache/rpe-build/tbfix/gatesim``) took 1,120 s with four jobs::
+
+   FAIL  gatesim      24 of 25 items passed, 1120 s
+           fail pending/final/test=reset_min*: nothing fails under the pending row rpe:gatesim:final/test=reset_min*: remove the row
+
+Every run passes on both netlists from seeds 1 to 3 and from all ones, so
+the pending row is removed. The same run without the row (output folder
+``/var/cache/rpe-build/tbfix/gatesim2``) took 1,034 s::
+
+   PASS  gatesim      24 of 24 items passed, 1034 s
+
+On the final netlist, a copy of the testbench that printed its
+counts found two moves for each trigger and changes at all ten ``scan_clk``
+rises of the shift. Before the reset, ``cpl_valid`` was high at 117
+``rx_clk`` edges (119 from all ones) and ``xlt_req_valid`` at 186 (188), none
+of which the testbench took.
+
+================================= ================ ================
+run (sign-off builds, reset_min)  synthesized      final
+================================= ================ ================
+r06, seeds 1 to 3 and all ones    PASS             FAIL (9 to 13)
+r08, seeds 1 to 3 and all ones    PASS             PASS
+r08, the eleven other runs        PASS             PASS
+================================= ================ ================
+
+The all-zero start and the lock-step comparison were not run again.

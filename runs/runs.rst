@@ -118,7 +118,8 @@ Records
 * ``r05_first_full_pass.rst``: the first runs to GDS, the free-slot search
   that missed setup after routing, and the sign-off configuration.
 * ``r06_gatesim_reset_min.rst``: why the final netlist of r06 fails the
-  ``reset_min`` run in gate-level simulation.
+  ``reset_min`` run in gate-level simulation, and the testbench change after
+  which it passes on r08.
 * ``r07_designed_grid.rst``: the split of r06's static drop by level, the new
   power grid, the port buffers and a clock-tree bound that made things worse.
 * ``r08_grid_closed.rst``: the routed layout with the new grid, its sign-off
