@@ -105,6 +105,16 @@ The records below the table explain the runs that decided something.
      - 103
      - 0
      - 371.52 x 185.76
+   * - r09
+     - ``c914128``
+     - GDS
+     - 101,832
+     - +1.7 / 0 (all clocks, after fill)
+     - in the column before
+     - +8.1
+     - 117
+     - 0
+     - 371.52 x 185.76, 68.58%
 
 Records
 -------
@@ -124,3 +134,5 @@ Records
   power grid, the port buffers and a clock-tree bound that made things worse.
 * ``r08_grid_closed.rst``: the routed layout with the new grid, its sign-off
   figures and what stays open.
+* ``r09_clock_slew.rst``: the tree drivers sized for the clock slew limit,
+  and the whole sign-off run of the release.
