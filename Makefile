@@ -279,13 +279,14 @@ unit:
 # the whole sign-off of the final layout, then the project's own checks; the hand-off views take
 # their parasitics from the sign-off extraction
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-clocks check-clocks-fails check-layout-figures check-layout-figures-fails \
   route-check route-check-fails scan-shift scan-shift-fails reset-x reset-x-fails \
   occ-netlist occ-netlist-fails latency latency-fails endpoints endpoints-fails
 
 signoff: final
 	status=0; \
-	signoff run signoff/rpe.toml -D build=$(BUILD) --out $(BUILD)/signoff/rpe -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/rpe.toml -D build=$(BUILD) --out $(BUILD)/signoff/rpe -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	mkdir -p $(FLOW_DIR)/views; \
 	cp $(BUILD)/signoff/rpe/parasitics/*.spef $(FLOW_DIR)/views/ || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
