@@ -202,6 +202,21 @@ module rpe_tb;
     .csr_rdata    (csr_rdata)
   );
 
+  rpe_tb_meet u_meet (
+    .rx_clk       (rx_clk),
+    .host_clk     (host_clk),
+    .rx_rst_n     (rx_rst_n),
+    .host_rst_n   (host_rst_n),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .m_axi_awid   (m_axi_awid),
+    .m_axi_awvalid(m_axi_awvalid),
+    .m_axi_awready(m_axi_awready),
+    .m_axi_bid    (m_axi_bid),
+    .m_axi_bvalid (m_axi_bvalid),
+    .m_axi_bready (m_axi_bready)
+  );
+
   // clocks, with host_clk started off the rx_clk edges
   initial begin
     if (!$value$plusargs("period_ns=%f", rx_period_ns)) begin

@@ -65,18 +65,3 @@ module rpe_tb_meet
   end
 
 endmodule
-
-bind rpe_tb rpe_tb_meet u_meet (
-  .rx_clk        (rx_clk),
-  .host_clk      (host_clk),
-  .rx_rst_n      (rx_rst_n),
-  .host_rst_n    (host_rst_n),
-  .s_axis_tvalid (s_axis_tvalid),
-  .s_axis_tready (s_axis_tready),
-  .m_axi_awid    (m_axi_awid),
-  .m_axi_awvalid (m_axi_awvalid),
-  .m_axi_awready (m_axi_awready),
-  .m_axi_bid     (m_axi_bid),
-  .m_axi_bvalid  (m_axi_bvalid),
-  .m_axi_bready  (m_axi_bready)
-);
