@@ -124,6 +124,8 @@ picture: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/6_final.odb
 	  openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE=doc/layout_routed.png PICTURE_ROUTED=1 \
 	  openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1
+	$(KLAYOUT_PYTHON) scripts/floorplan_picture.py --def $(FLOW_DIR)/6_final.def \
+	  --lef $(CELL_LEFS) $(MEMORY_LEFS) --out doc/layout_floorplan.png
 
 # floorplan and scan targets, and the same check on a layout broken on purpose
 check-floorplan: $(FLOW_DIR)/3_place.odb
