@@ -73,3 +73,36 @@ on r08: the whole sign-off (``drc``, ``lvs``, ``gatesim`` and the rest) and
 because the wrapper told a scan netlist by scan outputs assigned from flops,
 which the port buffers now drive; with scan flops as the mark it is
 EQUIVALENT (functional mode, ``test_se`` and ``test_mode`` held low).
+
+Whole sign-off run
+------------------
+
+A whole run (``signoff run signoff/rpe.toml --record``, eleven jobs, each
+tool's time-out tripled) on r08's build, from a tree at ``223f4f3``, which
+differs from ``650133f`` only in documents, tests and the sign-off
+configuration, ended after 2 h 45 min::
+
+   FAIL  ir           2 of 4 items passed, 2989 s
+           fail pending/drop/VDD: nothing fails under the pending row rpe:ir:drop/VDD: remove the row
+   FAIL  electrical   19 of 20 items passed, 2532 s
+           fail pending/port_buffers: nothing fails under the pending row rpe:electrical:port_buffers: remove the row
+   OPEN  gatesim      23 of 24 items passed, 2582 s
+   PASS  drc          3 of 3 items passed, 3764 s
+   PASS  lvs          7 of 7 items passed, 1493 s
+   PASS  slack        54 of 54 items passed, 2546 s
+   SIGNOFF FAIL rpe (not signed off): 25 passed; failed: ir, electrical; open: gatesim
+
+Every other check passed or did not apply. The static drop on the new grid
+is 1.45% (10.2 mV) on VDD and 1.39% (9.7 mV) on VSS, with the supplies held
+ideal over the 68 and 69 M9 pin shapes, so the own estimate (1.54% and
+1.53%) read high by 0.1 point. The electrical check finds every switching port
+buffered. Both rows were taken out of ``signoff/pending``. ``gatesim`` failed
+only ``reset_min`` on the final netlist, as recorded for r06, and passes
+24 of 24 on r08's netlists since the testbench change. Sign-off reads the
+worst setup slack at +15.2 ps and the worst hold slack at +1.65 ps, against
++11.4 and +8.5 ps in the flow, so the flow's hold figure is about 7 ps
+optimistic. ``drc`` took 63 minutes on 145 windows and found nothing. The
+timing audit behind ``sdc``, ``constrained`` and ``exceptions`` took most of
+the last hour, one scene a session. The run's figures are in
+``runs/signoff.csv``.
+
