@@ -101,7 +101,7 @@ only ``reset_min`` on the final netlist, as recorded for r06, and passes
 24 of 24 on r08's netlists since the testbench change. Sign-off reads the
 worst setup slack at +15.2 ps and the worst hold slack at +1.65 ps, against
 +11.4 and +8.5 ps in the flow, so the flow's hold figure is about 7 ps
-optimistic. ``drc`` took 63 minutes on 145 windows and found nothing. The
+optimistic. ``drc`` ran on 145 windows of the GDS for about 50 minutes and found nothing. The
 timing audit behind ``sdc``, ``constrained`` and ``exceptions`` took most of
 the last hour, one scene a session. The run's figures are in
 ``runs/signoff.csv``.
