@@ -10,7 +10,19 @@ value=$4
 sdf=$5
 shift 5
 command -v poppy > /dev/null || { echo "simulate_sdf.sh: poppy not found" >&2; exit 2; }
+
+# paths taken before the change of folder, so that a relative build folder still resolves
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
+sdf=$(realpath "$sdf")
+for argument in "$@"; do
+  shift
+  if [ -e "$argument" ]; then
+    set -- "$@" "$(realpath "$argument")"
+  else
+    set -- "$@" "$argument"
+  fi
+done
 cd "$out"
 
 # notifiers rest, so that a timing check violation is only reported and a flop takes the old or the new
