@@ -8,17 +8,28 @@ AXI4 write master on the east edge. The register port, the test controls, the
 scan chains, the clocks and the resets are on the south edge. Signals are
 routed on M2 to M7, and the block's supply pins are its M9 straps.
 
-The layout figures in this document come from run r08 (commit ``650133f``),
-the flow from synthesis to GDS and the hand-off views. They will be replaced
-by those of the release run.
+The layout figures in this document come from run r09 (commit ``c914128``),
+the layout of the release, unless a figure names another run. Run r09 is the
+flow of run r08 from synthesis to GDS and the hand-off views, with the clock
+tree's drivers sized up after the tree is built.
+
+.. image:: layout_floorplan.png
+   :width: 600
+   :alt: floorplan of run r09, macros by unit, port bands and guides
+
+The floorplan picture is drawn by ``make picture`` from the final DEF of run
+r09. The translation cache and the fault queue stand on the north wall, and
+the key cache and the parking buffer on the south wall. The crossing FIFO
+column stands near the east edge. The hatched boxes are the port bands along
+the edges, the six guides of the payload delay line with the replay guide
+between the walls, and the small regions of the three clock controllers.
 
 .. image:: layout_routed.png
    :width: 600
-   :alt: routed block of run r08, signal wires on M2 to M7 over the macro walls
+   :alt: routed block of run r09, signal wires on M2 to M7 over the macro walls
 
-The picture shows the routed block of run r08 with its memory walls on the
-north and south edges, the crossing FIFO column near the east edge and the
-port bands along the edges.
+The second picture shows the routed block of run r09, with the signal wires
+on M2 to M7.
 
 Views
 -----
@@ -74,14 +85,15 @@ are named without a library, so that they load beside the libraries of any
 corner. The timing models cover ``func`` alone, and ``shift`` and ``capture``
 are timed with the netlist, the SPEF and the mode's SDC.
 
-The endpoint report of run r08 passes. It counts 43,630 ``rx_clk`` and 6,994
+The endpoint report of run r09 passes. It counts 43,630 ``rx_clk`` and 6,994
 ``host_clk`` setup endpoints, and the paths timed in ``func`` are timed alike
 in ``capture``. Of these, 43,539 and 6,962 are timed at full rate in
 ``capture`` and 91 and 32 are reached only by paths bounded with
 ``set_max_delay`` (crossings, resets and test inputs).
 
-The views of run r08 have not yet been read back. ``make views-check`` has
-read back those of run r06.
+``make views-check`` on the release build reads all 16 views of run r09 back
+against the 1,364 ports of the netlist and passes. A damaged copy of the views
+fails it with 11 failures.
 
 Clocks
 ------
@@ -109,41 +121,55 @@ other and to ``reg_clk``.
 
 Insertion delay is the clock latency from the block's clock pin to the clock
 pin of each flop, through the clock controller or the register clock mux, with
-the constraints' 5% late derate. Skew is the spread of the late latencies over
-all flops of a domain, whether or not a path joins them. The memories' clock
-pins are left out of the skew. The figures below are those of
-``make check-clocks`` on the final database of run r08, in ps. ``rx_clk`` and
+the constraints' 5% late derate. Skew is the larger of the spreads of the late
+and of the early latencies over all flops of a domain, whether or not a path
+joins them. The memories' clock pins are left out of the skew. The figures
+below are those of ``make check-clocks`` on the final database of run r09, in
+ps. ``rx_clk`` and
 ``host_clk`` give the same figures in ``func`` and ``capture``, and the
 register domain runs on ``scan_clk`` in ``shift`` and ``capture``.
 
 ======== ======================== ============ ====== ======= ======= ======= =======
 domain   modes                    clock pin    corner min     mean    max     skew
 ======== ======================== ============ ====== ======= ======= ======= =======
-rx       ``func``, ``capture``    ``rx_clk``   SS     325.2   338.6   362.7   37.5
-\                                              TT     245.5   257.4   277.8   32.3
-\                                              FF     200.9   213.9   232.6   31.6
-rx       ``shift``                ``scan_clk`` SS     324.1   337.4   361.6   37.5
-\                                              TT     244.7   256.6   277.0   32.3
-\                                              FF     200.4   213.4   232.0   31.6
-host     ``func``, ``capture``    ``host_clk`` SS     199.4   204.1   209.8   10.4
-\                                              TT     145.8   150.4   155.7   9.8
-\                                              FF     117.4   122.0   127.3   10.0
-host     ``shift``                ``scan_clk`` SS     351.1   355.8   361.5   10.4
-\                                              TT     265.4   270.0   275.2   9.8
-\                                              FF     218.9   223.6   228.9   10.0
-register ``func``                 ``reg_clk``  SS     162.3   164.0   166.6   4.3
-\                                              TT     122.1   123.8   126.2   4.1
-\                                              FF     100.3   102.0   104.4   4.1
-register ``shift``, ``capture``   ``scan_clk`` SS     342.3   344.0   346.6   4.3
-\                                              TT     260.4   262.0   264.5   4.1
-\                                              FF     215.7   217.4   219.8   4.1
+rx       ``func``, ``capture``    ``rx_clk``   SS     312.5   336.0   360.7   48.2
+\                                              TT     237.0   255.8   279.6   42.7
+\                                              FF     195.6   213.0   236.9   41.3
+rx       ``shift``                ``scan_clk`` SS     311.7   335.2   359.9   48.2
+\                                              TT     236.4   255.2   279.1   42.7
+\                                              FF     195.3   212.6   236.6   41.3
+host     ``func``, ``capture``    ``host_clk`` SS     199.9   204.5   209.8   9.9
+\                                              TT     146.4   150.8   155.6   9.2
+\                                              FF     118.0   122.4   127.3   9.3
+host     ``shift``                ``scan_clk`` SS     344.2   348.8   354.1   9.9
+\                                              TT     261.4   265.7   270.5   9.2
+\                                              FF     216.2   220.6   225.5   9.3
+register ``func``                 ``reg_clk``  SS     162.8   165.4   174.1   11.3
+\                                              TT     122.5   124.8   132.4   9.9
+\                                              FF     100.6   102.8   110.1   9.5
+register ``shift``, ``capture``   ``scan_clk`` SS     331.4   333.9   342.7   11.3
+\                                              TT     253.0   255.3   263.0   9.9
+\                                              FF     210.5   212.7   220.0   9.5
 ======== ======================== ============ ====== ======= ======= ======= =======
 
 The limits are 380 ps of insertion and 60 ps of skew, and all rows meet them.
 In ``shift``, ``scan_clk`` reaches the flops of all three domains between
-324.1 and 361.6 ps at SS. The timing models give the insertion of each clock
-pin as clock-tree-path arcs. The clock-network slew still misses its limit at
-the slow corner (section *Open items*).
+311.7 and 359.9 ps at SS. The timing models give the insertion of each clock
+pin as clock-tree-path arcs.
+
+The slew is read at every clock pin (25,174 in ``func``, 25,178 in ``shift``
+and 25,182 in ``capture``), and none is over the 60 ps limit. In every mode
+the worst pin is the input of a level-six tree buffer,
+``clkbuf_6_0_0__026839_`` (``BUFx4f_ASAP7_75t_SL``):
+
+====== ========== ============
+corner worst slew pins over
+                  60 ps
+====== ========== ============
+SS     57.4 ps    0
+TT     48.8 ps    0
+FF     45.3 ps    0
+====== ========== ============
 
 Port budgets
 ------------
@@ -205,7 +231,7 @@ Pins on the west and east edges are on M4 and pins on the north and south
 edges on M5. Each pin is a shape of 0.024 x 0.084 um at the die edge. Pins
 stand at least two tracks (0.096 um) apart, but for a few fixed pins on the
 south edge that stand one track (0.048 um) from a neighbour. ``rpe_pins.csv``
-in the views gives each pin with its place. The summary of run r08 by
+in the views gives each pin with its place. The summary of run r09 by
 interface:
 
 ================= ===== ====== ======= ===== ===== ================
@@ -261,9 +287,10 @@ use only the tracks of those two patterns.
 The abstract covers M7 with strips that leave each kept track open, with
 0.048 um on either side of its centre, which is where the block's wires on
 the neighbouring tracks begin. ``make views-check`` fails an abstract that
-covers a kept track or leaves one of the block's tracks open. The GDS of run
-r08 was read for M7 shapes inside those open strips, and none was found
-among its 94,734 M7 shapes.
+covers a kept track or leaves one of the block's tracks open, and it passes on
+the abstract of run r09. The GDS of run r08 was read for M7 shapes inside
+those open strips, and none was found among its 94,734 M7 shapes. The GDS of
+run r09 has not been read for them.
 
 Supply pins
 -----------
@@ -291,19 +318,23 @@ so each net carries about 0.5 A. The limit is a static drop of 2% of 0.7 V
 
 Both the project's estimate and the sign-off's static drop check feed each net
 along its M9 straps over their whole length. The sign-off configuration names
-no feed points, so the check feeds a net over its block pins on their highest
-layer. The estimate of run r08 holds all points of the M9 straps at the
-supply voltage, and no current flows along M9 in it. The figures therefore
-hold only if the top joins each M9 strap of both nets to its grid along the
-strap's length.
+no feed points, so the check holds the supply ideal over the block's M9 pin
+shapes (68 on VDD, 69 on VSS). The estimate holds all points of the M9 straps
+at the supply voltage, and no current flows along M9 in it. The figures
+therefore hold only if the top joins each M9 strap of both nets to its grid
+along the strap's length.
+
+Run r09 has the grid of run r08, so the figures below are those of r08.
+Sign-off's figure on r09 comes from the release run.
 
 ============================================= ============ ============
 figure                                        VDD          VSS
 ============================================= ============ ============
+sign-off, run r08                             10.2 mV      9.7 mV
+                                              (1.45%)      (1.39%)
+left of the 14 mV limit                       3.8 mV       4.3 mV
 estimate, run r08 (``make ir-estimate``)      10.8 mV      10.7 mV
                                               (1.54%)      (1.53%)
-left of the 14 mV limit                       3.2 mV       3.3 mV
-sign-off, run r08                             not yet read not yet read
 ============================================= ============ ============
 
 The estimate uses the instance powers of run r06's sign-off run, which match
@@ -337,7 +368,9 @@ releases the translation agent's request tags without waiting for their
 responses. The testbench's ``reset_min`` run covers all three resets together
 at their minimum lengths at power-on, then each alone, ``rx_rst_n`` with
 ``host_rst_n`` and all three in mid-traffic (the *Rhyolite-RPE verification*
-document, section *Runs*).
+document, section *Runs*). The sign-off gate-level run passes it with the
+other runs, 24 of 24 on the synthesized and final netlists of run r08
+(section *Gate-level runs* of the same document).
 
 After ``rx_rst_n`` the caches are emptied by a walk of 256 ``rx_clk`` cycles,
 during which ``s_axis_tready`` stays low. ``s_axis_tready`` also stays low, and
@@ -361,7 +394,7 @@ mode             ``test_mode`` ``test_se``   clocks
 
 The block has 90 scan chains, chain k running from ``test_si[k]`` to
 ``test_so[k]``, each within one clock domain and at most 300 flops long. The
-controllers' 14 flops are left off the chains. The chains of run r08:
+controllers' 14 flops are left off the chains. The chains of run r09:
 
 ========== ======= ======= ============= =========================================
 domain     flops   chains  flops a chain scan ports k
@@ -376,9 +409,9 @@ register   316     2       158           14, 20
 The flow writes each chain's domain, length and first and last flop to
 ``chains.tsv`` in ``build/flow``. The scan flop passes its complement, so data
 inverts at each flop of a chain, and a chain of odd length (43 of the 90 in
-run r08) returns the complement of what entered it. A full load takes 266
+run r09) returns the complement of what entered it. A full load takes 266
 ``scan_clk`` cycles. ``make scan-shift`` shifts all 90 chains of the final
-netlist of run r08 (23,511 flops) without delays.
+netlist of run r09 (23,511 flops) without delays.
 
 Each fast domain's controller gives two back-to-back PLL pulses for
 each rising edge of its trigger that follows the fall of ``test_se``. The
@@ -411,8 +444,8 @@ rest on typical memory views and are estimates:
 * Setup and hold at the memory pins at SS and FF, and the paths through the
   memories. The constraints give the memories' cells twice the derate of the
   other cells (0.90 early and 1.10 late against 0.95 and 1.05) to cover this.
-* The latency of each memory clock pin (at SS in run r08, 282.7 to 356.4 ps in
-  the ``rx_clk`` domain and 171.1 to 206.9 ps in the ``host_clk`` domain, in
+* The latency of each memory clock pin (at SS in run r09, 271.0 to 362.1 ps in
+  the ``rx_clk`` domain and 171.4 to 206.8 ps in the ``host_clk`` domain, in
   ``func``).
 * The block's timing models at SS and FF, written with the same memory views.
 * The memories' power, the typical view's figure plus a fixed figure for each
@@ -425,27 +458,34 @@ rest on typical memory views and are estimates:
 The memories stand in the GDS as empty cells, so the block's DRC and LVS do
 not cover their insides.
 
+Sign-off
+--------
+
+The last whole sign-off run was made on run r08. Every check passed except
+three, whose causes have since been mended: two stale rows of the pending
+list (static drop and the electrical check) and the old ``reset_min``
+testbench in the gate-level run. The electrical check found every switching
+port buffered. The run timed r08 with 15.2 ps of setup slack and 1.65 ps of
+hold slack.
+
 Open items
 ----------
 
-* Sign-off: no whole run on r08 has ended with a verdict yet, DRC included.
-  The whole run of r06 did not end in over two hours.
-* Static drop: sign-off has not yet read the grid of r08. Its last figures,
-  13.9% on VDD and 11.1% on VSS, are those of r06's grid. The project's
-  estimate on r08 misses the power of r08's new cells (10.5 of 350 mW).
-* Port buffers: sign-off's electrical check has not yet read r08, in which
-  each switching port has its buffer (1,264 inserted). On r06, 252 ports met
-  logic with no buffer.
-* Clock-network slew: 31 leaf-buffer inputs are over 60 ps at SS in all three
-  modes, worst 73.0 ps (run r08). The nets above the leaf buffers (16 to 20
-  loads over 80 to 107 um) need splitting or an ECO on the routed database.
+* The release run's verdict on run r09 is given in the README.
+* The hold margin at sign-off is thin (section *Sign-off*).
 * Duty cycle: the steady low phase at an ``rx_clk`` leaf register is 324.4 ps
   at SS, 14.6 ps under half the PLL period (run r06, with the layout's
-  delays).
-* Gate-level simulation of the final netlist fails ``reset_min``. The cause is
-  the testbench, which keeps its handshake rules armed during the scan shift
-  and expects the functional state to survive it (the run record *r06: the
-  final netlist in reset_min*).
-* The netlist simulations of reset and scan run without delays, and the views
-  of r08 have not been read back.
+  delays). It has not been measured on run r09, because the release build's
+  simulation with the layout's delays did not run to the end.
+* Memory timing rests on typical-only memory views and is an estimate
+  (section *Estimates from typical memory views*).
+* The RTL does not record a translation request as outstanding when the agent
+  takes it at the first ``rx_clk`` edge at which the ``rx_clk`` logic is in
+  reset, so its tag can be sent again before the agent has answered it. This
+  was found by reading the RTL and has not been simulated (the *Rhyolite-RPE
+  verification* document, section *Meeting requests*).
+* The meeting cases that are not checked are listed in the *Rhyolite-RPE
+  verification* document, section *Meeting requests*, against the table of
+  the *Rhyolite-RPE interface* document.
+* The netlist simulations of reset and scan run without delays.
 * Mutant survivors are listed in the *Rhyolite-RPE verification* document.
