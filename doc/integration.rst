@@ -473,10 +473,12 @@ Open items
 
 * The release run's verdict on run r09 is given in the README.
 * The hold margin at sign-off is thin (section *Sign-off*).
-* Duty cycle: the steady low phase at an ``rx_clk`` leaf register is 324.4 ps
-  at SS, 14.6 ps under half the PLL period (run r06, with the layout's
-  delays). It has not been measured on run r09, because the release build's
-  simulation with the layout's delays did not run to the end.
+* Duty cycle: the steady low phase at an ``rx_clk`` leaf register is 322.7 ps
+  at SS, 16.3 ps under half the PLL period, and 331.3 ps at FF (run r09,
+  ``make occ-sdf`` with the layout's delays). Both controllers pass there,
+  with no phase at a leg switch shorter than the steady one, but the rise
+  and fall delays of the tree are not balanced, and the top should allow for
+  a low phase of 322.7 ps at the block's flops.
 * Memory timing rests on typical-only memory views and is an estimate
   (section *Estimates from typical memory views*).
 * The RTL does not record a translation request as outstanding when the agent
