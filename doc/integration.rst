@@ -325,7 +325,8 @@ therefore hold only if the top joins each M9 strap of both nets to its grid
 along the strap's length.
 
 Run r09 has the grid of run r08, so the figures below are those of r08.
-Sign-off's figure on r09 comes from the release run.
+The release run on r09 reads 10.2 mV (1.46%) on VDD and 9.75 mV (1.39%) on
+VSS, with the same feed.
 
 ============================================= ============ ============
 figure                                        VDD          VSS
@@ -461,18 +462,18 @@ not cover their insides.
 Sign-off
 --------
 
-The last whole sign-off run was made on run r08. Every check passed except
-three, whose causes have since been mended: two stale rows of the pending
-list (static drop and the electrical check) and the old ``reset_min``
-testbench in the gate-level run. The electrical check found every switching
-port buffered. The run timed r08 with 15.2 ps of setup slack and 1.65 ps of
-hold slack.
+The release run on r09 (``make signoff`` with the release bars, from a clean
+checkout) passed every design check in every mode at both corners, with
++0.4 ps of setup slack (from ``xlt_rsp_valid`` to ``u_miss.response_data``)
+and +8.1 ps of hold slack. It ended in SIGNOFF FAIL on the record check
+alone, because the recorded figures were r08's. The chip team should take
+the input budget of ``xlt_rsp_valid`` (340 ps) as fully used.
 
 Open items
 ----------
 
-* The release run's verdict on run r09 is given in the README.
-* The hold margin at sign-off is thin (section *Sign-off*).
+* Release 1.0 is not signed off, since its run failed the record check
+  (section *Sign-off*). The setup margin at sign-off is +0.4 ps.
 * Duty cycle: the steady low phase at an ``rx_clk`` leaf register is 322.7 ps
   at SS, 16.3 ps under half the PLL period, and 331.3 ps at FF (run r09,
   ``make occ-sdf`` with the layout's delays). Both controllers pass there,
