@@ -72,6 +72,10 @@ file                            contents
                                 *Pins*)
 ``rpe_endpoints.txt``,          the endpoint report by mode
 ``rpe_endpoints.tsv``
+``rpe_controllers.txt``         the simulation of both clock controllers in the
+                                final netlist with the layout's SDF delays at
+                                SS and FF, written by ``make occ-sdf`` when
+                                both corners pass
 =============================== ===============================================
 
 Each timing model gives the nominal conditions of its corner's cell libraries

@@ -21,11 +21,17 @@ $(SDF_DIR)/rpe_%.sdf: $(FLOW_DIR)/6_final.odb flow/sdf.tcl $(FLOW_COMMON)
 	echo "sdf: corner $* from $${spef:-wires extracted in the session}"; \
 	CORNER=$* SPEF=$$spef SDF_FILE=$@ THREADS=$(SDF_THREADS) $(call RUN_LAYOUT,flow/sdf.tcl) > $(SDF_DIR)/$*.log 2>&1
 
+# the result goes into the views only when both corners pass
 occ-sdf: $(SDF_NETLIST) sdf
+	mkdir -p $(OCC_SDF_DIR)
 	status=0; \
 	for corner in $(SDF_CORNERS); do \
 	  sh tests/occ_sdf/run.sh --out $(OCC_SDF_DIR) $$corner $(SDF_NETLIST) $(SDF_DIR)/rpe_$$corner.sdf || status=1; \
-	done; \
+	done > $(OCC_SDF_DIR)/result.txt 2>&1; \
+	cat $(OCC_SDF_DIR)/result.txt; \
+	if [ $$status -eq 0 ]; then \
+	  mkdir -p $(VIEWS) && grep '^OCC \|^PHASE \|^TCHK PASS\|^occ sdf: both' $(OCC_SDF_DIR)/result.txt > $(VIEWS)/rpe_controllers.txt; \
+	fi; \
 	exit $$status
 
 occ-sdf-fails: $(SDF_NETLIST) $(SDF_DIR)/rpe_SS.sdf | occ-sdf
