@@ -8,11 +8,11 @@ rpe,core_area_um2,69013.6
 rpe,die_area_um2,69013.6
 rpe,excepted_endpoints,88982
 rpe,exceptions,31
-rpe,hold_slack_ns,0.00165
+rpe,hold_slack_ns,0.008074
 rpe,max_delays_ns,10.678
 rpe,period_ns,0.678
-rpe,power_mw,351.601
-rpe,setup_slack_ns,0.015199
+rpe,power_mw,351.714
+rpe,setup_slack_ns,0.000403
 rpe,synth_cells,101794
 rpe,timed_endpoints,177670
-rpe,wire_length_um,1.45288e+06
+rpe,wire_length_um,1.45344e+06
