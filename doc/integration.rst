@@ -82,7 +82,9 @@ Each timing model gives the nominal conditions of its corner's cell libraries
 (SS 0.63 V and 100 C, TT 0.7 V and 25 C, FF 0.77 V and 0 C) and clock-tree-path
 arcs for ``rx_clk``, ``host_clk`` and ``reg_clk``. The models sweep the input
 slew themselves, so the driving cell that the constraints assume does not
-enter them. The SDC files refer the port delays to the clock pin of an
+enter them: a model written at FF from run r09's database with the
+constraints' driving cell and one written without it differ only in their
+library name. The SDC files refer the port delays to the clock pin of an
 inner register (``-reference_pin``, see *Port budgets*), so they are read with
 the netlist and its SPEF rather than with a timing model. Their driving cells
 are named without a library, so that they load beside the libraries of any
