@@ -1331,9 +1331,51 @@ def case_reset_min():
     return case
 
 
+def case_reset_request():
+    case = Case("reset_request", 23, 200)
+    pd = 25
+    qp = 0xF01
+    base = 0xF_0000_0000
+    rkey = 0xE01
+    steps = 64
+    pages = 2 * steps + 2
+
+    def key():
+        case.key(rkey, base, pages * PAGE_SMALL, pd)
+
+    key()
+    for page in range(pages):
+        case.page(pd, base + page * PAGE_SMALL)
+    case.frame(qp, pd, base, rkey, 64)
+    case.drain()
+
+    # the agent takes every request at once and answers those open at a reset long after the next request
+    case.knob(KNOB_REQ_READY, 100)
+    case.knob(KNOB_STRAY_DELAY, 4000)
+
+    # the request for a cold page is loaded 18 cycles after its header, so the agent takes it at the first
+    # edge of the internal reset when the pin falls 9.5 to 10.2 ns after the wait. The pin moves by a
+    # quarter cycle a step from 4 ns to 14.7 ns, and the frame after the reset misses again to ask on the
+    # lowest free tag.
+    for step in range(steps):
+        fid = case.frame(qp, pd, base + (2 * step + 1) * PAGE_SMALL + 128, rkey, 64)
+        case.wait_header(fid)
+        case.delay(4000 + step * 170)
+        case.reset(rx_ps=40 * NS)
+        case.delay(500 * NS)
+        key()
+        case.frame(qp, pd, base + (2 * step + 2) * PAGE_SMALL + 256, rkey, 64)
+        case.drain()
+
+    case.delay(8000 * NS)
+    case.check_stray()
+    case.knob(KNOB_STRAY_DELAY, 0)
+    return case
+
+
 CASES = [case_workload, case_framerate, case_shapes, case_errors, case_miss, case_order,
          case_backpressure, case_csr, case_reset_rx, case_reset_host, case_reset_sweep,
-         case_reset_min]
+         case_reset_min, case_reset_request]
 
 
 def main_into(folder):
