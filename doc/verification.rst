@@ -67,7 +67,8 @@ image. For a frame it gives the completion status and the physical bytes it
 writes, and it keeps for every host byte the frames that may have written it
 last. A frame that can meet a key or page change is evaluated under every state
 it may see, so its status may be one of several and its bytes may or may not
-land. ``model/gen_cases.py`` builds the twelve programs with the model and writes
+land. ``model/gen_cases.py`` builds the programs of the twelve runs and of
+``reset_request`` (section *Meeting requests*) with the model and writes
 three files for each run, all readable by ``$readmemh``:
 
 ============== ================================================================
@@ -355,7 +356,9 @@ hold in both: the revoked ranges, the drain rule and the final host image.
      - ``reset_rx``
      - Requests open across two resets are answered only after new requests
        are out, and the agent fails a tag that is sent again while open. The
-       withdrawal of a request offered at the reset is not checked.
+       withdrawal of a request offered at the reset is not checked. A request
+       taken at the first edge of the reset is met in ``reset_request``,
+       described below the table.
    * - M17
      - ``reset_rx``
      - ``STATUS`` is read after each of two resets and must count the stray
@@ -407,8 +410,18 @@ beat after the reset while 20 such bursts had no response.
 
 The RTL does not record a request as outstanding if the agent takes it at
 the first ``rx_clk`` edge at which the logic is in reset, so its tag can be
-sent again before the agent has answered it. The interface document leaves
-this case open, and no run arranges it.
+sent again before the agent has answered it, against case M16. The run
+``reset_request`` arranges this meeting. The request for a cold page is loaded
+18 cycles after its header, and the run moves the fall of ``rx_rst_n`` across
+it in 64 steps of 170 ps, with the agent ready in every cycle and the answers
+to requests open at a reset given 4,000 cycles after it. The agent takes the
+request at the first edge of the internal reset in steps 33 to 36.
+``make reset-request`` runs it on the RTL, where it fails. The key rewrite
+after the reset is acknowledged while the request is open, and the next
+request uses its tag (``translation request tag 0 reused while open``).
+``make reset-request-fixed`` runs it on a copy of the RTL in which only the
+``!rst`` term of the line that sets an outstanding tag is removed, and there
+it passes. The run is not in the bench list, since the RTL fails it.
 
 Figures
 -------
