@@ -490,9 +490,14 @@ Open items
   (section *Estimates from typical memory views*).
 * The RTL does not record a translation request as outstanding when the agent
   takes it at the first ``rx_clk`` edge at which the ``rx_clk`` logic is in
-  reset, so its tag can be sent again before the agent has answered it. This
-  was found by reading the RTL and has not been simulated (the *Rhyolite-RPE
-  verification* document, section *Meeting requests*).
+  reset, so a key command after the reset can be acknowledged while that
+  request is open, and its tag can be sent again before the agent has
+  answered it. The directed run ``reset_request`` shows it on the RTL, and a
+  copy of the RTL without the reset term of the line that sets an
+  outstanding tag passes it (the *Rhyolite-RPE verification* document,
+  section *Meeting requests*). Until the RTL is changed, the agent must not
+  take a request while ``rx_rst_n`` is asserted, or the top must hold the
+  agent's request-ready low during an ``rx_clk`` reset.
 * The meeting cases that are not checked are listed in the *Rhyolite-RPE
   verification* document, section *Meeting requests*, against the table of
   the *Rhyolite-RPE interface* document.
