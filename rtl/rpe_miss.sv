@@ -1266,14 +1266,15 @@ module rpe_miss
   end
 
   // outstanding tags survive an rx_clk reset, because the agent still answers
-  // them. They clear only when the register port is reset with it, which is
-  // taken as the power-on reset of the block.
+  // them, and a request taken at the reset's first edge is one of them. They
+  // clear only when the register port is reset with it, which is taken as the
+  // power-on reset of the block.
   always_ff @(posedge clk) begin
     if (rst && reg_rst_r) begin
       outstanding <= '0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (!rst && xlt_req_valid && xlt_req_ready && xlt_req_data[114:112] == 3'(slot))
+        if (xlt_req_valid && xlt_req_ready && xlt_req_data[114:112] == 3'(slot))
           outstanding[slot] <= 1'b1;
         else if (response_take && response_known && response_tag == 3'(slot))
           outstanding[slot] <= 1'b0;
