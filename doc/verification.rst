@@ -67,8 +67,8 @@ image. For a frame it gives the completion status and the physical bytes it
 writes, and it keeps for every host byte the frames that may have written it
 last. A frame that can meet a key or page change is evaluated under every state
 it may see, so its status may be one of several and its bytes may or may not
-land. ``model/gen_cases.py`` builds the programs of the twelve runs and of
-``reset_request`` (section *Meeting requests*) with the model and writes
+land. ``model/gen_cases.py`` builds the programs of the thirteen runs with
+the model and writes
 three files for each run, all readable by ``$readmemh``:
 
 ============== ================================================================
@@ -239,6 +239,11 @@ run               what it covers                                         R      
 ``reset_sweep``   minimum-length ``rx_rst_n`` and ``host_rst_n`` at 48   R4         S3, S6
                   phases 0.73 ns apart after a header, then
                   ``rx_rst_n`` at eight phases against a register read
+``reset_request`` ``rx_rst_n`` at 64 phases 170 ps apart across a        R4         S3
+                  translation request for a cold page, with the agent
+                  ready in every cycle and stray answers 4,000 cycles
+                  after the reset, then a key rewrite and a frame that
+                  misses again
 ``reset_min``     from a random start state: all resets together at      R4
                   their minimum lengths at power-on, then each alone,
                   ``rx`` with ``host``, and all three, in mid-traffic,
@@ -353,12 +358,12 @@ hold in both: the revoked ranges, the drain rule and the final host image.
        walk is not checked, because no run offers a beat inside the walk with
        no burst open.
    * - M16
-     - ``reset_rx``
+     - ``reset_rx``, ``reset_request``
      - Requests open across two resets are answered only after new requests
-       are out, and the agent fails a tag that is sent again while open. The
-       withdrawal of a request offered at the reset is not checked. A request
-       taken at the first edge of the reset is met in ``reset_request``,
-       described below the table.
+       are out, and the agent fails a tag that is sent again while open.
+       ``reset_request`` has the agent take a request at the first edge of
+       the reset (described below the table). The withdrawal of a request
+       offered at the reset is not checked.
    * - M17
      - ``reset_rx``
      - ``STATUS`` is read after each of two resets and must count the stray
@@ -408,20 +413,19 @@ hold in both: the revoked ranges, the drain rule and the final host image.
 ingress ignores the bursts open from before the reset. It took the first
 beat after the reset while 20 such bursts had no response.
 
-The RTL does not record a request as outstanding if the agent takes it at
-the first ``rx_clk`` edge at which the logic is in reset, so its tag can be
-sent again before the agent has answered it, against case M16. The run
+A request that the agent takes at the first ``rx_clk`` edge at which the
+logic is in reset must be recorded as outstanding (case M16). The run
 ``reset_request`` arranges this meeting. The request for a cold page is loaded
 18 cycles after its header, and the run moves the fall of ``rx_rst_n`` across
 it in 64 steps of 170 ps, with the agent ready in every cycle and the answers
 to requests open at a reset given 4,000 cycles after it. The agent takes the
-request at the first edge of the internal reset in steps 33 to 36.
-``make reset-request`` runs it on the RTL, where it fails. The key rewrite
-after the reset is acknowledged while the request is open, and the next
-request uses its tag (``translation request tag 0 reused while open``).
-``make reset-request-fixed`` runs it on a copy of the RTL in which only the
-``!rst`` term of the line that sets an outstanding tag is removed, and there
-it passes. The run is not in the bench list, since the RTL fails it.
+request at the first edge of the internal reset in steps 33 to 36. The RTL
+of release 1.0 failed this run, because the line that sets an outstanding tag
+excluded the reset cycle. The key rewrite after the reset was acknowledged
+while the request was open, and the next request used its tag
+(``translation request tag 0 reused while open``). The term is removed in
+the RTL, and ``make reset-request-fails`` puts it back in a copy of the RTL
+and expects that message.
 
 Figures
 -------

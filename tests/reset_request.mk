@@ -1,14 +1,15 @@
-# the reset_request run, on the RTL and on a copy whose request port records a tag taken at the first
-# edge of an rx_clk reset; it is not in the bench list, since the RTL fails it
+# the reset_request run on the RTL, and on a copy whose request port again forgets a tag taken at the
+# first edge of an rx_clk reset, which must fail it
 REQUEST_DIR = $(abspath $(BUILD))/reset_request
 REQUEST_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 REQUEST_RTL = $(abspath $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 REQUEST_BENCH = $(abspath $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")) \
   $(abspath $(wildcard models/*.sv)) $(REQUEST_CELLS)
-REQUEST_FIXED_RTL = $(patsubst $(CURDIR)/rtl/rpe_miss.sv,$(REQUEST_DIR)/fixed_rtl/rpe_miss.sv,$(REQUEST_RTL))
+REQUEST_BROKEN_RTL = $(patsubst $(CURDIR)/rtl/rpe_miss.sv,$(REQUEST_DIR)/broken_rtl/rpe_miss.sv,$(REQUEST_RTL))
 
-.PHONY: reset-request reset-request-fixed
+.PHONY: reset-request reset-request-fails
+unit: reset-request-fails
 
 # run folder, RTL files and label; a run passes only if it loaded the case and ends in BENCH PASS
 define reset_request_run
@@ -30,13 +31,14 @@ endef
 reset-request:
 	@$(call reset_request_run,$(REQUEST_DIR)/rtl_run,$(REQUEST_RTL),the RTL)
 
-# only the reset term of the line that sets an outstanding tag goes
-$(REQUEST_DIR)/fixed_rtl/rpe_miss.sv: rtl/rpe_miss.sv
+# the reset term goes back into the line that sets an outstanding tag
+$(REQUEST_DIR)/broken_rtl/rpe_miss.sv: rtl/rpe_miss.sv
 	mkdir -p $(@D)
-	sed 's/^\( *if (\)!rst && \(xlt_req_valid && xlt_req_ready && xlt_req_data\[114:112\] == 3.(slot))\)$$/\1\2/' $< > $@
-	grep -q '^ *if (xlt_req_valid && xlt_req_ready && xlt_req_data\[114:112\] == 3.(slot))$$' $@ \
+	sed 's/^\( *if (\)\(xlt_req_valid && xlt_req_ready && xlt_req_data\[114:112\] == 3.(slot))\)$$/\1!rst \&\& \2/' $< > $@
+	grep -q '^ *if (!rst && xlt_req_valid && xlt_req_ready && xlt_req_data\[114:112\] == 3.(slot))$$' $@ \
 	  && test $$(diff $< $@ | grep -c '^[<>]') -eq 2 \
-	  || { echo "reset-request-fixed: the outstanding tag line is not found in $<"; rm -f $@; exit 2; }
+	  || { echo "reset-request-fails: the outstanding tag line is not found in $<"; rm -f $@; exit 2; }
 
-reset-request-fixed: $(REQUEST_DIR)/fixed_rtl/rpe_miss.sv
-	@$(call reset_request_run,$(REQUEST_DIR)/fixed_run,$(REQUEST_FIXED_RTL),the RTL without the reset term)
+reset-request-fails: $(REQUEST_DIR)/broken_rtl/rpe_miss.sv | reset-request
+	@! ( $(call reset_request_run,$(REQUEST_DIR)/broken_run,$(REQUEST_BROKEN_RTL),the RTL with the reset term) )
+	grep -q 'BENCH FAIL .*translation request tag [0-7] reused while open' $(REQUEST_DIR)/broken_run/simulator.log
