@@ -130,3 +130,48 @@ run was not repeated. Setup slack at sign-off is now +0.4 ps, from the port ``xl
 ``u_miss.response_data[47]``, so any further
 change to the tree or the repair needs its margin measured again.
 
+
+Second release run
+------------------
+
+``make signoff SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--release`` ran again from a
+clean checkout of ``4e8bb69``, whose differences from ``7120b5c`` are the
+renewed ``runs/signoff.csv`` and files that neither the flow nor the
+sign-off reads. It rebuilt no stage, and the sign-off command ended in
+SIGNOFF PASS after 1 h 44 min (6,253 s), against 1 h 58 min the first time::
+
+   PASS  slack        54 of 54 items passed, 1864 s
+   PASS  gatesim      24 of 24 items passed, 2230 s
+   PASS  ir           2 of 2 items passed, 2354 s
+   PASS  drc          3 of 3 items passed, 2936 s
+   PASS  mutants      2 of 2 items passed, 3061 s
+   PASS  clocks       27 of 27 items passed, 6249 s
+   PASS  sdc          32 of 32 items passed, 6253 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals the first run's: setup +0.403 ps, hold +8.074 ps, drop
+1.4583% on VDD and 1.3936% on VSS at ``clkbuf_memory_43``, 351.71 mW, 29 of
+30 mutants and 18 of 20 in control logic.
+
+The make's recipe runs the project's own checks after the sign-off command.
+Its shell was stopped right after SIGNOFF PASS, before the SPEF copy and the
+first check, by a ``pkill -f`` whose pattern was meant for the own checks of
+another build and also matched this recipe's command line. The SPEF copy and
+the same make targets were then run by hand in the same checkout on the same
+build folder:
+
+::
+
+   cp build/signoff/rpe/parasitics/*.spef build/flow/views/
+   make -k check-clocks check-clocks-fails check-layout-figures check-layout-figures-fails \
+     route-check route-check-fails scan-shift scan-shift-fails reset-x reset-x-fails \
+     occ-netlist occ-netlist-fails latency latency-fails endpoints endpoints-fails
+
+Every target passed (make's status 0), each damaged-input twin failing as it
+must, with the same figures as after the first run: worst clock slew 57.4 ps,
+rx skew 48.2 ps, insertion 360.7 ps, ``route check: PASS``, ``scan shift:
+PASS`` on 90 chains, both controllers on the final netlist, latency 11 cycles
+and the endpoint report. Release 1.0 is therefore ``4e8bb69`` with SIGNOFF
+PASS. The make as a whole did not run to its end in one piece, which the
+README states with the release.
