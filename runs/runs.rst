@@ -135,4 +135,4 @@ Records
 * ``r08_grid_closed.rst``: the routed layout with the new grid, its sign-off
   figures and what stays open.
 * ``r09_clock_slew.rst``: the tree drivers sized for the clock slew limit,
-  and the whole sign-off run of the release.
+  and the two sign-off runs of release 1.0, of which the second passes.
