@@ -96,7 +96,6 @@
    "+test=reset_rx",
    "+test=reset_host",
    "+test=reset_sweep",
-   "+test=reset_request",
    "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5"
   ]
  },

@@ -149,7 +149,8 @@ translates it (a header-only frame in a page that the agent fails ends
 Runs
 ----
 
-The runs are listed in ``tb/runs.txt`` and are named after their plusargs.
+The runs are listed in ``tb/runs.txt`` and are named after their plusargs, all
+but ``reset_request``, which ``make unit`` runs (section *Meeting requests*).
 Findings R1 to R16 and S1 to S6 are those of the *Design review* document.
 
 ================= ====================================================== ========== ======
@@ -425,7 +426,10 @@ excluded the reset cycle. The key rewrite after the reset was acknowledged
 while the request was open, and the next request used its tag
 (``translation request tag 0 reused while open``). The term is removed in
 the RTL, and ``make reset-request-fails`` puts it back in a copy of the RTL
-and expects that message.
+and expects that message. Sign-off takes at most twelve testbench runs, so
+``reset_request`` is the one run outside its list. ``make unit`` runs it on
+the RTL (``make reset-request``) and on the damaged copy, and the sign-off's
+netlist simulations and mutants leave it out.
 
 Figures
 -------

@@ -1,5 +1,6 @@
 # the reset_request run on the RTL, and on a copy whose request port again forgets a tag taken at the
-# first edge of an rx_clk reset, which must fail it
+# first edge of an rx_clk reset, which must fail it; sign-off takes twelve bench runs at most, so this
+# one runs here
 REQUEST_DIR = $(abspath $(BUILD))/reset_request
 REQUEST_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
@@ -9,7 +10,7 @@ REQUEST_BENCH = $(abspath $(shell python3 -c "import json; print(' '.join(json.l
 REQUEST_BROKEN_RTL = $(patsubst $(CURDIR)/rtl/rpe_miss.sv,$(REQUEST_DIR)/broken_rtl/rpe_miss.sv,$(REQUEST_RTL))
 
 .PHONY: reset-request reset-request-fails
-unit: reset-request-fails
+unit: reset-request reset-request-fails
 
 # run folder, RTL files and label; a run passes only if it loaded the case and ends in BENCH PASS
 define reset_request_run
