@@ -48,12 +48,43 @@ proc order_chains {flops count} {
   return $result
 }
 
-# a chain may not end on the first stage of a synchronizer, whose output must feed its next stage alone,
-# so the last flop that is no first stage moves to the end; names are compared without the escapes
-# that the netlist gives their brackets
+# a chain may not end on a synchronizer stage that feeds the next one, since its output must feed that
+# stage alone. The stages of a vector synchronizer are one flattened array (stage[0] to stage[2 * width
+# - 1]), so a stage is known by its output reaching the D pin of another stage, through the inverters
+# and buffers that synthesis leaves there; names are compared without the escapes of their brackets
+proc reaches_stage {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [string match $::synchronizer_stage [string map {\\ ""} [$inst getName]]]} {
+      return 1
+    }
+    if {$depth > 0 && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [reaches_stage [$output getNet] [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc feeds_stage {inst} {
+  if {![string match $::synchronizer_stage [string map {\\ ""} [$inst getName]]]} {
+    return 0
+  }
+  foreach pin {QN Q} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [reaches_stage [$iterm getNet] 2]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc fix_end {chain} {
   for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-    if {![string match $::synchronizer_first [string map {\\ ""} [[lindex $chain $index] getName]]]} {
+    if {![feeds_stage [lindex $chain $index]]} {
       return [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
     }
   }

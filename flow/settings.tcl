@@ -61,7 +61,7 @@ set scan_twin {SDFHx%s_ASAP7_75t_%s}
 set scan_enable test_se
 set chain_limit 300
 set clock_roots {rx u_occ_rx.u_leg_or host u_occ_host.u_leg_or reg u_reg_mux.u_or}
-set synchronizer_first {*sync*.stage\[0\]*}
+set synchronizer_stage {*sync*.stage\[*}
 
 # clock controllers and their pins, by domain; scan_clk enters beside the register clock
 set controllers {rx {rx_clk u_occ_rx} host {host_clk u_occ_host} reg {reg_clk u_reg_mux}}
