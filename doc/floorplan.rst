@@ -275,8 +275,10 @@ flop of the same size and flavour under the same name (``DFFHQNx*`` to
 the first global placement the flops of each domain, found by walking its clock
 from the controller output, are cut into strips by x, one strip a chain. Each
 chain runs up the west half of its strip and down the east half, so both ends
-are near its pair of scan pins. A chain never ends on the first stage of a
-synchronizer. ``SDFH`` passes its complement, so data inverts at every flop of
+are near its pair of scan pins. A chain never ends on a synchronizer stage
+that feeds another stage, which for a vector synchronizer is every bit of its
+first stage, because the output of such a stage must feed the next stage
+alone. ``SDFH`` passes its complement, so data inverts at every flop of
 a chain.
 
 ========== ======== ============ =================
