@@ -9,16 +9,18 @@ scan chains, the clocks and the resets are on the south edge. Signals are
 routed on M2 to M7, and the block's supply pins are its M9 straps.
 
 The layout figures in this document come from run r09 (commit ``c914128``),
-the layout of the release, unless a figure names another run. Run r09 is the
+the layout of release 1.0, unless a figure names another run. Run r09 is the
 flow of run r08 from synthesis to GDS and the hand-off views, with the clock
-tree's drivers sized up after the tree is built.
+tree's drivers sized up after the tree is built. Run r11 (commit ``92ff0e0``)
+is the layout of the RTL after release 1.0, with the same floorplan, port
+bands and pins, and has no release yet.
 
 .. image:: layout_floorplan.png
    :width: 600
-   :alt: floorplan of run r09, macros by unit, port bands and guides
+   :alt: floorplan of run r11, macros by unit, port bands and guides
 
 The floorplan picture is drawn by ``make picture`` from the final DEF of run
-r09. The translation cache and the fault queue stand on the north wall, and
+r11, whose floorplan is that of r09. The translation cache and the fault queue stand on the north wall, and
 the key cache and the parking buffer on the south wall. The crossing FIFO
 column stands near the east edge. The hatched boxes are the port bands along
 the edges, the six guides of the payload delay line with the replay guide
@@ -26,7 +28,7 @@ between the walls, and the small regions of the three clock controllers.
 
 .. image:: layout_routed.png
    :width: 600
-   :alt: routed block of run r09, signal wires on M2 to M7 over the macro walls
+   :alt: routed block of run r11, signal wires on M2 to M7 over the macro walls
 
 The second picture shows the routed block of run r09, with the signal wires
 on M2 to M7.
@@ -495,9 +497,10 @@ Open items
   answered it. The directed run ``reset_request`` shows it on the RTL, and a
   copy of the RTL without the reset term of the line that sets an
   outstanding tag passes it (the *Rhyolite-RPE verification* document,
-  section *Meeting requests*). Until the RTL is changed, the agent must not
-  take a request while ``rx_rst_n`` is asserted, or the top must hold the
-  agent's request-ready low during an ``rx_clk`` reset.
+  section *Meeting requests*). With release 1.0 the agent must not take a
+  request while ``rx_rst_n`` is asserted, or the top must hold the agent's
+  request-ready low during an ``rx_clk`` reset. The RTL after release 1.0
+  records the tag (layout of run r10, not yet released).
 * The meeting cases that are not checked are listed in the *Rhyolite-RPE
   verification* document, section *Meeting requests*, against the table of
   the *Rhyolite-RPE interface* document.

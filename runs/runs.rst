@@ -115,6 +115,26 @@ The records below the table explain the runs that decided something.
      - 117
      - 0
      - 371.52 x 185.76, 68.58%
+   * - r10
+     - ``429feb6``
+     - GDS
+     - 101,824
+     - +2.1 / 0 (all clocks, after fill)
+     - in the column before
+     - +7.4
+     - 30
+     - 0
+     - 371.52 x 185.76, 68.51%
+   * - r11
+     - ``92ff0e0``
+     - GDS
+     - 101,824
+     - +3.9 / 0 (all clocks, after fill)
+     - in the column before
+     - +5.4
+     - 29
+     - 0
+     - 371.52 x 185.76, 68.51%
 
 Records
 -------
@@ -136,3 +156,6 @@ Records
   figures and what stays open.
 * ``r09_clock_slew.rst``: the tree drivers sized for the clock slew limit,
   and the two sign-off runs of release 1.0, of which the second passes.
+* ``r10_reset_request.rst``: the request taken at the first edge of an
+  ``rx_clk`` reset, the clock repeaters on the routed database, the scan
+  chain ends that failed the sign-off's crossings check on r10, and r11.

@@ -1,0 +1,130 @@
+r10 and r11: a request taken at the reset's first edge
+======================================================
+
+Runs r10 and r11 are the flow from synthesis to GDS and the hand-off views
+on the RTL with one changed line. r10 (flow inputs of ``429feb6``) added a
+clock repeater stage and failed the sign-off's crossings check on two scan
+chain ends. r11 (``92ff0e0``) mends the chain ends and is the layout of the
+whole sign-off run below.
+
+Cause
+-----
+
+The directed run ``reset_request`` moves the fall of ``rx_rst_n`` across a
+translation request in 64 steps of 170 ps, with the agent ready in every
+cycle. In steps 33 to 36 the agent takes the request at the first
+``rx_clk`` edge at which the logic is in reset. The RTL of release 1.0 did
+not record that tag as outstanding, because the line that sets an
+outstanding tag excluded the reset cycle::
+
+   if (!rst && xlt_req_valid && xlt_req_ready && xlt_req_data[114:112] == 3'(slot))
+
+The run failed on the RTL of release 1.0, first on the drain rule and then on
+the agent's tag check::
+
+   BENCH FAIL at 38736.300 ns: command at 00000028 acknowledged while translation request 34 (domain 000019, page 0000000f00043000) is unanswered
+   BENCH FAIL at 38750.073 ns: translation request tag 0 reused while open
+
+Fix
+---
+
+``362597d`` drops the ``!rst`` term, so the tag stays taken until its stray
+answer arrives (interface case M16). A request taken while the register port
+is reset too is still forgotten with every other tag (case M18).
+``make unit`` runs ``reset_request`` on the RTL, where it passes, and
+``make reset-request-fails`` puts the term back in a copy of the RTL and
+expects the tag message.
+
+Layout
+------
+
+Synthesis gave 101,824 cells (r09: 101,832), and placement, tree, global
+and detailed routing ran as in r09. After fill, setup read +2.1 ps and hold
++7.4 ps, but ``make check-clocks`` failed on one pin::
+
+   func slow: 1 clock pins over the slew limit, worst clkbuf_leaf_2_scan_clk/A at 64.3 ps against 60
+
+The pin is one of two loads of ``clknet_3_0__f_scan_clk``, driven by a
+``BUFx12f`` at (223, 47) um, with the loads at (265, 86) and (155, 58) um.
+The router laid it on 112 um of M6 and 75 um of M7. The placement estimate,
+on which the tree step sizes its drivers, read 43.7 ps at this pin, which
+is under the 50 ps target, so the driver was left as it was. The estimate had
+read up to 8 ps under the extracted figure on r08, and here it read 20.6 ps
+under.
+
+Three repairs on the routed database were tried in the fill stage before the
+routed repair:
+
+================================================ ============================
+repair                                           result at the pin
+================================================ ============================
+double width and spacing on M5 and M6 for every  95.0 ps; the wider wire's
+clock net over 55 ps, rerouted                   capacitance and detour cost
+                                                 more than its resistance
+                                                 saved
+driver one size up (``BUFx16f``), timed on the   91.7 ps; 3.3 ps gained, too
+wires of the double-width attempt                little to be worth a reroute
+a ``BUFx12f`` repeater half way from the driver  15.8 ps; with a 58 ps
+for the loads over the target, rerouted          target two rx leaves at 59.9
+                                                 and 59.5 ps were repeated
+                                                 too, and rx skew rose from
+                                                 50.4 to 63.0 ps
+================================================ ============================
+
+The fill stage now repeats only the loads of a tree buffer that read over
+the 60 ps limit itself (``429feb6``). On r10 that is the one scan_clk pin.
+
+Every project check passed on the r10 build with its damaged twin failing:
+clocks, layout figures, route (no router marker), scan shift on 90 chains,
+reset, both controllers, latency (11 cycles), endpoints, views and the
+equivalence of the final netlist with the changed RTL (EQUIVALENT). The worst
+clock pin read 60.0 ps at SS, which met the limit with no margin: one of the
+two rx leaves at the end of ``clknet_7_5__f__026839_``, whose driver is
+already a ``BUFx16f``, where a repeater costs the skew. The figures of r10
+are in the table under *r11*.
+
+Scan chain ends
+---------------
+
+The whole sign-off run on r10 (with ``--record``) failed ``crossings`` after
+469 s and was stopped there::
+
+   fail synchroniser/u_cdc_fifo.write_gray: ... stage 1 of 2 (u_axi_wr.u_rsp_fifo.u_write_sync.stage[1])
+   must feed one flip-flop of its own clock and nothing else, and feeds test_so[69], ...
+   stage 1 of 2 (u_cdc_fifo.u_read_sync.stage[2]) must feed ... and feeds test_so[75], ...
+
+Two chains ended on a synchronizer's first stage. The stitch keeps first
+stages off chain ends, but it knew them by the name ``stage[0]``, and a vector
+synchronizer is one flattened array whose first stage is ``stage[0]`` to
+``stage[width - 1]``. r09's chains had ended elsewhere by chance. Since
+``2dbbe5d`` a stage is known by its output reaching the D pin of another
+stage through inverters and buffers, which marks 48 of the 88 stage flops
+(every bit of every first stage, and the middle stages of the reset
+synchronizers). An earlier start of that run had failed ``design`` at once,
+because ``reset_request`` made a thirteenth testbench run and sign-off takes
+twelve at most (``584fb05`` runs it from ``make unit``).
+
+r11
+---
+
+The new stitch changed the placement, so r11 is a new layout from the
+floorplan on. The repeater stage found two nets over the limit and repeated
+seven loads: one host trunk pin at 61.7 ps, and six loads of an rx trunk
+net between 60.1 and 63.7 ps, which read 24.4 to 33.1 ps afterwards. The
+routed repair then mended a hold miss of 5.3 ps that the repeaters made.
+
+======================== ============== ============== ==============
+figure                   r09            r10            r11
+======================== ============== ============== ==============
+cells after routing      122,069        121,033        121,108
+utilization              68.58%         68.51%         68.51%
+SLVT share               14.37%         14.61%         13.40%
+global route overflow    117 edges      30 edges       29 edges
+flow setup after fill    +1.7 ps        +2.1 ps        +3.9 ps
+flow hold after fill     +8.1 ps        +7.4 ps        +5.4 ps
+worst clock slew (SS)    57.4 ps        60.0 ps        56.6 ps
+rx skew (SS)             48.2 ps        50.4 ps        52.1 ps
+rx insertion (SS)        360.7 ps       356.6 ps       371.4 ps
+host insertion (shift)   354.1 ps       340.5 ps       329.2 ps
+reg insertion (shift)    342.7 ps       357.3 ps       323.3 ps
+======================== ============== ============== ==============
