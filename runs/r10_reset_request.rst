@@ -128,3 +128,38 @@ rx insertion (SS)        360.7 ps       356.6 ps       371.4 ps
 host insertion (shift)   354.1 ps       340.5 ps       329.2 ps
 reg insertion (shift)    342.7 ps       357.3 ps       323.3 ps
 ======================== ============== ============== ==============
+
+Sign-off of r11
+---------------
+
+``make signoff SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--record`` ran from a clean
+checkout of ``92ff0e0`` on the r11 build folder and rebuilt no stage. The
+sign-off command took 1 h 55 min, of which the timing audit was the last
+hour::
+
+   PASS  crossings    13 of 13 items passed, 504 s
+   PASS  gatesim      24 of 24 items passed, 1791 s
+   PASS  slack        54 of 54 items passed, 2222 s
+   PASS  ir           2 of 2 items passed, 2519 s
+   PASS  drc          3 of 3 items passed, 3132 s
+   PASS  mutants      2 of 2 items passed, 3243 s
+   FAIL  clocks       25 of 27 items passed, 6926 s
+           fail port_skew/func/SS/rx_clk: 0.035916 ns (at most 0.0339), u_ingress.line_in_offset[2]$_DFFE_PP_/CLK at 0.3438, mean 0.3079; 67 of 844 port registers over
+   SIGNOFF FAIL rpe (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup reads +3.5 ps (``u_axi_wr.u_rsp_fifo.slots`` to ``rd_data`` at SS) and
+hold +4.6 ps at FF, and the drop is 1.20% on VDD and 1.19% on VSS. The miss
+is the spread of the clock arrivals at the rx port registers, which the port
+budgets hold to 33.9 ps. The worst register hangs on
+``clknet_leaf_51__026839_``, one of the six rx leaves behind the repeater
+that the fill stage put on r11, so the repeater stage caused it: it delayed
+leaves that hold port registers by about 13 ps to mend a slew at a buffer
+input, which the sign-off does not judge (it judges clock slew at register
+pins, at TT) but the project's own clock check does. Release 1.0 read
+14.9 ps on the same item. The repeater stage must leave port-register leaves
+alone, or the tree step must size its drivers on the routed wires, and a new
+layout must follow. The renewed ``runs/signoff.csv`` was not committed.
+
+The make's own checks, the view check, the controllers with SDF delays at SS
+and FF (rx leaf low phase 322.9 ps at SS), ``make unit`` and the equivalence
+of the final netlist with the changed RTL all pass on r11.
