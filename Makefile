@@ -132,8 +132,12 @@ picture: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/6_final.odb
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/3_place.def
 
+# each damage must fail its own check, and a crash is no failure
 check-floorplan-fails: $(FLOW_DIR)/3_place.odb
-	! python3 scripts/check_floorplan.py $(FLOW_DIR)/3_place.def --break all
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/3_place.def --break all > $(FLOW_DIR)/3_place_damaged.txt; test $$? -eq 1
+	for check in keepouts macros pins m7 chains; do \
+	  grep -q "^$$check *FAIL " $(FLOW_DIR)/3_place_damaged.txt || { echo "damage not caught: $$check"; exit 1; }; \
+	done
 
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/rpe.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early

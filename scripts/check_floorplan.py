@@ -312,7 +312,7 @@ class Checker:
     def chains(self):
         layout = self.layout
         limit = int(self.settings["chain_limit"])
-        first_stage = self.settings["synchronizer_first"]
+        stage_pattern = self.settings["synchronizer_stage"]
         roots = self.settings["clock_roots"].split()
         excluded = self.settings["scan_exclude"].split()
         pins_of = collections.defaultdict(dict)
@@ -361,6 +361,24 @@ class Checker:
                         loads.append((inst, pin))
             return loads
 
+        def reaches_stage(net, depth):
+            """True where NET reaches the D pin of a synchronizer stage, also through inverters and buffers."""
+            for inst, pin in readers.get(net, []):
+                if pin == "D" and tcl_match(stage_pattern, inst):
+                    return True
+                master = layout.components.get(inst, {}).get("master", "")
+                if depth > 0 and pin == "A" and re.match(r"^(INV|BUF)", master):
+                    output = pins_of[inst].get("Y")
+                    if output and reaches_stage(output, depth - 1):
+                        return True
+            return False
+
+        def feeds_stage(inst):
+            """A synchronizer stage whose output feeds another stage: no chain may end on it."""
+            if not tcl_match(stage_pattern, inst):
+                return False
+            return any(pins_of[inst].get(pin) and reaches_stage(pins_of[inst][pin], 2) for pin in ("QN", "Q"))
+
         scan = {name for name, c in layout.components.items() if c["master"].startswith("SDFH")}
         problems = []
         counts = collections.Counter()
@@ -394,8 +412,8 @@ class Checker:
                     problems.append("chain %d crosses domains %s" % (index, ", ".join(sorted(domains))))
                 if len(chain) > limit:
                     problems.append("chain %d holds %d flops" % (index, len(chain)))
-                if tcl_match(first_stage, chain[-1]):
-                    problems.append("chain %d ends on %s" % (index, chain[-1]))
+                if feeds_stage(chain[-1]):
+                    problems.append("chain %d ends on %s, a synchronizer stage that feeds another" % (index, chain[-1]))
                 counts[sorted(domains)[0]] += 1
             on_chain.update(chain)
             index += 1
@@ -429,7 +447,8 @@ def damage(layout, kind, settings):
         layout.tracks.append({"axis": "X", "start": float(settings["m7_reserved"]),
                               "step": float(settings["m7_period"]), "layer": "M7"})
     if "chains" in kinds:
-        # the flop at the end of the first chain takes the name of a synchronizer's first stage
+        # the flop at the end of the first chain takes the name of a synchronizer's first stage, and
+        # its output reaches the D pin of a second stage
         net = layout.pins["test_so[0]"]["net"]
         while True:
             inst, pin = next((inst, pin) for inst, pin in layout.nets[net] if pin in ("Y", "QN"))
@@ -440,6 +459,8 @@ def damage(layout, kind, settings):
         layout.components[renamed] = layout.components.pop(inst)
         for pins in layout.nets.values():
             pins[:] = [(renamed if name == inst else name, pin) for name, pin in pins]
+        layout.components["u_damaged_sync.stage[1]$_DFF_P_"] = dict(layout.components[renamed], master="DFFHQNx1_ASAP7_75t_SL")
+        layout.nets[net].append(("u_damaged_sync.stage[1]$_DFF_P_", "D"))
 
 
 def main():
