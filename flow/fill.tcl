@@ -7,54 +7,101 @@ set_mode func
 
 # clock pins over the routed slew target
 # the placement estimate read a two-load scan_clk trunk net 20 ps under its routed slew (run r10);
-# a larger driver gained 3 ps there and double-width wires lost 30, so the loads of a tree buffer
-# that read over the limit get a repeater of their own, half way from the driver. A repeater
-# delays its loads by about 13 ps, and repeating two rx leaves at 59.9 ps took the rx skew over
-# its limit, so loads under the limit keep their wires
+# a larger driver gained 3 ps there and double-width wires lost 30. A repeater between the driver
+# and the far loads mended the slew but delayed those loads by about 13 ps, and on r11 that took
+# registers on rx port paths 2 ps past the port skew budget. Where several loads of a tree buffer
+# read over the limit, the slew comes from the load and wire that they share, and they get a clone of
+# the buffer instead: the same cell, fed from the buffer's own input net and placed half way to them.
+# They keep one buffer stage, and each net carries part of the wire and load. Where one load reads
+# over, the slew comes from its own long wire, which a clone would still drive alone and which would
+# lengthen the input net: on r12 a clone for one host trunk load 80 um from its driver stood 40 um
+# beyond the driver and read 70.3 ps at its input. That load gets the repeater
 set clock_routed_slew_target 60
 set clock_repeater BUFx12f_ASAP7_75t_SL
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-set repeats {}
+set splits {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver ""
+  set loads {}
   set far {}
   foreach iterm [$net getITerms] {
     set pin [sta::db_to_sta_pin $iterm]
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[get_property $pin slew_max] > $clock_routed_slew_target} {
+      continue
+    }
+    lappend loads $iterm
+    if {[get_property $pin slew_max] > $clock_routed_slew_target} {
       lappend far $iterm
     }
   }
   if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]] || ![llength $far]} continue
-  lappend repeats [list $net $driver $far]
+  lappend splits [list $net $driver $far [llength $loads]]
 }
-puts "clock repeaters: [llength $repeats]"
+puts "clock nets over the routed slew target: [llength $splits]"
 
-if {[llength $repeats]} {
+proc centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+if {[llength $splits]} {
   global_route -start_incremental
   set count 0
-  foreach repeat $repeats {
-    lassign $repeat net driver far
+  foreach split $splits {
+    lassign $split net driver far load_count
+    set driver_inst [$driver getInst]
     lassign [$driver getAvgXY] found driver_x driver_y
-    set sum_x 0
-    set sum_y 0
+    lassign [centre $far] far_x far_y
+    set x [expr {($driver_x + $far_x) / 2.0 / $units}]
+    set y [expr {($driver_y + $far_y) / 2.0 / $units}]
     set pins {}
     foreach iterm $far {
-      lassign [$iterm getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
       lappend pins [sta::db_to_sta_pin $iterm]
-      puts [format "clock repeater %d: %s, %.1f ps" $count [get_full_name [lindex $pins end]] \
+      puts [format "clock split %d: %s, %.1f ps" $count [get_full_name [lindex $pins end]] \
         [get_property [lindex $pins end] slew_max]]
     }
-    set units [$block getDbUnitsPerMicron]
-    set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / $units}]
-    set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $units}]
-    insert_buffer -buffer_cell $clock_repeater -load_pins $pins -location [list $x $y] \
-      -buffer_name clkbuf_repeat_$count -net_name clknet_repeat_$count
+    if {[llength $far] == 1} {
+      insert_buffer -buffer_cell $clock_repeater -load_pins $pins -location [list $x $y] \
+        -buffer_name clkbuf_repeat_$count -net_name clknet_repeat_$count
+      puts "clock split $count: one load over, repeated by $clock_repeater"
+    } else {
+      set input ""
+      foreach iterm [$driver_inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+      }
+      set master [$driver_inst getMaster]
+      set clone [odb::dbInst_create $block $master clkbuf_clone_$count]
+      set clone_net [odb::dbNet_create $block clknet_clone_$count]
+      $clone_net setSigType CLOCK
+      foreach iterm [$clone getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $input
+        } elseif {[$iterm isOutputSignal]} {
+          $iterm connect $clone_net
+        }
+      }
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      $clone setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+      $clone setPlacementStatus PLACED
+      puts "clock split $count: [llength $far] of $load_count loads moved to a [$master getName] clone fed from [$input getName]"
+      set wire [$input getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -65,14 +112,15 @@ if {[llength $repeats]} {
   foreach net [$block getNets] {
     if {[string match clknet_repeat_* [$net getName]]} { $net setSigType CLOCK }
   }
+  global_connect
   global_route -end_incremental
   detailed_route -output_drc $build/5_3_clock_drc.rpt -droute_end_iter $route_iterations -verbose 1
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-  foreach repeat $repeats {
-    lassign $repeat net driver far
+  foreach split $splits {
+    lassign $split net driver far
     foreach iterm $far {
       set pin [sta::db_to_sta_pin $iterm]
-      puts [format "clock repeater load %s: %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
+      puts [format "clock split load %s: %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
     }
   }
 }
