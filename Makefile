@@ -48,10 +48,10 @@ $(STAMPS)/reports.hash: $(FLOW_DIR)/3_place.odb $(FLOW_COMMON) flow/report.tcl
 $(STAMPS)/cts.hash: $(FLOW_DIR)/3_place.odb $(FLOW_COMMON) flow/domains.tcl flow/cts.tcl flow/check_layout.tcl
 $(STAMPS)/global_route.hash: $(FLOW_DIR)/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/check_layout.tcl
 $(STAMPS)/detail_route.hash: $(FLOW_DIR)/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl
-$(STAMPS)/fill.hash: $(FLOW_DIR)/5_2_route.odb $(FLOW_COMMON) flow/fill.tcl flow/check_layout.tcl
+$(STAMPS)/fill.hash: $(FLOW_DIR)/5_2_route.odb $(FLOW_COMMON) flow/fill.tcl flow/budgets.tcl flow/check_layout.tcl
 $(STAMPS)/final.hash: $(FLOW_DIR)/5_3_fill.odb $(FLOW_COMMON) flow/final.tcl
 $(STAMPS)/gds.hash: $(FLOW_DIR)/6_final.odb scripts/merge_gds.py
-$(STAMPS)/route_report.hash: $(FLOW_DIR)/6_final.odb $(FLOW_COMMON) flow/route_report.tcl
+$(STAMPS)/route_report.hash: $(FLOW_DIR)/6_final.odb $(FLOW_COMMON) flow/route_report.tcl flow/budgets.tcl
 
 # synthesis
 synth: $(SYNTH_DIR)/report.txt

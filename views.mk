@@ -21,10 +21,10 @@ views: $(VIEW_COPIES) $(VIEW_LIBERTY) $(VIEW_CONSTRAINTS) $(VIEWS)/rpe.lef $(VIE
   $(VIEW_ENDPOINTS)
 	@test -n "$(EXTRACTION_MODELS)" || { echo "views: no model in $(EXTRACTION_RULES)"; exit 1; }
 
-$(foreach corner,$(VIEW_CORNERS),$(STAMPS)/view_$(corner).hash): $(VIEW_SESSION) $(CONSTRAINTS) flow/timing_view.tcl
+$(foreach corner,$(VIEW_CORNERS),$(STAMPS)/view_$(corner).hash): $(VIEW_SESSION) $(CONSTRAINTS) flow/timing_view.tcl flow/budgets.tcl
 $(foreach model,$(EXTRACTION_MODELS),$(STAMPS)/view_rc$(model).hash): $(VIEW_SESSION) $(EXTRACTION_RULES) \
   flow/views_spef.tcl
-$(STAMPS)/view_sdc.hash: $(VIEW_SESSION) $(CONSTRAINTS) flow/views.tcl
+$(STAMPS)/view_sdc.hash: $(VIEW_SESSION) $(CONSTRAINTS) flow/views.tcl flow/budgets.tcl
 $(STAMPS)/view_pins.hash: $(VIEW_SESSION) flow/pin_order.tcl
 $(STAMPS)/view_endpoints.hash: $(VIEW_SESSION) $(CONSTRAINTS) flow/endpoints.tcl scripts/endpoints.py
 

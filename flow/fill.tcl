@@ -125,7 +125,10 @@ if {[llength $splits]} {
   }
 }
 
-# repair on extracted wires, then fill the rows
+# repair on extracted wires, against port budgets taken on them, then fill the rows
+source flow/budgets.tcl
+budgets_on_wires $modes
+set_mode func
 repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin $hold_margin
 filler_placement $filler_cells
 global_connect

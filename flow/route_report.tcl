@@ -5,6 +5,8 @@ source flow/setup.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
 load_scenes $stage $modes
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source flow/budgets.tcl
+budgets_on_wires $modes
 
 # worst and total slack of each scene, setup at the slow corner and hold at both
 set report [open $build/${stage}_timing.tsv w]

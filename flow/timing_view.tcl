@@ -10,6 +10,8 @@ load_scenes 6_final func
 
 # the model sweeps the slew at every input itself, so the constraints' driving cell does not enter it
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source flow/budgets.tcl
+budgets_on_wires func
 set file $build/views/rpe_$view_corner.lib
 file mkdir [file dirname $file]
 write_timing_model -library_name rpe_$view_corner -cell_name rpe $file.part

@@ -8,6 +8,11 @@ if {[info exists ::env(THREADS)]} {
 load_scenes 6_final $modes
 file mkdir $build/views
 
+# port budgets with their reference registers taken on the extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source flow/budgets.tcl
+budgets_on_wires $modes
+
 # constraints, one file a mode
 # write_sdc names the slow corner's library in every set_driving_cell, which the timer refuses
 # beside the libraries of another corner, so the name is taken out and the cell found by its own
