@@ -135,6 +135,16 @@ The records below the table explain the runs that decided something.
      - 29
      - 0
      - 371.52 x 185.76, 68.51%
+   * - r12
+     - ``4eea0a9``
+     - GDS (from r11's routed database)
+     - 101,824
+     - +2.2 / 0 (all clocks, after fill)
+     - in the column before
+     - +6.7
+     - 29 (r11's global route)
+     - 0
+     - 371.52 x 185.76, 68.51%
 
 Records
 -------
@@ -159,3 +169,6 @@ Records
 * ``r10_reset_request.rst``: the request taken at the first edge of an
   ``rx_clk`` reset, the clock repeaters on the routed database, the scan
   chain ends that failed the sign-off's crossings check on r10, and r11.
+* ``r12_clock_clone.rst``: clock buffer clones in place of the repeaters
+  that broke r11's rx port skew, the port budgets' reference registers taken
+  on extracted wires, and the release run of r12.
