@@ -8,19 +8,22 @@ AXI4 write master on the east edge. The register port, the test controls, the
 scan chains, the clocks and the resets are on the south edge. Signals are
 routed on M2 to M7, and the block's supply pins are its M9 straps.
 
-The layout figures in this document come from run r09 (commit ``c914128``),
-the layout of release 1.0, unless a figure names another run. Run r09 is the
-flow of run r08 from synthesis to GDS and the hand-off views, with the clock
-tree's drivers sized up after the tree is built. Run r11 (commit ``92ff0e0``)
-is the layout of the RTL after release 1.0, with the same floorplan, port
-bands and pins, and has no release yet.
+The layout figures in this document come from run r12 (commit ``4eea0a9``),
+the layout of release 1.1, unless a figure names another run. Run r12 is the
+flow from synthesis to GDS and the hand-off views on the RTL that mends
+interface case M16, with the outline, macro walls and port bands of release
+1.0 (run r09, commit ``4e8bb69``). The pins keep their edges, layers and
+bands, but not their places: 1,009 of the 1,364 signal pins stand elsewhere
+than in release 1.0, by up to 32 um along their band, so the top takes the
+pin order (``rpe_pins.csv``) of the release that it integrates. Release 1.0 keeps the M16 miss (section *Open
+items*).
 
 .. image:: layout_floorplan.png
    :width: 600
-   :alt: floorplan of run r11, macros by unit, port bands and guides
+   :alt: floorplan of run r12, macros by unit, port bands and guides
 
 The floorplan picture is drawn by ``make picture`` from the final DEF of run
-r11, whose floorplan is that of r09. The translation cache and the fault queue stand on the north wall, and
+r12, whose floorplan is that of r09. The translation cache and the fault queue stand on the north wall, and
 the key cache and the parking buffer on the south wall. The crossing FIFO
 column stands near the east edge. The hatched boxes are the port bands along
 the edges, the six guides of the payload delay line with the replay guide
@@ -28,9 +31,9 @@ between the walls, and the small regions of the three clock controllers.
 
 .. image:: layout_routed.png
    :width: 600
-   :alt: routed block of run r11, signal wires on M2 to M7 over the macro walls
+   :alt: routed block of run r12, signal wires on M2 to M7 over the macro walls
 
-The second picture shows the routed block of run r09, with the signal wires
+The second picture shows the routed block of run r12, with the signal wires
 on M2 to M7.
 
 Views
@@ -87,19 +90,20 @@ slew themselves, so the driving cell that the constraints assume does not
 enter them: a model written at FF from run r09's database with the
 constraints' driving cell and one written without it differ only in their
 library name. The SDC files refer the port delays to the clock pin of an
-inner register (``-reference_pin``, see *Port budgets*), so they are read with
-the netlist and its SPEF rather than with a timing model. Their driving cells
+inner register (``-reference_pin``, see *Port budgets*), chosen on the
+extracted wires, so they are read with the netlist and its SPEF rather than
+with a timing model. Their driving cells
 are named without a library, so that they load beside the libraries of any
 corner. The timing models cover ``func`` alone, and ``shift`` and ``capture``
 are timed with the netlist, the SPEF and the mode's SDC.
 
-The endpoint report of run r09 passes. It counts 43,630 ``rx_clk`` and 6,994
+The endpoint report of run r12 passes, with the same counts as on run r09. It counts 43,630 ``rx_clk`` and 6,994
 ``host_clk`` setup endpoints, and the paths timed in ``func`` are timed alike
 in ``capture``. Of these, 43,539 and 6,962 are timed at full rate in
 ``capture`` and 91 and 32 are reached only by paths bounded with
 ``set_max_delay`` (crossings, resets and test inputs).
 
-``make views-check`` on the release build reads all 16 views of run r09 back
+``make views-check`` on the release build reads all 16 views of run r12 back
 against the 1,364 ports of the netlist and passes. A damaged copy of the views
 fails it with 11 failures.
 
@@ -132,7 +136,7 @@ pin of each flop, through the clock controller or the register clock mux, with
 the constraints' 5% late derate. Skew is the larger of the spreads of the late
 and of the early latencies over all flops of a domain, whether or not a path
 joins them. The memories' clock pins are left out of the skew. The figures
-below are those of ``make check-clocks`` on the final database of run r09, in
+below are those of ``make check-clocks`` on the final database of run r12, in
 ps. ``rx_clk`` and
 ``host_clk`` give the same figures in ``func`` and ``capture``, and the
 register domain runs on ``scan_clk`` in ``shift`` and ``capture``.
@@ -140,44 +144,51 @@ register domain runs on ``scan_clk`` in ``shift`` and ``capture``.
 ======== ======================== ============ ====== ======= ======= ======= =======
 domain   modes                    clock pin    corner min     mean    max     skew
 ======== ======================== ============ ====== ======= ======= ======= =======
-rx       ``func``, ``capture``    ``rx_clk``   SS     312.5   336.0   360.7   48.2
-\                                              TT     237.0   255.8   279.6   42.7
-\                                              FF     195.6   213.0   236.9   41.3
-rx       ``shift``                ``scan_clk`` SS     311.7   335.2   359.9   48.2
-\                                              TT     236.4   255.2   279.1   42.7
-\                                              FF     195.3   212.6   236.6   41.3
-host     ``func``, ``capture``    ``host_clk`` SS     199.9   204.5   209.8   9.9
-\                                              TT     146.4   150.8   155.6   9.2
-\                                              FF     118.0   122.4   127.3   9.3
-host     ``shift``                ``scan_clk`` SS     344.2   348.8   354.1   9.9
-\                                              TT     261.4   265.7   270.5   9.2
-\                                              FF     216.2   220.6   225.5   9.3
-register ``func``                 ``reg_clk``  SS     162.8   165.4   174.1   11.3
-\                                              TT     122.5   124.8   132.4   9.9
-\                                              FF     100.6   102.8   110.1   9.5
-register ``shift``, ``capture``   ``scan_clk`` SS     331.4   333.9   342.7   11.3
-\                                              TT     253.0   255.3   263.0   9.9
-\                                              FF     210.5   212.7   220.0   9.5
+rx       ``func``, ``capture``    ``rx_clk``   SS     319.3   332.0   358.3   39.0
+\                                              TT     241.5   252.6   272.8   31.2
+\                                              FF     197.2   210.6   230.6   33.4
+rx       ``shift``                ``scan_clk`` SS     316.8   329.5   355.9   39.1
+\                                              TT     240.7   251.8   271.9   31.2
+\                                              FF     197.4   210.8   230.8   33.4
+host     ``func``, ``capture``    ``host_clk`` SS     202.7   207.7   213.7   11.1
+\                                              TT     149.6   154.5   160.7   11.1
+\                                              FF     121.2   126.4   132.9   11.7
+host     ``shift``                ``scan_clk`` SS     318.1   323.2   329.2   11.1
+\                                              TT     244.5   249.5   255.6   11.1
+\                                              FF     205.4   210.5   217.1   11.7
+register ``func``                 ``reg_clk``  SS     152.3   156.5   159.7   7.3
+\                                              TT     113.7   117.5   120.3   6.6
+\                                              FF     93.0    96.5    99.2    6.2
+register ``shift``, ``capture``   ``scan_clk`` SS     315.9   320.1   323.3   7.3
+\                                              TT     242.1   245.8   248.7   6.7
+\                                              FF     202.7   206.3   208.9   6.2
 ======== ======================== ============ ====== ======= ======= ======= =======
 
 The limits are 380 ps of insertion and 60 ps of skew, and all rows meet them.
 In ``shift``, ``scan_clk`` reaches the flops of all three domains between
-311.7 and 359.9 ps at SS. The timing models give the insertion of each clock
+315.9 and 355.9 ps at SS. The timing models give the insertion of each clock
 pin as clock-tree-path arcs.
 
-The slew is read at every clock pin (25,174 in ``func``, 25,178 in ``shift``
-and 25,182 in ``capture``), and none is over the 60 ps limit. In every mode
-the worst pin is the input of a level-six tree buffer,
-``clkbuf_6_0_0__026839_`` (``BUFx4f_ASAP7_75t_SL``):
+The slew is read at every clock pin (25,530 in ``func``, 25,534 in ``shift``
+and 25,538 in ``capture``), and none is over the 60 ps limit. In every mode
+the worst pin at SS is the input of an rx leaf buffer,
+``clkbuf_leaf_287__026839_`` (``BUFx8_ASAP7_75t_SL``), and at TT and FF the
+input of an rx trunk buffer, ``clkbuf_3_0__f__026839_``
+(``BUFx12f_ASAP7_75t_SL``):
 
 ====== ========== ============
 corner worst slew pins over
                   60 ps
 ====== ========== ============
-SS     57.4 ps    0
-TT     48.8 ps    0
-FF     45.3 ps    0
+SS     56.6 ps    0
+TT     49.7 ps    0
+FF     48.6 ps    0
 ====== ========== ============
+
+The sign-off of release 1.1 holds the registers on port paths within 19.2 ps
+(``rx_clk``), 5.5 ps (``host_clk``) and 3.5 ps (``reg_clk``) of their
+domain's mean arrival at SS, against 5% of the period (33.9 ps and 41.7 ps
+for the PLL clocks).
 
 Port budgets
 ------------
@@ -239,7 +250,7 @@ Pins on the west and east edges are on M4 and pins on the north and south
 edges on M5. Each pin is a shape of 0.024 x 0.084 um at the die edge. Pins
 stand at least two tracks (0.096 um) apart, but for a few fixed pins on the
 south edge that stand one track (0.048 um) from a neighbour. ``rpe_pins.csv``
-in the views gives each pin with its place. The summary of run r09 by
+in the views gives each pin with its place. The summary of run r12 by
 interface:
 
 ================= ===== ====== ======= ===== ===== ================
@@ -248,10 +259,10 @@ interface         pins  inputs outputs edge  layer range (um)
 ``s_axis_*``      355   354    1       west  M4    y 47.4 to 99.7
 ``xlt_*``,        326   131    195     north M5    x 161.3 to 222.3
 ``cpl_*``
-``m_axi_*``       393   11     382     east  M4    y 26.7 to 143.3
+``m_axi_*``       393   11     382     east  M4    y 26.7 to 144.1
 ``csr_*``         99    66     33      south M5    x 121.4 to 157.7
 ``test_*``        184   94     90      south M5    x 4.0 to 368.7
-clocks and resets 7     7      0       south M5    x 113.1 to 357.1
+clocks and resets 7     7      0       south M5    x 109.3 to 357.1
 ================= ===== ====== ======= ===== ===== ================
 
 ``test_mode``, ``test_se`` and both triggers stand with the register port in
@@ -263,12 +274,12 @@ the reset pins stand in the gap or beside ``host_clk``:
 ============== ========= ======== ========
 pin            direction x (um)   edge
 ============== ========= ======== ========
-``reg_clk``    input     113.100  south
+``reg_clk``    input     109.260  south
 ``rx_rst_n``   input     138.300  south
 ``reg_rst_n``  input     146.316  south
-``rx_clk``     input     200.940  south
+``rx_clk``     input     201.036  south
 ``scan_clk``   input     203.100  south
-``host_clk``   input     353.820  south
+``host_clk``   input     352.188  south
 ``host_rst_n`` input     357.084  south
 ============== ========= ======== ========
 
@@ -296,9 +307,9 @@ The abstract covers M7 with strips that leave each kept track open, with
 0.048 um on either side of its centre, which is where the block's wires on
 the neighbouring tracks begin. ``make views-check`` fails an abstract that
 covers a kept track or leaves one of the block's tracks open, and it passes on
-the abstract of run r09. The GDS of run r08 was read for M7 shapes inside
-those open strips, and none was found among its 94,734 M7 shapes. The GDS of
-run r09 has not been read for them.
+the abstracts of runs r09 and r12. The GDS of run r08 was read for M7 shapes
+inside those open strips, and none was found among its 94,734 M7 shapes. The
+GDS of runs r09 and r12 has not been read for them.
 
 Supply pins
 -----------
@@ -332,9 +343,10 @@ at the supply voltage, and no current flows along M9 in it. The figures
 therefore hold only if the top joins each M9 strap of both nets to its grid
 along the strap's length.
 
-Run r09 has the grid of run r08, so the figures below are those of r08.
-The release run on r09 reads 10.2 mV (1.46%) on VDD and 9.75 mV (1.39%) on
-VSS, with the same feed.
+Runs r09 and r12 have the grid of run r08, so the figures below are those of
+r08. The release run on r09 reads 10.2 mV (1.46%) on VDD and 9.75 mV (1.39%)
+on VSS, and the release run on r12 (release 1.1) 8.39 mV (1.20%) and 8.34 mV
+(1.19%), with the same feed.
 
 ============================================= ============ ============
 figure                                        VDD          VSS
@@ -403,14 +415,14 @@ mode             ``test_mode`` ``test_se``   clocks
 
 The block has 90 scan chains, chain k running from ``test_si[k]`` to
 ``test_so[k]``, each within one clock domain and at most 300 flops long. The
-controllers' 14 flops are left off the chains. The chains of run r09:
+controllers' 14 flops are left off the chains. The chains of run r12:
 
 ========== ======= ======= ============= =========================================
 domain     flops   chains  flops a chain scan ports k
 ========== ======= ======= ============= =========================================
-rx         19,913  75      265 or 266    0 to 13, 15 to 19, 21 to 69, 71, 72,
-                                         75, 77, 79, 82, 85
-host       3,282   13      252 or 253    70, 73, 74, 76, 78, 80, 81, 83, 84,
+rx         19,913  75      265 or 266    0 to 13, 15 to 19, 21 to 67, 69 to 72,
+                                         75, 77, 80, 82, 85
+host       3,282   13      252 or 253    68, 73, 74, 76, 78, 79, 81, 83, 84,
                                          86 to 89
 register   316     2       158           14, 20
 ========== ======= ======= ============= =========================================
@@ -418,9 +430,9 @@ register   316     2       158           14, 20
 The flow writes each chain's domain, length and first and last flop to
 ``chains.tsv`` in ``build/flow``. The scan flop passes its complement, so data
 inverts at each flop of a chain, and a chain of odd length (43 of the 90 in
-run r09) returns the complement of what entered it. A full load takes 266
+run r12) returns the complement of what entered it. A full load takes 266
 ``scan_clk`` cycles. ``make scan-shift`` shifts all 90 chains of the final
-netlist of run r09 (23,511 flops) without delays.
+netlist of run r12 (23,511 flops) without delays.
 
 Each fast domain's controller gives two back-to-back PLL pulses for
 each rising edge of its trigger that follows the fall of ``test_se``. The
@@ -453,8 +465,8 @@ rest on typical memory views and are estimates:
 * Setup and hold at the memory pins at SS and FF, and the paths through the
   memories. The constraints give the memories' cells twice the derate of the
   other cells (0.90 early and 1.10 late against 0.95 and 1.05) to cover this.
-* The latency of each memory clock pin (at SS in run r09, 271.0 to 362.1 ps in
-  the ``rx_clk`` domain and 171.4 to 206.8 ps in the ``host_clk`` domain, in
+* The latency of each memory clock pin (at SS in run r12, 279.6 to 348.7 ps in
+  the ``rx_clk`` domain and 166.8 to 204.8 ps in the ``host_clk`` domain, in
   ``func``).
 * The block's timing models at SS and FF, written with the same memory views.
 * The memories' power, the typical view's figure plus a fixed figure for each
@@ -470,27 +482,32 @@ not cover their insides.
 Sign-off
 --------
 
-The release run on r09 (``make signoff`` with the release bars, from a clean
-checkout) passed every design check in every mode at both corners, with
-+0.4 ps of setup slack (from ``xlt_rsp_valid`` to ``u_miss.response_data``)
-and +8.1 ps of hold slack. It ended in SIGNOFF FAIL on the record check
-alone, because the recorded figures were r08's. The chip team should take
-the input budget of ``xlt_rsp_valid`` (340 ps) as fully used.
+Release 1.1 is commit ``4eea0a9`` (run r12). Its release run (``make signoff``
+with the release bars, from a clean checkout) ended in SIGNOFF PASS in every
+mode at both corners, with +3.7 ps of setup slack (from ``m_axi_bid[5]`` to
+``u_axi_wr.u_rsp_fifo.slots``) and +6.2 ps of hold slack. The chip team
+should take the input budget of ``m_axi_bid`` (450 ps) as fully used.
+
+Release 1.0 is commit ``4e8bb69`` (run r09). Its second release run ended in
+SIGNOFF PASS with +0.4 ps of setup slack (from ``xlt_rsp_valid`` to
+``u_miss.response_data``) and +8.1 ps of hold slack; its first had failed on
+the record check alone.
 
 Open items
 ----------
 
-* Release 1.0 is not signed off, since its run failed the record check
-  (section *Sign-off*). The setup margin at sign-off is +0.4 ps.
-* Duty cycle: the steady low phase at an ``rx_clk`` leaf register is 322.7 ps
-  at SS, 16.3 ps under half the PLL period, and 331.3 ps at FF (run r09,
-  ``make occ-sdf`` with the layout's delays). Both controllers pass there,
+* The setup margin at sign-off is +3.7 ps on release 1.1 and +0.4 ps on
+  release 1.0 (section *Sign-off*).
+* Duty cycle: the steady low phase at an ``rx_clk`` leaf register is 323.5 ps
+  at SS, 15.5 ps under half the PLL period, and 330.8 ps at FF (run r12,
+  ``make occ-sdf`` with the layout's delays; run r09 read 322.7 ps at SS). Both controllers pass there,
   with no phase at a leg switch shorter than the steady one, but the rise
   and fall delays of the tree are not balanced, and the top should allow for
-  a low phase of 322.7 ps at the block's flops.
+  a low phase of 322.7 ps at the block's flops with release 1.0 and 323.5 ps
+  with release 1.1.
 * Memory timing rests on typical-only memory views and is an estimate
   (section *Estimates from typical memory views*).
-* The RTL does not record a translation request as outstanding when the agent
+* Release 1.0 does not record a translation request as outstanding when the agent
   takes it at the first ``rx_clk`` edge at which the ``rx_clk`` logic is in
   reset, so a key command after the reset can be acknowledged while that
   request is open, and its tag can be sent again before the agent has
@@ -499,8 +516,8 @@ Open items
   outstanding tag passes it (the *Rhyolite-RPE verification* document,
   section *Meeting requests*). With release 1.0 the agent must not take a
   request while ``rx_rst_n`` is asserted, or the top must hold the agent's
-  request-ready low during an ``rx_clk`` reset. The RTL after release 1.0
-  records the tag (layout of run r10, not yet released).
+  request-ready low during an ``rx_clk`` reset. Release 1.1 records the tag,
+  and ``reset_request`` passes on its RTL.
 * The meeting cases that are not checked are listed in the *Rhyolite-RPE
   verification* document, section *Meeting requests*, against the table of
   the *Rhyolite-RPE interface* document.
