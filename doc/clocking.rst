@@ -157,6 +157,17 @@ clocked at the same depth of the tree as its neighbouring flops. A first tree th
 on the nearest leaf nets put up to eight memory clock pins on one leaf buffer,
 with 480 ps of slew and 640 ps of latency at the translation cache.
 
+The tree step sizes its drivers for the slew limit on the placement estimate
+of the wires, which read trunk pins up to 20 ps under their routed slew. The
+fill stage therefore reads every clock pin on the extracted wires before the
+last repair. Where several loads of one tree buffer read over 60 ps, they get
+a clone of that buffer, fed from its input net and placed half way to them,
+so that they keep their depth in the tree and their insertion delay; where
+one load reads over, it gets a ``BUFx12f`` repeater half way along its wire,
+which adds about 13 ps to its insertion. Repeaters on six rx leaves took the
+rx registers on port paths past the port skew that the budgets allow (run
+r11), which is why several loads get a clone.
+
 From the tree on, every stage times the three modes at the slow (SS) and the
 fast (FF) corner in one session, six scenes in all, and repairs setup at the
 slow corner and hold at the fast one with 5 ps of margin. The kit's hold
