@@ -16,6 +16,7 @@
   "rtl/rpe_occ.sv",
   "rtl/rpe_place.sv",
   "rtl/rpe_reset_sync.sv",
+  "rtl/rpe_revision.sv",
   "rtl/rpe_rf_32x46.sv",
   "rtl/rpe_rsp_fifo.sv",
   "rtl/rpe_sram_128x64.sv",

@@ -264,7 +264,8 @@ Register map
 ========= ================= ==== ===============================================
 address   register          type fields
 ========= ================= ==== ===============================================
-0x000     ``ID``            RO   ``0x52504501``
+0x000     ``ID``            RO   ``0x52504501``: 31:8 design ``0x525045``,
+                                 7:0 metal revision (``0x01``)
 0x004     ``CONFIG``        RO   7:0 ``CONTEXTS``, 15:8 ``SCAN_CHAINS``
 0x008     ``STATUS``        RO   7:0 contexts busy, 15:8 parked records (255 at
                                  most), 23:16 ``stray_rsp`` count since the
@@ -284,6 +285,10 @@ address   register          type fields
 0x03C     ``INV_CMD``       WO   1:0 kind: 1 by page, 2 by protection domain,
                                  3 all; 0 has no effect
 ========= ================= ==== ===============================================
+
+The metal revision is driven by tie cells, so a release that changes only
+metal can give itself a new value there. It reads ``0x01`` in releases 1.0 to
+1.2.
 
 A write to ``KEY_CMD`` writes the key cache entry of set ``KEY_RKEY[6:0]`` and
 way ``KEY_ATTR.way`` with the key, base, length, protection domain, rights and

@@ -39,7 +39,8 @@ module rpe_csr
   input  logic        stat_inv_busy
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5250_4501;
+  localparam logic [23:0] ID_DESIGN = 24'h52_5045;
+  localparam logic [7:0]  ID_REVISION = 8'h01;
 
   // word addresses
   localparam logic [9:0] ADDR_ID = 10'h000;
@@ -101,13 +102,19 @@ module rpe_csr
   logic        busy_sync;
   logic        rx_rst_reg;
   logic [24:0] status_hold;
+  logic [7:0]  revision;
+
+  // the revision byte of ID comes from tie cells that metal alone can change
+  rpe_revision #(.VALUE(ID_REVISION)) u_revision (
+    .value (revision)
+  );
 
   // address decode
   assign word = csr_addr[11:2];
 
   always_comb begin
     case (word)
-      ADDR_ID:          read_value = ID_VALUE;
+      ADDR_ID:          read_value = {ID_DESIGN, revision};
       ADDR_CONFIG:      read_value = {16'h0, 8'(SCAN_CHAINS), 8'(CONTEXTS)};
       ADDR_KEY_RKEY:    read_value = key_rkey_reg;
       ADDR_KEY_BASE_LO: read_value = key_base_reg[31:0];
