@@ -1161,7 +1161,9 @@ module rpe_miss
     end
   end
 
-  // a response is registered at the port and handled in the next cycle
+  // a response is registered at the port and handled in the next cycle. The data register loads in
+  // every cycle and is read only while response_held is set, so the valid input does not reach its
+  // 62 enables.
   logic        response_held;
   logic [61:0] response_data;
 
@@ -1170,8 +1172,7 @@ module rpe_miss
       response_held <= 1'b0;
     else
       response_held <= xlt_rsp_valid && xlt_rsp_ready;
-    if (xlt_rsp_valid && xlt_rsp_ready)
-      response_data <= xlt_rsp_data;
+    response_data <= xlt_rsp_data;
   end
 
   assign xlt_rsp_ready = !rst && !fill_hold && !(response_held && !response_data[53]);
