@@ -5,7 +5,9 @@ The plan was reviewed before design work by engineers who had only the
 requirements and the plan. Each finding below is a case that was worked
 through the plan and shown to fail. Findings R1 to R16 come from the first
 round. S1 to S6 come from a second reading of the plan and were taken into the
-specification with the fixes given here. Each row names the test or run that
+specification with the fixes given here. T1 to T4 come from a reading of the
+changed plan after release 1.1, when the write responses gained a port
+register for setup margin. Each row names the test or run that
 covers it. A run named ``test=NAME`` is a run of the top-level testbench, as
 listed in the *Rhyolite-RPE verification* document.
 
@@ -196,3 +198,48 @@ Second round
        Their later beats and parked remainders are dropped, and the context
        frees only when both are gone.
      - protocol model, ``test=reset_host``, ``test=reset_sweep``
+
+Write-response port register
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - With the port register, a last response handshaken 2 x 16 cycles
+       after the header frees its context at edge 38, and the frame 16
+       places later takes it at edge 39. The rate holds with no cycle to
+       spare, where the plan claimed one. Responses one cycle later give
+       2.82 cycles a frame, against 2.00 before the change.
+     - moderate
+     - The plan states the response path in edges and the margin as zero.
+       The design is unchanged, since the stated rate holds.
+     - ``test=framerate``
+   * - T2
+     - The plan still gave two to three cycles from the handshake to the
+       context file and six cycles to free a context.
+     - minor
+     - Both figures are stated once, as 3.2 to 4.2 cycles and five cycles.
+     - plan, section *Sizes and margins*
+   * - T3
+     - The plan gave no depth for the response FIFO and no argument that it
+       cannot fill while ``bready`` stays high.
+     - minor
+     - The plan states the depth of 8 and shows that at most 6 entries are
+       counted with a response in every cycle.
+     - assertion in the response FIFO (a write into a full FIFO)
+   * - T4
+     - ``bready`` and ``s_axis_tready`` come from registers that fall only
+       at the second edge of a reset, so a transfer can be accepted in the
+       first cycle in which the logic behind the port is in reset.
+     - minor
+     - Both are gated with the synchronized reset at the port.
+     - no run checks the first cycle of a reset at these ports;
+       ``test=reset_rx``, ``test=reset_host`` and ``test=reset_sweep`` pass
+       with the change

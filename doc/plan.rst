@@ -182,12 +182,17 @@ context's index is compared with the link being written, and the link is
 written clear when they match. The decision pipeline model covers a free in
 every cycle around D2 and D3.
 
-Each write response frees its burst in the cycle in which it leaves the
-response FIFO on the ``rx_clk`` side, about one ``host_clk`` and three
-``rx_clk`` cycles after the B handshake. A context is therefore held from edge
-7 after its header to about four cycles after its last response. With the last
-response ``2 * CONTEXTS`` cycles after the header, a context is busy for about
-``2 * CONTEXTS - 3`` cycles, so one frame every two cycles is sustained.
+The B channel's inputs are registered at the port, because they arrive 450 ps
+into the 833 ps period and the match decodes the ID against 64 open bursts. A
+response is matched to its open burst one ``host_clk`` cycle after its
+handshake and written into the response FIFO at that edge. The ``rx_clk`` side
+samples the write at its next edge and frees the context three edges later, at
+most 833 + 4 x 678 = 3,545 ps after the handshake. Counted from the edge that
+accepts the header (edge 1), a last response that returns within
+``2 * CONTEXTS`` cycles is handshaken by edge 33, its context is free at edge
+38, and the frame 16 places later takes it at D3 on edge 39. One frame every
+two cycles is therefore sustained with no cycle to spare, so any further stage
+between the B channel and the context file breaks the stated rate.
 
 Frame rate and payload rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,7 +291,8 @@ burst's AW only when the burst's last beat is in the crossing FIFO, and keeps
 AW at most one burst ahead of write data. ``awid`` is the queue-pair hash, so
 AXI keeps one queue pair's writes to the same address in order. The master
 keeps a table of open bursts in ``host_clk`` flops, ordered per ID, and a
-write response frees the oldest open burst of its ID.
+write response, registered at the port, frees the oldest open burst of its ID
+in the next cycle.
 
 
 Rules settled by model checking
@@ -452,10 +458,17 @@ therefore the smallest count at which every stated rate holds, and it keeps
 the netlist under the 110,000 cells at which the plan asks for fewer
 contexts.
 
-A context must be free again within about six ``rx_clk`` cycles of its last
-B handshake. The response path takes two to three cycles from the handshake
-to the context file, and the context is freed in the cycle the response
-arrives and can be taken at the next edge.
+A context must be free again within five ``rx_clk`` cycles of its last B
+handshake (edge 33 to edge 38). The response path takes 3.2 to 4.2 cycles
+from the handshake to the context file, and the context is freed in the cycle
+the response arrives and can be taken at the next edge.
+
+The response FIFO holds 8 entries, and ``bready`` never falls outside a host
+reset, so it must never fill. An entry written at a ``host_clk`` edge is read
+at the third ``rx_clk`` edge after it, at most 2,034 ps later, and the writer
+sees it freed two ``host_clk`` edges after that, within 3,700 ps, or 5,211 ps
+where both synchronizers resolve late. With one response in every
+``host_clk`` cycle, at most 6 entries are therefore counted at once.
 
 Scan chains are counted from the synthesized flops at 300 flops a chain for
 each domain, and the spare scan ports shorten the ``rx_clk`` chains.

@@ -150,6 +150,7 @@ module rpe_axi_wr #(
   logic [3:0]  address_skid_len;
   logic [5:0]  address_skid_id;
   logic        address_take;
+  logic        response_ready;
 
   assign address_take = ~awvalid | awready;
 
@@ -164,13 +165,13 @@ module rpe_axi_wr #(
       awburst <= '0;
       awcache <= '0;
       awprot <= '0;
-      bready <= 1'b0;
+      response_ready <= 1'b0;
     end else begin
       awsize <= 3'd5;
       awburst <= 2'd1;
       awcache <= 4'b0011;
       awprot <= 3'b010;
-      bready <= 1'b1;
+      response_ready <= 1'b1;
       if (address_take) begin
         awvalid <= address_skid_valid | burst_start;
         address_skid_valid <= 1'b0;
@@ -333,13 +334,31 @@ module rpe_axi_wr #(
   end
 
   // write responses
-  assign response_take = bvalid & bready;
+  // the response port is registered before the id match, because the inputs arrive late in the cycle;
+  // bready stays high, so the register takes a response in every cycle. The reset also clears bready
+  // directly, since its register falls only at the second edge of a reset.
+  assign bready = response_ready && !host_rst;
+
+  logic       response_valid;
+  logic [5:0] response_id;
+  logic [1:0] response_code;
+
+  always_ff @(posedge host_clk_i) begin
+    if (host_rst)
+      response_valid <= 1'b0;
+    else
+      response_valid <= bvalid & bready;
+    response_id <= bid;
+    response_code <= bresp;
+  end
+
+  assign response_take = response_valid;
 
   always_comb begin
     response_keep = '0;
     response_ctx = '0;
     for (int slot = 0; slot < OPEN; slot++) begin
-      response_match[slot] = open_valid[slot] && oldest_now[slot] && open_id[slot] == bid;
+      response_match[slot] = open_valid[slot] && oldest_now[slot] && open_id[slot] == response_id;
       response_keep[slot / GROUP] |= response_match[slot] & ~open_stale[slot];
       response_ctx[slot / GROUP * CTX_W +: CTX_W] |= open_ctx[slot] & {CTX_W{response_match[slot]}};
     end
@@ -392,14 +411,14 @@ module rpe_axi_wr #(
   end
 
   // response crossing to rx
-  // a response is written at its own handshake edge as one partial match for each group of open bursts; the
+  // a response is written one edge after its handshake as one partial match for each group of open bursts; the
   // rx side joins the groups in the crossing, which is bounded to one rx_clk period, and drops a response
   // whose burst was stale or unknown
   rpe_rsp_fifo #(.WIDTH(CTX_W), .PARTS(GROUPS)) u_rsp_fifo (
     .wclk     (host_clk_i),
     .wrst     (host_rst | rx_rst_h),
     .wr_en    (response_take),
-    .wr_err   (bresp != 2'b00),
+    .wr_err   (response_code != 2'b00),
     .wr_keep  (response_keep),
     .wr_data  (response_ctx),
     .rclk     (rx_clk_i),

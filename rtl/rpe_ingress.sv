@@ -275,9 +275,14 @@ module rpe_ingress
   end
 
   // next cycle's owner of I0
+  // the reset also clears tready directly, since its register falls only at the second edge of a reset
+  logic port_ready;
+
+  assign s_axis_tready = port_ready && !rst;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      s_axis_tready <= 1'b0;
+      port_ready <= 1'b0;
       slot_fill <= 1'b0;
       slot_key <= 1'b0;
       slot_inv <= 1'b0;
@@ -285,7 +290,7 @@ module rpe_ingress
       held_grant <= 1'b0;
       capture <= 1'b0;
     end else begin
-      s_axis_tready <= ready_next[s_axis_tvalid];
+      port_ready <= ready_next[s_axis_tvalid];
       slot_fill <= fill_next[s_axis_tvalid];
       slot_key <= key_next[s_axis_tvalid];
       slot_inv <= inv_next[s_axis_tvalid];
