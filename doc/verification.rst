@@ -32,7 +32,9 @@ module              role
 ``rpe_tb_host``     AXI4 slave with host memory: ready patterns, response
                     delays and order, error pages, AXI rules
 ``rpe_tb_agent``    translation agent: page table per protection domain,
-                    latency per page, answers in any order, stray answers
+                    latency per page, answers in any order, stray answers,
+                    and optionally a reset with ``rx_rst_n`` and
+                    ``reg_rst_n`` together
 ``rpe_tb_cpl``      completion sink and checker, ``cpl_ready`` patterns
 ``rpe_tb_csr``      register driver (four-phase), key and invalidation
                     commands with the drain rule check
@@ -67,7 +69,7 @@ image. For a frame it gives the completion status and the physical bytes it
 writes, and it keeps for every host byte the frames that may have written it
 last. A frame that can meet a key or page change is evaluated under every state
 it may see, so its status may be one of several and its bytes may or may not
-land. ``model/gen_cases.py`` builds the programs of the thirteen runs with
+land. ``model/gen_cases.py`` builds the programs of the eighteen runs with
 the model and writes
 three files for each run, all readable by ``$readmemh``:
 
@@ -120,6 +122,14 @@ Every run makes these checks. A failed check prints a line starting with
   request raised during an ``rx_clk`` reset is not acknowledged before it ends.
   After an ``rx_clk`` reset no beat is taken while a burst issued before it has
   no response.
+* Meetings: the runs of section *Meeting requests* below check that the
+  meeting they arrange took place. A kept answer must have been taken before
+  the command was requested and its page asked for again after it. Every
+  translation tag must be open at a reset of ``rx_rst_n`` and ``reg_rst_n``
+  together, and the new requests must take the forgotten tags. A command must
+  be acknowledged only after every frame accepted before its request has
+  completed, and in some steps while ``host_rst_n`` is still low. A request
+  that a step needs held at the request port must be offered there.
 * Capture: with ``test_mode`` high and no shift before it, the write channel
   does not move before the first trigger, and each rise of ``test_trig_host``
   moves it exactly twice, with write data waiting and ``wready`` high.
@@ -150,109 +160,120 @@ Runs
 ----
 
 The runs are listed in ``tb/runs.txt`` and are named after their plusargs, all
-but ``reset_request``, which ``make unit`` runs (section *Meeting requests*).
+but ``reset_request`` and the five ``meet_`` runs, which ``make unit`` runs
+(section *Meeting requests*).
 Findings R1 to R16 and S1 to S6 are those of the *Design review* document.
 
-================= ====================================================== ========== ======
-run               what it covers                                         R          S
-================= ====================================================== ========== ======
-``workload``      aligned 4 KB frames on four queue pairs after a warm   R1, R14
-                  pass, slave always ready, payload rate over the
-                  steady window
-``framerate``     2,400 aligned 32-byte frames in one 2 MB page, each    R2, R3
-                  response returned 2 × ``CONTEXTS`` cycles after its
-                  header
-``shapes``        lengths 0 to 4,096 at every offset, crossings from     R1, R3,
-                  4 KB into 2 MB pages and back, zero-length frames      R12
-                  between frames of one queue pair, back-to-back
-                  misaligned 4 KB frames, small misaligned frames,
-                  next pages in the even bank of 2 MB pages after a
-                  4 KB and after a 2 MB page
-``errors``        missing, removed and mismatched keys, domain, rights   R12
-                  and bounds errors at the region edges and at the top
-                  of the address space, duplicate tags in one set,
-                  zero-length error frames, failed first and next
-                  pages, host error responses, errors behind a parked
-                  queue pair, then 288 frames of every outcome on 16
-                  queue pairs with responses 300 to 700 cycles late,
-                  so that every context is taken and frames park for
-                  want of one
-``miss``          misses, split frames and failed pages with a slow,     R6, R10,   S2, S5
-                  reordering agent that holds ``xlt_req_ready`` low,     R11
-                  five queue pairs on one translation set, a full
-                  parking buffer with a 4 KB frame of a parked queue
-                  pair waiting (``STATUS`` shows nine records), a slow
-                  queue pair and a colliding one whose pages hit (no
-                  request allowed from it), a busy queue pair after one
-                  miss that must drain its records while its traffic
-                  goes on, then one queue pair on each of the 64
-                  parking lists with a warm frame parked behind a cold
-                  one, requests held at the port, eight requests open
-                  across a key command, pages moved under an
-                  invalidation by domain, and eight requests of two
-                  domains in alternate slots, with each domain
-                  invalidated in turn while its pages move and its old
-                  answers are still to come, then a failed answer kept
-                  in slot 0 while slot 1 is answered behind a paused
-                  frame, and a cold 4 KB frame on list 23 that takes
-                  over the fault queue record of a queue pair whose
-                  page hits
-``order``         a response freeing a context in each cycle around the  R13
-                  next frame's decision, eight interleaved queue pairs
-                  with one waiting for the agent and ``cpl_ready``
-                  mostly low
-``backpressure``  ``tvalid`` gaps, random ``awready`` and ``wready``,    R1, R7,
-                  responses delayed and reordered across IDs, two        R8
-                  same-address frames of one queue pair, ``wready`` low
-                  for 200 cycles inside a burst, ingress pauses of 500
-                  cycles inside frames, ``cpl_ready`` low for 300
-                  cycles, ``xlt_req_ready`` low, ``awready`` high in
-                  one cycle of ten while write data flows
-``csr``           register reads, aliases and unmapped addresses, two    R9, R10    S1, S4
-                  domains on one address, key removals swept across
-                  frames in flight with slow responses, a key moving
-                  its region, a parked frame whose key is removed, a
-                  translation in flight invalidated while its page
-                  moves, a 2 MB page moved, invalidation by domain and
-                  of everything with traffic, pages of three domains
-                  moved under an invalidation of everything, key
-                  registers written without ``KEY_CMD`` and passed over
-                  by a status read, then 400 frames of 32 bytes
-                  streaming across a key removal, with the responses of
-                  the last frame before its lookup slot held
-``reset_rx``      ``rx_rst_n`` in mid-traffic with responses slower      R4         S3
-                  than the reset and the key rewrite, translation
-                  requests open across the reset and answered only
-                  after new requests are open (``stray_rsp``), a
-                  frame and a register read offered in the first cycle
-                  after it, new frames of the same queue pairs, then
-                  requests open across a second reset and new
-                  requests that must not take their tags before the
-                  stray answers
-``reset_host``    ``host_rst_n`` in mid-traffic, split frames on two     R4         S6
-                  parking lists whose remainders are parked when their
-                  first writes are cut,
-                  48 new frames taking the freed contexts before the
-                  remainder's translation returns, 40 frames whose
-                  writes are all answered while their completions are
-                  held back across a host reset, and a lone frame of
-                  list 20 at a host reset in an idle block
-``reset_sweep``   minimum-length ``rx_rst_n`` and ``host_rst_n`` at 48   R4         S3, S6
-                  phases 0.73 ns apart after a header, then
-                  ``rx_rst_n`` at eight phases against a register read
-``reset_request`` ``rx_rst_n`` at 64 phases 170 ps apart across a        R4         S3
-                  translation request for a cold page, with the agent
-                  ready in every cycle and stray answers 4,000 cycles
-                  after the reset, then a key rewrite and a frame that
-                  misses again
-``reset_min``     from a random start state: all resets together at      R4
-                  their minimum lengths at power-on, then each alone,
-                  ``rx`` with ``host``, and all three, in mid-traffic,
-                  with the register port used in the first cycle after
-                  ``reg_rst_n``, then three host capture triggers with
-                  write data waiting, a shift with a trigger in it, and
-                  all resets
-================= ====================================================== ========== ======
+================== ====================================================== ========== ======
+run                what it covers                                         R          S
+================== ====================================================== ========== ======
+``workload``       aligned 4 KB frames on four queue pairs after a warm   R1, R14
+                   pass, slave always ready, payload rate over the
+                   steady window
+``framerate``      2,400 aligned 32-byte frames in one 2 MB page, each    R2, R3
+                   response returned 2 × ``CONTEXTS`` cycles after its
+                   header
+``shapes``         lengths 0 to 4,096 at every offset, crossings from     R1, R3,
+                   4 KB into 2 MB pages and back, zero-length frames      R12
+                   between frames of one queue pair, back-to-back
+                   misaligned 4 KB frames, small misaligned frames,
+                   next pages in the even bank of 2 MB pages after a
+                   4 KB and after a 2 MB page
+``errors``         missing, removed and mismatched keys, domain, rights   R12
+                   and bounds errors at the region edges and at the top
+                   of the address space, duplicate tags in one set,
+                   zero-length error frames, failed first and next
+                   pages, host error responses, errors behind a parked
+                   queue pair, then 288 frames of every outcome on 16
+                   queue pairs with responses 300 to 700 cycles late,
+                   so that every context is taken and frames park for
+                   want of one
+``miss``           misses, split frames and failed pages with a slow,     R6, R10,   S2, S5
+                   reordering agent that holds ``xlt_req_ready`` low,     R11
+                   five queue pairs on one translation set, a full
+                   parking buffer with a 4 KB frame of a parked queue
+                   pair waiting (``STATUS`` shows nine records), a slow
+                   queue pair and a colliding one whose pages hit (no
+                   request allowed from it), a busy queue pair after one
+                   miss that must drain its records while its traffic
+                   goes on, then one queue pair on each of the 64
+                   parking lists with a warm frame parked behind a cold
+                   one, requests held at the port, eight requests open
+                   across a key command, pages moved under an
+                   invalidation by domain, and eight requests of two
+                   domains in alternate slots, with each domain
+                   invalidated in turn while its pages move and its old
+                   answers are still to come, then a failed answer kept
+                   in slot 0 while slot 1 is answered behind a paused
+                   frame, and a cold 4 KB frame on list 23 that takes
+                   over the fault queue record of a queue pair whose
+                   page hits
+``order``          a response freeing a context in each cycle around the  R13
+                   next frame's decision, eight interleaved queue pairs
+                   with one waiting for the agent and ``cpl_ready``
+                   mostly low
+``backpressure``   ``tvalid`` gaps, random ``awready`` and ``wready``,    R1, R7,
+                   responses delayed and reordered across IDs, two        R8
+                   same-address frames of one queue pair, ``wready`` low
+                   for 200 cycles inside a burst, ingress pauses of 500
+                   cycles inside frames, ``cpl_ready`` low for 300
+                   cycles, ``xlt_req_ready`` low, ``awready`` high in
+                   one cycle of ten while write data flows
+``csr``            register reads, aliases and unmapped addresses, two    R9, R10    S1, S4
+                   domains on one address, key removals swept across
+                   frames in flight with slow responses, a key moving
+                   its region, a parked frame whose key is removed, a
+                   translation in flight invalidated while its page
+                   moves, a 2 MB page moved, invalidation by domain and
+                   of everything with traffic, pages of three domains
+                   moved under an invalidation of everything, key
+                   registers written without ``KEY_CMD`` and passed over
+                   by a status read, then 400 frames of 32 bytes
+                   streaming across a key removal, with the responses of
+                   the last frame before its lookup slot held
+``reset_rx``       ``rx_rst_n`` in mid-traffic with responses slower      R4         S3
+                   than the reset and the key rewrite, translation
+                   requests open across the reset and answered only
+                   after new requests are open (``stray_rsp``), a
+                   frame and a register read offered in the first cycle
+                   after it, new frames of the same queue pairs, then
+                   requests open across a second reset and new
+                   requests that must not take their tags before the
+                   stray answers
+``reset_host``     ``host_rst_n`` in mid-traffic, split frames on two     R4         S6
+                   parking lists whose remainders are parked when their
+                   first writes are cut,
+                   48 new frames taking the freed contexts before the
+                   remainder's translation returns, 40 frames whose
+                   writes are all answered while their completions are
+                   held back across a host reset, and a lone frame of
+                   list 20 at a host reset in an idle block
+``reset_sweep``    minimum-length ``rx_rst_n`` and ``host_rst_n`` at 48   R4         S3, S6
+                   phases 0.73 ns apart after a header, then
+                   ``rx_rst_n`` at eight phases against a register read
+``reset_request``  ``rx_rst_n`` at 64 phases 170 ps apart across a        R4         S3
+                   translation request for a cold page, with the agent
+                   ready in every cycle and stray answers 4,000 cycles
+                   after the reset, then a key rewrite and a frame that
+                   misses again
+``reset_min``      from a random start state: all resets together at      R4
+                   their minimum lengths at power-on, then each alone,
+                   ``rx`` with ``host``, and all three, in mid-traffic,
+                   with the register port used in the first cycle after
+                   ``reg_rst_n``, then three host capture triggers with
+                   write data waiting, a shift with a trigger in it, and
+                   all resets
+``meet_remainder`` a key removal against two split frames whose           R9
+                   remainders wait for slow pages (case M3)
+``meet_kept``      invalidations against answers kept for a replay or     R9         S4
+                   waiting for their fill (case M8)
+``meet_overlap``   frames of two queue pairs writing the same bytes
+                   (case M12)
+``meet_power``     ``rx_rst_n`` with ``reg_rst_n`` while every tag is     R4
+                   open (case M18)
+``meet_host``      key and invalidation commands against ``host_rst_n``   R4, R9     S6
+                   (case M24)
+================== ====================================================== ========== ======
 
 Findings R5, R15 and R16 concern capture-mode timing, the outline and the clock
 tree, and are covered by the flow's own checks. The capture part of
@@ -287,10 +308,18 @@ hold in both: the revoked ranges, the drain rule and the final host image.
        nothing, since the model evaluates it only under the state after the
        removal.
    * - M3
-     - not checked
-     - No run removes a key while a split frame's remainder is parked. The
-       model evaluates a frame under every key state that it may meet, so it
-       would also accept ``KEY_MISS`` here.
+     - ``meet_remainder``
+     - Two split frames of two queue pairs have their first pages written and
+       their remainders parked for pages that the agent answers 3,000 cycles
+       after the request, one of them with a failure, and a frame of the
+       first queue pair is parked whole behind its remainder. The key is
+       removed while the remainders wait, and the slave answers every burst
+       1,500 ``host_clk`` cycles late. The split frames are judged under the
+       key at their headers alone and must end ``OK`` with every byte and
+       ``XLT_FAIL`` with their first page, the frame parked whole must end
+       ``KEY_MISS``, and no write may land in the key's pages after the
+       acknowledgement. Data lands only at its response, so every byte of the
+       remainders has then been written and answered before it.
    * - M4
      - ``errors``
      - Duplicate tags in one set. The frames end with the status of the lowest
@@ -313,10 +342,22 @@ hold in both: the revoked ranges, the drain rule and the final host image.
        come after the command (``miss``). The second requests for neighbouring
        pages are allowed but not required.
    * - M8
-     - not checked
-     - An answer waits for its replay or its fill for a few cycles only, and
-       no run times an invalidation into that window (coverage point under
-       *Mutants and coverage*).
+     - ``meet_kept``
+     - A live frame of another queue pair pauses for 3,000 cycles after its
+       second beat, so no frame boundary comes and answers wait. A good
+       answer that waits for its fill and is kept for the replays of two
+       queue pairs meets an invalidation by page, a failed answer kept for its
+       replay meets an invalidation by domain, and an answer kept for a split
+       frame's remainder meets an invalidation of everything, each after its
+       page has moved. The page's first answer must have been taken before
+       the command was requested and the page asked for again after it, and
+       the frames must write only the new page, so the one whose page had
+       failed must end ``OK``. Then 48 steps move the end of the pause by one
+       cycle across an invalidation by page, so that the fill's lookup slot
+       comes before or after the command takes effect. A frame after each
+       command must write the new page, and no write may land in the old one
+       after the acknowledgement. The ports do not show the order in each
+       step (see below).
    * - M9
      - ``miss``
      - Five queue pairs whose pages share one translation set. Only the
@@ -334,9 +375,16 @@ hold in both: the revoked ranges, the drain rule and the final host image.
      - Two same-address frames of one queue pair, with responses reordered
        across IDs. The final image must hold the later frame's bytes.
    * - M12
-     - not checked
-     - The case generator refuses frames of different queue pairs that write
-       one byte, so no run has them.
+     - ``meet_overlap``
+     - Six pairs of frames of two queue pairs with different ``awid`` write
+       the same bytes: equal ranges, one range inside the other, partial
+       overlaps at odd offsets, an overlap across a 4 KB boundary and one
+       inside a 32-byte line. The slave answers one frame of each pair 2,000
+       cycles after its header, the first in three pairs and the second in
+       three, and data lands at its response, so both orders reach memory.
+       The model keeps the last frame of each queue pair as a candidate for
+       such a byte, so each byte must hold the data of one of the frames and
+       every byte that both write must be written.
    * - M13
      - ``miss``, ``errors``, ``order``
      - Completions of each queue pair leave in header order while records are
@@ -364,18 +412,24 @@ hold in both: the revoked ranges, the drain rule and the final host image.
        are out, and the agent fails a tag that is sent again while open.
        ``reset_request`` has the agent take a request at the first edge of
        the reset (described below the table). The withdrawal of a request
-       offered at the reset is not checked.
+       offered at the reset is checked only where ``reg_rst_n`` falls with it
+       (``meet_power``).
    * - M17
      - ``reset_rx``
      - ``STATUS`` is read after each of two resets and must count the stray
        answers since that reset. No run gives a stray answer before a
        ``host_rst_n`` or ``reg_rst_n`` and reads the count after it.
    * - M18
-     - not checked
-     - It is a requirement on the agent. The testbench agent answers the
-       requests open at the combined resets of ``reset_min`` as soon as the
-       block takes responses again, so a late answer to a forgotten tag is
-       never tried.
+     - ``meet_power``
+     - Eight queue pairs miss pages that the agent answers only after 60,000
+       cycles, and all eight tags must be open when ``rx_rst_n`` and
+       ``reg_rst_n`` fall together (40 ns each, then 40 and 200 ns). The
+       agent is reset with them and forgets its requests, as the interface
+       requires. Eight new misses after the reset must be sent on the
+       forgotten tags and their frames must end ``OK``. A third reset meets a
+       request held at the port, which the agent must never take. A late
+       answer to a forgotten tag, which the interface leaves undefined, is not
+       tried.
    * - M19
      - ``reset_host``, ``reset_sweep``, ``reset_min``, ``make contexts8``
      - A frame open at the reset may end ``OK`` or ``ABORTED`` and writes only
@@ -407,8 +461,23 @@ hold in both: the revoked ranges, the drain rule and the final host image.
        cycle after it must find the registers at zero. No key or
        invalidation command is cut.
    * - M24
-     - not checked
-     - No command meets a host reset.
+     - ``meet_host``
+     - Frames with write responses held for 3,000 ``host_clk`` cycles are
+       open while a command waits in its drain, when ``host_rst_n`` falls:
+       3 µs long after a key removal, 20 ns after an invalidation by page and
+       3 µs after an invalidation of everything. A key removal is also
+       written during a 3 µs host reset, and two more key removals meet a
+       20 ns host reset while a split frame's remainder waits 4,000 cycles
+       for its page, and while a frame parked whole waits for its page, which
+       must then end ``KEY_MISS``. Last, 40 steps move a 20 ns host reset by
+       1.1 ns from the request of a key removal or an invalidation by page,
+       so that it meets the command before it reaches the ``rx_clk`` side, in
+       its lookup slot or walk, its settle cycles and its drain. Each command
+       must be acknowledged only after every frame accepted before its request
+       has completed (with ``cpl_ready`` always high, a completion leaves
+       within a few cycles of its frame's end), the commands of the 3 µs
+       resets while ``host_rst_n`` is still low, and no write may land in the
+       revoked pages after the acknowledgement.
 
 ``rpe_tb_meet`` was seen to fail in ``reset_rx`` on a copy of the RTL whose
 ingress ignores the bursts open from before the reset. It took the first
@@ -427,9 +496,45 @@ while the request was open, and the next request used its tag
 (``translation request tag 0 reused while open``). The term is removed in
 the RTL, and ``make reset-request-fails`` puts it back in a copy of the RTL
 and expects that message. Sign-off takes at most twelve testbench runs, so
-``reset_request`` is the one run outside its list. ``make unit`` runs it on
+``reset_request`` is outside its list. ``make unit`` runs it on
 the RTL (``make reset-request``) and on the damaged copy, and the sign-off's
 netlist simulations and mutants leave it out.
+
+The five ``meet_`` runs are outside the list too, in ``tests/meet.mk``.
+``make meet`` runs each on the RTL and ``make meet-fails`` runs each on a
+copy with one line damaged, in the RTL or in the expected image, and expects
+the failure below. ``make unit`` runs both. Each run takes 1 to 5 s, and
+both targets take about 20 s with ``-j4``.
+
+========================================= ====================================================
+damaged copy                              first failure
+========================================= ====================================================
+``rpe_ctx_file``, drain taken without     ``meet_remainder``: write to 0000001000001000
+contexts whose remainder is parked        lands in memory revoked at 3136.300 ns
+(``& ~rest``)
+``rpe_miss``, invalidation leaves an      ``meet_kept``: burst at 0000001000001040 belongs
+answered slot as it is                    to no frame (the old page), then the page check
+                                          and ``XLT_FAIL`` for frame 6
+expected image of ``meet_overlap``        host byte 00000010000043e8 holds b3, which no
+without frame 13, which lies inside the   frame may write there
+next frame and is answered late
+``rpe_miss``, outstanding tags cleared    ``meet_power``: the key command after the first
+only while they are unknown               combined reset is never acknowledged, and the
+                                          watchdog stops the run at 60 µs
+``rpe_miss``, request valid cleared by    ``meet_power``: queue pair 0014f0 asked for page
+a reset only while it is unknown          0000001500028000 (the held request)
+``rpe_ctx_file``, drain end also waits    ``meet_host``: command acknowledged at 5706.300 ns,
+for ``host_hold`` to fall                 after host_rst_n rose
+``rpe_ctx_file``, drain taken empty       ``meet_host``: command acknowledged while bursts
+                                          issued before it wait, and before frame 33,
+                                          accepted before its request, ended
+========================================= ====================================================
+
+In the sweep of ``meet_kept`` a probe of the RTL, used only while the run was
+written, showed the fill's lookup slot 1 to 54 cycles before the invalidation
+took effect in 21 of the 48 steps, so the fill was written and the walk
+removed it. In the other 27 the held fill was dropped and the page asked for
+again. The run itself cannot tell the two apart.
 
 Figures
 -------
@@ -679,8 +784,8 @@ parked
 ``rpe_miss``, an asked slot freed with no  every waiter of an unsent request
 waiters                                    leaving, which needs a drop or a
                                            reset while the port is held
-``rpe_miss``, an invalidation matching an  an invalidation that meets a kept
-answered slot or a held fill               copy or a fill waiting for its slot
+``rpe_miss``, an invalidation matching an  reached only by ``meet_kept``, which
+answered slot or a held fill               is not one of sign-off's runs
 ``rpe_miss``, ``STATUS`` parked count      more than 255 records, which the
 saturated                                  64 blocks of the parking buffer
                                            never allow
@@ -852,7 +957,8 @@ Not tested
   reach first.
 * Exact ``STATUS`` counts outside the full parking buffer, the stray responses
   and the idle state.
-* The meeting cases marked not checked under *Meeting requests*.
+* The parts of meeting cases that the table under *Meeting requests* leaves
+  unchecked.
 * Which outcome a frame takes when it meets a key or page change. Either is
   accepted, and only the revoked ranges and the drain rule are judged, apart
   from the two frames around the key command's lookup slot in ``csr``.

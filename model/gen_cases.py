@@ -37,6 +37,11 @@ OP_LIMIT = 22
 OP_READ_QUEUED = 23
 OP_CAPTURE = 24
 OP_CHECK_SLOT = 25
+OP_CHECK_OPEN = 26
+OP_CHECK_REUSED = 27
+OP_CHECK_KEPT = 28
+OP_CHECK_COMMAND = 29
+OP_WAIT_COMMAND = 30
 
 # knobs
 KNOB_GAP = 1
@@ -56,6 +61,11 @@ KNOB_FORBID_QP = 14
 KNOB_DUP_CHECK = 15
 KNOB_STRAY_DELAY = 16
 KNOB_SLOT_HOLD = 17
+KNOB_AGENT_FORGET = 18
+
+# checks of the last command
+COMMAND_FRAMES_ENDED = 1
+COMMAND_IN_HOST_RESET = 2
 
 # figures
 FIGURE_PAYLOAD = 1
@@ -106,6 +116,7 @@ class Pending:
         self.last = last
         self.cut = cut
         self.abort = False
+        self.checked = False
 
 
 class Case:
@@ -141,7 +152,8 @@ class Case:
     # state changes
     def _changed(self):
         for pending in self.inflight:
-            pending.states.append(self.state)
+            if not pending.checked:
+                pending.states.append(self.state)
 
     def key(self, rkey, base, length, pd, rights=1, way=0, valid=True, queued=False):
         entry = KeyEntry(rkey, base, length, pd, rights, valid)
@@ -172,14 +184,18 @@ class Case:
         return [self.page(pd, base + i * size, size=size, latency=latency) for i in range(pages)]
 
     # traffic
+    # a checked frame is sent before any later command is queued and is waited for, so it sees only the
+    # state at its header
     def frame(self, qp, pd, va, rkey, length, pre_gap=0, pause_beat=0, pause_len=0,
-              b_delay=0, last=False, cut=False, abort=False):
+              b_delay=0, last=False, cut=False, abort=False, checked=False):
         fid = self.next_fid
         self.next_fid += 1
         frame = Frame(fid, qp, pd, fid & 0xFF, va, rkey, length)
         pending = Pending(frame, self.state, last, cut)
         pending.states = self.queued + [self.state]
         pending.abort = abort
+        pending.checked = checked
+        assert not (checked and self.queued)
         self.inflight.append(pending)
         timing = (pause_beat << 48) | (pause_len << 32) | (pre_gap << 16) | b_delay
         self.put(OP_FRAME, a=fid, b=rkey, c=va, d=timing, e=qp, f=pd,
@@ -266,6 +282,21 @@ class Case:
 
     def check_slot(self):
         self.put(OP_CHECK_SLOT)
+
+    def check_open(self, at_least, offered=False):
+        self.put(OP_CHECK_OPEN, a=at_least, b=int(offered))
+
+    def check_reused(self, at_least):
+        self.put(OP_CHECK_REUSED, a=at_least)
+
+    def check_kept(self, pd, va):
+        self.put(OP_CHECK_KEPT, c=va, e=pd)
+
+    def check_command(self, checks):
+        self.put(OP_CHECK_COMMAND, a=checks)
+
+    def wait_command(self):
+        self.put(OP_WAIT_COMMAND)
 
     # output
     def write(self, folder):
@@ -1373,9 +1404,357 @@ def case_reset_request():
     return case
 
 
+def case_meet_remainder():
+    # M3: a key removal meets a split frame whose remainder is parked for a slow page
+    case = Case("meet_remainder", 31, 40)
+    pd = 26
+    qp = 0x1101
+    failing_qp = 0x1102
+    base = 0x12_0000_0000
+    rkey = 0x1501
+    case.key(rkey, base, 8 * PAGE_SMALL, pd)
+    pages = [case.page(pd, base + page * PAGE_SMALL, latency=3000 if page in (1, 5) else 0, fail=page == 5)
+             for page in range(8)]
+    case.frame(qp, pd, base + 64, rkey, 64)
+    case.frame(failing_qp, pd, base + 4 * PAGE_SMALL + 64, rkey, 64)
+    case.drain()
+
+    # the first pages' responses come before the remainders' pages, and the remainder's long after them.
+    # One remainder's page fails, so that frame ends XLT_FAIL. A frame parked whole behind the first
+    # is checked again when it replays.
+    case.knob(KNOB_B_MIN, 1500)
+    case.knob(KNOB_B_MAX, 1500)
+    split = case.frame(qp, pd, base + PAGE_SMALL - 1024, rkey, 3000, checked=True)
+    case.frame(failing_qp, pd, base + 5 * PAGE_SMALL - 512, rkey, 2000, checked=True)
+    behind = case.frame(qp, pd, base + 2048, rkey, 256, pre_gap=40, last=True)
+    case.wait_header(behind)
+    case.delay(20 * NS)
+    case.key(rkey, base, 8 * PAGE_SMALL, pd, valid=False, queued=True)
+    for page in (0, 1, 4):
+        case.revoke(pages[page], pages[page] + PAGE_SMALL)
+    case.wait_csr()
+    case.frame(qp, pd, base + 3 * PAGE_SMALL, rkey, 64)
+    case.drain()
+    case.unrevoke()
+    assert split < behind
+    return case
+
+
+def case_meet_kept():
+    # M8: invalidations meet answers already taken, while a live frame paused mid-stream keeps the lookup
+    # slot busy, so the fill and the replay wait
+    case = Case("meet_kept", 32, 120)
+    pd = 27
+    qps = queue_pairs(6, 0x1200)
+    base = 0x13_0000_0000
+    rkey = 0x1602
+    case.key(rkey, base, 64 * PAGE_SMALL, pd)
+    case.page(pd, base)
+    case.frame(qps[5], pd, base + 4032, rkey, 64)
+    case.drain()
+
+    # a good answer waits for its fill and is kept for the replays of two queue pairs; the page moves
+    # under an invalidation by page, and a frame after the command must find the new page
+    cold = base + PAGE_SMALL
+    old = case.page(pd, cold, latency=150)
+    case.frame(qps[0], pd, cold + 64, rkey, 64, last=True)
+    case.frame(qps[3], pd, cold + 512, rkey, 64, last=True)
+    live = case.frame(qps[1], pd, base + 256, rkey, 2048, pause_beat=2, pause_len=3000)
+    case.wait_header(live)
+    case.delay(400 * NS)
+    case.page(pd, cold, latency=150)
+    case.inv(INV_PAGE, cold, pd, queued=True)
+    case.revoke(old, old + PAGE_SMALL)
+    case.wait_csr()
+    case.check_kept(pd, cold)
+    case.frame(qps[2], pd, cold + 1024, rkey, 256)
+    case.drain()
+    case.unrevoke()
+
+    # a failed answer is kept for the replay alone, and the page is mapped before an invalidation by
+    # domain, so the frame must end OK
+    failing = base + 2 * PAGE_SMALL
+    case.page(pd, failing, fail=True, latency=150)
+    case.frame(qps[3], pd, failing + 64, rkey, 64, last=True)
+    live = case.frame(qps[4], pd, base + 2560, rkey, 1024, pause_beat=2, pause_len=3000)
+    case.wait_header(live)
+    case.delay(400 * NS)
+    case.page(pd, failing, latency=150)
+    case.inv(INV_PD, 0, pd, queued=True)
+    case.wait_csr()
+    case.check_kept(pd, failing)
+    case.drain()
+
+    # a split frame's remainder waits for a kept answer, and its page moves under an invalidation of
+    # everything
+    first = base + 56 * PAGE_SMALL
+    case.page(pd, first)
+    case.frame(qps[2], pd, first + 64, rkey, 64)
+    case.drain()
+    second = first + PAGE_SMALL
+    old = case.page(pd, second, latency=150)
+    case.frame(qps[0], pd, second - 512, rkey, 1024, last=True)
+    live = case.frame(qps[1], pd, base + 256, rkey, 2048, pause_beat=2, pause_len=3000)
+    case.wait_header(live)
+    case.delay(400 * NS)
+    case.page(pd, second, latency=150)
+    case.inv(INV_ALL, queued=True)
+    case.revoke(old, old + PAGE_SMALL)
+    case.wait_csr()
+    case.check_kept(pd, second)
+    case.drain()
+    case.unrevoke()
+
+    # the end of the pause, and with it the fill's lookup slot, moves by one cycle a step across the
+    # invalidation, so that the fill comes just before, with or just after it. A frame after the
+    # command must find the new page.
+    for step in range(STEPS_KEPT):
+        cold = base + (4 + step) * PAGE_SMALL
+        old = case.page(pd, cold, latency=150)
+        case.frame(qps[0], pd, cold + 64, rkey, 64)
+        live = case.frame(qps[1], pd, base + 256, rkey, 2048, pause_beat=2, pause_len=784 + step)
+        case.wait_header(live)
+        case.delay(400 * NS)
+        case.page(pd, cold, latency=150)
+        case.inv(INV_PAGE, cold, pd, queued=True)
+        case.revoke(old, old + PAGE_SMALL)
+        case.wait_csr()
+        case.frame(qps[2], pd, cold + 1024, rkey, 256)
+        case.drain()
+        case.unrevoke()
+    return case
+
+
+STEPS_KEPT = 48
+
+
+def case_meet_overlap():
+    # M12: frames of two queue pairs write the same bytes, and the slave answers one frame of each pair
+    # late, so that either frame can land last
+    case = Case("meet_overlap", 33, 40)
+    case.reference = Reference(free_order=True)
+    pd = 28
+    qp_a, qp_b = queue_pairs(2, 0x1300)
+    assert qp_hash(qp_a) != qp_hash(qp_b)
+    base = 0x14_0000_0000
+    rkey = 0x1703
+    case.key(rkey, base, 8 * PAGE_SMALL, pd)
+    for page in range(8):
+        case.page(pd, base + page * PAGE_SMALL)
+        case.frame(0x1380, pd, base + page * PAGE_SMALL + 4064, rkey, 32)
+    case.drain()
+
+    # first frame's range, second frame's range, and which of them is answered late
+    pairs = [
+        (0, 1024, 0, 1024, "a"),
+        (PAGE_SMALL, 1024, PAGE_SMALL, 1024, "b"),
+        (2 * PAGE_SMALL + 1000, 500, 2 * PAGE_SMALL, 4000, "a"),
+        (3 * PAGE_SMALL + 100, 1000, 3 * PAGE_SMALL + 601, 1400, "b"),
+        (4 * PAGE_SMALL + 3000, 2000, 5 * PAGE_SMALL - 500, 1000, "a"),
+        (6 * PAGE_SMALL + 5, 27, 6 * PAGE_SMALL + 17, 40, "b"),
+    ]
+    for offset_a, length_a, offset_b, length_b, late in pairs:
+        case.frame(qp_a, pd, base + offset_a, rkey, length_a, b_delay=2000 if late == "a" else 0)
+        case.frame(qp_b, pd, base + offset_b, rkey, length_b, b_delay=2000 if late == "b" else 0)
+        case.drain()
+    return case
+
+
+def case_meet_power():
+    # M18: rx_rst_n and reg_rst_n together while every tag is open; the agent is reset with them, so
+    # the new requests must take the forgotten tags
+    case = Case("meet_power", 34, 60)
+    pd = 29
+    qps = queue_pairs(8, 0x1400)
+    base = 0x15_0000_0000
+    rkey = 0x1804
+
+    def key():
+        case.key(rkey, base, 64 * PAGE_SMALL, pd)
+
+    key()
+    case.knob(KNOB_AGENT_FORGET, 1)
+    for turn, reg_ps in enumerate([40 * NS, 200 * NS]):
+        for n in range(8):
+            case.page(pd, base + (16 * turn + n) * PAGE_SMALL, latency=60000)
+            case.frame(qps[n], pd, base + (16 * turn + n) * PAGE_SMALL + 64, rkey, 128)
+        case.wait_sent()
+        case.delay(300 * NS)
+        case.check_open(8)
+        case.reset(rx_ps=40 * NS, reg_ps=reg_ps)
+        case.delay(500 * NS)
+        key()
+        for n in range(8):
+            case.page(pd, base + (16 * turn + 8 + n) * PAGE_SMALL, latency=100)
+            case.frame(qps[n], pd, base + (16 * turn + 8 + n) * PAGE_SMALL + 64, rkey, 128)
+        case.drain()
+        case.check_reused(8)
+
+    # a request held at the port at the combined reset is withdrawn, so the agent must never see it
+    held_qp = 0x14F0
+    case.knob(KNOB_REQ_READY, 0)
+    case.page(pd, base + 40 * PAGE_SMALL)
+    case.frame(held_qp, pd, base + 40 * PAGE_SMALL + 64, rkey, 128)
+    case.wait_sent()
+    case.delay(300 * NS)
+    case.check_open(0, offered=True)
+    case.knob(KNOB_FORBID_QP, held_qp + 1)
+    case.reset(rx_ps=40 * NS, reg_ps=40 * NS)
+    case.knob(KNOB_REQ_READY, 100)
+    case.delay(500 * NS)
+    key()
+    for n in range(8):
+        case.page(pd, base + (41 + n) * PAGE_SMALL, latency=100)
+        case.frame(qps[n], pd, base + (41 + n) * PAGE_SMALL + 64, rkey, 128)
+    case.drain()
+    case.knob(KNOB_FORBID_QP, 0)
+    return case
+
+
+def case_meet_host():
+    # M24: key and invalidation commands against host_rst_n, in the command's drain and with the
+    # command written during a long reset
+    case = Case("meet_host", 35, 200)
+    pd = 30
+    qps = queue_pairs(4, 0x1500)
+    base = 0x16_0000_0000
+    rkey = 0x1905
+    case.key(rkey, base, 64 * PAGE_SMALL, pd)
+    for page in range(32):
+        case.page(pd, base + page * PAGE_SMALL)
+        case.frame(qps[page % 4], pd, base + page * PAGE_SMALL + 4032, rkey, 64)
+    case.drain()
+
+    # command, host reset length, time from the command's queueing to the reset, checks
+    turns = [
+        ("key", 3000 * NS, 800 * NS, COMMAND_FRAMES_ENDED | COMMAND_IN_HOST_RESET),
+        ("page", 20 * NS, 600 * NS, COMMAND_FRAMES_ENDED),
+        ("key", 3000 * NS, 0, COMMAND_FRAMES_ENDED | COMMAND_IN_HOST_RESET),
+        ("all", 3000 * NS, 600 * NS, COMMAND_FRAMES_ENDED | COMMAND_IN_HOST_RESET),
+    ]
+    for turn, (command, host_ps, delay_ps, checks) in enumerate(turns):
+        # the slave holds every response past the reset, so each frame has data to abort
+        case.knob(KNOB_B_MIN, 3000)
+        case.knob(KNOB_B_MAX, 3000)
+        first = 8 * turn
+        fids = [case.frame(qps[n], pd, base + (first + n) * PAGE_SMALL + 128, rkey, 1024, checked=True)
+                for n in range(4)]
+        case.wait_header(fids[-1])
+        case.delay(100 * NS)
+        moved = base + (first + 5) * PAGE_SMALL
+        if command == "key":
+            case.key(rkey, base, 64 * PAGE_SMALL, pd, valid=False, queued=True)
+            case.revoke(base, base + 64 * PAGE_SMALL)
+        else:
+            old = case.state.pages.small[(pd, moved >> 12)].pa
+            case.page(pd, moved)
+            case.inv(INV_PAGE if command == "page" else INV_ALL, moved, pd, queued=True)
+            case.revoke(old, old + PAGE_SMALL)
+        if delay_ps:
+            case.delay(delay_ps)
+        case.reset(host_ps=host_ps)
+        case.wait_csr()
+        case.check_command(checks)
+        case.knob(KNOB_B_MIN, 0)
+        case.knob(KNOB_B_MAX, 40)
+        case.frame(qps[0], pd, moved + 256, rkey, 512)
+        case.drain()
+        case.unrevoke()
+        if command == "key":
+            case.key(rkey, base, 64 * PAGE_SMALL, pd)
+
+    # a split frame whose remainder waits for a slow page at the reset, so that its context is freed
+    # only when the record is dropped
+    case.page(pd, base + 32 * PAGE_SMALL)
+    case.page(pd, base + 33 * PAGE_SMALL, latency=4000)
+    case.frame(qps[1], pd, base + 32 * PAGE_SMALL, rkey, 64)
+    case.drain()
+    case.knob(KNOB_B_MIN, 3000)
+    case.knob(KNOB_B_MAX, 3000)
+    split = case.frame(qps[1], pd, base + 33 * PAGE_SMALL - 1024, rkey, 3000, cut=True)
+    case.wait_header(split)
+    case.delay(100 * NS)
+    case.key(rkey, base, 64 * PAGE_SMALL, pd, valid=False, queued=True)
+    case.revoke(base, base + 64 * PAGE_SMALL)
+    case.delay(800 * NS)
+    case.reset(host_ps=20 * NS)
+    case.wait_csr()
+    case.check_command(COMMAND_FRAMES_ENDED)
+    case.knob(KNOB_B_MIN, 0)
+    case.knob(KNOB_B_MAX, 40)
+    case.drain()
+    case.unrevoke()
+    case.key(rkey, base, 64 * PAGE_SMALL, pd)
+
+    # a frame parked whole for a slow page is kept at the reset and checked again when it replays
+    for n in range(3):
+        case.page(pd, base + (40 + n) * PAGE_SMALL)
+        case.frame(qps[n], pd, base + (40 + n) * PAGE_SMALL + 4032, rkey, 64)
+    case.drain()
+    case.knob(KNOB_B_MIN, 3000)
+    case.knob(KNOB_B_MAX, 3000)
+    case.page(pd, base + 35 * PAGE_SMALL, latency=4000)
+    fids = [case.frame(qps[n], pd, base + (40 + n) * PAGE_SMALL + 128, rkey, 1024, checked=True) for n in range(3)]
+    parked = case.frame(qps[3], pd, base + 35 * PAGE_SMALL + 64, rkey, 512, last=True)
+    case.wait_header(parked)
+    case.delay(100 * NS)
+    case.key(rkey, base, 64 * PAGE_SMALL, pd, valid=False, queued=True)
+    case.revoke(base, base + 64 * PAGE_SMALL)
+    case.delay(800 * NS)
+    case.reset(host_ps=20 * NS)
+    case.wait_csr()
+    case.check_command(COMMAND_FRAMES_ENDED)
+    case.knob(KNOB_B_MIN, 0)
+    case.knob(KNOB_B_MAX, 40)
+    case.drain()
+    case.unrevoke()
+    assert fids[-1] < parked
+
+    # a 20 ns host reset at 40 phases 1.1 ns apart from the request of a key removal or of an
+    # invalidation by page, across the command's lookup slot, its settle cycles and its drain
+    case.key(rkey, base, 64 * PAGE_SMALL, pd)
+    for page in range(44, 60):
+        case.page(pd, base + page * PAGE_SMALL)
+        case.frame(qps[0], pd, base + page * PAGE_SMALL + 4032, rkey, 64)
+    case.drain()
+    for step in range(STEPS_HOST):
+        case.knob(KNOB_B_MIN, 1500)
+        case.knob(KNOB_B_MAX, 1500)
+        pages = [44 + (2 * step + n) % 16 for n in range(3)]
+        fids = [case.frame(qps[n], pd, base + pages[n] * PAGE_SMALL + 256, rkey, 512, checked=True)
+                for n in range(2)]
+        case.wait_header(fids[-1])
+        moved = base + pages[2] * PAGE_SMALL
+        if step % 2 == 0:
+            case.key(rkey, base, 64 * PAGE_SMALL, pd, valid=False, queued=True)
+            case.revoke(base, base + 64 * PAGE_SMALL)
+        else:
+            old = case.state.pages.small[(pd, moved >> 12)].pa
+            case.page(pd, moved)
+            case.inv(INV_PAGE, moved, pd, queued=True)
+            case.revoke(old, old + PAGE_SMALL)
+        case.wait_command()
+        case.delay(step * 1100)
+        case.reset(host_ps=20 * NS)
+        case.wait_csr()
+        case.check_command(COMMAND_FRAMES_ENDED)
+        case.knob(KNOB_B_MIN, 0)
+        case.knob(KNOB_B_MAX, 40)
+        case.frame(qps[2], pd, moved + 2048, rkey, 256)
+        case.drain()
+        case.unrevoke()
+        if step % 2 == 0:
+            case.key(rkey, base, 64 * PAGE_SMALL, pd)
+    return case
+
+
+STEPS_HOST = 40
+
+
 CASES = [case_workload, case_framerate, case_shapes, case_errors, case_miss, case_order,
          case_backpressure, case_csr, case_reset_rx, case_reset_host, case_reset_sweep,
-         case_reset_min, case_reset_request]
+         case_reset_min, case_reset_request, case_meet_remainder, case_meet_kept, case_meet_overlap,
+         case_meet_power, case_meet_host]
 
 
 def main_into(folder):

@@ -212,13 +212,17 @@ class Reference:
     """Per-frame outcomes, completion order per queue pair and the host image.
 
     Every host byte keeps its candidates: the last frame that surely wrote it,
-    followed by frames that may have written it later.
+    followed by frames that may have written it later. Frames of different
+    queue pairs may write one byte only where free_order is set, and then the
+    byte keeps the last sure writer of each queue pair, since their writes
+    land in either order.
     """
 
-    def __init__(self):
+    def __init__(self, free_order=False):
         self.expected = []
         self.by_fid = {}
         self.candidates = {}
+        self.free_order = free_order
 
     def settle(self, frame, states, error_pages=()):
         outcomes = {}
@@ -246,15 +250,22 @@ class Reference:
         for i in range(length):
             address = pa + i
             previous = self.candidates.get(address, [])
+            others = []
             for fid, _, _ in previous:
                 earlier = self.by_fid[fid]
                 if earlier.frame.qp != frame.qp:
-                    raise ValueError(f"frames {fid} and {frame.fid} of different queue pairs "
-                                     f"write byte {address:#x}")
+                    if not self.free_order:
+                        raise ValueError(f"frames {fid} and {frame.fid} of different queue pairs "
+                                         f"write byte {address:#x}")
+                    others.append(fid)
+                    self.by_fid[frame.fid].shared = True
                 if fid != frame.fid:
                     earlier.shared = True
             entry = (frame.fid, offset + i, certain)
-            self.candidates[address] = [entry] if certain else previous + [entry]
+            if certain:
+                self.candidates[address] = [e for e in previous if e[0] in others] + [entry]
+            else:
+                self.candidates[address] = previous + [entry]
 
     def forget(self, fid, keep_first):
         """Turn a frame into one that may have written its first segment only."""

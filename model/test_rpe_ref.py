@@ -129,6 +129,19 @@ def test_other_queue_pairs_never_share_bytes():
         reference.settle(frame(BASE + 63, 2, fid=2, qp=8), [state])
 
 
+def test_other_queue_pairs_in_free_order():
+    state = state_with_region()
+    reference = Reference(free_order=True)
+    reference.settle(frame(BASE, 64, fid=1, qp=7), [state])
+    reference.settle(frame(BASE + 32, 64, fid=2, qp=8), [state])
+    reference.settle(frame(BASE + 48, 8, fid=3, qp=7), [state])
+    assert reference.by_fid[1].shared and reference.by_fid[2].shared and reference.by_fid[3].shared
+    pa = 0x10_0000_0000
+    assert [e[0] for e in reference.candidates[pa + 40]] == [1, 2]
+    assert [e[0] for e in reference.candidates[pa + 50]] == [2, 3]
+    assert [e[0] for e in reference.candidates[pa + 70]] == [2]
+
+
 def test_cut_frame_keeps_only_its_first_page():
     state = state_with_region()
     reference = Reference()

@@ -125,6 +125,7 @@ module rpe_tb;
   rpe_tb_agent u_agent (
     .clk      (rx_clk),
     .rst_n    (rx_rst_n),
+    .reg_rst_n(reg_rst_n),
     .req_data (xlt_req_data),
     .req_valid(xlt_req_valid),
     .req_ready(xlt_req_ready),
@@ -390,7 +391,7 @@ module rpe_tb;
         end
         for (longint unsigned line = segment_pa[s] >> 5;
              line <= (segment_pa[s] + longint'(segment_length[s]) - 1) >> 5; line++) begin
-          line_owner[line] = segment_fid[s];
+          own_line(line, segment_fid[s]);
         end
       end
       if (field_op(word) == SEG_REST) begin
@@ -424,7 +425,7 @@ module rpe_tb;
         segment_count++;
         for (longint unsigned line = rest_pa[r] >> 5; line <= (rest_pa[r] + longint'(rest_length[r]) - 1) >> 5;
              line++) begin
-          line_owner[line] = fid;
+          own_line(line, fid);
         end
       end
     end
@@ -443,6 +444,7 @@ module rpe_tb;
     end
     if (host_ps != 0) begin
       host_rst_n = 1'b0;
+      host_reset_active = 1;
       foreach (pending_frames[i]) begin
         if ((expect_flags[pending_frames[i]] & FLAG_CUT) != 0) begin
           if (burst_seen[pending_frames[i]]) begin
@@ -473,6 +475,7 @@ module rpe_tb;
         if (host_ps != 0) begin
           #(host_ps / 1000.0);
           host_rst_n = 1'b1;
+          host_reset_active = 0;
         end
       end
       begin
@@ -637,6 +640,35 @@ module rpe_tb;
     end
   endfunction
 
+  // the page's first answer came before the last command was requested, and the page was asked for
+  // again after it, so the command met an answer already taken
+  function automatic void check_kept(logic [23:0] pd, logic [63:0] va);
+    logic [75:0] page;
+    page = {pd, va[63:12]};
+    if (!u_agent.answered_first.exists(page) || u_agent.answered_first[page] >= u_csr.command_requested) begin
+      fail($sformatf("page %h of domain %h was not answered before the command at %0.3f ns", va, pd,
+                     u_csr.command_requested));
+    end else if (u_agent.asked_last[page] <= u_csr.command_requested) begin
+      fail($sformatf("page %h of domain %h, answered before the command at %0.3f ns, was not asked for again",
+                     va, pd, u_csr.command_requested));
+    end else begin
+      $display("page %h of domain %h answered at %0.3f ns, command requested at %0.3f ns, asked again at %0.3f ns",
+               va, pd, u_agent.answered_first[page], u_csr.command_requested, u_agent.asked_last[page]);
+    end
+  endfunction
+
+  function automatic void check_command(int checks);
+    $display("command requested at %0.3f ns, acknowledged at %0.3f ns%s", u_csr.command_requested,
+             u_csr.command_acknowledged, u_csr.command_in_host_reset ? " in a host reset" : "");
+    if ((checks & COMMAND_FRAMES_ENDED) != 0 && u_csr.command_unended.size() != 0) begin
+      fail($sformatf("command acknowledged at %0.3f ns before frame %0d, accepted before its request, ended",
+                     u_csr.command_acknowledged, u_csr.command_unended[0]));
+    end
+    if ((checks & COMMAND_IN_HOST_RESET) != 0 && !u_csr.command_in_host_reset) begin
+      fail($sformatf("command acknowledged at %0.3f ns, after host_rst_n rose", u_csr.command_acknowledged));
+    end
+  endfunction
+
   // test_mode changes only while every clock is low
   task automatic clocks_low();
     @(negedge scan_clk);
@@ -787,6 +819,35 @@ module rpe_tb;
         end
         OP_CHECK_SLOT: begin
           check_slot();
+        end
+        OP_CHECK_OPEN: begin
+          $display("%0d translation requests open at %0.3f ns, %0s offered at the port", u_agent.outstanding(),
+                   $realtime, xlt_req_valid ? "one" : "none");
+          if (u_agent.outstanding() < int'(field_a(word))) begin
+            fail($sformatf("%0d translation requests are open, the case needs %0d", u_agent.outstanding(),
+                           field_a(word)));
+          end
+          if (field_b(word) != 0 && !xlt_req_valid) begin
+            fail("no translation request is offered at the port, the case needs one");
+          end
+        end
+        OP_CHECK_REUSED: begin
+          $display("%0d requests took the forgotten tags", u_agent.reused);
+          if (u_agent.reused < int'(field_a(word))) begin
+            fail($sformatf("%0d requests took the tags forgotten at the last rx and reg reset, the case needs %0d",
+                           u_agent.reused, field_a(word)));
+          end
+        end
+        OP_CHECK_KEPT: begin
+          check_kept(field_e(word), field_c(word));
+        end
+        OP_CHECK_COMMAND: begin
+          check_command(int'(field_a(word)));
+        end
+        OP_WAIT_COMMAND: begin
+          while (u_csr.command_raised != last_command) begin
+            @(posedge rx_clk);
+          end
         end
         OP_CHECK_STRAY: begin
           register_read(32'h008, status);

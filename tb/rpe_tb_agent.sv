@@ -3,6 +3,7 @@ module rpe_tb_agent
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         reg_rst_n,
   input  logic [127:0] req_data,
   input  logic         req_valid,
   output logic         req_ready,
@@ -32,6 +33,15 @@ module rpe_tb_agent
   int stray_since_reset = 0;
   logic [31:0] seed = 32'hC0FF_EE11;
 
+  // with KNOB_AGENT_FORGET the agent is reset with rx_rst_n and reg_rst_n together and forgets its open
+  // requests, and then counts the new requests that take their tags
+  bit forgotten [8];
+  int reused = 0;
+
+  // the time of the last request for each page and of its first answer taken
+  realtime asked_last [logic [75:0]];
+  realtime answered_first [logic [75:0]];
+
   initial begin
     req_ready = 1'b0;
     rsp_valid = 1'b0;
@@ -39,6 +49,7 @@ module rpe_tb_agent
     for (int t = 0; t < 8; t++) begin
       open[t] = 0;
       stale[t] = 0;
+      forgotten[t] = 0;
     end
   end
 
@@ -89,6 +100,11 @@ module rpe_tb_agent
     if (open[tag]) begin
       fail($sformatf("translation request tag %0d reused while open", tag));
     end
+    if (forgotten[tag]) begin
+      forgotten[tag] = 0;
+      reused++;
+    end
+    asked_last[{pd, vpn}] = $realtime;
     if (knob[KNOB_DUP_CHECK] != 0) begin
       for (int t = 0; t < 8; t++) begin
         if (open[t] && !stale[t] && t != tag && asked[t] == {pd, vpn}) begin
@@ -140,11 +156,29 @@ module rpe_tb_agent
         stray_count++;
         stray_since_reset++;
       end
+      if (!stale[current] && !answered_first.exists(asked[current])) begin
+        answered_first[asked[current]] = $realtime;
+      end
       open[current] = 0;
       stale[current] = 0;
       request_pending.delete(request_number[current]);
       current = -1;
       rsp_valid <= 1'b0;
+    end
+
+    if (!rst_n && !reg_rst_n && knob[KNOB_AGENT_FORGET] != 0) begin
+      reused = 0;
+      for (int t = 0; t < 8; t++) begin
+        if (open[t]) begin
+          open[t] = 0;
+          forgotten[t] = 1;
+          request_pending.delete(request_number[t]);
+        end
+      end
+      if (current >= 0) begin
+        current = -1;
+        rsp_valid <= 1'b0;
+      end
     end
 
     // requests open at an rx reset are answered the stray delay after it ends, and the STATUS count

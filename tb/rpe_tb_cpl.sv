@@ -75,6 +75,7 @@ module rpe_tb_cpl
       pending_frames.delete(skipped[k]);
     end
     completed[fid] = 1;
+    completion_time[fid] = $realtime;
     completion_status[fid] = status;
     if (length != frame_length[fid]) begin
       fail($sformatf("frame %0d completed with length %0d, sent %0d", fid, length, frame_length[fid]));

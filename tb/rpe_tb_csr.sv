@@ -19,6 +19,17 @@ module rpe_tb_csr
   bit last_done = 0;
   logic [31:0] seed = 32'h0C58_0001;
 
+  // the last key or invalidation command: when it was requested and acknowledged, and the frames
+  // accepted before its request that had not completed at its acknowledge
+  realtime command_requested = 0;
+  realtime command_acknowledged = 0;
+  bit command_in_host_reset = 0;
+  int command_unended [$];
+  int command_raised = -1;
+  int command_raising = -1;
+  realtime ack_time = 0;
+  bit ack_in_host_reset = 0;
+
   initial begin
     req = 1'b0;
     we = 1'b0;
@@ -50,6 +61,11 @@ module rpe_tb_csr
     we <= write;
     addr <= address;
     wdata <= write ? data : 32'(next_random(seed));
+    if (command_raising >= 0) begin
+      command_requested = $realtime;
+      command_raised = command_raising;
+      command_raising = -1;
+    end
     forever begin
       @(posedge clk);
       if (!rst_n) begin
@@ -58,6 +74,8 @@ module rpe_tb_csr
       end
       if (ack) begin
         value = rdata;
+        ack_time = $realtime;
+        ack_in_host_reset = host_reset_active;
         note_activity();
         break;
       end
@@ -90,6 +108,7 @@ module rpe_tb_csr
   task automatic command(input logic [31:0] address, input logic [31:0] data, input int number);
     int bursts [$];
     longint requests [$];
+    int earlier [$];
     logic [31:0] value;
     bit done;
     foreach (burst_pending[s]) begin
@@ -98,7 +117,19 @@ module rpe_tb_csr
     foreach (request_pending[r]) begin
       requests.push_back(r);
     end
+    foreach (pending_frames[i]) begin
+      earlier.push_back(pending_frames[i]);
+    end
+    command_raising = number;
     access(1'b1, address, data, value, done);
+    command_acknowledged = ack_time;
+    command_in_host_reset = ack_in_host_reset;
+    command_unended.delete();
+    foreach (earlier[i]) begin
+      if (!may_drop[earlier[i]] && (!completed[earlier[i]] || completion_time[earlier[i]] > ack_time)) begin
+        command_unended.push_back(earlier[i]);
+      end
+    end
     foreach (bursts[i]) begin
       if (burst_pending.exists(bursts[i])) begin
         fail($sformatf("command at %h acknowledged while burst %0d issued before it waits for its response",

@@ -116,7 +116,7 @@ module rpe_tb_host
     if (!line_owner.exists(line)) begin
       fail($sformatf("burst at %h belongs to no frame", request.address));
     end else begin
-      owner = line_owner[line];
+      owner = line_frame(line, request.id);
       burst_seen[owner] = 1;
       if (request.id != qp_hash(frame_qp[owner])) begin
         fail($sformatf("awid %0d for frame %0d of queue pair %h", request.id, owner, frame_qp[owner]));
@@ -129,7 +129,7 @@ module rpe_tb_host
     int owner;
     int delay;
     line = burst_address[s] >> 5;
-    owner = line_owner.exists(line) ? line_owner[line] : 0;
+    owner = line_frame(line, burst_id[s]);
     if (owner != 0 && owner == slot_fid && knob[KNOB_SLOT_HOLD] != 0) begin
       return header_time[owner] + knob[KNOB_SLOT_HOLD] * rx_period_ns;
     end
@@ -184,7 +184,7 @@ module rpe_tb_host
     logic [31:0] strobes;
     if (!burst_error[s]) begin
       if (line_owner.exists(burst_address[s] >> 5)) begin
-        acknowledged_time[line_owner[burst_address[s] >> 5]] = $realtime;
+        acknowledged_time[line_frame(burst_address[s] >> 5, burst_id[s])] = $realtime;
       end
       for (int k = 0; k < burst_beats[s]; k++) begin
         line = (burst_address[s] >> 5) + longint'(k);

@@ -33,6 +33,11 @@ package rpe_tb_pkg;
   localparam int OP_READ_QUEUED = 23;
   localparam int OP_CAPTURE = 24;
   localparam int OP_CHECK_SLOT = 25;
+  localparam int OP_CHECK_OPEN = 26;
+  localparam int OP_CHECK_REUSED = 27;
+  localparam int OP_CHECK_KEPT = 28;
+  localparam int OP_CHECK_COMMAND = 29;
+  localparam int OP_WAIT_COMMAND = 30;
 
   localparam int KNOB_GAP = 1;
   localparam int KNOB_AWREADY = 2;
@@ -51,6 +56,11 @@ package rpe_tb_pkg;
   localparam int KNOB_DUP_CHECK = 15;
   localparam int KNOB_STRAY_DELAY = 16;
   localparam int KNOB_SLOT_HOLD = 17;
+  localparam int KNOB_AGENT_FORGET = 18;
+
+  // checks of the last key or invalidation command
+  localparam int COMMAND_FRAMES_ENDED = 1;
+  localparam int COMMAND_IN_HOST_RESET = 2;
 
   localparam int FIGURE_PAYLOAD = 1;
   localparam int FIGURE_FRAME_RATE = 2;
@@ -112,6 +122,7 @@ package rpe_tb_pkg;
   int knob [32];
   realtime last_activity = 0;
   bit reset_done = 0;
+  bit host_reset_active = 0;
 
   // scan modes
   // a shift leaves the chains' contents in every stitched flop, so the outputs mean nothing from the first
@@ -139,6 +150,7 @@ package rpe_tb_pkg;
   longint header_cycle [FRAMES];
   bit completed [FRAMES];
   logic [3:0] completion_status [FRAMES];
+  realtime completion_time [FRAMES];
   bit may_drop [FRAMES];
   bit may_abort [FRAMES];
   realtime acknowledged_time [FRAMES];
@@ -167,6 +179,8 @@ package rpe_tb_pkg;
   logic [255:0] memory_data [longint unsigned];
   logic [31:0] memory_written [longint unsigned];
   int line_owner [longint unsigned];
+  // a frame of another queue pair hash that writes the same line, where their order is free
+  int line_other [longint unsigned];
 
   // the frame whose header came last before the first lookup slot seen between two frames while
   // KNOB_SLOT_HOLD is set; its write responses are held for the knob's number of rx_clk cycles
@@ -198,6 +212,21 @@ package rpe_tb_pkg;
 
   function automatic logic [5:0] qp_hash(logic [23:0] qp);
     return qp[5:0] ^ qp[11:6] ^ qp[17:12] ^ qp[23:18];
+  endfunction
+
+  function automatic void own_line(longint unsigned line, int fid);
+    if (line_owner.exists(line) && qp_hash(frame_qp[line_owner[line]]) != qp_hash(frame_qp[fid])) begin
+      line_other[line] = line_owner[line];
+    end
+    line_owner[line] = fid;
+  endfunction
+
+  // the frame that a burst of this ID writes on the line
+  function automatic int line_frame(longint unsigned line, logic [5:0] id);
+    if (line_other.exists(line) && qp_hash(frame_qp[line_other[line]]) == id) begin
+      return line_other[line];
+    end
+    return line_owner.exists(line) ? line_owner[line] : 0;
   endfunction
 
   // same mixing as the reference model's payload function
