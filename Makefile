@@ -29,7 +29,7 @@ include tests/contexts8.mk
 include tests/reset_request.mk
 include tests/meet.mk
 
-.PHONY: all synth floorplan place cts global-route route final views reports picture check-floorplan check-floorplan-fails ir-estimate ir-split early equivalence equivalence-layout equivalence-final route-check route-check-fails check-clocks check-clocks-fails check-layout-figures check-layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails occ-netlist occ-netlist-fails latency latency-fails endpoints endpoints-fails unit signoff ci ci-function ci-layout clean FORCE
+.PHONY: all synth floorplan place cts global-route route final views reports picture check-floorplan check-floorplan-fails ir-estimate ir-split check-pins check-pins-fails frozen-start early equivalence equivalence-layout equivalence-final route-check route-check-fails check-clocks check-clocks-fails check-layout-figures check-layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails occ-netlist occ-netlist-fails latency latency-fails endpoints endpoints-fails unit signoff ci ci-function ci-layout clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -40,11 +40,11 @@ $(STAMPS)/%.hash: FORCE
 	@python3 scripts/stamp.py $@ $(filter-out FORCE,$^)
 
 $(STAMPS)/synth.hash: $(RTL) $(CONSTRAINTS) tools/synth.tcl
-$(STAMPS)/floorplan.hash: $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/straps.tcl flow/grid.tcl
+$(STAMPS)/floorplan.hash: $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/grid.tcl floorplan/pins_release_1_1.def
 $(STAMPS)/scan_swap.hash: $(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl
 $(STAMPS)/global.hash: $(FLOW_DIR)/2_1_scan.odb $(FLOW_COMMON) flow/global.tcl flow/guides.tcl
 $(STAMPS)/scan_stitch.hash: $(FLOW_DIR)/2_2_global.odb $(FLOW_COMMON) flow/domains.tcl flow/scan_stitch.tcl
-$(STAMPS)/place.hash: $(FLOW_DIR)/2_3_stitched.odb $(FLOW_COMMON) flow/domains.tcl flow/straps.tcl flow/guides.tcl flow/place.tcl flow/check_layout.tcl
+$(STAMPS)/place.hash: $(FLOW_DIR)/2_3_stitched.odb $(FLOW_COMMON) flow/domains.tcl flow/guides.tcl flow/spares.tcl flow/place.tcl flow/check_layout.tcl
 $(STAMPS)/reports.hash: $(FLOW_DIR)/3_place.odb $(FLOW_COMMON) flow/report.tcl
 $(STAMPS)/cts.hash: $(FLOW_DIR)/3_place.odb $(FLOW_COMMON) flow/domains.tcl flow/cts.tcl flow/check_layout.tcl
 $(STAMPS)/global_route.hash: $(FLOW_DIR)/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/check_layout.tcl
@@ -139,6 +139,33 @@ check-floorplan-fails: $(FLOW_DIR)/3_place.odb
 	for check in keepouts macros pins m7 chains; do \
 	  grep -q "^$$check *FAIL " $(FLOW_DIR)/3_place_damaged.txt || { echo "damage not caught: $$check"; exit 1; }; \
 	done
+
+# signal pins against the frozen pin file and the port bands, and the same check with one pin moved
+check-pins: $(FLOW_DIR)/6_final.odb
+	python3 scripts/check_pins.py $(FLOW_DIR)/6_final.def
+
+check-pins-fails: $(FLOW_DIR)/6_final.odb
+	! python3 scripts/check_pins.py $(FLOW_DIR)/6_final.def --break move > $(FLOW_DIR)/6_final_pins_moved.txt
+	grep -q '^frozen *FAIL .* 1 differ' $(FLOW_DIR)/6_final_pins_moved.txt
+	! python3 scripts/check_pins.py $(FLOW_DIR)/6_final.def --break band > $(FLOW_DIR)/6_final_pins_band.txt
+	grep -q '^bands *FAIL .* 1 outside' $(FLOW_DIR)/6_final_pins_band.txt
+
+# the start of the sign-off's frozen check: the final layout of release 1.1, built again from its
+# commit, since the check takes a whole layout and not a pin file as its start; it must be the layout
+# whose pins the frozen pin file holds
+FROZEN_RELEASE := 4eea0a9
+START_DIR := $(abspath $(BUILD))/start
+
+$(START_DIR)/flow/6_final.def:
+	rm -rf $(START_DIR) && mkdir -p $(START_DIR)/source
+	git archive $(FROZEN_RELEASE) | tar -x -C $(START_DIR)/source
+	$(MAKE) -C $(START_DIR)/source BUILD=$(START_DIR) $(START_DIR)/flow/6_final.odb > $(START_DIR)/make.log 2>&1
+	wanted=$$(sed -n 's/^# .*SHA-256 \([0-9a-f]*\).*/\1/p' floorplan/pins_release_1_1.def); \
+	found=$$(sha256sum $@ | cut -d' ' -f1); \
+	test -n "$$wanted" && test "$$wanted" = "$$found" \
+	  || { echo "release $(FROZEN_RELEASE) built again with final DEF $$found, the frozen pins come from $$wanted"; exit 1; }
+
+frozen-start: $(START_DIR)/flow/6_final.def
 
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/rpe.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early
@@ -288,11 +315,11 @@ unit:
 # their parasitics from the sign-off extraction
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-clocks check-clocks-fails check-layout-figures check-layout-figures-fails \
+OWN_CHECKS := check-pins check-pins-fails check-clocks check-clocks-fails check-layout-figures check-layout-figures-fails \
   route-check route-check-fails scan-shift scan-shift-fails reset-x reset-x-fails \
   occ-netlist occ-netlist-fails latency latency-fails endpoints endpoints-fails
 
-signoff: final
+signoff: final frozen-start
 	status=0; \
 	signoff run signoff/rpe.toml -D build=$(BUILD) --out $(BUILD)/signoff/rpe -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	mkdir -p $(FLOW_DIR)/views; \
@@ -306,7 +333,7 @@ ci: ci-function unit ci-layout
 ci-function:
 	signoff run signoff/rpe.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j 8
 
-ci-layout: place reports check-floorplan check-floorplan-fails early route-check route-check-fails \
+ci-layout: place reports check-floorplan check-floorplan-fails early route-check route-check-fails check-pins check-pins-fails \
   check-clocks check-clocks-fails check-layout-figures check-layout-figures-fails \
   equivalence-final scan-shift scan-shift-fails reset-x reset-x-fails occ-netlist occ-netlist-fails \
   latency latency-fails endpoints endpoints-fails

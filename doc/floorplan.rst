@@ -116,9 +116,15 @@ east strip (FIFO column to east edge)       32.9 um wide
 Pins
 ----
 
-Pins on the west and east edges are on M4, pins on the north and south edges on
-M5, which passes over the macros. The core grid's M5 straps run to the north
-and south edges, so pins there keep 0.1 um clear of each strap pair. The registers next to each interface's ports
+Every signal pin keeps the shape, layer and place that it has in release 1.1,
+and the floorplan reads them from the frozen pin file
+(``floorplan/pins_release_1_1.def``, written by ``scripts/freeze_pins.py`` from
+the final layout of run r12). A change to any pin is a change of the abstract
+and is named in the release notes. Pins on the west and east edges are on M4,
+pins on the north and south edges on M5, which passes over the macros. The
+core grid's M5 straps run to the north and south edges, and pins there stand
+0.1 um clear of each strap pair. The ranges below are the rule that the pin
+check (``make check-pins``) holds every pin to. The registers next to each interface's ports
 (those that a port reaches through at most three gates) are held in a band of
 24 um along the pins' edge, so that each port's budget is spent on the wire to
 its pin. Every switching port meets one buffer (``BUFx4f_ASAP7_75t_SL``),
@@ -251,9 +257,10 @@ Clocking
 
 Each fast domain is clocked through its controller and the register domain
 through its clock mux. After the first timing-driven placement each controller
-is held in a 10 um region at the centroid of its domain's flops, and its clock
-pin is moved on the south edge to below it. ``scan_clk`` enters 2 um beside
-``rx_clk``, since it feeds all three and the ``rx_clk`` tree is the deepest.
+is held in a 10 um region above its clock pin, at the mean height of its
+domain's flops. The clock pins stand where release 1.1 put them, below the
+centroids of that release. ``scan_clk`` enters 2 um beside ``rx_clk``, since
+it feeds all three and the ``rx_clk`` tree is the deepest.
 
 ============== ================ ================= ============== =========
 domain         controller       centroid (um)     clock pin      flops
@@ -292,6 +299,51 @@ register   316      2            158
 The 90 scan ports (``SCAN_CHAINS`` = 90) are shared out so that every domain
 has the chains that it needs at 300 flops, and the spare ones shorten the
 longest chains.
+
+Spare cells
+-----------
+
+A metal-only change needs gates and flops within reach of the logic that it
+mends. After the last timing-driven placement a group of spare cells is
+placed on every point of a 16 um grid that is clear of the macros with their
+halos and pin channels, the port bands and the controllers' regions, each
+kept 3 um away. A point in a keep-out takes the nearest clear place along its
+row within half a pitch, and is dropped where there is none. The groups are
+legalized with the rest of the cells and then fixed, and the gates are kept
+from repair, buffering and resizing. The flops are left free of that mark,
+since it stops the clock tree builder, and stay out of the clock trees and
+the scan chains until a change uses them. Every input of a group is tied low
+by the group's own tie cell, and every output is open.
+
+============================== ======= ========================================
+cell                           count   use
+============================== ======= ========================================
+``TIELOx1_ASAP7_75t_L``        1       ties the group's inputs
+``NAND2x1_ASAP7_75t_L``        2
+``NOR2x1_ASAP7_75t_L``         2
+``INVx2_ASAP7_75t_L``          2
+``BUFx2_ASAP7_75t_L``          1
+``AO22x1_ASAP7_75t_L``         1       a multiplexer with one of the
+                                       inverters, since the library has none
+``AO21x1_ASAP7_75t_L``         1
+``OA21x2_ASAP7_75t_L``         1
+``SDFHx1_ASAP7_75t_L``         2       the design's scan flop
+``DFFHQNx1_ASAP7_75t_L``       1       the design's plain flop (controllers)
+============================== ======= ========================================
+
+A group is 7.13 um of one row, 1.93 um2. The routed cell area of release 1.1
+is about 18,250 um2, so the usual 1% is about 95 groups. The 16 um grid has
+253 points, and 104 of them keep a group (200.2 um2, about 1.1%). Measured
+to the nearest group's centre along x and y, half of the registers lie within
+8.8 um of one, 90% within 23 um and 99% within 57 um. The farthest are the
+translation cache's fill registers in the pin channels of the north wall, up
+to 109 um away. Groups are named ``spare_<column>_<row>_<cell>_<index>``, so
+``spare_*`` finds them all.
+
+The revision byte of ``ID`` comes from eight tie cells (``u_csr.u_revision``).
+Each is fixed where placement put it, beside a spare tie of the other value
+(``spare_revision_<bit>``), so a metal change moves a bit's load from one tie
+to the other.
 
 Checks
 ------

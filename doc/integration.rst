@@ -12,11 +12,17 @@ The layout figures in this document come from run r12 (commit ``4eea0a9``),
 the layout of release 1.1, unless a figure names another run. Run r12 is the
 flow from synthesis to GDS and the hand-off views on the RTL that mends
 interface case M16, with the outline, macro walls and port bands of release
-1.0 (run r09, commit ``4e8bb69``). The pins keep their edges, layers and
-bands, but not their places: 1,009 of the 1,364 signal pins stand elsewhere
-than in release 1.0, by up to 32 um along their band, so the top takes the
-pin order (``rpe_pins.csv``) of the release that it integrates. Release 1.0 keeps the M16 miss (section *Open
-items*).
+1.0 (run r09, commit ``4e8bb69``). Release 1.0 keeps the M16 miss (section
+*Open items*).
+
+The pins are frozen from release 1.1 on. Every signal pin keeps the shape,
+layer and place that it has in release 1.1, and the floorplan reads them from
+the frozen pin file of the repository, so a top integrated with release 1.1
+takes later releases without moving a wire at the boundary. A change to any pin
+is a change of the abstract and is named in the *Rhyolite-RPE release notes*.
+Release 1.0 placed 1,009 of its 1,364 signal pins elsewhere, by up to 32 um
+along their bands, so a top built on release 1.0 takes the pin order
+(``rpe_pins.csv``) of release 1.1 once.
 
 .. image:: layout_floorplan.png
    :width: 600

@@ -5,16 +5,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # clock controllers
-# each controller is held in a small region at the centroid of its domain's flops, which the placer
-# would not find as it leaves clock nets out; its clock pin moves on the south edge to below it
+# each controller is held in a small region above its clock pin, at the mean height of its domain's
+# flops, which the placer would not find as it leaves clock nets out
 source flow/domains.tcl
-source flow/straps.tcl
-set strap_edges [edge_straps]
 foreach {domain root} $clock_roots {
   set places [lmap inst [domain_flops $root] { centre $inst }]
-  set x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
   set y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / [llength $places]}]
   lassign [dict get $controllers $domain] pin prefix
+  set pin_box [[$block findBTerm $pin] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set half [expr {round($controller_box * $dbu / 2)}]
   set region [odb::dbRegion_create $block $prefix]
   odb::dbBox_create $region [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
@@ -24,14 +23,7 @@ foreach {domain root} $clock_roots {
       $group addInst $inst
     }
   }
-  set pin_x [clear_of_straps [expr {double($x) / $dbu}] bottom]
-  place_pin -pin_name $pin -layer $pin_layer_along -location [list $pin_x 0] -force_to_die_boundary
-  # scan_clk feeds all three, and enters beside rx_clk, whose domain is the deepest tree
-  if {$domain eq "rx"} {
-    place_pin -pin_name scan_clk -layer $pin_layer_along -location [list [clear_of_straps [expr {$pin_x + 2}] bottom] 0] \
-      -force_to_die_boundary
-  }
-  puts [format "controller: %s at %.1f %.1f um" $prefix $pin_x [expr {double($y) / $dbu}]]
+  puts [format "controller: %s at %.1f %.1f um" $prefix [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
 # port registers
@@ -182,9 +174,18 @@ global_placement -timing_driven -incremental -density $density
 
 release_channels $channels
 
-# design rules, with the tree of test_se, and setup against ideal clocks
+# spare cells
+source flow/spares.tcl
+
+# design rules, with the tree of test_se, and setup against ideal clocks; the spare cells and the
+# revision ties keep their legal places from here on
 repair_design
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || [string match u_csr.u_revision.* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement

@@ -28,10 +28,8 @@ set m7_kept {0.016 0.080}
 set m7_reserved 0.144
 
 # pins
-set pin_layer_across M4
-set pin_layer_along M5
-set pin_spacing 2
-set strap_keepout 0.15
+# every signal pin stands where release 1.1 put it
+set frozen_pins floorplan/pins_release_1_1.def
 
 # power grid
 set tap_distance 25
@@ -73,6 +71,15 @@ set placement_mode capture
 set controller_box 10.0
 set channel_density 40
 set guide_size {40.0 24.0}
+
+# spare cells
+# a group on every point of a square grid that is clear of macros, port bands and controllers, which
+# puts most registers within a pitch of one
+set spare_pitch 16.0
+set spare_clearance 3.0
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_group {NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1
+  AO22x1_ASAP7_75t_L 1 AO21x1_ASAP7_75t_L 1 OA21x2_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 2 DFFHQNx1_ASAP7_75t_L 1}
 
 # port registers
 # the registers next to each interface's ports are held in a band along its edge, so that a port's

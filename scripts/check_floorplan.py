@@ -417,7 +417,8 @@ class Checker:
                 counts[sorted(domains)[0]] += 1
             on_chain.update(chain)
             index += 1
-        missing = scan - on_chain
+        # spare flops stay off the chains until a metal change uses them
+        missing = {inst for inst in scan - on_chain if not inst.startswith("spare_")}
         if missing:
             problems.append("%d scan flops on no chain, such as %s" % (len(missing), sorted(missing)[0]))
         for name, component in layout.components.items():

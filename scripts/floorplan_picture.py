@@ -1,4 +1,4 @@
-"""Draw the final layout's floorplan: macros by unit, port bands, guides and the placed cells."""
+"""Draw the final layout's floorplan: macros by unit, port bands, guides, spare cells and the placed cells."""
 import argparse
 import pathlib
 import re
@@ -18,6 +18,7 @@ GROUPS = {
     "port band": (10, 0x805ad5, 0x553c9a, 5, None),
     "guide": (11, 0x319795, 0x1d6b69, 9, None),
     "controller": (12, 0xd53f8c, 0x97266d, 5, None),
+    "spare": (13, 0xe53e3e, 0x9b1c1c, 0, None),
     "outline": (20, 0x000000, 0x000000, 1, None),
     "label": (30, 0x000000, 0x000000, 1, None),
 }
@@ -106,6 +107,7 @@ def main():
     # placed cells and macros
     drawn = {name: 0 for name in GROUPS}
     unsized = set()
+    spares = {}
     for name, master, x, y, orient in components:
         if master not in sizes:
             unsized.add(master)
@@ -122,6 +124,9 @@ def main():
         box = db.Box(x, y, x + int(round(width * scale)), y + int(round(height * scale)))
         top.shapes(layers[group]).insert(box)
         drawn[group] += 1
+        spare = re.match(r"^spare_(\d+_\d+|revision)_", name)
+        if spare:
+            spares[spare.group(1)] = spares.get(spare.group(1), db.Box()) + box
     if unsized:
         raise SystemExit(f"no LEF size for {len(unsized)} masters, first {sorted(unsized)[0]}")
     if any(drawn[unit] == 0 for _, unit in UNITS):
@@ -137,6 +142,12 @@ def main():
             group = "controller"
         for (bx0, by0), (bx1, by1) in boxes:
             top.shapes(layers[group]).insert(db.Box(bx0, by0, bx1, by1))
+
+    # spare groups, each marked by a square of 3 um about its centre, since a group is one row high
+    half = int(scale * 1.5)
+    for box in spares.values():
+        centre = box.center()
+        top.shapes(layers["spare"]).insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
 
     # labels beside each unit's macros and each band
     text_size = int(scale * 6)
@@ -189,7 +200,7 @@ def main():
         view.zoom_box(db.DBox(-4, -4, (x1 - x0) / scale + 4, (y1 - y0) / scale + 4))
         height = int(arguments.width * ((y1 - y0) / scale + 8) / ((x1 - x0) / scale + 8))
         view.save_image(arguments.out, arguments.width, height)
-    print(f"{arguments.out}: {sum(drawn.values())} cells and macros, {len(regions)} regions")
+    print(f"{arguments.out}: {sum(drawn.values())} cells and macros, {len(regions)} regions, {len(spares)} spare groups")
 
 
 if __name__ == "__main__":

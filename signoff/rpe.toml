@@ -131,3 +131,8 @@ model = ["models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.sv"]
+
+# the abstract is frozen at release 1.1: every pin keeps its shape, layer and place, and the die its size
+[frozen]
+start = "$build/start/flow/6_final.def"
+keep = ["pins", "outline"]
