@@ -125,9 +125,8 @@ set_mode func
 estimate_parasitics -placement
 
 # clock drivers over the slew target
-# the tree builder left drivers of 14 and 15 buffers spread over 75 to 92 um at 67 and 73 ps
-# at the slow corner (run r08), so each tree buffer whose own output or loads read over the
-# target is sized up, a step a round, and the parent nets are read again in the next round
+# each tree buffer whose own output or loads read over the target is sized up, a step a round, and
+# the parent nets are read again in the next round
 for {set round 1} {$round <= 4} {incr round} {
   set resized 0
   foreach inst [$block getInsts] {
@@ -161,7 +160,7 @@ report_clock_skew -digits 1
 
 # repair setup at every slow scene and hold at every fast one
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -6,16 +6,9 @@ load_scenes 5_2_route $modes
 set_mode func
 
 # clock pins over the routed slew target
-# the placement estimate read a two-load scan_clk trunk net 20 ps under its routed slew (run r10);
-# a larger driver gained 3 ps there and double-width wires lost 30. A repeater between the driver
-# and the far loads mended the slew but delayed those loads by about 13 ps, and on r11 that took
-# registers on rx port paths 2 ps past the port skew budget. Where several loads of a tree buffer
-# read over the limit, the slew comes from the load and wire that they share, and they get a clone of
-# the buffer instead: the same cell, fed from the buffer's own input net and placed half way to them.
-# They keep one buffer stage, and each net carries part of the wire and load. Where one load reads
-# over, the slew comes from its own long wire, which a clone would still drive alone and which would
-# lengthen the input net: on r12 a clone for one host trunk load 80 um from its driver stood 40 um
-# beyond the driver and read 70.3 ps at its input. That load gets the repeater
+# several far loads of one tree buffer get a clone of it, fed from its input net half way to them, so
+# that they keep one buffer stage and the port skew stays; a single far load, whose own wire a clone
+# would still drive, gets a repeater
 set clock_routed_slew_target 60
 set clock_repeater BUFx12f_ASAP7_75t_SL
 set block [ord::get_db_block]
@@ -129,7 +122,7 @@ if {[llength $splits]} {
 source flow/budgets.tcl
 budgets_on_wires $modes
 set_mode func
-repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin $hold_margin
+repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -setup_margin $setup_margin -hold_margin $hold_margin
 filler_placement $filler_cells
 global_connect
 check_placement

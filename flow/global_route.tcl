@@ -21,7 +21,7 @@ report_failing_paths -format tsv -max_count 200 -file $build/5_1_failing_before.
 # repair on the global routes, rerouting only the nets that it touches
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -57,11 +57,16 @@ proc guide_box {name centre prefixes} {
   set x2 [expr {round($centre + $width * $dbu / 2)}]
   set y1 [expr {[wall_top $x1 $x2] + round($::halo * $dbu)}]
   set y2 [expr {$y1 + round($height * $dbu)}]
-  foreach other [$block getRegions] {
-    foreach box [$other getBoundaries] {
-      if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
-        set y1 [expr {[$box yMax] + round($::halo * $dbu)}]
-        set y2 [expr {$y1 + round($height * $dbu)}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach other [$block getRegions] {
+      foreach box [$other getBoundaries] {
+        if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+          set y1 [expr {[$box yMax] + round($::halo * $dbu)}]
+          set y2 [expr {$y1 + round($height * $dbu)}]
+          set moved 1
+        }
       }
     }
   }
@@ -86,9 +91,7 @@ proc guide_box {name centre prefixes} {
 # the six stages of the payload delay line are spread in equal steps from the ingress registers to the
 # crossing fifo column, so that no hop crosses the core, and the replay beat register stands in the gap
 # of the south wall between the key cache and the parking buffer, which splits the replay's way back
-# to the ingress registers; left alone the placer packed the delay line into the parking buffer's pin
-# channels and kept the replay register 380 um from the ingress registers; the guides are made again
-# once the controllers and port bands have their regions
+# to the ingress registers; the guides are made again once the controllers and port bands have theirs
 proc guide_datapath {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -101,14 +104,6 @@ proc guide_datapath {} {
   }
 
   set macros [block_macros]
-  set fifo_x [tcl::mathfunc::min {*}[lmap inst $macros {
-    expr {[[$inst getMaster] getName] eq "fakeregfile_32x46" ? [[$inst getBBox] xMin] : [continue]} }]]
-  set start [expr {$::port_band * $dbu}]
-  set step [expr {($fifo_x - $start) / 7.0}]
-  for {set stage 0} {$stage < 6} {incr stage} {
-    guide_box guide_line_$stage [expr {$start + ($stage + 1) * $step}] [list "u_place.g_line\\\[$stage\\\]."]
-  }
-
   set keys [lmap inst $macros { expr {[[$inst getMaster] getName] eq "fakeram7_128x64" ? [$inst getBBox] : [continue]} }]
   set parking [lmap inst $macros {
     expr {[[$inst getMaster] getName] eq "fakeram_256x128" && ![string match u_xlate.* [$inst getName]] ?
@@ -116,4 +111,12 @@ proc guide_datapath {} {
   set key_end [tcl::mathfunc::max {*}[lmap box $keys { $box xMax }]]
   set parking_start [tcl::mathfunc::min {*}[lmap box $parking { $box xMin }]]
   guide_box guide_replay [expr {($key_end + $parking_start) / 2.0}] [list "u_miss.replay_beat_data\\\["]
+
+  set fifo_x [tcl::mathfunc::min {*}[lmap inst $macros {
+    expr {[[$inst getMaster] getName] eq "fakeregfile_32x46" ? [[$inst getBBox] xMin] : [continue]} }]]
+  set start [expr {$::port_band * $dbu}]
+  set step [expr {($fifo_x - $start) / 7.0}]
+  for {set stage 0} {$stage < 6} {incr stage} {
+    guide_box guide_line_$stage [expr {$start + ($stage + 1) * $step}] [list "u_place.g_line\\\[$stage\\\]."]
+  }
 }

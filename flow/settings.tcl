@@ -106,10 +106,12 @@ set memory_clock_pins {clk wclk rclk}
 set memory_clock_buffer BUFx12f_ASAP7_75t_SL
 
 # the tree's drivers are sized up until every clock pin reads under this slew at the slow corner
-# in the placement estimate, which read up to 8 ps under the extracted figure (run r08)
+# in the placement estimate, which reads a few ps under the extracted figure
 set tree_sizes {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set tree_slew_target 50
 set hold_margin 5
+# setup repair aims above zero, so that a metal-only change finds some slack on every path
+set setup_margin 12
 
 # hold repair
 # the delay cells, barred with every other sub-unit cell, are freed from the clock tree on, because
