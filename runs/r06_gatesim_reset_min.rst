@@ -80,31 +80,23 @@ changed.
 Comparison tool and what was not run
 ------------------------------------
 
-``tests/gatesim_compare`` holds a lock-step comparison, which this run never
-completed:
-
-* ``run.sh`` puts the lead netlist into the testbench as ``dut`` and binds the
-  other, renamed ``rpe_shadow``, onto the same inputs.
-* Every flop and clock gate of both netlists starts from a bit drawn from its
-  instance name and ``+start_seed`` (``start.sv``, ``cells.py``). The
-  memories of the shadow are copied from the lead at time 0.
-* All 23,545 registers and clock gates and the 38 memory outputs are
-  compared 1 ps after every edge of the four clocks, and the report names the
-  first register that differs.
-* ``trace.py`` prints the fan-in and clock path of a register, and
-  ``scan_off.py`` writes a copy of a netlist with every scan enable tied low.
+A lock-step comparison of the two netlists was started for this run. It put
+the final netlist into the testbench as ``dut`` and bound the synthesized one,
+renamed, onto the same inputs. Every flop and clock gate of both was to start
+from a bit drawn from its instance name and a seed, and all 23,545 registers
+and clock gates and the 38 memory outputs were to be compared 1 ps after
+every edge of the four clocks.
 
 The model of both netlists verilated in about 8 minutes. Its C++ build spent
 over three hours on the precompiled header (39 MB of model header, 427 MB
 ``.gch``) and was stopped at the time limit before any model file compiled.
-The lock-step comparison and the run of the final netlist with the scan
-enables tied low (the planned after-case) were not run. Nor was a run in the
-team's four-state simulator. The diagnosis rests on the sign-off's own
-builds run from a zero start, on the timing of the failures against the
-testbench's shift window, and on the netlist trace above. Before the tool is
-used, the build should be made to finish, for example by turning off the
-precompiled header or by building the two netlists apart and comparing
-dumps.
+The compare script was never finished and has been removed from the
+repository, together with its scripts for tracing a register's fan-in and for
+tying the scan enables low. The lock-step comparison and the run of the final
+netlist with the scan enables tied low (the planned after-case) were not run.
+Nor was a run in the team's four-state simulator. The diagnosis rests on the
+sign-off's own builds run from a zero start, on the timing of the failures
+against the testbench's shift window, and on the netlist trace above.
 
 ================================= ================ ================
 run (sign-off builds, reset_min)  synthesized      final
@@ -152,4 +144,5 @@ r08, seeds 1 to 3 and all ones    PASS             PASS
 r08, the eleven other runs        PASS             PASS
 ================================= ================ ================
 
-The all-zero start and the lock-step comparison were not run again.
+The all-zero start was not run again, and the lock-step comparison was never
+run.

@@ -174,4 +174,8 @@ rx skew 48.2 ps, insertion 360.7 ps, ``route check: PASS``, ``scan shift:
 PASS`` on 90 chains, both controllers on the final netlist, latency 11 cycles
 and the endpoint report. Release 1.0 is therefore ``4e8bb69`` with SIGNOFF
 PASS. The make as a whole did not run to its end in one piece, which the
-README states with the release.
+*Rhyolite-RPE release notes* state under *Release 1.0*.
+
+The final DEF of the release build (r09) has this SHA-256::
+
+   887493285af2b86436fe22d12ecf15dac81674da4abcdea3ce42a4f94cfd5cc7

@@ -104,6 +104,13 @@ synchronizers). An earlier start of that run had failed ``design`` at once,
 because ``reset_request`` made a thirteenth testbench run and sign-off takes
 twelve at most (``584fb05`` runs it from ``make unit``).
 
+The CI run of ``98d6ef6`` then failed on the floorplan check, which still
+read the chain-end rule's old setting name and stopped with a KeyError. Its
+damaged-input twin ``make check-floorplan-fails`` had passed on that crash,
+because it asked only for a non-zero exit. ``16e7f85`` gives the floorplan
+check the stitch's rule for synchronizer stages, and the twin now asks for
+each damaged check's own FAIL line.
+
 r11
 ---
 
@@ -112,6 +119,10 @@ floorplan on. The repeater stage found two nets over the limit and repeated
 seven loads: one host trunk pin at 61.7 ps, and six loads of an rx trunk
 net between 60.1 and 63.7 ps, which read 24.4 to 33.1 ps afterwards. The
 routed repair then mended a hold miss of 5.3 ps that the repeaters made.
+
+The final DEF of r11 has this SHA-256::
+
+   d1a0b0bf1e7c1c9bb6d9652c1942c78510fe759a4e3c6336de3e6453c2564e6a
 
 ======================== ============== ============== ==============
 figure                   r09            r10            r11

@@ -129,7 +129,37 @@ power 351.1 mW at the workload (TT), and clock slew at the register pins
 still holds release 1.0's figures (run r09), and found every figure within
 its bound.
 
+The passing checks had these item counts in ``report.json`` (release 1.0's
+run had the same):
+
+================ ===== ================ ===== ================ =====
+check            items check            items check            items
+================ ===== ================ ===== ================ =====
+``lock``         2     ``equiv``        6     ``ir``           2
+``size``         2     ``crossings``    13    ``routing``      6
+``placement``    4     ``lvs``          7     ``drc``          3
+``structure``    7     ``rtl``          6     ``mutants``      2
+``design``       14    ``electrical``   19    ``exceptions``   3
+``bench``        18    ``parasitics``   3     ``clocks``       27
+``coverage``     3     ``slack``        54    ``constrained``  26
+``grid``         7     ``corners``      14    ``sdc``          32
+``power``        6     ``gatesim``      24    ``goals``        3
+``macros``       19    ``record``       19
+================ ===== ================ ===== ================ =====
+
+Final DEF
+---------
+
+The final DEF of r12 has this SHA-256::
+
+   16f1e779aedf374c4ac2781c9c7e6415cedf9cbe00649dc375676d6b442eca7f
+
 A run of ``.ci/run`` from a clean clone of ``4eea0a9``, with an empty home
 and its own empty build folder, ran beside the last hour of the release run
-and passed in 51 min. Its flow built r12's layout again from synthesis: the
-final DEF has the same SHA-256 as the r12 build's.
+and passed in 51 min. Its flow built the layout again from synthesis, and
+its final DEF has the same SHA-256. A release sign-off run from a clean
+checkout of ``4eee17a``, which differs from ``4eea0a9`` only in documents and
+pictures, was reported to have rebuilt a final DEF with the same SHA-256 on
+another machine; that build was not at hand here. The final layout of
+``4eea0a9`` built again for the frozen check of release 1.2 (``make
+frozen-start``) gives it too.

@@ -10,6 +10,10 @@ global routing against the adjusted capacity, and DRC the router's markers.
 r03, r04 and r07 ran on working trees between two commits, as their record
 says, and r08 on a tree equal to its commit but for one setting that no
 script read.
+The last column gives the first 16 hexadecimal digits of the SHA-256 of the
+run's final DEF (``6_final.def`` in the build folder), and the run's record
+gives the full value. The build folders of r10 and of the runs before r09 are
+gone. Every layout run from now on gives its final DEF's SHA-256 in its row.
 The records below the table explain the runs that decided something.
 
 .. list-table::
@@ -25,6 +29,7 @@ The records below the table explain the runs that decided something.
      - overflow
      - DRC
      - core (um) and utilization
+     - final DEF SHA-256 (first 16 digits)
    * - r01
      - ``a61fac0``
      - placement
@@ -35,6 +40,7 @@ The records below the table explain the runs that decided something.
      - not run
      - not run
      - 381.89 x 190.08, 67.4%
+     - not kept
    * - r02
      - ``645b21d``
      - placement
@@ -45,6 +51,7 @@ The records below the table explain the runs that decided something.
      - not run
      - not run
      - 371.52 x 185.76, 67.4%
+     - not kept
    * - r03
      - after ``f6c56c3``
      - global route
@@ -55,6 +62,7 @@ The records below the table explain the runs that decided something.
      - 4,630 (before repair)
      - not run
      - 371.52 x 185.76
+     - not kept
    * - r04
      - after ``fb0a516``
      - detailed route
@@ -65,6 +73,7 @@ The records below the table explain the runs that decided something.
      - 69
      - 82
      - 371.52 x 185.76
+     - not kept
    * - r05
      - ``9334bd3``
      - GDS
@@ -75,6 +84,7 @@ The records below the table explain the runs that decided something.
      - 128 (before repair)
      - 0
      - 371.52 x 185.76
+     - not kept
    * - r06
      - ``c67c66b``
      - GDS
@@ -85,6 +95,7 @@ The records below the table explain the runs that decided something.
      - 41
      - 0
      - 371.52 x 185.76, 68.4%
+     - not kept
    * - r07
      - after ``dc7e758``
      - fill
@@ -95,6 +106,7 @@ The records below the table explain the runs that decided something.
      - 48
      - 142 (supply wires)
      - 371.52 x 185.76
+     - not kept
    * - r08
      - ``650133f``
      - GDS
@@ -105,6 +117,7 @@ The records below the table explain the runs that decided something.
      - 103
      - 0
      - 371.52 x 185.76
+     - not kept
    * - r09
      - ``c914128``
      - GDS
@@ -115,6 +128,7 @@ The records below the table explain the runs that decided something.
      - 117
      - 0
      - 371.52 x 185.76, 68.58%
+     - ``887493285af2b864``
    * - r10
      - ``429feb6``
      - GDS
@@ -125,6 +139,7 @@ The records below the table explain the runs that decided something.
      - 30
      - 0
      - 371.52 x 185.76, 68.51%
+     - not kept
    * - r11
      - ``92ff0e0``
      - GDS
@@ -135,6 +150,7 @@ The records below the table explain the runs that decided something.
      - 29
      - 0
      - 371.52 x 185.76, 68.51%
+     - ``d1a0b0bf1e7c1c9b``
    * - r12
      - ``4eea0a9``
      - GDS (from r11's routed database)
@@ -145,6 +161,7 @@ The records below the table explain the runs that decided something.
      - 29 (r11's global route)
      - 0
      - 371.52 x 185.76, 68.51%
+     - ``16f1e779aedf374c``
 
 Records
 -------

@@ -1,0 +1,153 @@
+Rhyolite-RPE release notes
+==========================
+
+A release of Rhyolite-RPE is one commit of this repository together with the
+layout run built from it. A release is signed off when ``make signoff`` with
+the release bars (``SIGNOFF_FLAGS=--release``), run from a clean checkout of
+its commit, ends in SIGNOFF PASS in every mode at both corners and the
+project's own checks in the same recipe pass. All releases so far share the
+outline of 371.52 x 185.76 um, the macro walls, the port bands and the edge
+and layer of every pin.
+
+Release 1.2
+-----------
+
+Release 1.2 is in preparation and is not yet signed off. Its commit, layout
+run and figures will be entered here when its release run passes. It has
+four aims:
+
+* Frozen signal pins. Every signal pin keeps the shape, layer and place that
+  it has in release 1.1. A change to any of them is a change of the abstract
+  and will be named in these notes.
+* Spare cells for metal-only changes.
+* A revision byte in bits 7:0 of the ``ID`` register, driven by tie cells
+  that metal alone can change.
+* More setup margin than release 1.1 has.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``4eea0a9`` with the layout of run r12, and it is
+signed off. ``make signoff SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--release`` ran from
+a clean checkout of ``4eea0a9`` on the build folder of run r12 and rebuilt no
+stage. The sign-off command took 2 h 3 min, and the make ended with status 0
+after the project's own checks had passed::
+
+   PASS  crossings    13 of 13 items passed, 533 s
+   PASS  slack        54 of 54 items passed, 2043 s
+   PASS  ir           2 of 2 items passed, 2464 s
+   PASS  drc          3 of 3 items passed, 3073 s
+   PASS  mutants      2 of 2 items passed, 3254 s
+   PASS  clocks       27 of 27 items passed, 6898 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The continuous-integration flow also passed on a clean clone of ``4eea0a9``.
+It built the layout from synthesis in an empty build folder, and its final
+DEF has the same SHA-256 as that of run r12.
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A translation request that the agent takes at the first ``rx_clk`` edge of
+  an ``rx_rst_n`` assertion is now recorded as outstanding (interface case
+  M16, commit ``362597d``). This is the only RTL change.
+* The fill stage gives a clock tree buffer a clone for its far loads where
+  several of them read over the 60 ps clock slew limit on the routed wires.
+  A single load over the limit gets a repeater.
+* The layout sessions read the constraints again after extraction. The
+  reference registers of the port budgets in the stand-alone SDC views are
+  therefore chosen on extracted wires, as in the sign-off.
+* No scan chain ends on a synchronizer stage that feeds another stage. The
+  chains of release 1.1 are listed in the *Rhyolite-RPE integration notes*,
+  section *Test*.
+* The pins keep their edges, layers and bands, but 1,009 of the 1,364 signal
+  pins stand elsewhere in their band than in release 1.0, by up to 32 um. A
+  top must take the pin order (``rpe_pins.csv``) of the release that it
+  integrates.
+
+From release 1.0 to 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r10 laid out the RTL with the M16 fix and added a repeater for clock
+loads over the slew limit on the routed wires. Its sign-off failed
+``crossings`` because two scan chains ended on a synchronizer's first stage.
+Run r11 (``92ff0e0``) mended the chain ends, but its sign-off failed on the
+spread of the clock arrivals at the rx port registers::
+
+   fail port_skew/func/SS/rx_clk: 0.035916 ns (at most 0.0339), u_ingress.line_in_offset[2]$_DFFE_PP_/CLK at 0.3438, mean 0.3079; 67 of 844 port registers over
+
+The repeaters had delayed six rx leaves that hold port registers by about
+13 ps. Run r12 starts from the routed database of r11 and replaces those
+repeaters with a clone of their tree buffer, so that the six leaves keep one
+buffer stage. Its release run reads the rx port skew at 19.2 ps against the
+33.9 ps limit. The runs are recorded in *r10 and r11: a request taken at the
+reset's first edge* and *r12: clock buffer clones and port budgets on
+extracted wires*.
+
+Known misses of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup slack at sign-off is +3.7 ps, from ``m_axi_bid[5]`` to
+  ``u_axi_wr.u_rsp_fifo.slots``, and hold slack is +6.2 ps. The top should
+  take the 450 ps input budget of ``m_axi_bid`` as fully used.
+* The steady low phase of ``rx_clk`` at a leaf register is 323.5 ps at SS,
+  15.5 ps under half the period, because the rise and fall delays of the
+  tree are not balanced. No limit is broken, but the top must allow for it.
+* Memory timing rests on typical-only macro views and is an estimate.
+* The ``record`` check of the release run compared against the figures of
+  release 1.0 (run r09), because ``runs/signoff.csv`` was not renewed.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``4e8bb69`` with the layout of run r09, and it is
+signed off. It is the first release. ``make signoff SIGNOFF_JOBS=11
+SIGNOFF_FLAGS=--release`` ran from a clean checkout of ``4e8bb69`` on the
+build folder of run r09 and rebuilt no stage. That folder was built in a
+clean clone of ``6c5d397``, which differs from ``4e8bb69`` only in files
+that the flow does not read. The sign-off command took 1 h 44 min::
+
+   PASS  slack        54 of 54 items passed, 1864 s
+   PASS  ir           2 of 2 items passed, 2354 s
+   PASS  drc          3 of 3 items passed, 2936 s
+   PASS  mutants      2 of 2 items passed, 3061 s
+   PASS  clocks       27 of 27 items passed, 6249 s
+   PASS  sdc          32 of 32 items passed, 6253 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The make did not run to its end in one piece. The project's own checks,
+which follow the sign-off command in the same recipe, were cut off at their
+start when the recipe's shell was stopped together with the checks of
+another build. They were run again with the same targets in the same
+checkout on the same build folder, and all of them passed (record *r09: tree
+drivers sized for the clock slew limit*, section *Second release run*). An
+earlier release run, of ``7120b5c``, failed on ``record`` alone, because
+``runs/signoff.csv`` still held the figures of run r08.
+
+Known misses of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A translation request that the agent takes at the first ``rx_clk`` edge of
+  an ``rx_rst_n`` assertion is not recorded as outstanding (interface case
+  M16). A key command after the reset can then be acknowledged while the
+  request is open, and its tag can be sent again before the agent has
+  answered it. With release 1.0 the agent must not take a request while
+  ``rx_rst_n`` is asserted, or the top must hold the agent's request-ready
+  low during an ``rx_clk`` reset.
+* Setup slack at sign-off is +0.4 ps, from ``xlt_rsp_valid`` to
+  ``u_miss.response_data``, and hold slack is +8.1 ps.
+* The steady low phase of ``rx_clk`` at a leaf register is 322.7 ps at SS.
+* Memory timing rests on typical-only macro views and is an estimate.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``9a15947``, after the last change that the
+first full pass called for (the write master's free-slot search). Since then
+an RTL change needs a reason from a report, a review or a failing test,
+given in its commit. Up to release 1.1 the one such change is ``362597d``,
+from the failing run ``reset_request``. The 63% starting utilization on the
+frozen RTL gives a core and die of 371.52 x 185.76 um (69,014 um2), which the
+flow's settings fix from then on.
