@@ -972,20 +972,32 @@ module rpe_tb;
       host_ps = int'(field_c(program_words[0]));
       reg_ps = int'(field_d(program_words[0]));
     end
-    fork
-      begin
-        #(rx_ps / 1000.0);
-        rx_rst_n = 1'b1;
+    // the three resets end in the order of their lengths; a fork here breaks the coverage build of
+    // the sign-off's simulator once this block is split
+    begin
+      real ends [3];
+      real waited;
+      bit  ended [3];
+      ends = '{rx_ps / 1000.0, host_ps / 1000.0, reg_ps / 1000.0};
+      ended = '{1'b0, 1'b0, 1'b0};
+      waited = 0.0;
+      repeat (3) begin
+        int next;
+        next = -1;
+        for (int index = 0; index < 3; index++) begin
+          if (!ended[index] && (next < 0 || ends[index] < ends[next]))
+            next = index;
+        end
+        #(ends[next] - waited);
+        waited = ends[next];
+        ended[next] = 1'b1;
+        case (next)
+          0: rx_rst_n = 1'b1;
+          1: host_rst_n = 1'b1;
+          default: reg_rst_n = 1'b1;
+        endcase
       end
-      begin
-        #(host_ps / 1000.0);
-        host_rst_n = 1'b1;
-      end
-      begin
-        #(reg_ps / 1000.0);
-        reg_rst_n = 1'b1;
-      end
-    join
+    end
     #50.0;
     reset_done = 1;
 
