@@ -29,7 +29,7 @@ include tests/contexts8.mk
 include tests/reset_request.mk
 include tests/meet.mk
 
-.PHONY: all synth floorplan place cts global-route route final views reports picture check-floorplan check-floorplan-fails ir-estimate ir-split check-pins check-pins-fails frozen-start early equivalence equivalence-layout equivalence-final route-check route-check-fails check-clocks check-clocks-fails check-layout-figures check-layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails occ-netlist occ-netlist-fails latency latency-fails endpoints endpoints-fails unit signoff ci ci-function ci-layout clean FORCE
+.PHONY: all synth floorplan place cts global-route route final views reports picture check-floorplan check-floorplan-fails ir-estimate ir-split check-pins check-pins-fails release-layout frozen-start early equivalence equivalence-layout equivalence-final route-check route-check-fails check-clocks check-clocks-fails check-layout-figures check-layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails occ-netlist occ-netlist-fails latency latency-fails endpoints endpoints-fails unit signoff ci ci-function ci-layout clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -150,22 +150,27 @@ check-pins-fails: $(FLOW_DIR)/6_final.odb
 	! python3 scripts/check_pins.py $(FLOW_DIR)/6_final.def --break band > $(FLOW_DIR)/6_final_pins_band.txt
 	grep -q '^bands *FAIL .* 1 outside' $(FLOW_DIR)/6_final_pins_band.txt
 
-# the start of the sign-off's frozen check: the final layout of release 1.1, built again from its
-# commit, since the check takes a whole layout and not a pin file as its start; it must be the layout
-# whose pins the frozen pin file holds
-FROZEN_RELEASE := 4eea0a9
-START_DIR := $(abspath $(BUILD))/start
+# the layout of a release, built again from its commit in a folder of its own, so that a later
+# commit can still start a metal-only change from it: make release-layout RELEASE=commit
+RELEASE_DIR := $(abspath $(BUILD))/release
 
-$(START_DIR)/flow/6_final.def:
-	rm -rf $(START_DIR) && mkdir -p $(START_DIR)/source
-	git archive $(FROZEN_RELEASE) | tar -x -C $(START_DIR)/source
-	$(MAKE) -C $(START_DIR)/source BUILD=$(START_DIR) $(START_DIR)/flow/6_final.odb > $(START_DIR)/make.log 2>&1
-	wanted=$$(sed -n 's/^# .*SHA-256 \([0-9a-f]*\).*/\1/p' floorplan/pins_release_1_1.def); \
-	found=$$(sha256sum $@ | cut -d' ' -f1); \
+$(RELEASE_DIR)/%/flow/6_final.odb:
+	rm -rf $(RELEASE_DIR)/$* && mkdir -p $(RELEASE_DIR)/$*/source
+	git archive $* | tar -x -C $(RELEASE_DIR)/$*/source
+	$(MAKE) -C $(RELEASE_DIR)/$*/source BUILD=$(RELEASE_DIR)/$* $@ > $(RELEASE_DIR)/$*/make.log 2>&1
+
+release-layout: $(RELEASE_DIR)/$(RELEASE)/flow/6_final.odb
+
+# the start of the sign-off's frozen check is release 1.1's layout, since the check takes a whole
+# layout and not a pin file; it must be the layout whose pins the frozen pin file holds
+FROZEN_RELEASE := 4eea0a9
+FROZEN_PINS := floorplan/pins_release_1_1.def
+
+frozen-start: $(RELEASE_DIR)/$(FROZEN_RELEASE)/flow/6_final.odb
+	wanted=$$(sed -n 's/^# .*SHA-256 \([0-9a-f]*\).*/\1/p' $(FROZEN_PINS)); \
+	found=$$(sha256sum $(RELEASE_DIR)/$(FROZEN_RELEASE)/flow/6_final.def | cut -d' ' -f1); \
 	test -n "$$wanted" && test "$$wanted" = "$$found" \
 	  || { echo "release $(FROZEN_RELEASE) built again with final DEF $$found, the frozen pins come from $$wanted"; exit 1; }
-
-frozen-start: $(START_DIR)/flow/6_final.def
 
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/rpe.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early

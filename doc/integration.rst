@@ -485,6 +485,30 @@ rest on typical memory views and are estimates:
 The memories stand in the GDS as empty cells, so the block's DRC and LVS do
 not cover their insides.
 
+Metal-only changes
+------------------
+
+From release 1.2 on, a change after tape-out can be made in metal alone.
+Groups of spare cells stand on a 16 um grid over the standard-cell area, clear
+of the macros, the port bands and the controllers (*Rhyolite-RPE floorplan and
+clocking*, section *Spare cells*). Their names start with ``spare_``, their
+inputs are tied low and their outputs are open. The gates are fixed and kept
+from repair, and the flops stay out of the clock trees and the scan chains.
+A change that uses a spare flop adds it to a tree or a chain, and the chip
+team's equivalence and scan checks must then include it.
+
+Bits 7:0 of ``ID`` are the metal revision. Each bit is a tie cell of
+``u_csr.u_revision`` with a spare tie of the other value beside it
+(``spare_revision_<bit>``), so a metal change gives itself a new revision by
+moving each changed bit's load to its neighbour.
+
+The metal-only change starts from the routed database of the release that it
+changes, and its RTL has moved on by then. ``make release-layout
+RELEASE=<commit>`` builds that release's layout again from its commit in
+``build/release/<commit>``, with the tools of the machine, and the final DEF
+of a rebuild has so far been byte for byte that of its run (release 1.1,
+SHA-256 ``16f1e779...``).
+
 Sign-off
 --------
 

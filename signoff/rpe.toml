@@ -134,5 +134,5 @@ model = ["models/fakeregfile_32x46.sv"]
 
 # the abstract is frozen at release 1.1: every pin keeps its shape, layer and place, and the die its size
 [frozen]
-start = "$build/start/flow/6_final.def"
+start = "$build/release/4eea0a9/flow/6_final.def"
 keep = ["pins", "outline"]
