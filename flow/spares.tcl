@@ -12,7 +12,7 @@ proc spare_cell {name master net} {
 
 proc spare_tie {name master} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { $iterm connect $net }
   }
