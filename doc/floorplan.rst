@@ -312,7 +312,8 @@ row within half a pitch, and is dropped where there is none. The groups are
 legalized with the rest of the cells and then fixed, and the gates are kept
 from repair, buffering and resizing. The flops are left free of that mark,
 since it stops the clock tree builder, and stay out of the clock trees and
-the scan chains until a change uses them. Every input of a group is tied low
+the scan chains until a change uses them, so the floorplan check leaves them
+out of its chain rule and the clock check out of its tree rule. Every input of a group is tied low
 by the group's own tie cell, and every output is open.
 
 ============================== ======= ========================================

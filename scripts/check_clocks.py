@@ -23,8 +23,10 @@ DOMAIN_CLOCKS = {
 
 CORNER_NAMES = {"SS": "slow", "TT": "typical", "FF": "fast"}
 
-# the controllers' own flops are clocked ahead of their output gate, outside the domain trees
+# the controllers' own flops are clocked ahead of their output gate, outside the domain trees, and the
+# spare flops have their clock pins tied low until a metal change uses them
 CONTROLLERS = ("u_occ_rx.", "u_occ_host.")
+SPARES = ("spare_",)
 
 SKEW_DEFINITION = (
     "Insertion delay is the clock latency from the clock port to the clock pin of each flop, through "
@@ -249,7 +251,7 @@ def main():
             outside = [row for row in sinks if row["domain"] == "none"]
             others[(mode, corner)] = len(outside)
             for row in outside:
-                if not row["pin"].startswith(CONTROLLERS):
+                if not row["pin"].startswith(CONTROLLERS + SPARES):
                     failures.append("%s: %s is clocked outside the three trees" % (label, row["pin"]))
             for domain in DOMAINS:
                 figures = domain_figures(sinks, domain, DOMAIN_CLOCKS[mode][domain], failures, label)
@@ -309,7 +311,7 @@ def main():
             lines.append("    %8s ps  %s (%s)" % (text_value(pin["slew_ps"]), pin["pin"], pin["cell"]))
     if others:
         lines.append("")
-        lines.append("Register clock pins outside the three trees (the controllers' own flops): %s"
+        lines.append("Register clock pins outside the three trees (the controllers' own flops and the spare flops): %s"
                      % ", ".join(sorted({str(count) for count in others.values()})))
     lines.append("")
     if failures:
