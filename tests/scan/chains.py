@@ -129,7 +129,9 @@ def prepare(arguments):
         polarity = (len(flops) + inversions) % 2 if problem is None else entry["flops"] % 2
         traced[chain] = (entry["domain"], len(flops), inversions, polarity, problem is None)
 
-    scan_flops = {name for name, instance in netlist.instances.items() if is_scan_flop(instance.master)}
+    # spare flops stay off the chains until a metal change uses them
+    scan_flops = {name for name, instance in netlist.instances.items()
+                  if is_scan_flop(instance.master) and not name.startswith("spare_")}
     loose = scan_flops - chained
     if loose:
         problems.append(f"{len(loose)} scan flops on no chain, for example {sorted(loose)[0]}")
