@@ -162,6 +162,17 @@ The records below the table explain the runs that decided something.
      - 0
      - 371.52 x 185.76, 68.51%
      - ``16f1e779aedf374c``
+   * - r13
+     - ``5893983``
+     - GDS
+     - 101,035
+     - +14.2 / 0 (all clocks, after fill)
+     - in the column before
+     - +5.5
+     - 43
+     - 0
+     - 371.52 x 185.76, 68.65%
+     - ``9dfb935b8d9cc4b1``
 
 Records
 -------
@@ -189,3 +200,5 @@ Records
 * ``r12_clock_clone.rst``: clock buffer clones in place of the repeaters
   that broke r11's rx port skew, the port budgets' reference registers taken
   on extracted wires, and the release run of r12.
+* ``r13_metal_base.rst``: frozen pins, spare cells, the metal revision byte
+  and the setup margin of release 1.2.

@@ -1,0 +1,106 @@
+r13: frozen pins, spare cells and setup margin
+==============================================
+
+Run r13 is the flow from synthesis to GDS and the hand-off views of release
+1.2. It is built to be the base of later metal-only changes: the signal pins
+come from the frozen pin file of release 1.1, 104 groups of spare cells stand
+on a 16 um grid, and the revision byte of ``ID`` is driven by tie cells with a
+spare tie of the other value beside each. Its layout files are those of
+``5893983``. The commits after it change only checks and documents.
+
+Setup margin
+------------
+
+Release 1.1 signed off at +3.7 ps of setup slack, with three classes of paths
+within 10 ps. Each was mended at its cause:
+
+* ``m_axi_bid`` into ``u_axi_wr.u_rsp_fifo.slots`` (+3.7 to +6.9 ps): the B
+  channel's inputs now land in a port register, and the match with the 64 open
+  bursts runs in the next cycle (``c9d03e6``). The plan and the design review
+  (T1 to T4) take the extra cycle into account.
+* ``xlt_rsp_valid`` into ``u_miss.response_data`` (+7.3 ps): the 62-bit
+  response register loads in every cycle, since it is read only while
+  ``response_held`` is set, so the valid input no longer drives its enables
+  (``5bc52a3``).
+* The parking buffer's read into ``u_miss.replay_beat_data`` (+4.2 ps): the
+  tree, global-route and fill stages now repair setup to a 12 ps margin
+  (``658cd61``). The replay register keeps its guide in the south wall's gap,
+  because the replay's way on to the ingress registers is the longer one.
+
+The same paths at SS in ``func``, timed on the sign-off's extracted wires in a
+layout session:
+
+=================================================== ============= ============
+path                                                release 1.1   r13
+=================================================== ============= ============
+``m_axi_b*`` into the write master                  +3.7 ps       +316.7 ps
+response FIFO slots (now from the port register)    +3.7 ps       +109.7 ps
+``xlt_rsp_data`` into ``u_miss.response_data``      +7.3 ps       +426.7 ps
+``xlt_rsp_valid`` into ``u_miss.response_held``     +7.3 ps       +441.9 ps
+parking buffer into ``u_miss.replay_beat_data``     +4.2 ps       +22.2 ps
+=================================================== ============= ============
+
+At global routing the replay path read -20.2 ps on ``replay_beat_data[244]``,
+whose 48 um connection from ``g_bank[0].g_half[1]`` took a 262 um route
+around the congested pin channels of the parking buffer (43 overflowed edges,
+against 29 on r12). Detailed routing and the fill stage's repair brought it to
++31.3 ps. The worst setup path of the block is now an ingress input,
+``s_axis_tdata[98]`` into ``u_ingress.held_blocks[3]``, at +13.5 ps.
+
+Failures on the way
+-------------------
+
+* The first placement failed on the density of the replay guide (GPL-0301,
+  257%). With the register controller placed 14 um higher, the guide was
+  pushed above two delay-line guides into the translation cache wall. The
+  guide now comes first and steps above every region until it is clear.
+* A sign-off run of the frozen check alone on the first full layout failed in
+  the netlist reader: each spare tie and its net had the same name
+  (``spare_01_03_tie``). The nets now end in ``_net`` (``5893983``), and r13
+  was run again from placement. The same check run on that first layout, with
+  the net names changed in a copy of its DEF, passed ``size``, ``structure``,
+  ``equiv``, ``rtl``, ``crossings`` and ``frozen``.
+* The sign-off command refuses ``--release`` together with ``--record``
+  ("CI and releases compare figures with the record; write it in a run of your
+  own"), so the release run's first start ended at once. The project's own
+  checks of that start failed twice on the spare flops: the clock check counted
+  their tied clock pins as clocked outside the trees, and the scan check
+  counted the 208 spare scan flops as unchained. Both checks now pass over
+  names starting with ``spare_`` (``8d85087``, ``6ddc2e2``), and their damaged
+  twins still fail.
+
+Results
+-------
+
+==================================== ======================== ========================
+figure                               r12 (release 1.1)        r13
+==================================== ======================== ========================
+cells at synthesis                   101,824                  101,035
+cells after routing (taps, fillers   121,049                  121,077
+and decaps aside)
+utilization after routing            68.51%                   68.65%
+SLVT share                           13.41%                   10.52%
+global route overflow                29 edges                 43 edges
+router DRC markers                   0                        0
+flow setup / hold after fill         +2.2 / +6.7 ps           +14.2 / +5.5 ps
+rx skew (``func``, SS)               39.1 ps                  47.6 ps
+worst insertion (SS)                 358.3 ps                 359.9 ps (rx, ``shift``)
+worst clock pin slew (SS)            56.6 ps                  57.2 ps
+spare cells                          none                     104 groups, 1,456 cells
+                                                              and 8 revision ties,
+                                                              200.2 um2
+final DEF SHA-256                    ``16f1e779...``          ``9dfb935b...``
+==================================== ======================== ========================
+
+The final DEF of r13 has this SHA-256::
+
+   9dfb935b8d9cc4b16eccb89fd33c375c9eed033e34ef0bf5a0959037b014fc76
+
+``.ci/run`` on a clean clone of ``5893983``, with an empty build folder, built
+the layout again from synthesis in 46 min (beside a sign-off run) and gave the
+same final DEF. Its clock and scan checks failed on the spare flops as above;
+with ``6ddc2e2`` they passed on that build.
+
+Every signal pin matches the frozen pin file and lies in its port band (``make
+check-pins``), and the sign-off's frozen check passes on pins and outline
+against release 1.1 built again from its commit.
