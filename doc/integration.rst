@@ -9,7 +9,9 @@ scan chains, the clocks and the resets are on the south edge. Signals are
 routed on M2 to M7, and the block's supply pins are its M9 straps.
 
 The layout figures in this document come from run r12 (commit ``4eea0a9``),
-the layout of release 1.1, unless a figure names another run. Run r12 is the
+the layout of release 1.1, unless a figure names another run. Release 1.2
+(run r13) keeps release 1.1's abstract, and its own figures are in the README
+and the run record of r13. Run r12 is the
 flow from synthesis to GDS and the hand-off views on the RTL that mends
 interface case M16, with the outline, macro walls and port bands of release
 1.0 (run r09, commit ``4e8bb69``). Release 1.0 keeps the M16 miss (section
@@ -512,6 +514,13 @@ SHA-256 ``16f1e779...``).
 Sign-off
 --------
 
+Release 1.2 is commit ``6ddc2e2`` (run r13). Its release run had passed every check that had ended, ``frozen`` among
+them, when these notes were written, and it is not yet signed off. It reads
++13.5 ps of setup slack (from ``s_axis_tdata[98]`` to
+``u_ingress.held_blocks[3]``), +86.8 ps on ``host_clk`` and +7.6 ps of hold
+slack. The write responses now have a port register, so the input budget of
+``m_axi_bid`` is no longer the block's tightest.
+
 Release 1.1 is commit ``4eea0a9`` (run r12). Its release run (``make signoff``
 with the release bars, from a clean checkout) ended in SIGNOFF PASS in every
 mode at both corners, with +3.7 ps of setup slack (from ``m_axi_bid[5]`` to
@@ -527,7 +536,7 @@ Open items
 ----------
 
 * The setup margin at sign-off is +3.7 ps on release 1.1 and +0.4 ps on
-  release 1.0 (section *Sign-off*).
+  release 1.0 (section *Sign-off*). Release 1.2 has +13.5 ps.
 * Duty cycle: the steady low phase at an ``rx_clk`` leaf register is 323.5 ps
   at SS, 15.5 ps under half the PLL period, and 330.8 ps at FF (run r12,
   ``make occ-sdf`` with the layout's delays; run r09 read 322.7 ps at SS). Both controllers pass there,
@@ -548,8 +557,8 @@ Open items
   request while ``rx_rst_n`` is asserted, or the top must hold the agent's
   request-ready low during an ``rx_clk`` reset. Release 1.1 records the tag,
   and ``reset_request`` passes on its RTL.
-* The meeting cases that are not checked are listed in the *Rhyolite-RPE
-  verification* document, section *Meeting requests*, against the table of
-  the *Rhyolite-RPE interface* document.
+* Every meeting case of the *Rhyolite-RPE interface* document now has a
+  run, and the five added for release 1.2 (M3, M8, M12, M18 and M24) pass
+  (the *Rhyolite-RPE verification* document, section *Meeting requests*).
 * The netlist simulations of reset and scan run without delays.
 * Mutant survivors are listed in the *Rhyolite-RPE verification* document.

@@ -12,17 +12,75 @@ and layer of every pin.
 Release 1.2
 -----------
 
-Release 1.2 is in preparation and is not yet signed off. Its commit, layout
-run and figures will be entered here when its release run passes. It has
-four aims:
+Release 1.2 is commit ``6ddc2e2`` with the layout of run r13, and it is not
+yet signed off.
+``make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release`` ran from a clean
+checkout of ``6ddc2e2`` on the build folder of run r13 and rebuilt no stage.
+The sign-off command had not ended when these notes were written, 2 h 10 min
+after its start. Every check that had ended passed, and ``clocks``, ``sdc``,
+``constrained``, ``exceptions`` and ``record`` were still running::
 
-* Frozen signal pins. Every signal pin keeps the shape, layer and place that
-  it has in release 1.1. A change to any of them is a change of the abstract
-  and will be named in these notes.
-* Spare cells for metal-only changes.
-* A revision byte in bits 7:0 of the ``ID`` register, driven by tie cells
-  that metal alone can change.
-* More setup margin than release 1.1 has.
+   PASS  frozen       2 of 2 items passed, 818 s
+   PASS  lvs          7 of 7 items passed, 1354 s
+   PASS  crossings    13 of 13 items passed, 1567 s
+   PASS  slack        54 of 54 items passed, 1851 s
+   PASS  gatesim      24 of 24 items passed, 2064 s
+   PASS  rtl          6 of 6 items passed, 2115 s
+   PASS  ir           2 of 2 items passed, 3595 s
+   PASS  drc          3 of 3 items passed, 3876 s
+   PASS  mutants      2 of 2 items passed, 4050 s
+   PASS  routing      6 of 6 items passed, 4206 s
+
+The sign-off command takes ``--record`` only in a run of its own ("CI and
+releases compare figures with the record; write it in a run of your own"),
+so the release run compares its figures with ``runs/signoff.csv`` as it
+stands, which still holds release 1.0's figures. A run of the checks that
+give the recorded figures (``bench``, ``size``, ``placement``, ``routing``,
+``power`` and ``slack``) with ``--record`` on the same build was stopped
+three times by the machine's memory beside the release run, and the record
+is not yet renewed. The ``frozen`` check compares the final layout with release
+1.1's, built again from ``4eea0a9`` by ``make frozen-start``, because the
+command takes a whole layout as its start and stopped on the pin file alone
+("start.v holds no cell in rpe").
+
+The abstract of release 1.2 is that of release 1.1: the outline of
+371.52 x 185.76 um and every signal pin with its shape, layer and place. The
+final DEF has SHA-256 ``9dfb935b8d9cc4b16eccb89fd33c375c9eed033e34ef0bf5a0959037b014fc76``,
+and ``.ci/run`` rebuilt it byte for byte from synthesis.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Frozen pins. The floorplan places every signal pin from the frozen pin
+  file, taken from release 1.1's final layout, and ``make check-pins`` holds
+  the pins to that file and to their port bands. A change to any pin is a
+  change of the abstract and will be named in these notes.
+* Spare cells. 104 groups of 14 cells (two-input NAND and NOR, inverters, a
+  buffer, AO22, AO21, OA21, two scan flops and a plain flop, with a tie cell)
+  stand on a 16 um grid, 200.2 um2 in all (*Rhyolite-RPE floorplan and
+  clocking*, section *Spare cells*).
+* Metal revision. Bits 7:0 of ``ID`` come from eight tie cells
+  (``u_csr.u_revision``), each beside a spare tie of the other value. ``ID``
+  still reads ``0x52504501``.
+* Write responses. ``m_axi_bid``, ``m_axi_bresp`` and ``m_axi_bvalid`` land in
+  a port register, and the burst match runs one ``host_clk`` cycle later. A
+  write response frees its context one cycle later, and the frame rate of one
+  frame every two cycles holds with no cycle to spare.
+* ``bready`` and ``s_axis_tready`` are gated with the synchronized reset, so
+  neither port accepts a transfer in the first cycle of a reset.
+* The translation response register loads in every cycle.
+* The flow repairs setup to a 12 ps margin. Sign-off setup slack is +13.5 ps
+  (release 1.1: +3.7 ps).
+* ``make release-layout RELEASE=<commit>`` builds a release's layout again
+  from its commit, as the start of a metal-only change.
+
+Known misses
+~~~~~~~~~~~~
+
+* The steady low phase at an ``rx_clk`` leaf register was 323.5 ps at SS on
+  release 1.1, and the SDF simulation of the controllers was not run on
+  release 1.2.
+* Memory timing rests on typical-only macro views.
 
 Release 1.1
 -----------

@@ -104,3 +104,16 @@ with ``6ddc2e2`` they passed on that build.
 Every signal pin matches the frozen pin file and lies in its port band (``make
 check-pins``), and the sign-off's frozen check passes on pins and outline
 against release 1.1 built again from its commit.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release`` runs from a clean
+checkout of ``6ddc2e2`` on the r13 build folder and rebuilt no stage. When
+this record was written, 2 h 10 min after its start, 24 checks had passed, 2
+were not applicable (``rebuilt``, ``antenna``), none had failed, and
+``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``record`` were still
+running. Figures read from its finished checks: setup +13.5 ps and hold
++7.6 ps (``slack``), static drop 1.37% on VDD and 1.09% on VSS (``ir``),
+``frozen`` 2 of 2 items against release 1.1 built again, ``drc`` 3 of 3 and
+``lvs`` 7 of 7. The release notes keep its result.
