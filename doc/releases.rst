@@ -16,9 +16,8 @@ Release 1.2 is commit ``6ddc2e2`` with the layout of run r13, and it is not
 yet signed off.
 ``make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release`` ran from a clean
 checkout of ``6ddc2e2`` on the build folder of run r13 and rebuilt no stage.
-The sign-off command had not ended when these notes were written, 2 h 10 min
-after its start. Every check that had ended passed, and ``clocks``, ``sdc``,
-``constrained``, ``exceptions`` and ``record`` were still running::
+The sign-off command took 2 h 14 min and failed ``record`` alone, so the
+release is not signed off::
 
    PASS  frozen       2 of 2 items passed, 818 s
    PASS  lvs          7 of 7 items passed, 1354 s
@@ -30,11 +29,17 @@ after its start. Every check that had ended passed, and ``clocks``, ``sdc``,
    PASS  drc          3 of 3 items passed, 3876 s
    PASS  mutants      2 of 2 items passed, 4050 s
    PASS  routing      6 of 6 items passed, 4206 s
+   PASS  clocks       27 of 27 items passed, 8023 s
+   PASS  sdc          32 of 32 items passed, 8025 s
+   FAIL  record       17 of 19 items passed, 0 s
+           fail excepted_endpoints: 89000, recorded as 88982 (within 0.02)
+           fail wire_length_um: 1.5273e+06, recorded as 1.4534e+06 (within 2.91e+04)
+   SIGNOFF FAIL rpe (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
 The sign-off command takes ``--record`` only in a run of its own ("CI and
 releases compare figures with the record; write it in a run of your own"),
-so the release run compares its figures with ``runs/signoff.csv`` as it
-stands, which still holds release 1.0's figures. A run of the checks that
+so the release run compared its figures with ``runs/signoff.csv`` as it
+stood, with release 1.0's figures, and the wire length of r13 is 5.1% longer. A run of the checks that
 give the recorded figures (``bench``, ``size``, ``placement``, ``routing``,
 ``power`` and ``slack``) with ``--record`` on the same build was stopped
 three times by the machine's memory beside the release run, and the record

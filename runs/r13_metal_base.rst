@@ -108,12 +108,13 @@ against release 1.1 built again from its commit.
 Release run
 -----------
 
-``make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release`` runs from a clean
-checkout of ``6ddc2e2`` on the r13 build folder and rebuilt no stage. When
-this record was written, 2 h 10 min after its start, 24 checks had passed, 2
-were not applicable (``rebuilt``, ``antenna``), none had failed, and
-``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``record`` were still
-running. Figures read from its finished checks: setup +13.5 ps and hold
+``make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release`` ran from a clean
+checkout of ``6ddc2e2`` on the r13 build folder and rebuilt no stage. The
+sign-off command took 2 h 14 min: 29 checks passed, 4 were not applicable,
+and ``record`` failed on the wire length (1.527 against 1.453 m, 5.1% over)
+and the excepted endpoints (89,000 against 88,982) of release 1.0's record.
+Port skew at SS is 13.1 ps on ``rx_clk``, 4.3 ps on ``host_clk`` and 1.9 ps
+on ``reg_clk``, and power 352.0 mW. Figures from its other checks: setup +13.5 ps and hold
 +7.6 ps (``slack``), static drop 1.37% on VDD and 1.09% on VSS (``ir``),
 ``frozen`` 2 of 2 items against release 1.1 built again, ``drc`` 3 of 3 and
 ``lvs`` 7 of 7. The release notes keep its result.
