@@ -39,11 +39,12 @@ release is not signed off::
 The sign-off command takes ``--record`` only in a run of its own ("CI and
 releases compare figures with the record; write it in a run of your own"),
 so the release run compared its figures with ``runs/signoff.csv`` as it
-stood, with release 1.0's figures, and the wire length of r13 is 5.1% longer. A run of the checks that
-give the recorded figures (``bench``, ``size``, ``placement``, ``routing``,
-``power`` and ``slack``) with ``--record`` on the same build was stopped
-three times by the machine's memory beside the release run, and the record
-is not yet renewed. The ``frozen`` check compares the final layout with release
+stood, with release 1.0's figures, and the wire length of r13 is 5.1% longer. A run of ``bench``, ``size``, ``placement``,
+``routing``, ``power`` and ``slack`` with ``--record`` on the same build was
+stopped three times by the machine's memory beside the release run, and a
+fourth, after it, renewed 13 figures (the wire length among them). The four
+figures of ``sdc``, ``constrained`` and ``exceptions``, the excepted endpoints
+among them, are still release 1.0's. The ``frozen`` check compares the final layout with release
 1.1's, built again from ``4eea0a9`` by ``make frozen-start``, because the
 command takes a whole layout as its start and stopped on the pin file alone
 ("start.v holds no cell in rpe").

@@ -1,18 +1,18 @@
 name,figure,value
 rpe,bench_host_payload_bits_per_cycle,256
-rpe,bench_replay_host_payload_bits_per_cycle,251.3
+rpe,bench_replay_host_payload_bits_per_cycle,251.4
 rpe,bench_rx_cycles_per_frame,2
 rpe,bench_small_misaligned_rx_cycles_per_frame,2.461
-rpe,cell_area_um2,17896.3
+rpe,cell_area_um2,18008.7
 rpe,core_area_um2,69013.6
 rpe,die_area_um2,69013.6
 rpe,excepted_endpoints,88982
 rpe,exceptions,31
-rpe,hold_slack_ns,0.008074
+rpe,hold_slack_ns,0.007598
 rpe,max_delays_ns,10.678
 rpe,period_ns,0.678
-rpe,power_mw,351.714
-rpe,setup_slack_ns,0.000403
-rpe,synth_cells,101794
+rpe,power_mw,352.023
+rpe,setup_slack_ns,0.013538
+rpe,synth_cells,101035
 rpe,timed_endpoints,177670
-rpe,wire_length_um,1.45344e+06
+rpe,wire_length_um,1.52735e+06
