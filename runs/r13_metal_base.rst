@@ -105,6 +105,69 @@ Every signal pin matches the frozen pin file and lies in its port band (``make
 check-pins``), and the sign-off's frozen check passes on pins and outline
 against release 1.1 built again from its commit.
 
+Excepted endpoints
+------------------
+
+The release run counted 89,000 excepted endpoints, where release 1.0 and
+release 1.1 (r12) counted 88,982. The figure is exact: it is the sum of the
+``covers`` rows of the exception audit reports at SS
+(``timing/<mode>/SS/audit.tsv`` of the sign-off run), one row per exception
+and mode with the number of endpoints that the exception reaches, so an
+endpoint under two exceptions in one mode counts twice. It is neither rounded
+nor capped.
+
+======== ============= ============= ==========================================
+mode     r12           r13           exceptions that changed
+======== ============= ============= ==========================================
+func     1,048         1,048         none
+shift    4             4             none
+capture  87,930        87,948        the two ``test_se`` lines of the capture
+                                     constraints (section *scan enable*):
+                                     23,529 to 23,538 each
+total    88,982        89,000
+======== ============= ============= ==========================================
+
+The 18 are nine scan-enable pins counted once under each of the two
+``test_se`` exceptions in ``capture``: the ``set_max_delay`` of 10 ns from
+``test_se`` and the ``set_false_path -hold`` from ``test_se`` to ``rx_clk``
+and ``host_clk``. The pins belong to the scan flops of the B channel's port
+register in the write master (``c9d03e6``):
+``u_axi_wr.response_valid``, ``u_axi_wr.response_code[1:0]`` and
+``u_axi_wr.response_id[5:0]``. The same commit renamed two registers whose
+pins were already counted (``u_axi_wr.bready`` is now
+``u_axi_wr.response_ready``, and ``u_ingress.s_axis_tready`` is now
+``u_ingress.port_ready``). The revision wrapper adds tie cells and no
+register, and the spare flops are off the chains with their scan enables
+tied, so neither adds an excepted endpoint. The comparison is of the
+scan-enable pins listed in the capture audit reports of r12 and r13, by
+register name.
+
+No exception is new, and none of the 18 lies inside one clock: each starts at
+the port ``test_se``, which is timed against ``scan_clk``, and ends at a scan
+enable of a ``host_clk`` flop. They need no proof beyond the existing reason
+of these two lines (``test_se`` falls at least one ``scan_clk`` period before a
+trigger, *Clocking and resets*, section *Clock controllers*).
+
+Record of the timing audits
+---------------------------
+
+The four figures of ``sdc``, ``constrained`` and ``exceptions`` were renewed
+by a run of those three checks alone with ``--record`` on the r13 build
+(``signoff run signoff/rpe.toml --only sdc,constrained,exceptions --record``,
+ten cores, nothing else running), from a clean checkout of ``48abc97``. It
+took 1 h 50 min, with at most 3.6 GB in one process::
+
+   PASS  exceptions   3 of 3 items passed, 6581 s
+   PASS  constrained  26 of 26 items passed, 6582 s
+   PASS  sdc          32 of 32 items passed, 6584 s
+   N/A   record       4 figures were written to runs/signoff.csv, not compared
+   figures: timed_endpoints=1.7773e+05 exceptions=31 excepted_endpoints=89000 max_delays_ns=10.678
+
+The excepted endpoints moved from 88,982 to 89,000 and the timed endpoints
+from 177,670 to 177,733. The exceptions (31) and the longest bound
+(10.678 ns) kept their values. With the 13 figures renewed before, every
+figure of ``runs/signoff.csv`` now comes from a run on r13.
+
 Release run
 -----------
 

@@ -6,7 +6,7 @@ rpe,bench_small_misaligned_rx_cycles_per_frame,2.461
 rpe,cell_area_um2,18008.7
 rpe,core_area_um2,69013.6
 rpe,die_area_um2,69013.6
-rpe,excepted_endpoints,88982
+rpe,excepted_endpoints,89000
 rpe,exceptions,31
 rpe,hold_slack_ns,0.007598
 rpe,max_delays_ns,10.678
@@ -14,5 +14,5 @@ rpe,period_ns,0.678
 rpe,power_mw,352.023
 rpe,setup_slack_ns,0.013538
 rpe,synth_cells,101035
-rpe,timed_endpoints,177670
+rpe,timed_endpoints,177733
 rpe,wire_length_um,1.52735e+06
