@@ -168,6 +168,35 @@ which adds about 13 ps to its insertion. Repeaters on six rx leaves took the
 rx registers on port paths past the port skew that the budgets allow (run
 r11), which is why several loads get a clone.
 
+Duty cycle
+~~~~~~~~~~
+
+The controllers and trees pass the PLL clocks with a high phase slightly
+longer than the low one, because the rise and fall delays of their cells
+differ. The trees hold no inverting stage (buffers, clock gates and the OR
+gate of the controller's leg merge only), so the differences of the edges add
+up along the way and are not cancelled. ``make occ-sdf`` on run r13 (final
+netlist with the sign-off extraction's delays) gives the steady phases:
+
+====== ========== ====================== ====================== =========
+corner domain     controller output      leaf register          half period
+====== ========== ====================== ====================== =========
+SS     rx         348.7 / 329.3 ps       354.9 / 323.1 ps       339.0 ps
+SS     host       422.0 / 411.0 ps       423.8 / 409.2 ps       416.5 ps
+FF     rx         343.8 / 334.2 ps       347.9 / 330.1 ps       339.0 ps
+FF     host       418.6 / 414.4 ps       420.5 / 412.5 ps       416.5 ps
+====== ========== ====================== ====================== =========
+
+(high / low phase). At SS the rx low phase loses 9.7 ps in the controller,
+whose clock gate and leg merge delay the rising edge less than the falling
+one, and 6.2 ps more in the tree's buffers, 15.9 ps in all. Neither the
+specification nor the requirements set a bar on the duty cycle: they ask for
+full-period pulses, with no runt, which the same run shows. The only bar is
+the flops' minimum pulse width in the library, at SS about 40 ps high and
+38 ps low for the scan flops at the tree's slews, which the leaf phases exceed
+by more than 280 ps. The timer's minimum-pulse-width reports of the release
+run of release 1.2, in every mode at every corner, hold no line.
+
 From the tree on, every stage times the three modes at the slow (SS) and the
 fast (FF) corner in one session, six scenes in all, and repairs setup at the
 slow corner and hold at the fast one with 5 ps of margin. The kit's hold

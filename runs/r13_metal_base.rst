@@ -181,3 +181,12 @@ on ``reg_clk``, and power 352.0 mW. Figures from its other checks: setup +13.5 p
 +7.6 ps (``slack``), static drop 1.37% on VDD and 1.09% on VSS (``ir``),
 ``frozen`` 2 of 2 items against release 1.1 built again, ``drc`` 3 of 3 and
 ``lvs`` 7 of 7. The release notes keep its result.
+
+The release run was repeated on ``be94692``, which holds the record renewed
+on r13, from a clean checkout and with nothing else running. It rebuilt no
+stage and ended in SIGNOFF PASS (30 checks passed; ``antenna``, ``rebuilt``,
+``levels`` and ``faults`` not applicable) after 2 h 1 min, and the make
+ended with status 0 after the project's own checks. ``record`` passed 19 of
+19 items, and the final DEF kept the SHA-256 ``9dfb935b...`` of r13.
+``make occ-sdf`` then passed on r13 at SS and FF, and its damaged twins
+failed (*Clocking and resets*, section *Duty cycle*).
