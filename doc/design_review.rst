@@ -7,7 +7,10 @@ through the plan and shown to fail. Findings R1 to R16 come from the first
 round. S1 to S6 come from a second reading of the plan and were taken into the
 specification with the fixes given here. T1 to T4 come from a reading of the
 changed plan after release 1.1, when the write responses gained a port
-register for setup margin. Each row names the test or run that
+register for setup margin. Z1 to Z7 come from a reading of the requirements
+and the changed specification of release 1.3, in which a zero-length frame
+is neither checked nor translated, against the meeting cases, the drain rule
+and queue-pair order. Each row names the test or run that
 covers it. A run named ``test=NAME`` is a run of the top-level testbench, as
 listed in the *Rhyolite-RPE verification* document.
 
@@ -243,3 +246,78 @@ Write-response port register
      - no run checks the first cycle of a reset at these ports;
        ``test=reset_rx``, ``test=reset_host`` and ``test=reset_sweep`` pass
        with the change
+
+Zero-length frames (release 1.3)
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Z1
+     - The first form of the layout change moved every load of the
+       ``check_status`` and ``first_hit`` flops to the gated nets, the
+       flops' own hold muxes among them. After a zero-length frame, in a
+       cycle with no new header, the flops would load the forced value
+       instead of holding, so the changed netlist would differ from the RTL
+       register by register, though not at the ports.
+     - moderate
+     - The layout change leaves every load in a flop's own D cone on its
+       output and moves only the loads that the decision reads.
+     - equivalence of the changed final netlist with the patched RTL
+   * - Z2
+     - The change was first made by editing the RTL in place, so a clean
+       build would have synthesized and placed release 1.3 again, while the
+       documents call it a change in metal only. The requirements keep the
+       frozen design's RTL and scripts as they are for an ECO.
+     - moderate
+     - The RTL, testbench and reference model changes are a patch in
+       ``eco/`` that make applies to a copy (``make eco-source``), and the
+       layout change is a script on the frozen design's database (``make
+       eco-layout``).
+     - the frozen check of the change's sign-off
+   * - Z3
+     - The text said that a host reset still ends a zero-length frame
+       ``ABORTED``. By M19 and in the design, one decided before the reset
+       is seen and placed after it ends ``OK``, and the testbench's rule that
+       a frame alone in an idle block must end ``ABORTED`` fails for it.
+     - minor
+     - M19 gives the window of each outcome for a zero-length frame, and the
+       testbench's rule for a lone frame is stated for frames of nonzero
+       length.
+     - no run sweeps a host reset across a zero-length frame
+   * - Z4
+     - The text said a zero-length frame parks only behind its own queue
+       pair, but a frame of another queue pair with the same hash parks it
+       too, and ``STATUS`` counts it.
+     - minor
+     - The rule names the parking list, not the queue pair.
+     - no run reads ``STATUS`` while a colliding zero-length frame waits
+   * - Z5
+     - The verification document still said that the design translates a
+       zero-length frame, and the specification opened with four checks for
+       every frame and parked every frame whose first page misses.
+     - minor
+     - Both documents name frames of nonzero length there.
+     - documents
+   * - Z6
+     - The protocol model's property that no placement is decided after a
+       key removal was acknowledged fails for a zero-length frame parked
+       behind its queue pair, which the models do not hold.
+     - minor
+     - The model checking document states that zero-length frames are not
+       modelled and narrows the property to frames with a payload.
+     - documents
+   * - Z7
+     - The rule was stated in eight places, and the copies already differed
+       (Z3, Z4).
+     - minor
+     - The specification gives the rule once under *Function*, the
+       interface once beside the status table, and the other places refer to
+       it.
+     - documents

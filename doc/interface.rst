@@ -186,7 +186,14 @@ status name             meaning
 
 Checks are made in the order of the table, and the first that fails gives the
 status, except that a frame cut by a ``host_clk`` reset ends ``ABORTED``
-whatever it has met before (case M19 under *Meeting requests*). A frame that
+whatever it has met before (case M19 under *Meeting requests*). A frame of
+length zero is neither checked against the key cache nor translated
+(release 1.3). It writes nothing, sends no translation request and never
+parks for its own page, only behind a parked record of its parking list (its
+own queue pair, or another of the same ``awid`` hash) or when no context is
+free. It ends ``OK`` whatever its ``rkey``, protection domain, rights, ``va``
+and page give, and whatever key command or invalidation meets it, unless a
+``host_clk`` reset ends it ``ABORTED`` (M19). A frame that
 ends as ``KEY_MISS`` to ``BOUNDS_ERR`` writes nothing. A frame that ends as
 ``XLT_FAIL`` writes nothing past the first page that failed. Every accepted
 frame gets exactly one completion. Completions of one queue pair leave in the
@@ -264,8 +271,8 @@ Register map
 ========= ================= ==== ===============================================
 address   register          type fields
 ========= ================= ==== ===============================================
-0x000     ``ID``            RO   ``0x52504501``: 31:8 design ``0x525045``,
-                                 7:0 metal revision (``0x01``)
+0x000     ``ID``            RO   ``0x52504502``: 31:8 design ``0x525045``,
+                                 7:0 metal revision (``0x02``)
 0x004     ``CONFIG``        RO   7:0 ``CONTEXTS``, 15:8 ``SCAN_CHAINS``
 0x008     ``STATUS``        RO   7:0 contexts busy, 15:8 parked records (255 at
                                  most), 23:16 ``stray_rsp`` count since the
@@ -288,7 +295,7 @@ address   register          type fields
 
 The metal revision is driven by tie cells, so a release that changes only
 metal can give itself a new value there. It reads ``0x01`` in releases 1.0 to
-1.2.
+1.2 and ``0x02`` from release 1.3.
 
 A write to ``KEY_CMD`` writes the key cache entry of set ``KEY_RKEY[6:0]`` and
 way ``KEY_ATTR.way`` with the key, base, length, protection domain, rights and
@@ -307,7 +314,8 @@ read the old state has ended its host writes: every context that was busy at T
 or taken by a header whose lookup began before T has had all its write
 responses, every translation request outstanding at T has been answered, and
 no response or kept copy from before T will be used. A frame parked whole
-that replays after T is checked again against the key cache. Parked
+that replays after T is checked again against the key cache, unless its length
+is zero. Parked
 remainders and kept translations are covered by cases M3 and M8 below.
 
 Meeting requests
@@ -334,7 +342,8 @@ requests decides between them, and either is correct.
    * - M2
      - ``KEY_CMD`` against a frame parked whole that carries the key
      - The frame is checked again when it replays and ends with the status
-       that the new entry gives (``KEY_MISS`` after a removal).
+       that the new entry gives (``KEY_MISS`` after a removal). A frame of
+       length zero is not checked again and ends ``OK``.
    * - M3
      - ``KEY_CMD`` against a split frame whose remainder is parked
      - The remainder is not checked again, because its frame passed the check
@@ -429,6 +438,10 @@ requests decides between them, and either is correct.
        for the reset also ends ``ABORTED``, without writes, unless it parks.
        A frame with nothing left to write or acknowledge keeps its status,
        and a frame parked whole stays parked and replays after the reset. No header is taken while ``host_clk`` logic is in reset.
+       A frame of length zero ends ``ABORTED`` if it reaches its decision
+       while admission is held, ``OK`` or ``ABORTED`` if the reset is seen
+       between its decision and the placement of its header, and ``OK``
+       after that or when it is parked whole.
    * - M20
      - ``host_rst_n`` against write bursts
      - The AXI outputs fall at once, and the open bursts and their responses
@@ -477,3 +490,24 @@ port                 dir   description
 ==================== ===== ======================================================
 
 The scan outputs are low until scan chains are stitched in the layout.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a change in metal only on release 1.2. Its ports, pins,
+timing budgets and abstract are those of release 1.2, and every behaviour not
+listed here is unchanged.
+
+* A frame of length zero is neither checked against the key cache nor
+  translated. It completes ``OK`` where release 1.2 could end it as
+  ``KEY_MISS``, ``PD_ERR``, ``RIGHTS_ERR``, ``BOUNDS_ERR`` or ``XLT_FAIL``;
+  it sends no translation request on the agent port and never parks for its
+  page. Behind a parked record of its parking list it waits and completes
+  after it, ``OK``, and a key command or invalidation before its replay does
+  not change that (M2 and the drain rule). A ``host_clk`` reset meets it as
+  any frame (M19). The
+  InfiniBand Architecture Specification, Volume 1, compliance statement
+  C9-88, does not require a zero-length RDMA WRITE to carry a valid R_Key or
+  virtual address.
+* ``ID`` reads ``0x52504502``: metal revision ``0x02``.
+* Latency, frame rate and payload rate are unchanged.

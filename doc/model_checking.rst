@@ -223,7 +223,11 @@ What the models leave out
 -------------------------
 
 Beats, credits, the delay line, the aligner and burst splitting are not
-modelled. A frame is at most two parts (first page and remainder) with one
+modelled, and every frame has a payload, so frames of length zero, which from
+release 1.3 are neither checked nor translated, are not modelled either. The
+property that no placement is decided after a key removal was acknowledged
+holds for frames with a payload; a zero-length frame parked behind its queue
+pair can be placed later, and writes nothing. A frame is at most two parts (first page and remainder) with one
 burst each, so parking space and the crossing FIFO appear only as frame
 reservations. Key cache and translation cache lookups are single steps in the
 protocol model and free choices in the pipeline model. Key writes other than

@@ -20,19 +20,29 @@ header gives the virtual address ``va``, the remote key ``rkey`` and the
 payload ``length``. ``tuser`` gives the queue pair ``qp``, its protection
 domain ``pd`` and the opcode.
 
-Each frame passes four checks against the key cache entry of its ``rkey``, in
-this order: the entry is present and valid, its protection domain equals the
+Each frame of nonzero length passes four checks against the key cache entry
+of its ``rkey``, in this order: the entry is present and valid, its protection domain equals the
 frame's, it grants remote write, and the frame lies inside the region:
 ``base <= va`` and ``va + length <= base + region_length``, computed without
 overflow as ``va - base <= region_length - length`` with neither subtraction
-borrowing. A zero-length frame passes the bounds check when
-``base <= va <= base + region_length``. A frame that fails a check writes
-nothing and completes with the status of the first failed check.
+borrowing. A frame that fails a check writes nothing and completes with the
+status of the first failed check.
 
-A frame that passes is translated page by page. Its first page is the page
-holding ``va``. A zero-length frame is translated too, so it parks while its
-page misses and ends as ``XLT_FAIL`` if the agent fails the page, although it
-writes nothing. If the frame runs past the end of that page, its next page is
+A frame of length zero is neither checked against the key cache nor
+translated (from release 1.3). The InfiniBand Architecture Specification,
+Volume 1, compliance statement C9-88, does not require a zero-length RDMA
+WRITE to carry a valid R_Key or virtual address, so a responder that checks
+them would refuse a legal request. Such a frame completes ``OK``, writes
+nothing, sends no translation request and never parks for its own page. It
+keeps queue-pair order like any frame: it parks behind a parked record of its
+parking list, or when no context is free, and when it replays it is again
+neither checked nor translated, so a key command or an invalidation between
+its arrival and its replay does not change its outcome. A ``host_clk`` reset
+meets it as any frame (case M19). Its key cache and translation lookups still
+run in the pipeline, and their results are not used.
+
+A frame of nonzero length that passes is translated page by page. Its first
+page is the page holding ``va``. If the frame runs past the end of that page, its next page is
 translated in the same lookup. A page is translated by a 4 KB entry if one
 hits, else by a 2 MB entry. Both page sizes can be mixed: a frame may start in
 a 4 KB page and continue in a 2 MB page.
@@ -41,7 +51,7 @@ A frame whose pages all hit is placed. Its payload is shifted to the host
 address, cut into bursts and written through the crossing FIFO and the AXI
 master. When every write response has returned, the frame completes.
 
-A frame whose first page misses parks whole. A frame whose first page hits and
+A frame of nonzero length whose first page misses parks whole. A frame whose first page hits and
 whose next page misses places its first part and parks the remainder. Parked
 data waits in the parking buffer, and the block asks the translation agent for
 the missing page. When the agent answers, the parked data is replayed and
@@ -67,9 +77,11 @@ edge   stage work
              2 MB addresses registered
 4      R2    4-way key tag compare, 4 KB tag compare; 2 MB ways registered
 5      D1    way select, 2 MB tag compare, ``va - base``,
-             ``region_length - length``
+             ``region_length - length``, ``length`` compared with zero
 6      D2    bounds compare, rights and domain, page crossing, parked-queue-pair
-             filter read, kept translation selected for a replay
+             filter read, kept translation selected for a replay; a
+             registered zero-length flag overrides the key check and the first
+             page's lookup
 7      D3    decision registered, context written, filter updated
 8      A1    physical address composed, aligner shift selected
 9      A2    first payload beat aligned and merged
@@ -234,8 +246,10 @@ Records are kept in 64 lists, one for each value of the queue-pair hash
 parked. The parked-queue-pair filter is the count of records in each list. A
 frame whose list is not empty at D2 parks, whatever its lookup gave, including
 a frame that failed its key check, which parks with its payload and is
-checked again when it replays, so that its error completion stays in order. A collision between two queue pairs
-only parks a frame that could have been placed.
+checked again when it replays, so that its error completion stays in order. A
+zero-length frame parks there too, and ends ``OK`` when it replays. A
+collision between two queue pairs only parks a frame that could have been
+placed.
 
 Requests and kept copies
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -251,7 +265,7 @@ translation cache and is kept in the slot, and the head record replays from
 that copy without a second lookup. Each round trip therefore retires at least
 one record even if later fills evict the entry. A record that parked only for
 order or a filter collision sends no request if its own pages hit when it
-becomes the head and replays.
+becomes the head and replays, and a zero-length record never sends one.
 
 An invalidation marks every slot whose page or protection domain it matches as
 stale. A stale response fills nothing and is not used: the head record asks
@@ -266,7 +280,8 @@ header (or, for a remainder, its context) enters I0 in place of a port header,
 and its beats follow from the parking buffer. A replay goes through the key
 check and the translation lookup again, with the kept copy in place of the
 missing page. It then places, ends in error, or stays parked at the head of
-its list if a page still misses, in which case its beats stay in the buffer. A
+its list if a page still misses, in which case its beats stay in the buffer.
+A zero-length record uses neither result and ends ``OK``. A
 remainder does not repeat the key check, since its context holds back every
 key command until it ends.
 
