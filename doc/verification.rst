@@ -145,23 +145,31 @@ when ``rx_rst_n`` falls may complete or vanish, and its bytes may or may not
 land. A frame still open when ``host_rst_n`` falls may end ``OK`` or
 ``ABORTED``, and the bytes it writes must be its own, unless every one of its
 bytes was written and answered at least 30 ns before the pin fell. Such a
-frame has no data left to abort and must end ``OK``. A frame alone in an idle
-block when ``host_rst_n`` falls has a free context and no parked record ahead of
-it, so it cannot park whole and must end ``ABORTED``. The slave drops bursts
+frame has no data left to abort and must end ``OK``. A frame of nonzero length
+alone in an idle block when ``host_rst_n`` falls has a free context and no
+parked record ahead of it, so it cannot park whole and must end ``ABORTED``. The slave drops bursts
 without a response at a host reset, and lets data land only when it gives the
 response, so a write that reaches memory has always been answered.
 
-A frame of length zero is expected to end ``OK`` whatever its page, but the
-specification does not say whether such a frame is translated, and the design
-translates it (a header-only frame in a page that the agent fails ends
-``XLT_FAIL``). The cases keep zero-length frames in mapped pages.
+Release 1.2 checks and translates a frame of length zero, so its cases keep
+such frames under valid keys and in mapped pages. From release 1.3 a frame of
+length zero ends ``OK`` whatever its key and page, and the ``zero_length`` run
+checks that.
 
 Runs
 ----
 
 The runs are listed in ``tb/runs.txt`` and are named after their plusargs, all
-but ``reset_request`` and the five ``meet_`` runs, which ``make unit`` runs
-(section *Meeting requests*).
+but ``reset_request``, the five ``meet_`` runs and ``zero_length``, which
+``make unit`` runs (section *Meeting requests*), since the sign-off takes
+twelve runs at most. ``zero_length`` also runs on the synthesized and final
+netlists (``make zero-length-synth`` and ``make zero-length-final``), and must
+fail on the frozen RTL and final netlist of release 1.2 (``make
+zero-length-fails`` and ``make zero-length-final-fails``) with a zero-length
+frame that completes with the status of a check or a translation. The run
+and the changed expectations of ``errors``, ``order`` and ``csr`` come from
+the patch of release 1.3, which make applies to a copy of the RTL, the
+testbench and the reference model (``make eco-source``).
 Findings R1 to R16 and S1 to S6 are those of the *Design review* document.
 
 ================== ====================================================== ========== ======
@@ -182,7 +190,8 @@ run                what it covers                                         R     
 ``errors``         missing, removed and mismatched keys, domain, rights   R12
                    and bounds errors at the region edges and at the top
                    of the address space, duplicate tags in one set,
-                   zero-length error frames, failed first and next
+                   zero-length frames under failing keys (``OK`` from
+                   release 1.3), failed first and next
                    pages, host error responses, errors behind a parked
                    queue pair, then 288 frames of every outcome on 16
                    queue pairs with responses 300 to 700 cycles late,
@@ -273,6 +282,17 @@ run                what it covers                                         R     
                    open (case M18)
 ``meet_host``      key and invalidation commands against ``host_rst_n``   R4, R9     S6
                    (case M24)
+``zero_length``    release 1.3: zero-length frames with no key, another
+                   domain, no remote write, ``va`` outside the region,
+                   and pages that miss, one the agent fails and one it
+                   does not map, with requests held at the port and
+                   none allowed from their queue pair (``STATUS`` must
+                   show no parked record); zero-length frames parked
+                   behind a slow page of their queue pair, one replayed
+                   after a key command that removes its entry and one
+                   after an invalidation of its page, which the agent
+                   then fails; then 1,200 frames at one every two
+                   cycles, every other one zero-length and of each kind
 ================== ====================================================== ========== ======
 
 Findings R5, R15 and R16 concern capture-mode timing, the outline and the clock

@@ -1,0 +1,65 @@
+# the zero_length run of release 1.3 (a zero-length frame is neither checked nor translated) on the
+# patched RTL, its synthesized netlist and the changed final netlist, and on the frozen design of
+# release 1.2, whose RTL and final netlist must fail it; sign-off takes twelve bench runs at most, so
+# this one runs here
+ZL_DIR = $(ECO_DIR)/zero_length
+ZL_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+ZL_CELLS = $(ZL_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(ZL_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+ZL_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+ZL_TB = $(addprefix $(ECO_SOURCE)/,$(ZL_BENCH_FILES)) $(abspath $(wildcard models/*.sv))
+ZL_FROZEN_RTL = $(abspath $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+# the most rx_clk cycles a frame that the mixed stream may take on average
+ZL_FRAME_RATE = 2.0
+# the frozen design must end a zero-length frame with the status of a check or a translation
+ZL_FROZEN_FAILURE = BENCH FAIL .*completed \(KEY_MISS\|PD_ERR\|RIGHTS_ERR\|BOUNDS_ERR\|XLT_FAIL\)
+
+.PHONY: zero-length zero-length-fails zero-length-synth zero-length-final zero-length-final-fails
+unit: zero-length zero-length-fails
+
+# run folder, files, label and simulation script; a run passes only if it loaded the case, ends in
+# BENCH PASS and measured the mixed stream at one frame every ZL_FRAME_RATE cycles or better
+define zl_run
+test -s $(ECO_SOURCE)/tests/cases/zero_length_prog.hex || { echo "zero_length: no case files in $(ECO_SOURCE)"; exit 2; }; \
+rm -rf $(1) && mkdir -p $(1)/tests && ln -s $(ECO_SOURCE)/tests/cases $(1)/tests/cases && \
+start=$$(date +%s) && status=0 && tools/$(4).sh $(1) rpe_tb 1ns/1ps $(2) +test=zero_length || status=$$?; \
+seconds=$$(( $$(date +%s) - start )); \
+rate=$$(sed -n 's/^FIGURE rx_cycles_per_frame \([0-9.]*\)$$/\1/p' $(1)/simulator.log | tail -1); \
+if [ $$status -eq 0 ] && grep -q '^test zero_length, .* [1-9][0-9]* frames' $(1)/simulator.log \
+  && grep -q '^BENCH PASS' $(1)/simulator.log && ! grep -q 'BENCH FAIL' $(1)/simulator.log \
+  && [ -n "$$rate" ] && awk -v r="$$rate" 'BEGIN { exit !(r <= $(ZL_FRAME_RATE)) }'; then \
+  echo "zero_length on $(3): pass, $$rate rx_clk cycles per frame ($$seconds s)"; \
+else \
+  echo "zero_length on $(3): FAIL ($$seconds s, simulator status $$status, cycles per frame '$$rate', see $(1)/simulator.log)"; \
+  grep 'BENCH FAIL' $(1)/simulator.log | head -3; \
+  false; \
+fi
+endef
+
+# cell models for a netlist: the kit has behavioural models of the RVT cells only, so the LVT and SLVT
+# names are made from them
+$(ZL_DIR)/cells/stamp:
+	rm -rf $(@D) && mkdir -p $(@D)
+	for file in asap7sc7p5t_SEQ_RVT_TT_220101 asap7sc7p5t_SIMPLE_RVT_TT_201020 asap7sc7p5t_INVBUF_RVT_TT_201020 \
+	  asap7sc7p5t_AO_RVT_TT_201020 asap7sc7p5t_OA_RVT_TT_201020 empty; do \
+	  test -f $(ZL_CELL_DIR)/$$file.v || { echo "no cell models $(ZL_CELL_DIR)/$$file.v"; exit 2; }; \
+	  cp $(ZL_CELL_DIR)/$$file.v $(@D)/R_$$file.v; \
+	  for flavour in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(ZL_CELL_DIR)/$$file.v > $(@D)/$${flavour}_$$file.v; done; \
+	done
+	touch $@
+
+zero-length: $(ECO_SOURCE)/stamp
+	@$(call zl_run,$(ZL_DIR)/rtl,$(ECO_RTL) $(ZL_TB) $(ZL_CELLS),the patched RTL,simulate_bench)
+
+zero-length-fails: $(ECO_SOURCE)/stamp | zero-length
+	@! ( $(call zl_run,$(ZL_DIR)/frozen_rtl,$(ZL_FROZEN_RTL) $(ZL_TB) $(ZL_CELLS),the frozen RTL of release 1.2,simulate_bench) )
+	grep -q '$(ZL_FROZEN_FAILURE)' $(ZL_DIR)/frozen_rtl/simulator.log
+
+zero-length-synth: $(ECO_DIR)/synth/rpe.v $(ZL_DIR)/cells/stamp
+	@$(call zl_run,$(ZL_DIR)/synth,$(ECO_DIR)/synth/rpe.v $(ZL_TB) $(ZL_DIR)/cells/*.v,the synthesized netlist,simulate_netlist_bench)
+
+zero-length-final: $(ECO_FLOW_DIR)/6_final.odb $(ZL_DIR)/cells/stamp
+	@$(call zl_run,$(ZL_DIR)/final,$(ECO_FLOW_DIR)/6_final.v $(ZL_TB) $(ZL_DIR)/cells/*.v,the changed final netlist,simulate_netlist_bench)
+
+zero-length-final-fails: $(FLOW_DIR)/6_final.odb $(ECO_SOURCE)/stamp $(ZL_DIR)/cells/stamp | zero-length-final
+	@! ( $(call zl_run,$(ZL_DIR)/frozen_final,$(abspath $(FLOW_DIR)/6_final.v) $(ZL_TB) $(ZL_DIR)/cells/*.v,release 1.2's final netlist,simulate_netlist_bench) )
+	grep -q '$(ZL_FROZEN_FAILURE)' $(ZL_DIR)/frozen_final/simulator.log
