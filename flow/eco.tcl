@@ -12,13 +12,14 @@ set db [ord::get_db]
 # Only spare cells are used and no cell is added, removed, moved or resized, so the base layers stay
 # those of release 1.2 and only signal wires on M1 to M7 change.
 
-proc inst_named {pattern} {
+# the one instance whose name starts with a prefix; names keep the escapes of their brackets
+proc inst_named {prefix} {
   set found {}
   foreach inst [$::block getInsts] {
-    if {[string match $pattern [$inst getName]]} { lappend found $inst }
+    if {[string first $prefix [$inst getName]] == 0} { lappend found $inst }
   }
   if {[llength $found] != 1} {
-    error "eco: [llength $found] instances match $pattern"
+    error "eco: [llength $found] instances start with $prefix"
   }
   return [lindex $found 0]
 }
@@ -48,6 +49,8 @@ proc use_spare {name connections} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} { error "eco: no spare cell $name" }
   if {![string match spare_* $name]} { error "eco: $name is not a spare cell" }
+  # spares and their tie nets are held from repair by dont_touch, which also bars a change of their pins
+  $inst setDoNotTouch 0
   foreach {pin net} $connections {
     set iterm [pin_of $inst $pin]
     set old [$iterm getNet]
@@ -56,7 +59,10 @@ proc use_spare {name connections} {
         error "eco: spare input $name/$pin is on [$old getName], not on its tie net"
       }
       touch $old
+      set held [$old isDoNotTouch]
+      $old setDoNotTouch 0
       $iterm disconnect
+      $old setDoNotTouch $held
     }
     $iterm connect $net
     touch $net
@@ -149,7 +155,7 @@ proc split_loads {flop net new} {
 # length of a frame at D1
 set length_bits {}
 for {set bit 0} {$bit < 13} {incr bit} {
-  set flop [inst_named "u_decide.stage_length\\\[3\\\]\\\[$bit\\\]*"]
+  set flop [inst_named "u_decide.stage_length\\\[3\\\]\\\[$bit\\\]\$"]
   dict set length_bits $bit [[pin_of $flop QN] getNet]
 }
 
@@ -184,7 +190,7 @@ use_spare spare_12_05_ao22x1_0 [list A1 $any_low A2 $any_low B1 $any_high B2 $an
 
 # zero_length register at D2, a spare scan flop on the rx_clk leaf and scan chain of a decision flop
 # nearby; its inverting output is the flag itself
-set neighbour [inst_named "u_key_check.check_status\\\[1\\\]*"]
+set neighbour [inst_named "u_key_check.check_status\\\[1\\\]\$"]
 set leaf [[pin_of $neighbour CLK] getNet]
 set enable [[pin_of $neighbour SE] getNet]
 set chain_in [[pin_of $neighbour SI] getNet]
@@ -197,7 +203,7 @@ puts "eco: zero_length flop spare_13_06_sdfhx1_0 on clock [$leaf getName], scan 
 
 # the key check's status reads OK for a zero-length frame: each inverted status bit is forced high
 for {set bit 0} {$bit < 4} {incr bit} {
-  set flop [inst_named "u_key_check.check_status\\\[$bit\\\]*"]
+  set flop [inst_named "u_key_check.check_status\\\[$bit\\\]\$"]
   dict set status_flops $bit $flop
 }
 set gates {0 {spare_13_06_ao21x1_0 AO21} 1 {spare_13_06_ao22x1_0 AO22} 2 {spare_13_07_ao21x1_0 AO21}
@@ -216,7 +222,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 
 # the first page reads as found for a zero-length frame: the inverted hit is forced low
-set hit_flop [inst_named "u_xlate.first_hit*"]
+set hit_flop [inst_named "u_xlate.first_hit\$"]
 set hit [[pin_of $hit_flop QN] getNet]
 set not_zero [new_net eco_zero_length_n]
 set found [new_net eco_first_hit_n]
@@ -230,11 +236,15 @@ foreach {bit tie} {0 g_high 1 g_low} {
   set old_net [[$old_tie getFirstOutput] getNet]
   set spare [$block findInst spare_revision_$bit]
   set spare_net [[$spare getFirstOutput] getNet]
+  set held [$spare_net isDoNotTouch]
+  $old_net setDoNotTouch 0
+  $spare_net setDoNotTouch 0
   foreach iterm [$old_net getITerms] {
     if {![$iterm isInputSignal]} continue
     $iterm disconnect
     $iterm connect $spare_net
   }
+  $spare_net setDoNotTouch $held
   touch $old_net
   touch $spare_net
   lappend used spare_revision_$bit

@@ -173,6 +173,17 @@ The records below the table explain the runs that decided something.
      - 0
      - 371.52 x 185.76, 68.65%
      - ``9dfb935b8d9cc4b1``
+   * - r14
+     - this record's commit
+     - metal change on r13
+     - 101,035 (release 1.2's)
+     - -118.6 / not read (all clocks)
+     - in the column before
+     - +4.0
+     - not run
+     - 0
+     - 371.52 x 185.76, unchanged cells
+     - ``875e1bcb9f4aac60``
 
 Records
 -------
@@ -202,3 +213,5 @@ Records
   on extracted wires, and the release run of r12.
 * ``r13_metal_base.rst``: frozen pins, spare cells, the metal revision byte
   and the setup margin of release 1.2.
+* ``r14_zero_length_eco.rst``: the first layout change of release 1.3 from
+  spare cells on release 1.2's routed database, which misses setup.
