@@ -29,7 +29,7 @@ The router's total wire length is 1,527,748 um (the sign-off measured
 has SHA-256 ``875e1bcb9f4aac60c3839eafcf8b2418f3d93c83b8212a5af94598c17ccf02e5``.
 
 =================================== ================ =================
-figure (laypnr timer, six scenes)    release 1.2      r14
+figure (flow timer, six scenes)      release 1.2      r14
 =================================== ================ =================
 setup, worst                        +14.2 ps         -118.6 ps
 hold, worst                         +5.5 ps          +4.0 ps
