@@ -12,3 +12,5 @@ RUN_LAYOUT = $(LAYOUT) -exit $(1)
 # folder with its inputs one folder below
 EQUIVALENCE_DIR = $(realpath $(BUILD))/eqcheck
 RUN_EQUIVALENCE = tools/eqcheck.sh $(EQUIVALENCE_DIR)/$(1) $(2) $(SYNTH_DIR)/stages $(RTL)
+# the same with the hints and RTL given: work folder, netlist, hints, RTL files
+RUN_EQUIVALENCE_WITH = tools/eqcheck.sh $(EQUIVALENCE_DIR)/$(1) $(2) $(3) $(4)
