@@ -77,11 +77,11 @@ edge   stage work
              2 MB addresses registered
 4      R2    4-way key tag compare, 4 KB tag compare; 2 MB ways registered
 5      D1    way select, 2 MB tag compare, ``va - base``,
-             ``region_length - length``, ``length`` compared with zero
+             ``region_length - length``, ``length`` compared with zero; a
+             valid frame of length zero sets the key check's status to ``OK``
+             and the first page's hit as they are registered
 6      D2    bounds compare, rights and domain, page crossing, parked-queue-pair
-             filter read, kept translation selected for a replay; a
-             registered zero-length flag overrides the key check and the first
-             page's lookup
+             filter read, kept translation selected for a replay
 7      D3    decision registered, context written, filter updated
 8      A1    physical address composed, aligner shift selected
 9      A2    first payload beat aligned and merged

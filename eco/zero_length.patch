@@ -187,64 +187,6 @@ index c72c05e..49b25cc 100644
  def test_same_queue_pair_overwrites_and_racy_frames_add_candidates():
      state = state_with_region()
      reference = Reference()
-diff --git a/rtl/rpe_csr.sv b/rtl/rpe_csr.sv
-index ef614d2..3104d6b 100644
---- a/rtl/rpe_csr.sv
-+++ b/rtl/rpe_csr.sv
-@@ -40,7 +40,7 @@ module rpe_csr
- );
- 
-   localparam logic [23:0] ID_DESIGN = 24'h52_5045;
--  localparam logic [7:0]  ID_REVISION = 8'h01;
-+  localparam logic [7:0]  ID_REVISION = 8'h02;
- 
-   // word addresses
-   localparam logic [9:0] ADDR_ID = 10'h000;
-diff --git a/rtl/rpe_decide.sv b/rtl/rpe_decide.sv
-index 4242c26..903f215 100644
---- a/rtl/rpe_decide.sv
-+++ b/rtl/rpe_decide.sv
-@@ -224,8 +224,18 @@ module rpe_decide
-   assign d2_cross = stage_cross[STAGES-1];
-   assign d2_vpn_next = d2_vpn + PPN_W'(1);
- 
-+  // a zero-length frame is neither checked against the key cache nor translated, so it completes OK
-+  // and never waits for its page. Its flag is registered from the length at D1, which leaves the
-+  // decision one gate longer and the header's length field at the port as it was.
-+  logic              zero_length;
-+
-+  always_ff @(posedge clk) begin
-+    zero_length <= stage_length[STAGES-2] == '0;
-+  end
-+
-   // page translations, the cache ahead of the kept copy
-   logic              key_ok;
-+  logic              first_found;
-   logic              first_ok;
-   logic              first_fail;
-   logic              next_ok;
-@@ -237,16 +247,17 @@ module rpe_decide
-   logic              use_kept_first;
-   logic              use_kept_next;
- 
--  assign key_ok = check_status == ST_OK;
--  assign use_kept_first = !first_hit && stage_kept_first[STAGES-1];
-+  assign key_ok = check_status == ST_OK || zero_length;
-+  assign first_found = first_hit || zero_length;
-+  assign use_kept_first = !first_found && stage_kept_first[STAGES-1];
-   assign use_kept_next = !next_hit && stage_kept_next[STAGES-1];
-   assign kept_first_page = kept_size ? {kept_ppn[51:9], d2_vpn[8:0]} : kept_ppn;
-   assign kept_next_page = kept_size ? {kept_ppn[51:9], stage_next_low[STAGES-1]} : kept_ppn;
--  assign first_ok = first_hit || (use_kept_first && !kept_fail);
-+  assign first_ok = first_found || (use_kept_first && !kept_fail);
-   assign first_fail = use_kept_first && kept_fail;
-   assign next_ok = !d2_cross || next_hit || (use_kept_next && !kept_fail);
-   assign next_fail = d2_cross && use_kept_next && kept_fail;
--  assign first_page = first_hit ? first_ppn : kept_first_page;
-+  assign first_page = first_found ? first_ppn : kept_first_page;
-   assign next_page = next_hit ? next_ppn : kept_next_page;
- 
-   // frame sizes
 diff --git a/tb/rpe_tb.sv b/tb/rpe_tb.sv
 index 4b4d9c4..0da3eb2 100644
 --- a/tb/rpe_tb.sv

@@ -7,10 +7,13 @@ set_mode func
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
-# release 1.3 in metal: a zero-length frame is neither checked nor translated, and ID reads 0x52504502.
+# release 1.3 in metal: a zero-length frame is neither checked nor translated, and ID reads 0x02.
 # Only spare cells are used and no cell is added, removed, moved or resized, so the base layers stay
-# those of release 1.2 and only signal wires on M1 to M7 change.
+# those of release 1.2 and only signal wires on M1 to M7 change. The key check's status and the
+# first page's hit are forced at their registers' D pins, where release 1.2 leaves 130 ps or more,
+# so that the strong flops still drive the decision.
 
 # the one instance whose name starts with a prefix; names keep the escapes of their brackets
 proc inst_named {prefix} {
@@ -30,6 +33,22 @@ proc pin_of {inst pin} {
   return $iterm
 }
 
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "eco: [$net getName] has no driver"
+}
+
 set touched [dict create]
 proc touch {net} {
   dict set ::touched [$net getName] $net
@@ -43,8 +62,49 @@ proc new_net {name} {
   return $net
 }
 
-# a spare cell leaves its group's tie net for the nets given, input by input
+# an unused spare is one whose inputs all lie on its group's tie net
+proc unused_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match spare_*_tie_net [$net getName]]} { return 0 }
+  }
+  return 1
+}
+
+# the unused spare of a master nearest to the middle of the given instances, held for its use
 set used {}
+set reserved {}
+proc nearest_spare {master near} {
+  set x 0
+  set y 0
+  foreach inst $near {
+    lassign [centre $inst] cx cy
+    incr x $cx
+    incr y $cy
+  }
+  set x [expr {$x / [llength $near]}]
+  set y [expr {$y / [llength $near]}]
+  set best ""
+  set best_distance 0
+  foreach inst [$::block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ne $master} continue
+    if {[lsearch -exact $::reserved [$inst getName]] >= 0 || ![unused_spare $inst]} continue
+    lassign [centre $inst] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "eco: no unused $master" }
+  lappend ::reserved [$best getName]
+  puts [format "eco: %s, %.1f um from its target" [$best getName] [expr {double($best_distance) / $::dbu}]]
+  return [$best getName]
+}
+
+# a spare cell leaves its group's tie net for the nets given, input by input
 proc use_spare {name connections} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} { error "eco: no spare cell $name" }
@@ -77,44 +137,17 @@ proc use_spare {name connections} {
   return $inst
 }
 
-# a load that leads only to scan inputs, directly or through hold buffers
-proc scan_only {iterm} {
-  if {[[$iterm getMTerm] getName] eq "SI"} { return 1 }
-  set inst [$iterm getInst]
-  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return 0 }
-  set output [[$inst getFirstOutput] getNet]
-  if {$output eq "NULL"} { return 0 }
-  foreach load [$output getITerms] {
-    if {![$load isInputSignal]} continue
-    if {![scan_only $load]} { return 0 }
-  }
-  return 1
-}
-
-# a load that reaches some scan input through buffers
-proc reaches_scan {iterm} {
-  if {[[$iterm getMTerm] getName] eq "SI"} { return 1 }
-  set inst [$iterm getInst]
-  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return 0 }
-  set output [[$inst getFirstOutput] getNet]
-  if {$output eq "NULL"} { return 0 }
-  foreach load [$output getITerms] {
-    if {[$load isInputSignal] && [reaches_scan $load]} { return 1 }
-  }
-  return 0
-}
-
-# the gates in front of a flop's D pin, a few levels deep, which hold its value while its enable is low
-proc d_cone {flop depth} {
+# the combinational cells in front of a flop's D pin, traced back to registers, macros and ports
+proc d_cone {flop} {
   set cone [dict create]
   set nets [list [[pin_of $flop D] getNet]]
-  for {set level 0} {$level < $depth} {incr level} {
+  while {[llength $nets] > 0} {
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^(DFF|SDF|fakeram)} [[$inst getMaster] getName]]} continue
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
         if {[dict exists $cone [$inst getName]]} continue
         dict set cone [$inst getName] 1
         foreach input [$inst getITerms] {
@@ -127,108 +160,139 @@ proc d_cone {flop depth} {
   return $cone
 }
 
-# moves every load of a flop's output that the decision reads to a new net, leaving the way to the
-# scan input of the next flop of its chain and the flop's own hold path where they were
-proc split_loads {flop net new} {
-  set cone [d_cone $flop 4]
-  set moved 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[scan_only $iterm]} continue
-    if {[dict exists $cone [[$iterm getInst] getName]]} {
-      puts "eco: [[$iterm getInst] getName] holds [$flop getName] and stays on [$net getName]"
-      continue
-    }
-    if {[reaches_scan $iterm]} {
-      error "eco: [[$iterm getInst] getName] on [$net getName] feeds both logic and a scan input"
-    }
-    $iterm disconnect
-    $iterm connect $new
-    incr moved
+# the loads of a flop's output that lie in its own D cone, which hold its value while its enable is low
+proc hold_path {flop} {
+  set cone [d_cone $flop]
+  set output [[pin_of $flop QN] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $cone [[$iterm getInst] getName]]} { lappend loads $iterm }
   }
-  touch $net
-  touch $new
-  puts "eco: [$net getName] keeps its scan load, $moved loads moved to [$new getName]"
-  return $moved
+  puts "eco: [$flop getName] has [dict size $cone] cells in its D cone"
+  return $loads
 }
 
-# length of a frame at D1
+# the slack at a pin over every scene, or none
+proc pin_slack {pin kind} {
+  set paths [find_timing_paths -through [get_pins $pin] -path_delay $kind -sort_by_slack]
+  if {[llength $paths] == 0} { return "-" }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+# the registers whose value a zero-length frame forces, the status to OK and the first page to a hit
+set forced {}
+for {set bit 0} {$bit < 4} {incr bit} {
+  lappend forced [inst_named "u_key_check.check_status\\\[$bit\\\]\$"]
+}
+set hit_flop [inst_named "u_xlate.first_hit\$"]
+lappend forced $hit_flop
+
+# slack of release 1.2 at each point where the change could go
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+foreach flop $forced {
+  set name [$flop getName]
+  puts "eco: before, $name D setup [pin_slack $name/D max] hold [pin_slack $name/D min]"
+  foreach iterm [[[pin_of $flop QN] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    puts "eco: before, $name load [pin_name $iterm] setup [pin_slack [pin_name $iterm] max]"
+  }
+}
+
+# the zero detect reads D1, the stage that loads the forced registers
 set length_bits {}
 for {set bit 0} {$bit < 13} {incr bit} {
   set flop [inst_named "u_decide.stage_length\\\[3\\\]\\\[$bit\\\]\$"]
   dict set length_bits $bit [[pin_of $flop QN] getNet]
 }
+set valid_flop [inst_named "u_decide.stage_valid\\\[3\\\]\$"]
+set not_valid [[pin_of $valid_flop QN] getNet]
 
-# zero detect on the inverted length bits, any bit set at the pairs and the halves
-set any_0 [new_net eco_length_any_1_7]
-set any_1 [new_net eco_length_any_8_11]
-set any_2 [new_net eco_length_any_3_5]
-set any_3 [new_net eco_length_any_4_9]
-set any_4 [new_net eco_length_any_0_10]
-set any_5 [new_net eco_length_any_6_12]
-use_spare spare_12_05_nand2x1_0 [list A [dict get $length_bits 1] B [dict get $length_bits 7] Y $any_0]
-use_spare spare_12_05_nand2x1_1 [list A [dict get $length_bits 8] B [dict get $length_bits 11] Y $any_1]
-use_spare spare_13_05_nand2x1_0 [list A [dict get $length_bits 3] B [dict get $length_bits 5] Y $any_2]
-use_spare spare_13_05_nand2x1_1 [list A [dict get $length_bits 4] B [dict get $length_bits 9] Y $any_3]
-use_spare spare_13_06_nand2x1_0 [list A [dict get $length_bits 0] B [dict get $length_bits 10] Y $any_4]
-use_spare spare_14_06_nand2x1_0 [list A [dict get $length_bits 6] B [dict get $length_bits 12] Y $any_5]
+proc bit_driver {bit} { return [driver_of [dict get $::length_bits $bit]] }
 
-set none_a [new_net eco_length_none_a]
-set none_b [new_net eco_length_none_b]
-set none_c [new_net eco_length_none_c]
-use_spare spare_12_05_nor2x1_0 [list A $any_0 B $any_1 Y $none_a]
-use_spare spare_13_05_nor2x1_0 [list A $any_2 B $any_3 Y $none_b]
-use_spare spare_13_06_nor2x1_0 [list A $any_4 B $any_5 Y $none_c]
+# any bit set, on pairs of the inverted length bits
+set pair_nets {}
+foreach {first second} {1 7 8 11 3 5 4 9 0 10 6 12} {
+  set net [new_net eco_length_any_${first}_$second]
+  set spare [nearest_spare NAND2x1_ASAP7_75t_L [list [bit_driver $first] [bit_driver $second]]]
+  use_spare $spare [list A [dict get $length_bits $first] B [dict get $length_bits $second] Y $net]
+  lappend pair_nets $net
+}
 
+# none set in four bits, then any set in the low and high groups
+set quad_nets {}
+foreach {first second} $pair_nets {
+  set net [new_net eco_length_none_[llength $quad_nets]]
+  set spare [nearest_spare NOR2x1_ASAP7_75t_L [list [driver_of $first] [driver_of $second]]]
+  use_spare $spare [list A $first B $second Y $net]
+  lappend quad_nets $net
+}
+lassign $quad_nets none_a none_b none_c
 set any_low [new_net eco_length_any_low]
+set spare [nearest_spare NAND2x1_ASAP7_75t_L [list [driver_of $none_a] [bit_driver 2]]]
+use_spare $spare [list A $none_a B [dict get $length_bits 2] Y $any_low]
 set any_high [new_net eco_length_any_high]
-use_spare spare_11_05_nand2x1_0 [list A $none_a B [dict get $length_bits 2] Y $any_low]
-use_spare spare_13_06_nand2x1_1 [list A $none_b B $none_c Y $any_high]
+set spare [nearest_spare NAND2x1_ASAP7_75t_L [list [driver_of $none_b] [driver_of $none_c]]]
+use_spare $spare [list A $none_b B $none_c Y $any_high]
 
-set nonzero [new_net eco_length_nonzero]
-use_spare spare_12_05_ao22x1_0 [list A1 $any_low A2 $any_low B1 $any_high B2 $any_high Y $nonzero]
+# the frame at D1 is not a valid zero-length frame: it is absent, or a length bit is set
+set absent_or_low [new_net eco_absent_or_low]
+set spare [nearest_spare AO21x1_ASAP7_75t_L [list $valid_flop [driver_of $any_low]]]
+use_spare $spare [list A1 $not_valid A2 $not_valid B $any_low Y $absent_or_low]
+set keep [new_net eco_keep_status]
+set spare [nearest_spare AO22x1_ASAP7_75t_L [list [driver_of $absent_or_low] [driver_of $any_high]]]
+use_spare $spare [list A1 $absent_or_low A2 $absent_or_low B1 $any_high B2 $any_high Y $keep]
 
-# zero_length register at D2, a spare scan flop on the rx_clk leaf and scan chain of a decision flop
-# nearby; its inverting output is the flag itself
-set neighbour [inst_named "u_key_check.check_status\\\[1\\\]\$"]
-set leaf [[pin_of $neighbour CLK] getNet]
-set enable [[pin_of $neighbour SE] getNet]
-set chain_in [[pin_of $neighbour SI] getNet]
+# the forcing gate of each register, from the spare group nearest to the register and its input
+set status_gates {}
+for {set bit 0} {$bit < 4} {incr bit} {
+  set flop [lindex $forced $bit]
+  dict set status_gates $bit [nearest_spare OA21x2_ASAP7_75t_L [list $flop [driver_of [[pin_of $flop D] getNet]]]]
+}
+set hit_gate [nearest_spare AO21x1_ASAP7_75t_L [list $hit_flop [driver_of [[pin_of $hit_flop D] getNet]]]]
+
+# the keep signal buffered apart for the status bit far to the east and for the rest
+set east_bit 0
+for {set bit 1} {$bit < 4} {incr bit} {
+  if {[lindex [centre [lindex $forced $bit]] 0] > [lindex [centre [lindex $forced $east_bit]] 0]} { set east_bit $bit }
+}
+set keep_east [new_net eco_keep_status_east]
+set keep_west [new_net eco_keep_status_west]
+set west_gates {}
+for {set bit 0} {$bit < 4} {incr bit} {
+  if {$bit != $east_bit} { lappend west_gates [$block findInst [dict get $status_gates $bit]] }
+}
+set spare [nearest_spare BUFx2_ASAP7_75t_L [list [$block findInst [dict get $status_gates $east_bit]]]]
+use_spare $spare [list A $keep Y $keep_east]
+set west_buffer [nearest_spare BUFx2_ASAP7_75t_L [concat $west_gates [list [$block findInst $hit_gate]]]]
+use_spare $west_buffer [list A $keep Y $keep_west]
 set zero [new_net eco_zero_length]
-[pin_of $neighbour SI] disconnect
-touch $chain_in
-use_spare spare_13_06_sdfhx1_0 [list CLK $leaf D $nonzero SE $enable SI $chain_in QN $zero]
-[pin_of $neighbour SI] connect $zero
-puts "eco: zero_length flop spare_13_06_sdfhx1_0 on clock [$leaf getName], scan [$chain_in getName] -> [$neighbour getName]"
+set spare [nearest_spare INVx2_ASAP7_75t_L [list [$block findInst $hit_gate]]]
+use_spare $spare [list A $keep_west Y $zero]
 
-# the key check's status reads OK for a zero-length frame: each inverted status bit is forced high
-for {set bit 0} {$bit < 4} {incr bit} {
-  set flop [inst_named "u_key_check.check_status\\\[$bit\\\]\$"]
-  dict set status_flops $bit $flop
-}
-set gates {0 {spare_13_06_ao21x1_0 AO21} 1 {spare_13_06_ao22x1_0 AO22} 2 {spare_13_07_ao21x1_0 AO21}
-  3 {spare_14_07_ao21x1_0 AO21}}
-for {set bit 0} {$bit < 4} {incr bit} {
-  lassign [dict get $gates $bit] spare kind
-  set flop [dict get $status_flops $bit]
-  set status [[pin_of $flop QN] getNet]
-  set gated [new_net eco_check_status_n_$bit]
-  split_loads $flop $status $gated
-  if {$kind eq "AO21"} {
-    use_spare $spare [list A1 $status A2 $status B $zero Y $gated]
-  } else {
-    use_spare $spare [list A1 $status A2 $status B1 $zero B2 $zero Y $gated]
+# each forced register keeps its own D cone, hold path included, and takes the gate at its D pin
+proc force_at_d {flop gate kind net_name} {
+  foreach iterm [hold_path $flop] {
+    puts "eco: [pin_name $iterm] holds [$flop getName] and stays on [[$iterm getNet] getName]"
   }
+  set d_pin [pin_of $flop D]
+  set held [$d_pin getNet]
+  set forced_net [new_net $net_name]
+  touch $held
+  $d_pin disconnect
+  $d_pin connect $forced_net
+  if {$kind eq "clear"} {
+    use_spare $gate [list A1 $held A2 $held B [dict get $::keep_nets $flop] Y $forced_net]
+  } else {
+    use_spare $gate [list A1 $::zero A2 $::zero B $held Y $forced_net]
+  }
+  puts "eco: [$flop getName] D from $gate on [$forced_net getName], was [$held getName]"
 }
-
-# the first page reads as found for a zero-length frame: the inverted hit is forced low
-set hit_flop [inst_named "u_xlate.first_hit\$"]
-set hit [[pin_of $hit_flop QN] getNet]
-set not_zero [new_net eco_zero_length_n]
-set found [new_net eco_first_hit_n]
-split_loads $hit_flop $hit $found
-use_spare spare_11_06_invx2_0 [list A $zero Y $not_zero]
-use_spare spare_11_06_oa21x2_0 [list A1 $hit A2 $hit B $not_zero Y $found]
+set keep_nets [dict create]
+for {set bit 0} {$bit < 4} {incr bit} {
+  dict set keep_nets [lindex $forced $bit] [expr {$bit == $east_bit ? $keep_east : $keep_west}]
+  force_at_d [lindex $forced $bit] [dict get $status_gates $bit] clear eco_check_status_d_$bit
+}
+force_at_d $hit_flop $hit_gate set eco_first_hit_d
 
 # metal revision 0x02: bit 0 moves to its spare low tie, bit 1 to its spare high tie
 foreach {bit tie} {0 g_high 1 g_low} {
@@ -251,8 +315,26 @@ foreach {bit tie} {0 g_high 1 g_low} {
   puts "eco: ID bit $bit moved from [$old_tie getName] to spare_revision_$bit"
 }
 
+# a damaged copy for the equivalence proof to reject: first_hit's own hold path moved to the net
+# that carries the change
+if {[info exists ::env(ECO_BREAK)]} {
+  if {$::env(ECO_BREAK) ne "hold_path"} { error "eco: unknown damage $::env(ECO_BREAK)" }
+  foreach iterm [hold_path $hit_flop] {
+    puts "eco: damaged, [pin_name $iterm] moved to [$zero getName]"
+    $iterm disconnect
+    $iterm connect $zero
+  }
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/6_final.v
+  exit
+}
+
 puts "eco: spare cells used: [llength $used]"
-foreach name $used { puts "eco: spare $name" }
+set report [open $build/6_final_spares.txt w]
+foreach name $used {
+  puts "eco: spare $name"
+  puts $report $name
+}
+close $report
 puts "eco: nets cut or joined: [dict size $touched]"
 foreach name [lsort [dict keys $touched]] { puts "eco: net $name" }
 
@@ -279,8 +361,19 @@ foreach scene_mode $modes {
   report_worst_slack -min -digits 1
 }
 set_mode func
-report_checks -through [$block findNet eco_zero_length] -digits 1
-report_checks -to [get_pins -of_objects [get_cells [$hit_flop getName]] -filter "direction == input"] -digits 1
+foreach flop $forced {
+  set name [$flop getName]
+  puts "eco: after, $name D setup [pin_slack $name/D max] hold [pin_slack $name/D min]"
+  foreach iterm [[[pin_of $flop QN] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    puts "eco: after, $name load [pin_name $iterm] setup [pin_slack [pin_name $iterm] max]"
+  }
+}
+foreach flop $forced {
+  report_checks -to [get_pins [$flop getName]/D] -digits 1
+}
+report_checks -through [get_nets eco_keep_status] -digits 1
+report_checks -path_delay min -through [get_nets eco_keep_status] -digits 1
 
 save_stage 6_final
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/6_final.v

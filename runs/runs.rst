@@ -184,6 +184,17 @@ The records below the table explain the runs that decided something.
      - 0
      - 371.52 x 185.76, unchanged cells
      - ``875e1bcb9f4aac60``
+   * - r15
+     - this record's commit
+     - metal change on r13
+     - 101,035 (release 1.2's)
+     - +14.2 / 0 (all clocks)
+     - in the column before
+     - +5.5
+     - not run
+     - 0
+     - 371.52 x 185.76, unchanged cells
+     - ``53edd3d59d984e28``
 
 Records
 -------
@@ -215,3 +226,6 @@ Records
   and the setup margin of release 1.2.
 * ``r14_zero_length_eco.rst``: the first layout change of release 1.3 from
   spare cells on release 1.2's routed database, which misses setup.
+* ``r15_zero_length_at_d.rst``: the layout change of release 1.3 forced at
+  the registers' inputs, where release 1.2 leaves the slack, which meets
+  timing with release 1.2's margins.

@@ -19,6 +19,7 @@ GROUPS = {
     "guide": (11, 0x319795, 0x1d6b69, 9, None),
     "controller": (12, 0xd53f8c, 0x97266d, 5, None),
     "spare": (13, 0xe53e3e, 0x9b1c1c, 0, None),
+    "spare in use": (14, 0xfaf089, 0x000000, 0, None),
     "outline": (20, 0x000000, 0x000000, 1, None),
     "label": (30, 0x000000, 0x000000, 1, None),
 }
@@ -90,7 +91,13 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--used", help="a file naming the spare cells that a change uses, one a line")
     arguments = parser.parse_args()
+    used = set()
+    if arguments.used:
+        used = set(pathlib.Path(arguments.used).read_text().split())
+        if not used:
+            raise SystemExit(f"{arguments.used} names no spare cell")
 
     sizes = lef_sizes(arguments.lef)
     scale, die, regions, components = read_def(arguments.def_file)
@@ -108,6 +115,7 @@ def main():
     drawn = {name: 0 for name in GROUPS}
     unsized = set()
     spares = {}
+    used_boxes = []
     for name, master, x, y, orient in components:
         if master not in sizes:
             unsized.add(master)
@@ -127,6 +135,10 @@ def main():
         spare = re.match(r"^spare_(\d+_\d+|revision)_", name)
         if spare:
             spares[spare.group(1)] = spares.get(spare.group(1), db.Box()) + box
+        if name in used:
+            used_boxes.append(box)
+    if len(used_boxes) != len(used):
+        raise SystemExit(f"{len(used)} spare cells named, {len(used_boxes)} placed")
     if unsized:
         raise SystemExit(f"no LEF size for {len(unsized)} masters, first {sorted(unsized)[0]}")
     if any(drawn[unit] == 0 for _, unit in UNITS):
@@ -148,6 +160,12 @@ def main():
     for box in spares.values():
         centre = box.center()
         top.shapes(layers["spare"]).insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+
+    # spare cells in use, each a square of 4 um about the cell with a dark frame
+    half = int(scale * 2)
+    for box in used_boxes:
+        centre = box.center()
+        top.shapes(layers["spare in use"]).insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
 
     # labels beside each unit's macros and each band
     text_size = int(scale * 6)
@@ -200,7 +218,8 @@ def main():
         view.zoom_box(db.DBox(-4, -4, (x1 - x0) / scale + 4, (y1 - y0) / scale + 4))
         height = int(arguments.width * ((y1 - y0) / scale + 8) / ((x1 - x0) / scale + 8))
         view.save_image(arguments.out, arguments.width, height)
-    print(f"{arguments.out}: {sum(drawn.values())} cells and macros, {len(regions)} regions, {len(spares)} spare groups")
+    print(f"{arguments.out}: {sum(drawn.values())} cells and macros, {len(regions)} regions, {len(spares)} spare groups"
+          + (f", {len(used_boxes)} spare cells in use" if used else ""))
 
 
 if __name__ == "__main__":
