@@ -267,9 +267,12 @@ Zero-length frames (release 1.3)
        instead of holding, so the changed netlist would differ from the RTL
        register by register, though not at the ports.
      - moderate
-     - The layout change leaves every load in a flop's own D cone on its
-       output and moves only the loads that the decision reads.
-     - equivalence of the changed final netlist with the patched RTL
+     - The change forces the two registers at their D pins, behind their
+       hold paths, and moves no load of their outputs. The script traces
+       each D cone back to registers and ports and prints the load that
+       holds each flop.
+     - equivalence of the changed final netlist with the patched RTL, and
+       its failure on a copy with ``first_hit``'s hold path moved
    * - Z2
      - The change was first made by editing the RTL in place, so a clean
        build would have synthesized and placed release 1.3 again, while the
@@ -290,14 +293,16 @@ Zero-length frames (release 1.3)
      - M19 gives the window of each outcome for a zero-length frame, and the
        testbench's rule for a lone frame is stated for frames of nonzero
        length.
-     - no run sweeps a host reset across a zero-length frame
+     - ``zero_reset``, and its failure on a damaged copy (``make
+       zero-reset-fails``)
    * - Z4
      - The text said a zero-length frame parks only behind its own queue
        pair, but a frame of another queue pair with the same hash parks it
        too, and ``STATUS`` counts it.
      - minor
      - The rule names the parking list, not the queue pair.
-     - no run reads ``STATUS`` while a colliding zero-length frame waits
+     - ``zero_status``, and its failure on a damaged copy (``make
+       zero-status-fails``)
    * - Z5
      - The verification document still said that the design translates a
        zero-length frame, and the specification opened with four checks for

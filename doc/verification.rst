@@ -160,10 +160,11 @@ Runs
 ----
 
 The runs are listed in ``tb/runs.txt`` and are named after their plusargs, all
-but ``reset_request``, the five ``meet_`` runs and ``zero_length``, which
-``make unit`` runs (section *Meeting requests*), since the sign-off takes
-twelve runs at most. ``zero_length`` also runs on the synthesized and final
-netlists (``make zero-length-synth`` and ``make zero-length-final``), and must
+but ``reset_request``, the five ``meet_`` runs and the three runs of release
+1.3 (``zero_length``, ``zero_reset`` and ``zero_status``), which ``make unit``
+runs (section *Meeting requests*), since the sign-off takes twelve runs at
+most. ``zero_length`` also runs on the synthesized and final netlists (``make
+zero-length-synth`` and ``make zero-length-final``), and must
 fail on the frozen RTL and final netlist of release 1.2 (``make
 zero-length-fails`` and ``make zero-length-final-fails``) with a zero-length
 frame that completes with the status of a check or a translation. The run
@@ -255,8 +256,11 @@ run                what it covers                                         R     
                    48 new frames taking the freed contexts before the
                    remainder's translation returns, 40 frames whose
                    writes are all answered while their completions are
-                   held back across a host reset, and a lone frame of
-                   list 20 at a host reset in an idle block
+                   held back across a host reset, every context taken
+                   by frames with writes open at a host reset while list
+                   39 is idle since its remainder was dropped, with
+                   completions held back for 2,000 cycles, and a lone
+                   frame of list 20 at a host reset in an idle block
 ``reset_sweep``    minimum-length ``rx_rst_n`` and ``host_rst_n`` at 48   R4         S3, S6
                    phases 0.73 ns apart after a header, then
                    ``rx_rst_n`` at eight phases against a register read
@@ -293,6 +297,18 @@ run                what it covers                                         R     
                    after an invalidation of its page, which the agent
                    then fails; then 1,200 frames at one every two
                    cycles, every other one zero-length and of each kind
+``zero_reset``     release 1.3: minimum-length ``host_rst_n`` at 36
+                   phases 250 ps apart after the header of a
+                   zero-length frame, four zero-length frames placed
+                   behind a frame of their queue pair whose writes are
+                   open at the reset, and zero-length frames of two
+                   queue pairs of one parking list parked behind a slow
+                   page at the reset (case M19)
+``zero_status``    release 1.3: ``STATUS`` read while two zero-length
+                   frames of other queue pairs wait behind the parked
+                   record of their parking list, with requests held at
+                   the port, and a zero-length frame of another list
+                   beside them (design review Z4)
 ================== ====================================================== ========== ======
 
 Findings R5, R15 and R16 concern capture-mode timing, the outline and the clock
@@ -459,6 +475,20 @@ hold in both: the revoked ranges, the drain rule and the final host image.
        is low. ``ABORTED`` in place of an earlier error is accepted but not
        required, since the checker allows it for every frame open at the
        reset.
+   * - M19, length zero
+     - ``zero_reset`` (release 1.3)
+     - The reference model gives each zero-length frame its statuses from
+       the time of the reset, and the checker allows no other. The reset is
+       taken to act from the third ``rx_clk`` edge after it falls, which is
+       edge 4 to 6 after the header's capture for a reset within one cycle
+       of it, one edge later for each further cycle (the testbench sees the
+       header at its capture edge or the next, and an edge at the fall may
+       miss it). A frame whose decision (edge 7) the reset reaches must end
+       ``ABORTED``, one that it reaches only up to the crossing FIFO's write
+       edge (edge 11) may end either way, and one that it reaches later, or
+       finds parked whole, must end ``OK``. The sweep gives 6, 16 and 14
+       steps to the three windows. The frames placed behind an open frame
+       have nothing left to write and must end ``OK``.
    * - M20
      - ``reset_host``, ``reset_sweep``, ``reset_min``
      - The AXI outputs must be low in ``host_clk`` reset. The testbench slave
@@ -555,6 +585,24 @@ written, showed the fill's lookup slot 1 to 54 cycles before the invalidation
 took effect in 21 of the 48 steps, so the fill was written and the walk
 removed it. In the other 27 the held fill was dropped and the page asked for
 again. The run itself cannot tell the two apart.
+
+The runs ``zero_reset`` and ``zero_status`` of release 1.3 run on the patched
+copy (``make zero-reset`` and ``make zero-status``, in ``tests/zero_length.mk``),
+and ``make zero-reset-fails`` and ``make zero-status-fails`` run each on a copy
+of the patched RTL with one line damaged, and expect the failure below. Each
+run takes 1 to 2 s. ``zero_reset`` depends on the exact statuses of the
+reference model, because under the checker's general rule for frames open at a
+host reset, which allows ``ABORTED``, its damaged copy passes.
+
+========================================= ====================================================
+damaged copy                              first failure
+========================================= ====================================================
+``rpe_ctx_file``, a host reset aborts     ``zero_reset``: frame 46 of queue pair 001700
+every busy context with writes, also one  completed ABORTED, expected mask 00000001 (a
+with nothing left to write                zero-length frame placed behind an open frame)
+``rpe_decide``, a frame of length zero    ``zero_status``: register 00000008 reads 00000100,
+passes the parking filter                 expected 00000300 under mask 0000ffff
+========================================= ====================================================
 
 Figures
 -------
@@ -782,6 +830,29 @@ the ingress hold (``rpe.sv``)                the translation walk (256 sets)
                                              bounds neither.
 ============================================ ==================================
 
+The release run of release 1.2 left these three (numbers 21, 107 and 113 of
+its draw) and mutant 25, ``list_drop`` without its busy and examined terms for
+list 39 (``rpe_miss.sv``, line 570). An earlier sign-off run had caught 25 in
+``reset_host``, whose split frame of list 39 parks its remainder. The
+remainder is dropped at the first host reset, and the list keeps the
+remainder flag and the context of its last head. With the mutant the idle list
+is picked once more, but its context is freed a cycle after the drop, so the
+stale remainder replays instead of being dropped, misses its page, waits again
+and writes nothing. ``reset_host`` now ends with a host reset at which every
+context holds a frame with writes open, and the completions are held back for
+2,000 cycles, so that the context stays aborted while list 39 is idle. With the mutant the list's stale head replays again
+and again, and the run fails with a completion that matches no open frame.
+``make mutant-25`` runs ``reset_host`` on the RTL and on the patched copy of
+release 1.3, and ``make mutant-25-fails`` runs it on both with the mutant and
+must see that failure.
+
+Mutant 107 stays a survivor. On a copy of the RTL with it, the ``csr`` run
+acknowledges an invalidation one ``reg_clk`` cycle earlier than the RTL, and
+the ports differ from there on, but every check passes. A run of 40
+invalidations that end while a frame they must drain is still open gave the
+same port trace, cycle for cycle, on the RTL and on the copy, because the
+frame's end sets the acknowledgement in both.
+
 Coverage is well above its bar, and the added runs closed the register
 port's slow request release, a decision with no free context and the capture
 trigger. These points are still not reached:
@@ -975,8 +1046,8 @@ Not tested
 * The exact cut of bursts and the AXI ID of a burst beyond its hash rule.
 * The fault queue limit of 256 records, which the parking buffer's 64 blocks
   reach first.
-* Exact ``STATUS`` counts outside the full parking buffer, the stray responses
-  and the idle state.
+* Exact ``STATUS`` counts outside the full parking buffer, the stray responses,
+  the idle state and the parked records of ``zero_status``.
 * The parts of meeting cases that the table under *Meeting requests* leaves
   unchecked.
 * Which outcome a frame takes when it meets a key or page change. Either is

@@ -1235,8 +1235,32 @@ def case_reset_host():
     case.reset(host_ps=20 * NS)
     case.drain()
 
+    every_context_at_host_reset(case, qps[0], pd, bases[0], rkeys[0])
     lone_frame_at_host_reset(case, pd, bases[3], rkeys[3])
     return case
+
+
+def every_context_at_host_reset(case, qp, pd, base, rkey):
+    # list 39 is idle since its remainder was dropped at the first host reset, and still names that
+    # remainder's context. Every context holds a frame with writes open at this host reset, and the
+    # held completions keep them aborted for a while, in which nothing may replay from list 39.
+    assert qp_hash(qp) != 39
+    # pages warmed first, so that no frame waits for the agent
+    for page in range(50, 58):
+        case.frame(qp, pd, base + page * PAGE_SMALL + 2048, rkey, 32)
+    case.drain()
+
+    case.knob(KNOB_B_MIN, 1500)
+    case.knob(KNOB_B_MAX, 1800)
+    for n in range(16):
+        last = case.frame(qp, pd, base + (50 + n // 2) * PAGE_SMALL + (n % 2) * 1024, rkey, 256)
+    case.wait_header(last)
+    case.delay(300 * NS)
+    case.knob(KNOB_CPL_STALL, 2000)
+    case.reset(host_ps=20 * NS)
+    case.knob(KNOB_B_MIN, 0)
+    case.knob(KNOB_B_MAX, 40)
+    case.drain()
 
 
 def lone_frame_at_host_reset(case, pd, base, rkey):

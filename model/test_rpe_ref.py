@@ -174,6 +174,24 @@ def test_reset_rx_reads_the_stray_count_after_both_resets():
     assert any(i > resets[1] and ops[i][1] > 0 for i in checks)
 
 
+def test_reset_host_aborts_every_context_after_list_39_is_idle():
+    case = gen_cases.case_reset_host()
+    words = [int(line, 16) for line in case.lines]
+    resets = [i for i, word in enumerate(words) if word >> 248 == gen_cases.OP_RESET]
+    frames = [i for i, word in enumerate(words) if word >> 248 == gen_cases.OP_FRAME]
+    assert len(resets) == 4
+    assert any(i < resets[0] and qp_hash(words[i] >> 48 & 0xFFFFFF) == 39 for i in frames)
+    # the design's 16 contexts are taken by frames of another list that meet the third reset, and
+    # completions are held back across it
+    drained = max(i for i, word in enumerate(words) if word >> 248 == gen_cases.OP_DRAIN and i < resets[2])
+    between = [words[i] >> 48 & 0xFFFFFF for i in frames if drained < i < resets[2]]
+    assert len(between) >= 16 and all(qp_hash(qp) != 39 for qp in between)
+    stalls = [i for i, word in enumerate(words) if word >> 248 == gen_cases.OP_KNOB
+              and (word >> 232) & 0xFFFF == gen_cases.KNOB_CPL_STALL]
+    last = max(i for i in frames if i < resets[2])
+    assert any(last < i < resets[2] for i in stalls)
+
+
 def test_generated_cases(tmp_path):
     gen_cases.main_into(str(tmp_path))
     total = 0

@@ -63,3 +63,65 @@ zero-length-final: $(ECO_FLOW_DIR)/6_final.odb $(ZL_DIR)/cells/stamp
 zero-length-final-fails: $(FLOW_DIR)/6_final.odb $(ECO_SOURCE)/stamp $(ZL_DIR)/cells/stamp | zero-length-final
 	@! ( $(call zl_run,$(ZL_DIR)/frozen_final,$(abspath $(FLOW_DIR)/6_final.v) $(ZL_TB) $(ZL_DIR)/cells/*.v,release 1.2's final netlist,simulate_netlist_bench) )
 	grep -q '$(ZL_FROZEN_FAILURE)' $(ZL_DIR)/frozen_final/simulator.log
+
+# design review Z3 and Z4 on the patched RTL: a host reset swept across a frame of length zero
+# (zero_reset), and STATUS read while one waits behind another queue pair of its parking list
+# (zero_status); each must fail on a copy of the patched RTL with one line damaged
+ZL_RULES = reset status
+
+.PHONY: $(ZL_RULES:%=zero-%) $(ZL_RULES:%=zero-%-fails)
+unit: $(ZL_RULES:%=zero-%) $(ZL_RULES:%=zero-%-fails)
+
+# run folder, RTL files, run name and label; a run passes only if it loaded the case and ends in BENCH
+# PASS
+define zl_rule_run
+test -s $(ECO_SOURCE)/tests/cases/$(3)_prog.hex || { echo "$(3): no case files in $(ECO_SOURCE)"; exit 2; }; \
+rm -rf $(1) && mkdir -p $(1)/tests && ln -s $(ECO_SOURCE)/tests/cases $(1)/tests/cases && \
+start=$$(date +%s) && status=0 && tools/simulate_bench.sh $(1) rpe_tb 1ns/1ps $(2) $(ZL_TB) $(ZL_CELLS) +test=$(3) \
+  || status=$$?; \
+seconds=$$(( $$(date +%s) - start )); \
+if [ $$status -eq 0 ] && grep -q '^test $(3), .* [1-9][0-9]* frames' $(1)/simulator.log \
+  && grep -q '^BENCH PASS' $(1)/simulator.log && ! grep -q 'BENCH FAIL' $(1)/simulator.log; then \
+  echo "$(3) on $(4): pass ($$seconds s)"; \
+else \
+  echo "$(3) on $(4): FAIL ($$seconds s, simulator status $$status, see $(1)/simulator.log)"; \
+  grep 'BENCH FAIL' $(1)/simulator.log | head -3; \
+  false; \
+fi
+endef
+
+# patched file, its copy, and the names of the sed expression and of the line that it must leave;
+# exactly one line may change
+define zl_damage
+mkdir -p $(dir $(2))
+sed $($(3)) $(1) > $(2)
+grep -q $($(4)) $(2) && test $$(diff $(1) $(2) | grep -c '^[<>]') -eq 2 \
+  || { echo "$(2): the line to damage is not found in $(1)"; rm -f $(2); exit 2; }
+endef
+
+$(ZL_RULES:%=zero-%): zero-%: $(ECO_SOURCE)/stamp
+	@$(call zl_rule_run,$(ZL_DIR)/$*,$(ECO_RTL),zero_$*,the patched RTL)
+
+# Z3: a host reset aborts every busy context with writes, even one whose frame has nothing left to
+# write, so a frame of length zero placed behind an open frame of its queue pair ends ABORTED
+ZL_RESET_SED = "s/^\( *&& (\)\(bursts\[ctx\] != '0 || rest\[ctx\] || passes\[ctx\] != '0);\)$$/\11'b1 || \2/"
+ZL_RESET_LINE = "^ *&& (1'b1 || bursts\[ctx\] != '0 || rest\[ctx\] || passes\[ctx\] != '0);$$"
+
+$(ZL_DIR)/broken_reset/rpe_ctx_file.sv: $(ECO_SOURCE)/stamp
+	$(call zl_damage,$(ECO_SOURCE)/rtl/rpe_ctx_file.sv,$@,ZL_RESET_SED,ZL_RESET_LINE)
+
+zero-reset-fails: $(ZL_DIR)/broken_reset/rpe_ctx_file.sv | zero-reset
+	@! ( $(call zl_rule_run,$(ZL_DIR)/broken_reset/run,$(patsubst $(ECO_SOURCE)/rtl/rpe_ctx_file.sv,$<,$(ECO_RTL)),zero_reset,the patched RTL that aborts placed frames) )
+	grep -q 'BENCH FAIL .*completed ABORTED, expected mask 00000001' $(ZL_DIR)/broken_reset/run/simulator.log
+
+# Z4: a frame of length zero passes the parking filter, so it does not wait behind the record of its
+# list and STATUS counts one record too few
+ZL_STATUS_SED = "s/^\( *if (\)\(filter_busy\)\( || !free_valid) begin\)$$/\1(\2 \&\& d2_length != '0)\3/"
+ZL_STATUS_LINE = "^ *if ((filter_busy && d2_length != '0) || !free_valid) begin$$"
+
+$(ZL_DIR)/broken_status/rpe_decide.sv: $(ECO_SOURCE)/stamp
+	$(call zl_damage,$(ECO_SOURCE)/rtl/rpe_decide.sv,$@,ZL_STATUS_SED,ZL_STATUS_LINE)
+
+zero-status-fails: $(ZL_DIR)/broken_status/rpe_decide.sv | zero-status
+	@! ( $(call zl_rule_run,$(ZL_DIR)/broken_status/run,$(patsubst $(ECO_SOURCE)/rtl/rpe_decide.sv,$<,$(ECO_RTL)),zero_status,the patched RTL whose filter lets frames of length zero pass) )
+	grep -q 'BENCH FAIL .*register 00000008 reads 0000..00, expected 00000300' $(ZL_DIR)/broken_status/run/simulator.log
