@@ -338,6 +338,19 @@ close $report
 puts "eco: nets cut or joined: [dict size $touched]"
 foreach name [lsort [dict keys $touched]] { puts "eco: net $name" }
 
+# the router may move wires of other nets to reach the new pins: their length and vias are kept to
+# name them afterwards
+proc wire_figures {} {
+  set figures [dict create]
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $::touched [$net getName]]} continue
+    dict set figures [$net getName] [list [$wire getLength] [$wire count]]
+  }
+  return $figures
+}
+set untouched [wire_figures]
+
 # wires of the touched nets only; the router is told the rest is done
 global_route -start_incremental
 dict for {name net} $touched {
@@ -346,6 +359,18 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 detailed_route -output_drc $build/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+set moved {}
+dict for {name figures} [wire_figures] {
+  if {[dict get $untouched $name] ne $figures} { lappend moved $name }
+}
+set report [open $build/6_final_moved.txt w]
+foreach name $moved {
+  puts "eco: the router also moved net $name"
+  puts $report $name
+}
+close $report
+puts "eco: nets moved by the router beside the change: [llength $moved]"
 
 set faults [check_wiring]
 if {$faults > 0} {
