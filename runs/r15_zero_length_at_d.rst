@@ -52,8 +52,15 @@ zero detect, two BUFx2 and an INVx2 for the flag, four OA21x2 at the status
 bits' D pins, an AO21 at ``first_hit``'s, and the two revision ties. The
 script cut or joined 52 nets, none of them a clock or scan net. The router
 left no marker and ``check_wiring`` no fault, and the run took 81 s at six
-threads. A second run gave the same final DEF, SHA-256
+threads. Two more runs gave the same final DEF, SHA-256
 ``53edd3d59d984e28d7212d1f50e1978decbae6666c65c594fb13ddd025b6dbb3``.
+
+To reach the new pins the router also moved four nets that the script did
+not touch, each by a via or a short jog on M1 to M4: ``_000468_``,
+``_001805_``, ``_010401_`` and the clock leaf ``clknet_leaf_189__026848_``.
+The script compares every other net's wire length and via count before and
+after routing and names them (``6_final_moved.txt``), and the sign-off's
+``frozen`` check found the same four, 56 nets rerouted in all.
 
 =================================== ============ ============ ============
 figure (flow timer)                 release 1.2  r14          r15
