@@ -290,6 +290,7 @@ module rpe_tb;
   logic [255:0] completion_words [FRAMES];
   logic [255:0] memory_words [SEGMENTS];
   string test_name;
+  string cases = "tests/cases";
   int frame_total = 0;
   int last_command = -1;
   int pc = 0;
@@ -329,11 +330,11 @@ module rpe_tb;
     knob[KNOB_AGENT_MAX] = 40;
     knob[KNOB_DUP_CHECK] = 1;
 
-    path = {"tests/cases/", test_name, "_prog.hex"};
+    path = {cases, "/", test_name, "_prog.hex"};
     $readmemh(path, program_words);
-    path = {"tests/cases/", test_name, "_cpl.hex"};
+    path = {cases, "/", test_name, "_cpl.hex"};
     $readmemh(path, completion_words);
-    path = {"tests/cases/", test_name, "_mem.hex"};
+    path = {cases, "/", test_name, "_mem.hex"};
     $readmemh(path, memory_words);
 
     foreach (program_words[i]) begin
@@ -952,6 +953,8 @@ module rpe_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    // another case folder, such as that of a patched copy
+    void'($value$plusargs("cases=%s", cases));
     load();
     fork
       begin
