@@ -511,6 +511,41 @@ RELEASE=<commit>`` builds that release's layout again from its commit in
 of a rebuild has so far been byte for byte that of its run (release 1.1,
 SHA-256 ``16f1e779...``).
 
+Release 1.3
+-----------
+
+Release 1.3 is a change in metal only on release 1.2 (run r15). Its
+abstract is release 1.2's: the outline, every pin with its shape, layer and
+place, and the pin order are unchanged, as are the hand-off views' port
+timing, since no net on a port path was touched. A top built on release 1.2
+takes release 1.3 without a change at the boundary. Two behaviours change at
+the ports:
+
+* A frame of length zero completes ``OK`` whatever its ``rkey``, protection
+  domain, rights, address and page, sends no translation request on the
+  agent port and never parks for its own page (*Rhyolite-RPE interface*,
+  section *Changes in release 1.3*). Release 1.2 could end it as
+  ``KEY_MISS``, ``PD_ERR``, ``RIGHTS_ERR``, ``BOUNDS_ERR`` or ``XLT_FAIL``
+  and ask the agent for its page.
+* ``ID`` reads ``0x52504502``: metal revision ``0x02``.
+
+The change uses 23 spare cells and no spare flop, so the clock trees and the
+scan chains are release 1.2's: 90 chains, and the chip team's scan view and
+chain order stay valid. The layout differs from release 1.2's only in the
+wires of the 52 nets that the change cuts or joins and of four neighbours that
+the router moved by a via or a short jog, on M1 to M4, one of them the clock
+leaf ``clknet_leaf_189__026848_`` (run record r15). Skew, insertion delay,
+slew and port skew differ from release 1.2's by 0.1 ps at most.
+
+.. image:: layout_eco.png
+   :width: 600
+   :alt: floorplan of run r15 with the spare cells that release 1.3 uses marked in yellow
+
+The picture (``make eco-picture``) marks the spare cells in use in yellow:
+the zero detect and its buffers between the translation cache and the
+parking buffer, the gates at the key check's status and the first page's
+hit, and the two revision ties beside the register port.
+
 Sign-off
 --------
 

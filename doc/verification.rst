@@ -893,6 +893,10 @@ delays:
 
    signoff run signoff/rpe.toml -D build=BUILD --only gatesim --out OUT -j 4
 
+For release 1.3 the configuration ``signoff/rpe-1.3.toml`` runs them on the
+patched copy's synthesized netlist and on the changed final netlist, each run
+with ``+cases=`` naming the patched copy's case folder.
+
 The testbench does not know which design it drives, and the three differ only
 in shift. The RTL and the synthesized netlist have no scan flops, so a shift
 runs every flop's own logic on ``scan_clk`` and the functional state survives
