@@ -61,3 +61,11 @@ the four levels that the script searches, so that flop would load the forced
 value in a cycle with no header (design review Z1). The equivalence proof of
 the changed netlist, the netlist runs of ``zero_length``, the scan check and
 the sign-off were not run on r14.
+
+A later ``frozen`` run of the release 1.3 sign-off on r14 (``--only``, with
+r14's 51 nets as exceptions) found the base layers, pins, pin order and
+outline unchanged and no cell added, removed, moved or resized, with 55
+nets rerouted: the 51 of the script and four neighbours that the router
+moved by a via (``_040776_``, ``net31093``, ``net13746`` and ``net26008``).
+Its ``equiv`` and ``rtl`` checks failed against the patched RTL of r15's
+form, as expected for a change that gates the registers' outputs.
