@@ -9,6 +9,67 @@ project's own checks in the same recipe pass. All releases so far share the
 outline of 371.52 x 185.76 um, the macro walls, the port bands and the edge
 and layer of every pin.
 
+Release 1.3
+-----------
+
+Release 1.3 is a change in metal only on release 1.2, built by run r15, and
+it is not signed off yet: its release run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout with an empty build folder,
+has not been run. That run builds release 1.2's layout from synthesis,
+checks its final DEF against r13's SHA-256
+(``9dfb935b8d9cc4b16eccb89fd33c375c9eed033e34ef0bf5a0959037b014fc76``),
+applies the change and runs the configuration ``signoff/rpe-1.3.toml`` and
+the project's own checks of both layouts. The changed final DEF has SHA-256
+``53edd3d59d984e28d7212d1f50e1978decbae6666c65c594fb13ddd025b6dbb3``, and
+the CI run of ``94028c3`` from a clean clone built both DEFs again byte for
+byte.
+
+The configuration ran whole once, ``make signoff SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record`` at ``94028c3`` on the r13 build, which wrote the 17
+figures of ``rpe-1.3`` into ``runs/signoff.csv``. It took 3 h 17 min, beside a
+CI run for its first 47 min::
+
+   PASS  frozen       18 of 18 items passed, 783 s
+   PASS  rtl          6 of 6 items passed, 1368 s
+   PASS  slack        54 of 54 items passed, 1940 s
+   PASS  gatesim      24 of 24 items passed, 3666 s
+   PASS  mutants      2 of 2 items passed, 5572 s
+   PASS  clocks       27 of 27 items passed, 11811 s
+   PASS  sdc          32 of 32 items passed, 11815 s
+   SIGNOFF PASS rpe-1.3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``frozen`` found no change to the base layers, pins, pin order and outline,
+no cell added, removed, resized or moved, and 56 nets rerouted, all of them
+listed. Setup slack is +13.6 ps and hold slack +7.6 ps, port skew 25.9 ps,
+static drop 1.37%, power 352.0 mW, and the mutants check caught 29 of 30
+(18 of 20 in control logic), with 21 and 107 surviving. ``synth_cells`` is
+102,150, the count of the patched RTL's own synthesized netlist, against
+which the changed layout is proved.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A frame of length zero is neither checked against the key cache nor
+  translated. It completes ``OK``, writes nothing, sends no translation
+  request and never parks for its own page (*Rhyolite-RPE interface*,
+  section *Changes in release 1.3*).
+* ``ID`` reads ``0x52504502``: metal revision ``0x02``.
+* The abstract, the pins, the clock trees and the scan chains are release
+  1.2's. 23 spare cells are wired in: a zero detect on the length at D1, and
+  a gate at the D pin of each of the key check's four status bits and of the
+  first page's hit. 52 nets were cut or joined, and the router moved four
+  neighbours by a via or a short jog.
+* The RTL, the testbench and the reference model of release 1.2 stay in the
+  repository as they are. The change is the pair of patches in ``eco/``,
+  which make applies to a copy, and the script ``flow/eco.tcl`` on the
+  rebuilt database of release 1.2.
+
+Known misses
+~~~~~~~~~~~~
+
+* The frame rate holds with no cycle to spare (design review T1).
+* Memory timing rests on typical-only macro views.
+
 Release 1.2
 -----------
 

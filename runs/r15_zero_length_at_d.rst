@@ -130,3 +130,19 @@ register at ``u_decide.dec_pa``, which the moved inverter also feeds.
 
 The floorplan with the spare cells in use marked in yellow is drawn by
 ``make eco-picture`` (``doc/layout_eco.png``).
+
+Sign-off
+--------
+
+The configuration of release 1.3 ran whole on this layout (``make signoff
+SIGNOFF_FLAGS=--record`` at ``94028c3``) and ended in SIGNOFF PASS. Its
+``frozen`` check read 0 changes to the base layers, pins, pin order and
+outline, 0 cells added, removed, resized or moved and 56 nets rerouted, and
+``rtl`` proved 23,526 of 23,526 registers' next states of the changed
+netlist equal to the patched RTL::
+
+   pass base_layers: 0 changes
+   pass pins: 0 changes
+   pass pin_order: 0 changes
+   pass outline: 0 changes
+   pass registers: 23526 of 23526 registers' next states proved equal to the RTL
