@@ -26,8 +26,10 @@ byte.
 
 The configuration ran whole once, ``make signoff SIGNOFF_JOBS=6
 SIGNOFF_FLAGS=--record`` at ``94028c3`` on the r13 build, which wrote the 17
-figures of ``rpe-1.3`` into ``runs/signoff.csv``. It took 3 h 17 min, beside a
-CI run for its first 47 min::
+figures of ``rpe-1.3`` into ``runs/signoff.csv``. The sign-off command took
+3 h 17 min, beside a CI run for its first 47 min, and the make ended with
+status 0 after the project's own checks of both layouts had passed, 3 h
+49 min in all::
 
    PASS  frozen       18 of 18 items passed, 783 s
    PASS  rtl          6 of 6 items passed, 1368 s
