@@ -6,7 +6,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from rpe_ref import (ABORTED, PAGE_LARGE, PAGE_SMALL, Frame, KeyEntry, Mapping, Reference,
-                     State, place, qp_hash)
+                     State, place, qp_hash, zero_length_at_host_reset)
 
 COMMAND = "python3 model/gen_cases.py"
 
@@ -86,6 +86,7 @@ FLAG_RACY = 1
 FLAG_SHARED = 2
 FLAG_OPTIONAL = 4
 FLAG_CUT = 8
+FLAG_TIMED = 16
 
 CSR_ID = 0x000
 CSR_STATUS = 0x008
@@ -100,6 +101,10 @@ INV_PD = 2
 INV_ALL = 3
 
 NS = 1000
+
+# rx_clk period and the stages of the host reset's synchronizer into rx_clk
+RX_PERIOD_PS = 678
+RESET_STAGES = 3
 
 
 def record(op, a=0, b=0, c=0, d=0, e=0, f=0, g=0):
@@ -117,6 +122,7 @@ class Pending:
         self.cut = cut
         self.abort = False
         self.checked = False
+        self.reset_mask = None
 
 
 class Case:
@@ -187,7 +193,7 @@ class Case:
     # a checked frame is sent before any later command is queued and is waited for, so it sees only the
     # state at its header
     def frame(self, qp, pd, va, rkey, length, pre_gap=0, pause_beat=0, pause_len=0,
-              b_delay=0, last=False, cut=False, abort=False, checked=False):
+              b_delay=0, last=False, cut=False, abort=False, checked=False, reset_mask=None):
         fid = self.next_fid
         self.next_fid += 1
         frame = Frame(fid, qp, pd, fid & 0xFF, va, rkey, length)
@@ -195,6 +201,7 @@ class Case:
         pending.states = self.queued + [self.state]
         pending.abort = abort
         pending.checked = checked
+        pending.reset_mask = reset_mask
         assert not (checked and self.queued)
         self.inflight.append(pending)
         timing = (pause_beat << 48) | (pause_len << 32) | (pre_gap << 16) | b_delay
@@ -218,6 +225,9 @@ class Case:
                 # neither park whole nor have a write answered
                 expected.mask = 1 << ABORTED
                 self.reference.forget(pending.frame.fid, keep_first=False)
+            if pending.reset_mask is not None:
+                expected.mask = pending.reset_mask
+                expected.timed = True
         self.inflight = []
 
     def drain(self):
@@ -313,7 +323,7 @@ class Case:
                 frame = expected.frame
                 flags = ((FLAG_RACY if expected.racy else 0) | (FLAG_SHARED if expected.shared else 0)
                          | (FLAG_OPTIONAL if expected.optional else 0)
-                         | (FLAG_CUT if expected.cut else 0))
+                         | (FLAG_CUT if expected.cut else 0) | (FLAG_TIMED if expected.timed else 0))
                 out.write(record(1, a=frame.fid, b=expected.mask, e=frame.qp, f=flags,
                                  g=(frame.opcode << 13) | frame.length) + "\n")
             out.write(record(0) + "\n")
@@ -932,9 +942,9 @@ def case_backpressure():
 def case_csr():
     case = Case("csr", 18, 100)
     case.knob(KNOB_DUP_CHECK, 0)
-    case.csr_read(CSR_ID, 0x52504501, 0xFFFFFFFF)
-    case.csr_read(0x1000, 0x52504501, 0xFFFFFFFF)
-    case.csr_read(0x0003, 0x52504501, 0xFFFFFFFF)
+    case.csr_read(CSR_ID, 0x52504502, 0xFFFFFFFF)
+    case.csr_read(0x1000, 0x52504502, 0xFFFFFFFF)
+    case.csr_read(0x0003, 0x52504502, 0xFFFFFFFF)
     case.csr_read(0x0FC, 0, 0xFFFFFFFF)
     case.csr_write(0x0FC, 0x12345678)
     case.csr_read(0x0FC, 0, 0xFFFFFFFF)
@@ -1772,13 +1782,231 @@ def case_meet_host():
     return case
 
 
+def case_zero_length():
+    # release 1.3: a zero-length frame is neither checked against the key cache nor translated, so it
+    # completes OK, writes nothing, sends no translation request and never parks for its own page
+    case = Case("zero_length", 36, 120)
+    pd = 31
+    other_pd = 32
+    base = 0x17_0000_0000
+    rkey = 0x1A06
+    no_write = 0x1A07
+    other_domain = 0x1A08
+    absent = 0x1A09
+    removed = 0x1A0A
+    qps = queue_pairs(6, 0x1600)
+    case.key(rkey, base, 16 * PAGE_SMALL, pd)
+    case.key(no_write, base, 16 * PAGE_SMALL, pd, rights=0xE, way=1)
+    case.key(other_domain, base, 16 * PAGE_SMALL, other_pd, way=2)
+    for page in range(4):
+        case.page(pd, base + page * PAGE_SMALL)
+    # page 6 fails at the agent, page 7 is not mapped at all, and pages 5 to 7 are never asked for
+    case.page(pd, base + 5 * PAGE_SMALL)
+    case.page(pd, base + 6 * PAGE_SMALL, fail=True)
+    for page in range(4):
+        case.frame(qps[0], pd, base + page * PAGE_SMALL + 64, rkey, 64)
+    case.drain()
+
+    # every check that a zero-length frame would fail, and pages that miss, while requests are held at
+    # the port: nothing may park, and the queue pair may ask for no page when requests flow again
+    zero_qp = qps[1]
+    end = base + 16 * PAGE_SMALL
+    case.knob(KNOB_FORBID_QP, zero_qp + 1)
+    case.knob(KNOB_REQ_READY, 0)
+    for va, key in [(base + 96, absent), (base + 128, other_domain), (base + 160, no_write),
+                    (end + 32, rkey), (base - 1, rkey), (end + 1, rkey),
+                    (base + 5 * PAGE_SMALL + 100, rkey), (base + 6 * PAGE_SMALL, rkey),
+                    (base + 7 * PAGE_SMALL + 4000, rkey), (base + 7 * PAGE_SMALL, absent),
+                    (base + 64 * PAGE_SMALL, other_domain)]:
+        case.frame(zero_qp, pd, va, key, 0)
+    case.frame(zero_qp, other_pd, base + 192, rkey, 0)
+    case.frame(qps[2], pd, base + PAGE_SMALL + 256, rkey, 128)
+    case.wait_sent()
+    case.delay(300 * NS)
+    case.csr_read(CSR_STATUS, 0, 0xFF00)
+    case.knob(KNOB_REQ_READY, 100)
+    case.drain()
+    case.knob(KNOB_FORBID_QP, 0)
+
+    # behind a frame of its queue pair that waits for a slow page, a zero-length frame with no key
+    # parks for order and completes after it, OK, and so does the frame behind it
+    order_qp = qps[2]
+    case.page(pd, base + 8 * PAGE_SMALL, latency=2000)
+    case.frame(order_qp, pd, base + 8 * PAGE_SMALL + 64, rkey, 256)
+    case.frame(order_qp, pd, base + 7 * PAGE_SMALL + 8, absent, 0)
+    case.frame(order_qp, pd, base + 2 * PAGE_SMALL + 512, rkey, 64)
+    case.frame(order_qp, pd, base + 6 * PAGE_SMALL + 8, no_write, 0)
+    case.drain()
+
+    # a zero-length frame parked behind a slow page replays after a key command that removes its entry
+    replay_qp = qps[3]
+    case.key(removed, base, 16 * PAGE_SMALL, pd, way=3)
+    case.page(pd, base + 9 * PAGE_SMALL, latency=3000)
+    case.frame(replay_qp, pd, base + 9 * PAGE_SMALL + 64, rkey, 256)
+    parked = case.frame(replay_qp, pd, base + 3 * PAGE_SMALL + 32, removed, 0, last=True)
+    case.wait_header(parked)
+    case.delay(20 * NS)
+    case.key(removed, base, 16 * PAGE_SMALL, pd, way=3, valid=False, queued=True)
+    case.wait_csr()
+    case.frame(replay_qp, pd, base + 3 * PAGE_SMALL + 64, removed, 0)
+    case.frame(replay_qp, pd, base + 3 * PAGE_SMALL + 64, removed, 64)
+    case.drain()
+
+    # the same after an invalidation of its page, which the agent now fails
+    inv_qp = qps[4]
+    case.page(pd, base + 10 * PAGE_SMALL, latency=3000)
+    case.frame(inv_qp, pd, base + 10 * PAGE_SMALL + 64, rkey, 256)
+    parked = case.frame(inv_qp, pd, base + PAGE_SMALL + 32, rkey, 0, last=True)
+    case.wait_header(parked)
+    case.delay(20 * NS)
+    case.page(pd, base + PAGE_SMALL, fail=True)
+    case.inv(INV_PAGE, base + PAGE_SMALL, pd, queued=True)
+    case.wait_csr()
+    case.frame(inv_qp, pd, base + PAGE_SMALL + 64, rkey, 0)
+    case.drain()
+
+    # zero-length frames of every kind between aligned one-beat frames, one frame every two cycles
+    rate_qps = queue_pairs(8, 0x1640)
+    large = 0x17_4000_0000
+    large_key = 0x1A0B
+    case.key(large_key, large, PAGE_LARGE, pd, way=1)
+    case.page(pd, large, size=PAGE_LARGE)
+    case.frame(rate_qps[0], pd, large + PAGE_LARGE - 32, large_key, 32)
+    case.drain()
+    # a hit, no key, another domain, no remote write, out of bounds, a page that the agent does not
+    # map and a page that it fails
+    zero_kinds = [(large_key, pd, large), (absent, pd, large), (large_key, other_pd, large),
+                  (no_write, pd, base), (large_key, pd, large + PAGE_LARGE + 64),
+                  (rkey, pd, base + 7 * PAGE_SMALL), (rkey, pd, base + 6 * PAGE_SMALL)]
+    case.knob(KNOB_B_TIMED, TIMED_TWICE_CONTEXTS)
+    case.knob(KNOB_MEASURE, 1)
+    for n in range(1200):
+        index = n % 8
+        if n % 2:
+            key, frame_pd, va = zero_kinds[(n // 2) % len(zero_kinds)]
+            case.frame(rate_qps[index], frame_pd, va + 32 * (n % 64), key, 0)
+        else:
+            case.frame(rate_qps[index], pd, large + index * 0x4_0000 + (n // 16) * 32, large_key, 32)
+    case.drain()
+    case.knob(KNOB_MEASURE, 0)
+    case.figure(FIGURE_FRAME_RATE)
+    case.knob(KNOB_B_TIMED, 0)
+    return case
+
+
+def reset_seen_edges(delay_ps):
+    # the host reset falls delay_ps after the testbench sees a header taken, at the header's capture
+    # edge (edge 1) or the edge after it. An edge that meets the fall may or may not sample it, and the
+    # synchronizer's last stage acts RESET_STAGES edges after the first sample.
+    first = 1 + delay_ps // RX_PERIOD_PS
+    return range(first + RESET_STAGES, first + RESET_STAGES + 3)
+
+
+def case_zero_reset():
+    # M19 for a frame of length zero: a host reset swept from its header to past its placement, one
+    # after it was placed behind a frame of its queue pair whose writes are open, and one that finds
+    # it parked whole behind a frame of its parking list
+    case = Case("zero_reset", 37, 120)
+    pd = 33
+    base = 0x19_0000_0000
+    rkey = 0x1C01
+    absent = 0x1C02
+    qp, other = queue_pairs(2, 0x1700)
+    sharing = qp ^ 0x41
+    assert qp_hash(sharing) == qp_hash(qp) and qp_hash(other) != qp_hash(qp)
+    case.key(rkey, base, 16 * PAGE_SMALL, pd)
+    for page in range(8):
+        case.page(pd, base + page * PAGE_SMALL)
+    for page in range(8):
+        case.frame(qp, pd, base + page * PAGE_SMALL + 64, rkey, 64)
+    case.drain()
+
+    # steps of 250 ps across 13 rx_clk cycles, the key present in every other one
+    for step in range(36):
+        delay = 250 * step
+        mask = zero_length_at_host_reset(reset_seen_edges(delay))
+        fid = case.frame(qp, pd, base + 32 * step, absent if step % 2 else rkey, 0, reset_mask=mask)
+        case.wait_header(fid)
+        case.delay(delay)
+        case.reset(host_ps=4 * NS)
+        case.drain()
+
+    # the frame ahead still waits for its write responses, and may end ABORTED without writes, so it
+    # has a page of its own
+    case.knob(KNOB_B_MIN, 2000)
+    case.knob(KNOB_B_MAX, 2000)
+    for step in range(4):
+        case.frame(qp, pd, base + (4 + step) * PAGE_SMALL + 2048, rkey, 512)
+        fid = case.frame(qp, pd, base + 3 * PAGE_SMALL, absent, 0,
+                         reset_mask=zero_length_at_host_reset(reset_seen_edges(200 * NS)))
+        case.wait_header(fid)
+        case.delay(200 * NS)
+        case.reset(host_ps=4 * NS)
+        case.drain()
+    case.knob(KNOB_B_MIN, 0)
+    case.knob(KNOB_B_MAX, 0)
+
+    # parked whole behind a frame that waits for a slow page, of its own queue pair and of another one
+    # with the same hash, and a frame of another list beside them
+    for step in range(2):
+        slow = base + (8 + step) * PAGE_SMALL
+        case.page(pd, slow, latency=3000)
+        case.frame(qp, pd, slow + 64, rkey, 256)
+        parked = zero_length_at_host_reset((), parked=True)
+        case.frame(qp, pd, base + 96, absent, 0, reset_mask=parked)
+        fid = case.frame(sharing, pd, base + 128, rkey, 0, reset_mask=parked)
+        case.frame(other, pd, base + 160, absent, 0)
+        case.wait_header(fid)
+        case.delay(200 * NS)
+        case.reset(host_ps=4 * NS)
+        case.drain()
+    return case
+
+
+def case_zero_status():
+    # a frame of length zero waits behind the parked record of another queue pair of its parking list,
+    # and STATUS counts its record; requests are held at the port, so the record ahead waits for its
+    # page until the read is done
+    case = Case("zero_status", 38, 60)
+    pd = 34
+    base = 0x1A_0000_0000
+    rkey = 0x1D01
+    absent = 0x1D02
+    owner, other = queue_pairs(2, 0x1780)
+    sharing = [owner ^ 0x41, owner ^ 0x82]
+    assert all(qp_hash(qp) == qp_hash(owner) for qp in sharing) and qp_hash(other) != qp_hash(owner)
+    case.key(rkey, base, 16 * PAGE_SMALL, pd)
+    for page in range(4):
+        case.page(pd, base + page * PAGE_SMALL)
+    for n, qp in enumerate([owner, other] + sharing):
+        case.frame(qp, pd, base + n * PAGE_SMALL + 64, rkey, 64)
+    case.drain()
+    case.csr_read(CSR_STATUS, 0, 0xFFFF)
+
+    cold = base + 8 * PAGE_SMALL
+    case.page(pd, cold)
+    case.knob(KNOB_REQ_READY, 0)
+    case.frame(owner, pd, cold + 64, rkey, 256)
+    case.frame(sharing[0], pd, base + 128, absent, 0)
+    case.frame(sharing[1], pd, base + PAGE_SMALL, rkey, 0)
+    case.frame(other, pd, base + 192, absent, 0)
+    case.wait_sent()
+    case.delay(300 * NS)
+    # the owner's record and one for each frame of length zero behind it, and no context busy
+    case.csr_read(CSR_STATUS, (1 + len(sharing)) << 8, 0xFFFF)
+    case.knob(KNOB_REQ_READY, 100)
+    case.drain()
+    case.csr_read(CSR_STATUS, 0, 0xFFFF)
+    return case
+
+
 STEPS_HOST = 40
 
 
 CASES = [case_workload, case_framerate, case_shapes, case_errors, case_miss, case_order,
          case_backpressure, case_csr, case_reset_rx, case_reset_host, case_reset_sweep,
          case_reset_min, case_reset_request, case_meet_remainder, case_meet_kept, case_meet_overlap,
-         case_meet_power, case_meet_host]
+         case_meet_power, case_meet_host, case_zero_length, case_zero_reset, case_zero_status]
 
 
 def main_into(folder):

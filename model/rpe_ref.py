@@ -142,11 +142,12 @@ def key_status(state, frame):
 
 def place(state, frame, error_pages=()):
     """Outcome of one frame under one key and page state."""
+    # a zero-length frame is neither checked nor translated (release 1.3)
+    if frame.length == 0:
+        return Outcome(OK)
     status = key_status(state, frame)
     if status != OK:
         return Outcome(status)
-    if frame.length == 0:
-        return Outcome(OK)
 
     first = state.pages.translate(frame.pd, frame.va)
     if first is None:
@@ -194,6 +195,31 @@ class StrayCount:
         self.value = min(self.value + 1, self.LIMIT)
 
 
+# rx_clk edges counted from the capture of a header at the input register (edge 1): its decision is
+# registered at D3 and it reaches the crossing FIFO at its write edge
+DECISION_EDGE = 7
+PLACEMENT_EDGE = 11
+
+
+def zero_length_at_host_reset(edges, parked=False):
+    """Statuses of a frame of length zero that meets a host reset (case M19).
+
+    edges holds every rx_clk edge at which the reset may first act on the frame's decision and
+    placement. A frame parked whole at the reset replays after it.
+    """
+    if parked:
+        return 1 << OK
+    mask = 0
+    for edge in edges:
+        if edge <= DECISION_EDGE:
+            mask |= 1 << ABORTED
+        elif edge <= PLACEMENT_EDGE:
+            mask |= 1 << OK | 1 << ABORTED
+        else:
+            mask |= 1 << OK
+    return mask
+
+
 @dataclass
 class Expected:
     frame: Frame
@@ -206,6 +232,8 @@ class Expected:
     # if it was parked whole at the reset and replays after it
     cut: bool = False
     rest: list = field(default_factory=list)
+    # a frame whose statuses at a host reset the case gives from the reset's timing
+    timed: bool = False
 
 
 class Reference:

@@ -6,9 +6,9 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases
-from rpe_ref import (BOUNDS_ERR, HOST_ERR, KEY_MISS, OK, PAGE_LARGE, PAGE_SMALL, PD_ERR, RIGHTS_ERR,
-                     XLT_FAIL, Frame, KeyEntry, Mapping, Reference, State, StrayCount, key_status, place,
-                     qp_hash)
+from rpe_ref import (ABORTED, BOUNDS_ERR, HOST_ERR, KEY_MISS, OK, PAGE_LARGE, PAGE_SMALL, PD_ERR,
+                     RIGHTS_ERR, XLT_FAIL, Frame, KeyEntry, Mapping, Reference, State, StrayCount,
+                     key_status, place, qp_hash, zero_length_at_host_reset)
 
 BASE = 0x4000_0000
 
@@ -103,6 +103,51 @@ def test_host_error_makes_the_frame_optional():
 def test_zero_length_writes_nothing():
     outcome = place(state_with_region(), frame(BASE, 0))
     assert outcome.status == OK and outcome.segments == []
+
+
+def test_zero_length_is_neither_checked_nor_translated():
+    state = state_with_region()
+    end = BASE + 8 * PAGE_SMALL
+    state.keys.write(KeyEntry(0x56, BASE, PAGE_SMALL, 1, rights=0xE), 0)
+    state.pages.map(1, BASE + 2 * PAGE_SMALL, Mapping(0x20_0000_0000, fail=True))
+    for zero in (frame(BASE, 0, rkey=0xD5), frame(BASE, 0, pd=2), frame(BASE, 0, rkey=0x56),
+                 frame(end + 1, 0), frame(BASE - 1, 0), frame(BASE + 2 * PAGE_SMALL + 8, 0),
+                 frame(BASE + 64 * PAGE_SMALL, 0)):
+        outcome = place(state, zero)
+        assert outcome.status == OK and outcome.segments == []
+    # a frame of one byte under the same entries is still checked and translated
+    assert place(state, frame(BASE, 1, rkey=0xD5)).status == KEY_MISS
+    assert place(state, frame(BASE + 2 * PAGE_SMALL + 8, 1)).status == XLT_FAIL
+
+
+def test_zero_length_at_host_reset_by_window():
+    both = 1 << OK | 1 << ABORTED
+    assert zero_length_at_host_reset([4, 5, 6]) == 1 << ABORTED
+    assert zero_length_at_host_reset([7]) == 1 << ABORTED
+    assert zero_length_at_host_reset([8]) == both
+    assert zero_length_at_host_reset([11]) == both
+    assert zero_length_at_host_reset([12, 13]) == 1 << OK
+    assert zero_length_at_host_reset([6, 7, 8]) == both
+    assert zero_length_at_host_reset([11, 12]) == both
+    assert zero_length_at_host_reset([], parked=True) == 1 << OK
+
+
+def test_zero_reset_sweeps_every_window():
+    case = gen_cases.case_zero_reset()
+    both = 1 << OK | 1 << ABORTED
+    masks = [expected.mask for expected in case.reference.expected if expected.timed]
+    assert all(expected.frame.length == 0 for expected in case.reference.expected if expected.timed)
+    assert masks.count(1 << ABORTED) >= 4 and masks.count(both) >= 8 and masks.count(1 << OK) >= 12
+    # the sweep runs from aborted through either to OK, and never back
+    sweep = masks[:36]
+    assert sweep == sorted(sweep, key=[1 << ABORTED, both, 1 << OK].index)
+
+
+def test_zero_status_reads_every_record_of_the_list():
+    case = gen_cases.case_zero_status()
+    reads = [int(line, 16) for line in case.lines if int(line, 16) >> 248 == gen_cases.OP_CSR_READ]
+    expect = [(word >> 136 & 0xFFFF, word >> 72 & 0xFFFF) for word in reads]
+    assert expect == [(0, 0xFFFF), (0x300, 0xFFFF), (0, 0xFFFF)]
 
 
 def test_same_queue_pair_overwrites_and_racy_frames_add_candidates():

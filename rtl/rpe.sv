@@ -306,6 +306,7 @@ module rpe #(
   );
 
   logic [3:0]  check_status;
+  logic        zero_length;
 
   rpe_key_check u_key_check (
     .clk          (rx_clk_i),
@@ -323,6 +324,7 @@ module rpe #(
     .key_rights   (key_rights),
     .key_way      (key_way),
     .key_valid    (key_valid),
+    .zero_length  (zero_length),
     .check_status (check_status),
     .walk_busy    (key_walk_busy)
   );
@@ -355,6 +357,7 @@ module rpe #(
     .inv_step   (slot_inv),
     .inv_need   (inv_need),
     .inv_busy   (inv_busy),
+    .zero_length (zero_length),
     .first_hit  (first_hit),
     .first_ppn  (first_ppn),
     .next_hit   (next_hit),
@@ -427,6 +430,7 @@ module rpe #(
     .look_opcode       (look_opcode),
     .look_rest_length  (look_rest_length),
     .look_rest_offset  (look_rest_offset),
+    .zero_length       (zero_length),
     .check_status      (check_status),
     .first_hit         (first_hit),
     .first_ppn         (first_ppn),

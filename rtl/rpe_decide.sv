@@ -18,6 +18,7 @@ module rpe_decide
   input  logic [LEN_W-1:0]    look_rest_length,
   input  logic [11:0]         look_rest_offset,
 
+  output logic                zero_length,
   input  logic [3:0]          check_status,
   input  logic                first_hit,
   input  logic [PPN_W-1:0]    first_ppn,
@@ -223,6 +224,10 @@ module rpe_decide
   assign d2_qp = stage_qp[STAGES-1];
   assign d2_cross = stage_cross[STAGES-1];
   assign d2_vpn_next = d2_vpn + PPN_W'(1);
+
+  // release 1.3: a frame of length zero is neither checked nor translated, so the key check reads OK
+  // and the first page a hit for it as D1 passes them to D2
+  assign zero_length = stage_valid[STAGES-2] && stage_length[STAGES-2] == '0;
 
   // page translations, the cache ahead of the kept copy
   logic              key_ok;

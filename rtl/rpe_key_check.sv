@@ -19,6 +19,7 @@ module rpe_key_check
   input  logic [1:0]        key_way,
   input  logic              key_valid,
 
+  input  logic              zero_length,
   output logic [3:0]        check_status,
   output logic              walk_busy
 );
@@ -247,11 +248,13 @@ module rpe_key_check
       status = ST_OK;
   end
 
+  // a zero-length frame at D1 loads OK over reset and hold, as the spare gate at the register's D pin
+  // does in the metal change of release 1.3
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst && !zero_length)
       check_status <= ST_KEY_MISS;
-    else if (d1_valid)
-      check_status <= status;
+    else if (d1_valid || zero_length)
+      check_status <= zero_length ? ST_OK : status;
   end
 
 endmodule

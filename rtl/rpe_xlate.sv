@@ -22,6 +22,7 @@ module rpe_xlate
   output logic              inv_need,
   output logic              inv_busy,
 
+  input  logic              zero_length,
   output logic              first_hit,
   output logic [PPN_W-1:0]  first_ppn,
   output logic              next_hit,
@@ -446,14 +447,20 @@ module rpe_xlate
   end
 
   // D2 page translation, 4 KB over 2 MB
+  // a zero-length frame at D1 reads as a hit on its first page, over reset and hold, as the spare gate
+  // at the register's D pin does in the metal change of release 1.3
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst && !zero_length)
       first_hit <= 1'b0;
+    else if (d1_valid || zero_length)
+      first_hit <= zero_length || d1_first_4k || d1_first_2m;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
       next_hit <= 1'b0;
-    end else if (d1_valid) begin
-      first_hit <= d1_first_4k || d1_first_2m;
+    else if (d1_valid)
       next_hit <= d1_next_4k || d1_next_2m;
-    end
   end
 
   always_ff @(posedge clk) begin

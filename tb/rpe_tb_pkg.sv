@@ -74,6 +74,8 @@ package rpe_tb_pkg;
   localparam int FLAG_SHARED = 2;
   localparam int FLAG_OPTIONAL = 4;
   localparam int FLAG_CUT = 8;
+  // the case gives the frame's statuses at a host reset from the reset's timing
+  localparam int FLAG_TIMED = 16;
 
   localparam logic [3:0] ST_OK = 4'd0;
   localparam logic [3:0] ST_KEY_MISS = 4'd1;
@@ -303,8 +305,12 @@ package rpe_tb_pkg;
     end
   endfunction
 
-  // a frame whose every byte was answered well before a host reset has no data left to abort
+  // a frame whose every byte was answered well before a host reset has no data left to abort, and a
+  // timed frame ends as the case gives
   function automatic bit acknowledged_before(int fid, realtime limit);
+    if ((expect_flags[fid] & FLAG_TIMED) != 0) begin
+      return 1;
+    end
     if (expect_mask[fid] != 8'h01 || (expect_flags[fid] & (FLAG_SHARED | FLAG_OPTIONAL)) != 0
         || frame_segment_count[fid] == 0 || acknowledged_time[fid] == 0 || acknowledged_time[fid] > limit) begin
       return 0;
