@@ -5,6 +5,9 @@ module rpe_latency_monitor
 ) (
   input logic         rx_clk,
   input logic         rx_rst_n,
+  input logic         host_clk,
+  input logic         m_axi_awvalid,
+  input logic         m_axi_awready,
   input logic [255:0] s_axis_tdata,
   input logic [31:0]  s_axis_tkeep,
   input logic         s_axis_tlast,
@@ -20,6 +23,7 @@ module rpe_latency_monitor
 
   localparam int ENTRY_STRB = 256;
   localparam int ENTRY_ADDR = 290;
+  localparam int ENTRY_FIRST = 288;
   localparam int MAX_LATENCY = 256;
 
   typedef enum {
@@ -42,6 +46,8 @@ module rpe_latency_monitor
     logic [1:0]   action;
     bit           written;
     longint       write_cycle;
+    realtime      header_time;
+    int           burst;
   } frame_t;
 
   frame_t frames [$];
@@ -53,6 +59,26 @@ module rpe_latency_monitor
   bit     in_frame = 0;
   int     current = -1;
   int     errors = 0;
+
+  // bursts in crossing fifo order, and the time at which each one's awvalid rose
+  int      bursts_written = 0;
+  realtime address_valid [$];
+  realtime host_edge = 0;
+  realtime valid_since = 0;
+  bit      address_seen = 0;
+  bit      address_taken = 0;
+
+  always @(posedge host_clk) begin
+    if (m_axi_awvalid && (!address_seen || address_taken)) begin
+      valid_since = host_edge;
+    end
+    if (m_axi_awvalid && m_axi_awready) begin
+      address_valid.push_back(valid_since);
+    end
+    address_seen = m_axi_awvalid;
+    address_taken = m_axi_awvalid && m_axi_awready;
+    host_edge = $realtime;
+  end
 
   function automatic void error(string message);
     errors++;
@@ -123,6 +149,7 @@ module rpe_latency_monitor
         if (!in_frame) begin
           frame_t frame;
           frame.header_cycle = cycle;
+          frame.header_time = $realtime;
           frame.va = s_axis_tdata[63:0];
           frame.length = s_axis_tdata[108:96];
           frame.payload_seen = 0;
@@ -164,11 +191,13 @@ module rpe_latency_monitor
 
       // writes into the crossing fifo
       if (fifo_wr_en) begin
+        bursts_written += int'(fifo_wr_data[ENTRY_FIRST]);
         foreach (unwritten[position]) begin
           index = unwritten[position];
           if (entry_matches(index, fifo_wr_data)) begin
             frames[index].written = 1;
             frames[index].write_cycle = cycle;
+            frames[index].burst = bursts_written - 1;
             unwritten.delete(position);
             break;
           end
@@ -255,6 +284,27 @@ module rpe_latency_monitor
       $display("%s", spread_line("LATENCY left out, parked:", parked_spread));
     end
 
+    // port latency of measured frames of one host beat, header handshake to awvalid
+    begin
+      int      port_count;
+      realtime port_worst;
+      port_count = 0;
+      port_worst = 0;
+      foreach (frames[index]) begin
+        if (classify(index) == MEASURED && frames[index].written
+            && int'(frames[index].va[4:0]) + int'(frames[index].length) <= 32
+            && frames[index].burst < address_valid.size()) begin
+          realtime port_latency;
+          port_latency = address_valid[frames[index].burst] - frames[index].header_time;
+          port_count++;
+          port_worst = port_latency > port_worst ? port_latency : port_worst;
+        end
+      end
+      if (port_count > 0) begin
+        $display("LATENCY port one-beat frames %0d worst %.3f ns to awvalid", port_count, port_worst);
+      end
+    end
+
     if (counts[WAITING] != 0) begin
       error($sformatf("%0d headers at the port never reached a decision", counts[WAITING]));
     end
@@ -275,6 +325,9 @@ endmodule
 bind rpe_tb rpe_latency_monitor u_latency (
   .rx_clk        (rx_clk),
   .rx_rst_n      (rx_rst_n),
+  .host_clk      (host_clk),
+  .m_axi_awvalid (m_axi_awvalid),
+  .m_axi_awready (m_axi_awready),
   .s_axis_tdata  (s_axis_tdata),
   .s_axis_tkeep  (s_axis_tkeep),
   .s_axis_tlast  (s_axis_tlast),
