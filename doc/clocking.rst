@@ -35,7 +35,8 @@ out one bit per cycle, so the PLL leg passes exactly two back-to-back pulses,
 the first about four ``pll_clk`` cycles after the trigger. ``test_se`` is
 synchronized in the same way (``u_shift_sync``). While it is high, ``pulses``
 is held at zero and the edge detector ``trig_seen`` follows the synchronized
-trigger, so a trigger that rose during shift starts nothing.
+trigger, so a trigger that rose at least two ``scan_clk`` periods before
+``test_se`` falls starts nothing.
 
 The controller's own flops (``u_shift_sync``, ``u_trig_sync``, ``trig_seen``
 and ``pulses``) are clocked through a small glitch-free mux (``u_flop_mux``)

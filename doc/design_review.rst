@@ -168,8 +168,9 @@ Second round
        for space that only a replay can free, and the replay waits for that
        frame to end.
      - serious
-     - Parking space is reserved for the whole frame at its header, so no
-       frame waits between beats and replays go ahead at frame boundaries.
+     - Parking space is reserved for the whole frame. A header that may not
+       fit waits in a holding register with its payload held at the port,
+       and replays go ahead of it.
      - protocol model, ``test=miss``
    * - S3
      - After a short ``rx_rst_n`` pulse, a response to a burst from before

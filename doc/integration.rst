@@ -390,11 +390,13 @@ reset          slowest clock that samples it minimum low time
 ============== ============================= =================
 
 No order is needed between the three resets. They can be asserted and released
-alone or together, and both sides of each crossing FIFO leave reset only when
-both have seen the reset end. At power-on all three should be asserted
-together, because ``rx_rst_n`` with ``reg_rst_n`` is taken as power-up and
-releases the translation agent's request tags without waiting for their
-responses. The testbench's ``reset_min`` run covers all three resets together
+alone or together. Each side of a crossing FIFO leaves reset on its own
+synchronizers, with no handshake between the sides, and the cache walk and the
+host-side hold keep the early side from writing. At power-on all three should be asserted
+together. ``rx_rst_n`` and ``reg_rst_n`` low at the same time, for any length
+of overlap, are taken as power-up and release the translation agent's request
+tags without waiting for their responses, so where the two come from
+different controllers the agent must be reset whenever they overlap. The testbench's ``reset_min`` run covers all three resets together
 at their minimum lengths at power-on, then each alone, ``rx_rst_n`` with
 ``host_rst_n`` and all three in mid-traffic (the *Rhyolite-RPE verification*
 document, section *Runs*). The sign-off gate-level run passes it with the
@@ -450,7 +452,7 @@ follows (the *Clocking and resets* document, section *Clock controllers*):
 1. Hold ``test_mode`` high and ``test_se`` high, and shift the chains on
    ``scan_clk``.
 2. Drop ``test_se`` at least 10 ns (one ``scan_clk`` period) before the
-   trigger rises.
+   trigger rises. The triggers are low when ``test_se`` falls.
 3. Raise ``test_trig_rx`` or ``test_trig_host``, or both. Each trigger stays
    high, and then low, for at least three PLL periods (2.1 ns on ``rx_clk``,
    2.5 ns on ``host_clk``). The register domain captures on a ``scan_clk``
@@ -458,8 +460,8 @@ follows (the *Clocking and resets* document, section *Clock controllers*):
 4. Raise ``test_se`` only after the second capture pulse, and shift out.
 
 ``test_mode`` changes only while the clocks are low or stopped. While
-``test_se`` is high the controllers pass no PLL pulse, so a trigger that rises
-during shift starts nothing. The capture constraints time ``test_se`` to the
+``test_se`` is high the controllers pass no PLL pulse, and a trigger that rose
+at least two ``scan_clk`` periods before ``test_se`` falls starts nothing. The capture constraints time ``test_se`` to the
 scan enables within the 10 ns (section *Port budgets*).
 
 Estimates from typical memory views

@@ -38,6 +38,14 @@ port           dir   description
 Reset behaviour and minimum lengths are given in the specification under
 *Resets*.
 
+These documents hold at the rated frequencies, at which the testbench and the
+sign-off run. With slower clocks three derived figures change: each minimum
+reset length is four periods of the slowest clock that samples the reset, the
+response FIFO cannot fill while ``rx_clk`` runs at least 0.8 times as fast
+as ``host_clk``, and the payload rate of 256 bits per ``host_clk`` cycle
+needs ``rx_clk`` at least 129/128 times as fast as ``host_clk`` for aligned
+4 KB frames.
+
 Ingress stream (west, ``rx_clk``)
 ---------------------------------
 
@@ -79,8 +87,9 @@ bits       field       meaning
 
 Payload beats follow, 32 bytes each, byte 0 in bits 7:0. Every payload beat
 but the last has all 32 ``tkeep`` bits set, and the last has the low
-``length - 32 * (beats - 1)`` bits set. A frame of length zero is the header
-beat alone, with ``tlast`` on it. The transport block guarantees that the
+``length - 32 * (beats - 1)`` bits set. The header beat's ``tkeep`` is
+ignored. A frame of length zero is the header beat alone, with ``tlast`` on
+it. The transport block guarantees that the
 number of payload beats and ``tkeep`` agree with ``length``, that ``length``
 does not exceed 4,096 and that reserved fields are zero. Other frames are
 outside this specification.
@@ -115,7 +124,8 @@ bits      field     meaning
 11:0      reserved  zero
 63:12     ``vpn``   virtual address bits 63:12 of the missing 4 KB page
 87:64     ``pd``    protection domain
-111:88    ``qp``    queue pair number
+111:88    ``qp``    queue pair of the record that took the request; records
+                    of other queue pairs can wait for the same answer
 119:112   ``tag``   request tag, returned in the response
 127:120   reserved  zero
 ========= ========= ===========================================================
@@ -230,14 +240,25 @@ port               dir   description
 
 ``awid`` is ``qp[5:0] ^ qp[11:6] ^ qp[17:12] ^ qp[23:18]``. Bursts never cross
 a 4 KB boundary and hold at most 16 beats. The payload of a frame is cut into
-bursts at every 4 KB boundary of the physical address and then every 16 beats.
+bursts at every 4 KB boundary of the physical address and then every 16 beats,
+counted from the first beat of each piece.
 ``awaddr`` is the 32-byte aligned address of the burst's first beat, and the
 strobes select the frame's bytes. The AW of a burst is issued only once all of
-its beats are in the crossing FIFO, and at most one burst ahead of the write
-data, so ``wvalid`` never falls inside a burst. A write response is matched to
+its beats are in the crossing FIFO, so ``wvalid`` never falls inside a burst.
+AW handshakes lead the ended write bursts by at most two, and a burst's write
+data may end before its AW. A write response is matched to
 the oldest open burst of its ID. The master keeps at most 64 bursts open and
 holds AW while 64 are open. ``bready`` is high except while ``host_clk`` logic
 is in reset.
+
+A frame of one host beat that waits on nothing (no miss, no parked record of
+its list, no back-pressure, and no burst ahead of it on the host side) raises
+``awvalid`` of its burst at most 12 ``rx_clk`` cycles plus 4 ``host_clk``
+cycles after its header's handshake, 11.47 ns at the rated clocks. The
+crossing FIFO write comes at ``rx_clk`` edge 11 and the count of closed bursts
+leaves the ``rx_clk`` side at edge 13. The host side's two-stage synchronizer
+takes it at the next two ``host_clk`` edges, the burst is released at the
+third and ``awvalid`` rises at the fourth.
 
 Register port (south, ``reg_clk``)
 ----------------------------------
@@ -293,6 +314,10 @@ address   register          type fields
                                  3 all; 0 has no effect
 ========= ================= ==== ===============================================
 
+Bits without a field, ``KEY_CMD`` and ``INV_CMD`` read zero. The parked
+records of ``STATUS`` include the remainder of a frame that has ended, until
+it leaves its list, which can follow the completion.
+
 The metal revision is driven by tie cells, so a release that changes only
 metal can give itself a new value there. It reads ``0x01`` in releases 1.0 to
 1.2 and ``0x02`` from release 1.3.
@@ -304,8 +329,8 @@ acknowledgement is given once no write checked against the old entry can land
 later (the drain rule below).
 
 A write to ``INV_CMD`` removes translations: by page, every 4 KB entry of page
-``INV_VA`` and protection domain ``INV_PD`` and every 2 MB entry that holds
-that page; by protection domain, every entry of ``INV_PD``; or all entries.
+``INV_VA`` and protection domain ``INV_PD`` and every 2 MB entry of ``INV_PD``
+that holds that page; by protection domain, every entry of ``INV_PD``; or all entries.
 It is acknowledged after the drain rule below holds.
 
 Drain rule. Let T be the cycle in which a key or invalidation command takes
@@ -313,7 +338,8 @@ effect in the caches. The acknowledgement is given only after every frame that
 read the old state has ended its host writes: every context that was busy at T
 or taken by a header whose lookup began before T has had all its write
 responses, every translation request outstanding at T has been answered, and
-no response or kept copy from before T will be used. A frame parked whole
+no response or kept copy from before T will be used. A request is
+outstanding from its handshake until its response is accepted. A frame parked whole
 that replays after T is checked again against the key cache, unless its length
 is zero. Parked
 remainders and kept translations are covered by cases M3 and M8 below.
@@ -426,14 +452,17 @@ requests decides between them, and either is correct.
    * - M18
      - ``rx_rst_n`` and ``reg_rst_n`` asserted together, against translation
        requests
-     - The pair is taken as power-up. Every outstanding tag is forgotten and
+     - ``rx_rst_n`` and ``reg_rst_n`` low at the same time, for any length of
+       overlap, are taken as power-up. Every outstanding tag is forgotten and
        can be sent again at once. The agent must be reset with them or have
        answered every request, because a late answer to a forgotten tag would
        be taken for a new request on that tag.
    * - M19
      - ``host_rst_n`` against a frame in flight
-     - Every frame with data not yet acknowledged completes ``ABORTED``. Its
-       remaining beats are taken at the port and dropped, and so is its parked
+     - Every frame with data not yet acknowledged completes ``ABORTED``. A
+       write response taken less than two ``host_clk`` cycles before
+       ``host_rst_n`` falls may be lost, and its frame then ends ``ABORTED``.
+       Its remaining beats are taken at the port and dropped, and so is its parked
        remainder. A frame that reaches its decision while admission is held
        for the reset also ends ``ABORTED``, without writes, unless it parks.
        A frame with nothing left to write or acknowledge keeps its status,

@@ -163,8 +163,10 @@ synchronized read pointer. The loop is about 14 ``rx_clk`` and 3 ``host_clk``
 cycles, which is about 15 entries at the host's rate, so 32 entries keep the
 host bus busy.
 
-A header is accepted only if the parking buffer can take the whole frame, so
-no frame waits for parking space between its beats. The reservation is
+A header that arrives when its frame may not fit the parking buffer is taken
+into a holding register and sized there, and its payload waits at the port
+until the frame's blocks are free. Replays go ahead of it, so no replay waits
+for a frame that waits for space. The reservation is
 returned at D3 when the frame is placed or ends in error, and kept when it
 parks. A frame of ``b`` payload beats reserves ``ceil((b + 1) / 16)`` blocks of
 16 beats (the header is stored with a parked frame). Each header also reserves
@@ -177,7 +179,8 @@ The context file holds ``CONTEXTS`` frame contexts in flops. A context is taken
 at D3 by every frame that is decided there: placed frames, split frames, and
 frames that end in error, so that every completion is ordered by its context.
 A frame that finds no free context at D3 parks whole and replays when one is
-free. A frame that parks whole takes no context until it replays.
+free. A frame that parks whole takes no context until it replays. A frame that
+parks for want of a context asks for a missing page when it replays.
 
 A context holds the queue pair, opcode, length, status, both page translations,
 the number of bursts written and not yet answered, whether all of its beats
@@ -259,8 +262,8 @@ head record needs a page that no open slot asks for, and holds the page, the
 protection domain and the queue pair until the head record has replayed. The
 slot number is the request tag. A tag that is outstanding at an ``rx_rst_n`` stays taken until
 its response has arrived and been dropped. Tags are released without a
-response only when ``rx_rst_n`` and ``reg_rst_n`` are asserted together, which
-is taken as power-up. When the response arrives it fills the
+response only when ``rx_rst_n`` and ``reg_rst_n`` are low at the same time,
+for any length of overlap, which is taken as power-up. When the response arrives it fills the
 translation cache and is kept in the slot, and the head record replays from
 that copy without a second lookup. Each round trip therefore retires at least
 one record even if later fills evict the entry. A record that parked only for
@@ -286,6 +289,8 @@ remainder does not repeat the key check, since its context holds back every
 key command until it ends.
 
 At each frame boundary a ready replay goes ahead of the next live header.
+Ready lists are served lowest number first, and so are lists waiting for a
+request slot.
 Replays of one list run back to back while their heads are ready, so a queue
 pair that starts to replay drains its records before live frames are admitted
 again, or until its next record must wait for the agent. A failed translation
@@ -302,8 +307,9 @@ Write ordering
 ~~~~~~~~~~~~~~
 
 Bursts are at most 16 beats and never cross 4 KB. The AXI master issues a
-burst's AW only when the burst's last beat is in the crossing FIFO, and keeps
-AW at most one burst ahead of write data. ``awid`` is the queue-pair hash, so
+burst's AW only when the burst's last beat is in the crossing FIFO. AW
+handshakes lead the ended write bursts by at most two, and a burst's write
+data may end before its AW. ``awid`` is the queue-pair hash, so
 AXI keeps one queue pair's writes to the same address in order. The master
 keeps a table of open bursts in ``host_clk`` flops, ordered per ID, and a
 write response, registered at the port, frees the oldest open burst of its ID
@@ -407,8 +413,10 @@ reset            effect of this reset alone
                  already passed to the ``rx_clk`` side completes there.
 ================ ================================================================
 
-Both sides of each crossing FIFO leave reset only when both have seen the
-reset end. The key cache and translation cache walks after an ``rx_rst_n``
+Each side of a crossing FIFO leaves reset on its own synchronizers of the two
+resets, with no handshake between the sides, so one side can leave reset
+before the other. The cache walk and the host-side hold keep the early side
+from writing. The key cache and translation cache walks after an ``rx_rst_n``
 take 256 cycles.
 
 The minimum assertion length of each reset covers its synchronizers in every
