@@ -28,11 +28,10 @@ include tests/occ_sdf.mk
 include tests/contexts8.mk
 include tests/reset_request.mk
 include tests/meet.mk
-include eco/eco.mk
 include tests/zero_length.mk
 include tests/mutants.mk
 
-.PHONY: all synth floorplan place cts global-route route final views reports picture check-floorplan check-floorplan-fails ir-estimate ir-split check-pins check-pins-fails release-layout frozen-start early equivalence equivalence-layout equivalence-final route-check route-check-fails check-clocks check-clocks-fails check-layout-figures check-layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails occ-netlist occ-netlist-fails latency latency-fails endpoints endpoints-fails unit signoff signoff-1.2 ci ci-function ci-layout ci-eco clean FORCE
+.PHONY: all synth floorplan place cts global-route route final views reports picture check-floorplan check-floorplan-fails ir-estimate ir-split check-pins check-pins-fails release-layout frozen-start early equivalence equivalence-layout equivalence-final route-check route-check-fails check-clocks check-clocks-fails check-layout-figures check-layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails occ-netlist occ-netlist-fails latency latency-fails endpoints endpoints-fails unit signoff ci ci-function ci-layout clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -327,48 +326,28 @@ OWN_CHECKS := check-pins check-pins-fails check-clocks check-clocks-fails check-
   route-check route-check-fails scan-shift scan-shift-fails reset-x reset-x-fails \
   occ-netlist occ-netlist-fails latency latency-fails endpoints endpoints-fails
 
-signoff-1.2: final frozen-start
+# the checks that sign-off's bench leaves to make: runs beyond its twelve, and the zero-length run on
+# both netlists
+RELEASE_CHECKS := zero-length-synth zero-length-final
+
+signoff: final frozen-start
 	status=0; \
 	signoff run signoff/rpe.toml -D build=$(BUILD) --out $(BUILD)/signoff/rpe -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	mkdir -p $(FLOW_DIR)/views; \
 	cp $(BUILD)/signoff/rpe/parasitics/*.spef $(FLOW_DIR)/views/ || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
-	exit $$status
-
-# release 1.3: release 1.2's layout built again and checked against its SHA-256, the metal change
-# applied, the sign-off of release 1.3, then the project's own checks of both layouts. The runs of
-# release 1.3 beyond the twelve of the bench are judged by make alone at a release.
-ECO_DESIGN = $(ECO_DIR)/design.json
-ECO_CHECKS := zero-length zero-length-fails zero-length-synth zero-length-final zero-length-final-fails \
-  zero-reset zero-reset-fails zero-status zero-status-fails eco-equivalence eco-equivalence-frozen-fails \
-  eco-equivalence-hold-fails eco-route-check eco-route-check-fails eco-check-clocks eco-netlist-checks
-
-$(ECO_DESIGN): $(ECO_SOURCE)/stamp scripts/patched_design.py
-	python3 scripts/patched_design.py $(ECO_SOURCE) $@
-
-signoff: final $(ECO_DESIGN) $(ECO_DIR)/synth/rpe.v $(ECO_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/6_final.gds
-	status=0; \
-	signoff run signoff/rpe-1.3.toml -D build=$(BUILD) --out $(BUILD)/signoff/rpe-1.3 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	  || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) $(ECO_CHECKS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(RELEASE_CHECKS) unit || status=1; \
 	exit $$status
 
 # continuous integration
 ci: ci-function unit ci-layout
 
-ci-function: $(ECO_DESIGN)
+ci-function:
 	signoff run signoff/rpe.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j 8
-	signoff run signoff/rpe-1.3.toml -D build=$(BUILD) --only lock,design,bench,coverage \
-	  --out $(BUILD)/signoff/ci-function-1.3 -j 8
 
 ci-layout: place reports check-floorplan check-floorplan-fails early route-check route-check-fails check-pins check-pins-fails \
   check-clocks check-clocks-fails check-layout-figures check-layout-figures-fails \
   equivalence-final scan-shift scan-shift-fails reset-x reset-x-fails occ-netlist occ-netlist-fails \
-  latency latency-fails endpoints endpoints-fails ci-eco
-
-# release 1.3's metal change on the layout just built, its proof and its route check
-ci-eco: eco-layout eco-equivalence eco-equivalence-frozen-fails eco-equivalence-hold-fails eco-route-check \
-  eco-route-check-fails
+  latency latency-fails endpoints endpoints-fails
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(EQUIVALENCE_DIR)

@@ -942,9 +942,9 @@ def case_backpressure():
 def case_csr():
     case = Case("csr", 18, 100)
     case.knob(KNOB_DUP_CHECK, 0)
-    case.csr_read(CSR_ID, 0x52504502, 0xFFFFFFFF)
-    case.csr_read(0x1000, 0x52504502, 0xFFFFFFFF)
-    case.csr_read(0x0003, 0x52504502, 0xFFFFFFFF)
+    case.csr_read(CSR_ID, 0x52504503, 0xFFFFFFFF)
+    case.csr_read(0x1000, 0x52504503, 0xFFFFFFFF)
+    case.csr_read(0x0003, 0x52504503, 0xFFFFFFFF)
     case.csr_read(0x0FC, 0, 0xFFFFFFFF)
     case.csr_write(0x0FC, 0x12345678)
     case.csr_read(0x0FC, 0, 0xFFFFFFFF)

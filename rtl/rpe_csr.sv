@@ -40,7 +40,7 @@ module rpe_csr
 );
 
   localparam logic [23:0] ID_DESIGN = 24'h52_5045;
-  localparam logic [7:0]  ID_REVISION = 8'h02;
+  localparam logic [7:0]  ID_REVISION = 8'h03;
 
   // word addresses
   localparam logic [9:0] ADDR_ID = 10'h000;

@@ -1006,7 +1006,7 @@ module rpe_tb;
 
 
     register_read(32'h000, value);
-    if (value != 32'h52504502) begin
+    if (value != 32'h52504503) begin
       fail($sformatf("ID reads %h", value));
     end
     register_read(32'h004, value);

@@ -1,14 +1,11 @@
-# sign-off's mutant 25 (rpe_miss.sv, line 570: list_drop without its busy and examined terms for list
-# 39), which reset_host must catch on the frozen RTL and on the patched copy of release 1.3; the same
-# run must pass on both unchanged
+# sign-off's mutant 25 (rpe_miss.sv: list_drop without its busy and examined terms for list 39), which
+# reset_host must catch; the same run must pass on the RTL unchanged
 MUTANT_DIR = $(abspath $(BUILD))/mutants
 MUTANT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
-MUTANT_FROZEN_RTL = $(abspath $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
-MUTANT_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-MUTANT_FROZEN_BENCH = $(abspath $(MUTANT_BENCH_FILES)) $(abspath $(wildcard models/*.sv)) $(MUTANT_CELLS)
-MUTANT_PATCHED_BENCH = $(addprefix $(ECO_SOURCE)/,$(MUTANT_BENCH_FILES)) $(abspath $(wildcard models/*.sv)) \
-  $(MUTANT_CELLS)
+MUTANT_RTL = $(abspath $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+MUTANT_BENCH = $(abspath $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")) \
+  $(abspath $(wildcard models/*.sv)) $(MUTANT_CELLS)
 
 # the mutant as sign-off draws it: the term stuck at 1 for list 39 alone
 MUTANT_25_SED = 's/^\( *list_drop\[list\] = \)\(list_busy\[list\] && list_seen\[list\]\)\( && list_rest\[list\] && list_aborted\[list\];\)$$/\1(list == 39 || (\2))\3/'
@@ -43,18 +40,12 @@ grep -q $(MUTANT_25_LINE) $(2) && test $$(diff $(1) $(2) | grep -c '^[<>]') -eq 
   || { echo "$(2): the list_drop line is not found in $(1)"; rm -f $(2); exit 2; }
 endef
 
-$(MUTANT_DIR)/frozen_25/rpe_miss.sv: rtl/rpe_miss.sv
+$(MUTANT_DIR)/broken_25/rpe_miss.sv: rtl/rpe_miss.sv
 	$(call mutant_apply,$<,$@)
 
-$(MUTANT_DIR)/patched_25/rpe_miss.sv: $(ECO_SOURCE)/stamp
-	$(call mutant_apply,$(ECO_SOURCE)/rtl/rpe_miss.sv,$@)
+mutant-25:
+	@$(call mutant_run,$(MUTANT_DIR)/rtl,$(CURDIR)/tests/cases,$(MUTANT_RTL) $(MUTANT_BENCH),reset_host,the RTL)
 
-mutant-25: $(ECO_SOURCE)/stamp
-	@$(call mutant_run,$(MUTANT_DIR)/frozen,$(CURDIR)/tests/cases,$(MUTANT_FROZEN_RTL) $(MUTANT_FROZEN_BENCH),reset_host,the frozen RTL)
-	@$(call mutant_run,$(MUTANT_DIR)/patched,$(ECO_SOURCE)/tests/cases,$(ECO_RTL) $(MUTANT_PATCHED_BENCH),reset_host,the patched RTL)
-
-mutant-25-fails: $(MUTANT_DIR)/frozen_25/rpe_miss.sv $(MUTANT_DIR)/patched_25/rpe_miss.sv | mutant-25
-	@! ( $(call mutant_run,$(MUTANT_DIR)/frozen_25/run,$(CURDIR)/tests/cases,$(patsubst $(CURDIR)/rtl/rpe_miss.sv,$(MUTANT_DIR)/frozen_25/rpe_miss.sv,$(MUTANT_FROZEN_RTL)) $(MUTANT_FROZEN_BENCH),reset_host,the frozen RTL with mutant 25) )
-	grep -q '$(MUTANT_25_FAILURE)' $(MUTANT_DIR)/frozen_25/run/simulator.log
-	@! ( $(call mutant_run,$(MUTANT_DIR)/patched_25/run,$(ECO_SOURCE)/tests/cases,$(patsubst $(ECO_SOURCE)/rtl/rpe_miss.sv,$(MUTANT_DIR)/patched_25/rpe_miss.sv,$(ECO_RTL)) $(MUTANT_PATCHED_BENCH),reset_host,the patched RTL with mutant 25) )
-	grep -q '$(MUTANT_25_FAILURE)' $(MUTANT_DIR)/patched_25/run/simulator.log
+mutant-25-fails: $(MUTANT_DIR)/broken_25/rpe_miss.sv | mutant-25
+	@! ( $(call mutant_run,$(MUTANT_DIR)/broken_25/run,$(CURDIR)/tests/cases,$(patsubst $(CURDIR)/rtl/rpe_miss.sv,$<,$(MUTANT_RTL)) $(MUTANT_BENCH),reset_host,the RTL with mutant 25) )
+	grep -q '$(MUTANT_25_FAILURE)' $(MUTANT_DIR)/broken_25/run/simulator.log

@@ -1,26 +1,24 @@
-# the zero_length run of release 1.3 (a zero-length frame is neither checked nor translated) on the
-# patched RTL, its synthesized netlist and the changed final netlist, and on the frozen design of
-# release 1.2, whose RTL and final netlist must fail it; sign-off takes twelve bench runs at most, so
-# this one runs here
-ZL_DIR = $(ECO_DIR)/zero_length
+# the zero_length run (a zero-length frame is neither checked nor translated) on the RTL, the
+# synthesized netlist and the final netlist, and the runs zero_reset and zero_status (design review
+# Z3 and Z4), each beside a run on a copy with one line damaged that must fail; sign-off takes twelve
+# bench runs at most, so these run here
+ZL_DIR = $(abspath $(BUILD))/zero_length
 ZL_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 ZL_CELLS = $(ZL_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(ZL_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
-ZL_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-ZL_TB = $(addprefix $(ECO_SOURCE)/,$(ZL_BENCH_FILES)) $(abspath $(wildcard models/*.sv))
-ZL_FROZEN_RTL = $(abspath $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+ZL_RTL = $(abspath $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+ZL_TB = $(abspath $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")) \
+  $(abspath $(wildcard models/*.sv))
 # the most rx_clk cycles a frame that the mixed stream may take on average
 ZL_FRAME_RATE = 2.0
-# the frozen design must end a zero-length frame with the status of a check or a translation
-ZL_FROZEN_FAILURE = BENCH FAIL .*completed \(KEY_MISS\|PD_ERR\|RIGHTS_ERR\|BOUNDS_ERR\|XLT_FAIL\)
 
-.PHONY: zero-length zero-length-fails zero-length-synth zero-length-final zero-length-final-fails
+.PHONY: zero-length zero-length-fails zero-length-synth zero-length-final
 unit: zero-length zero-length-fails
 
 # run folder, files, label and simulation script; a run passes only if it loaded the case, ends in
 # BENCH PASS and measured the mixed stream at one frame every ZL_FRAME_RATE cycles or better
 define zl_run
-test -s $(ECO_SOURCE)/tests/cases/zero_length_prog.hex || { echo "zero_length: no case files in $(ECO_SOURCE)"; exit 2; }; \
-rm -rf $(1) && mkdir -p $(1)/tests && ln -s $(ECO_SOURCE)/tests/cases $(1)/tests/cases && \
+test -s tests/cases/zero_length_prog.hex || { echo "zero_length: no case files in tests/cases"; exit 2; }; \
+rm -rf $(1) && mkdir -p $(1)/tests && ln -s $(CURDIR)/tests/cases $(1)/tests/cases && \
 start=$$(date +%s) && status=0 && tools/$(4).sh $(1) rpe_tb 1ns/1ps $(2) +test=zero_length || status=$$?; \
 seconds=$$(( $$(date +%s) - start )); \
 rate=$$(sed -n 's/^FIGURE rx_cycles_per_frame \([0-9.]*\)$$/\1/p' $(1)/simulator.log | tail -1); \
@@ -35,6 +33,15 @@ else \
 fi
 endef
 
+# file, its copy, and the names of the sed expression and of the line that it must leave; exactly
+# one line may change
+define zl_damage
+mkdir -p $(dir $(2))
+sed $($(3)) $(1) > $(2)
+grep -q $($(4)) $(2) && test $$(diff $(1) $(2) | grep -c '^[<>]') -eq 2 \
+  || { echo "$(2): the line to damage is not found in $(1)"; rm -f $(2); exit 2; }
+endef
+
 # cell models for a netlist: the kit has behavioural models of the RVT cells only, so the LVT and SLVT
 # names are made from them
 $(ZL_DIR)/cells/stamp:
@@ -47,26 +54,29 @@ $(ZL_DIR)/cells/stamp:
 	done
 	touch $@
 
-zero-length: $(ECO_SOURCE)/stamp
-	@$(call zl_run,$(ZL_DIR)/rtl,$(ECO_RTL) $(ZL_TB) $(ZL_CELLS),the patched RTL,simulate_bench)
+zero-length:
+	@$(call zl_run,$(ZL_DIR)/rtl,$(ZL_RTL) $(ZL_TB) $(ZL_CELLS),the RTL,simulate_bench)
 
-zero-length-fails: $(ECO_SOURCE)/stamp | zero-length
-	@! ( $(call zl_run,$(ZL_DIR)/frozen_rtl,$(ZL_FROZEN_RTL) $(ZL_TB) $(ZL_CELLS),the frozen RTL of release 1.2,simulate_bench) )
-	grep -q '$(ZL_FROZEN_FAILURE)' $(ZL_DIR)/frozen_rtl/simulator.log
+# the zero detect at D1 tied low, so a frame of length zero is checked and translated again
+ZL_DETECT_SED = "s/^\( *assign zero_length = \).*;$$/\11'b0;/"
+ZL_DETECT_LINE = "^ *assign zero_length = 1'b0;$$"
+ZL_DETECT_FAILURE = BENCH FAIL .*completed \(KEY_MISS\|PD_ERR\|RIGHTS_ERR\|BOUNDS_ERR\|XLT_FAIL\)
 
-zero-length-synth: $(ECO_DIR)/synth/rpe.v $(ZL_DIR)/cells/stamp
-	@$(call zl_run,$(ZL_DIR)/synth,$(ECO_DIR)/synth/rpe.v $(ZL_TB) $(ZL_DIR)/cells/*.v,the synthesized netlist,simulate_netlist_bench)
+$(ZL_DIR)/broken_detect/rpe_decide.sv: rtl/rpe_decide.sv
+	$(call zl_damage,$<,$@,ZL_DETECT_SED,ZL_DETECT_LINE)
 
-zero-length-final: $(ECO_FLOW_DIR)/6_final.odb $(ZL_DIR)/cells/stamp
-	@$(call zl_run,$(ZL_DIR)/final,$(ECO_FLOW_DIR)/6_final.v $(ZL_TB) $(ZL_DIR)/cells/*.v,the changed final netlist,simulate_netlist_bench)
+zero-length-fails: $(ZL_DIR)/broken_detect/rpe_decide.sv | zero-length
+	@! ( $(call zl_run,$(ZL_DIR)/broken_detect/run,$(patsubst $(CURDIR)/rtl/rpe_decide.sv,$<,$(ZL_RTL)) $(ZL_TB) $(ZL_CELLS),the RTL without the zero detect,simulate_bench) )
+	grep -q '$(ZL_DETECT_FAILURE)' $(ZL_DIR)/broken_detect/run/simulator.log
 
-zero-length-final-fails: $(FLOW_DIR)/6_final.odb $(ECO_SOURCE)/stamp $(ZL_DIR)/cells/stamp | zero-length-final
-	@! ( $(call zl_run,$(ZL_DIR)/frozen_final,$(abspath $(FLOW_DIR)/6_final.v) $(ZL_TB) $(ZL_DIR)/cells/*.v,release 1.2's final netlist,simulate_netlist_bench) )
-	grep -q '$(ZL_FROZEN_FAILURE)' $(ZL_DIR)/frozen_final/simulator.log
+zero-length-synth: $(NETLIST) $(ZL_DIR)/cells/stamp
+	@$(call zl_run,$(ZL_DIR)/synth,$(abspath $(NETLIST)) $(ZL_TB) $(ZL_DIR)/cells/*.v,the synthesized netlist,simulate_netlist_bench)
 
-# design review Z3 and Z4 on the patched RTL: a host reset swept across a frame of length zero
-# (zero_reset), and STATUS read while one waits behind another queue pair of its parking list
-# (zero_status); each must fail on a copy of the patched RTL with one line damaged
+zero-length-final: $(FLOW_DIR)/6_final.odb $(ZL_DIR)/cells/stamp
+	@$(call zl_run,$(ZL_DIR)/final,$(abspath $(FLOW_DIR)/6_final.v) $(ZL_TB) $(ZL_DIR)/cells/*.v,the final netlist,simulate_netlist_bench)
+
+# design review Z3 and Z4: a host reset swept across a frame of length zero (zero_reset), and STATUS
+# read while one waits behind another queue pair of its parking list (zero_status)
 ZL_RULES = reset status
 
 .PHONY: $(ZL_RULES:%=zero-%) $(ZL_RULES:%=zero-%-fails)
@@ -75,8 +85,8 @@ unit: $(ZL_RULES:%=zero-%) $(ZL_RULES:%=zero-%-fails)
 # run folder, RTL files, run name and label; a run passes only if it loaded the case and ends in BENCH
 # PASS
 define zl_rule_run
-test -s $(ECO_SOURCE)/tests/cases/$(3)_prog.hex || { echo "$(3): no case files in $(ECO_SOURCE)"; exit 2; }; \
-rm -rf $(1) && mkdir -p $(1)/tests && ln -s $(ECO_SOURCE)/tests/cases $(1)/tests/cases && \
+test -s tests/cases/$(3)_prog.hex || { echo "$(3): no case files in tests/cases"; exit 2; }; \
+rm -rf $(1) && mkdir -p $(1)/tests && ln -s $(CURDIR)/tests/cases $(1)/tests/cases && \
 start=$$(date +%s) && status=0 && tools/simulate_bench.sh $(1) rpe_tb 1ns/1ps $(2) $(ZL_TB) $(ZL_CELLS) +test=$(3) \
   || status=$$?; \
 seconds=$$(( $$(date +%s) - start )); \
@@ -90,28 +100,19 @@ else \
 fi
 endef
 
-# patched file, its copy, and the names of the sed expression and of the line that it must leave;
-# exactly one line may change
-define zl_damage
-mkdir -p $(dir $(2))
-sed $($(3)) $(1) > $(2)
-grep -q $($(4)) $(2) && test $$(diff $(1) $(2) | grep -c '^[<>]') -eq 2 \
-  || { echo "$(2): the line to damage is not found in $(1)"; rm -f $(2); exit 2; }
-endef
-
-$(ZL_RULES:%=zero-%): zero-%: $(ECO_SOURCE)/stamp
-	@$(call zl_rule_run,$(ZL_DIR)/$*,$(ECO_RTL),zero_$*,the patched RTL)
+$(ZL_RULES:%=zero-%): zero-%:
+	@$(call zl_rule_run,$(ZL_DIR)/$*,$(ZL_RTL),zero_$*,the RTL)
 
 # Z3: a host reset aborts every busy context with writes, even one whose frame has nothing left to
 # write, so a frame of length zero placed behind an open frame of its queue pair ends ABORTED
 ZL_RESET_SED = "s/^\( *&& (\)\(bursts\[ctx\] != '0 || rest\[ctx\] || passes\[ctx\] != '0);\)$$/\11'b1 || \2/"
 ZL_RESET_LINE = "^ *&& (1'b1 || bursts\[ctx\] != '0 || rest\[ctx\] || passes\[ctx\] != '0);$$"
 
-$(ZL_DIR)/broken_reset/rpe_ctx_file.sv: $(ECO_SOURCE)/stamp
-	$(call zl_damage,$(ECO_SOURCE)/rtl/rpe_ctx_file.sv,$@,ZL_RESET_SED,ZL_RESET_LINE)
+$(ZL_DIR)/broken_reset/rpe_ctx_file.sv: rtl/rpe_ctx_file.sv
+	$(call zl_damage,$<,$@,ZL_RESET_SED,ZL_RESET_LINE)
 
 zero-reset-fails: $(ZL_DIR)/broken_reset/rpe_ctx_file.sv | zero-reset
-	@! ( $(call zl_rule_run,$(ZL_DIR)/broken_reset/run,$(patsubst $(ECO_SOURCE)/rtl/rpe_ctx_file.sv,$<,$(ECO_RTL)),zero_reset,the patched RTL that aborts placed frames) )
+	@! ( $(call zl_rule_run,$(ZL_DIR)/broken_reset/run,$(patsubst $(CURDIR)/rtl/rpe_ctx_file.sv,$<,$(ZL_RTL)),zero_reset,the RTL that aborts placed frames) )
 	grep -q 'BENCH FAIL .*completed ABORTED, expected mask 00000001' $(ZL_DIR)/broken_reset/run/simulator.log
 
 # Z4: a frame of length zero passes the parking filter, so it does not wait behind the record of its
@@ -119,9 +120,9 @@ zero-reset-fails: $(ZL_DIR)/broken_reset/rpe_ctx_file.sv | zero-reset
 ZL_STATUS_SED = "s/^\( *if (\)\(filter_busy\)\( || !free_valid) begin\)$$/\1(\2 \&\& d2_length != '0)\3/"
 ZL_STATUS_LINE = "^ *if ((filter_busy && d2_length != '0) || !free_valid) begin$$"
 
-$(ZL_DIR)/broken_status/rpe_decide.sv: $(ECO_SOURCE)/stamp
-	$(call zl_damage,$(ECO_SOURCE)/rtl/rpe_decide.sv,$@,ZL_STATUS_SED,ZL_STATUS_LINE)
+$(ZL_DIR)/broken_status/rpe_decide.sv: rtl/rpe_decide.sv
+	$(call zl_damage,$<,$@,ZL_STATUS_SED,ZL_STATUS_LINE)
 
 zero-status-fails: $(ZL_DIR)/broken_status/rpe_decide.sv | zero-status
-	@! ( $(call zl_rule_run,$(ZL_DIR)/broken_status/run,$(patsubst $(ECO_SOURCE)/rtl/rpe_decide.sv,$<,$(ECO_RTL)),zero_status,the patched RTL whose filter lets frames of length zero pass) )
+	@! ( $(call zl_rule_run,$(ZL_DIR)/broken_status/run,$(patsubst $(CURDIR)/rtl/rpe_decide.sv,$<,$(ZL_RTL)),zero_status,the RTL whose filter lets frames of length zero pass) )
 	grep -q 'BENCH FAIL .*register 00000008 reads 0000..00, expected 00000300' $(ZL_DIR)/broken_status/run/simulator.log
