@@ -604,6 +604,62 @@ with nothing left to write                zero-length frame placed behind an ope
 passes the parking filter                 expected 00000300 under mask 0000ffff
 ========================================= ====================================================
 
+Two directed runs drive the ports of ``rpe`` from a testbench of their own in
+``tests/host_reset``, with the slave, agent and register port written as
+tasks, so that the slave's ready signals and the reset pins can be set in the
+cycle that a case needs. ``tests/host_reset.mk`` runs them (``make
+flush-burst`` and ``make abort-remainder``), and ``make unit`` runs both.
+Every case starts from all three resets together and a key written again.
+
+``flush_burst`` holds one burst at the slave and asserts ``rx_rst_n`` alone
+for 40 ns, 200 cycles after the slave took the AW, or while it still holds
+the AW with ``awready`` low. ``wready`` stays low until 50 cycles after the
+release. The burst must end with ``wlast`` within 64 ``host_clk`` cycles of
+``wready`` rising, which is 16 beats, the three-stage synchronizer and the
+two output registers with three times margin. ``wvalid`` must never fall
+inside the burst, every strobed byte must be the frame's own, and the
+response must be taken. A frame must then be taken within 1,000 cycles and
+end ``KEY_MISS``, since the walk has emptied the key cache, the key command
+must be acknowledged within 1,500 cycles, and a frame like the first must
+end ``OK`` with every byte. The cases are bursts of 3, 4, 5, 2 and 16 beats,
+each with ``wready`` low alone and with ``awready`` and ``wready`` low.
+
+``abort_remainder`` sends frame A (600 bytes ending 504 bytes into a page
+that is not cached, so its remainder parks) and then frame B (4,096 bytes on
+a cached page, ``tvalid`` in 3 of every 20 cycles). The agent answers at
+once, so A's remainder waits for the end of B. ``host_rst_n`` falls and
+stays low, and a key command is written 300 cycles later. It must be
+acknowledged within 3,000 cycles while ``host_rst_n`` is still low, after
+every frame accepted before its request has ended, and A must end
+``ABORTED``, or ``OK`` where the reset fell after B's last beat. The bound
+covers all 129 beats of B at 15% (860 cycles), the acknowledgement of an idle
+command (147 cycles) and the drop of the remainder, with about three times
+margin. The reset is moved in steps of one cycle from 16 to 60 cycles after
+A's header and from 0 to 30 cycles after B's next-to-last beat. A probe of
+the replay state, read only for the printed summary, shows the reset reaching
+the ``rx_clk`` side in every step of the replay, from before the record is
+read to the stream.
+
+Both runs failed on the RTL of release 1.3. ``flush_burst`` failed every case
+but the two-beat ones, 16 beats included. The master sends the two beats that
+its output registers hold and never ends the burst:
+
+.. code-block:: text
+
+   BENCH FAIL at 1066.490 ns: flush_burst 3 beats, wready low: wvalid fell inside the burst at 0000210000003000 after beat 2 of 3
+   BENCH FAIL at 1116.890 ns: flush_burst 3 beats, wready low: no wlast within 64 host_clk cycles of wready rising, 2 of 3 beats taken
+
+``abort_remainder`` failed 30 of its 76 steps, from 38 cycles after A's
+header, where the synchronized reset rose one cycle before the replay read
+A's record, to 6 cycles after B's next-to-last beat, the last step before
+the replay was granted its stream. A remained open in each of them:
+
+.. code-block:: text
+
+   BENCH FAIL at 48966.300 ns: abort_remainder, host reset 38 cycles after the header of A: KEY_CMD not acknowledged within 3000 rx_clk cycles while host_rst_n is low; frame A open, 20 of 20 beats taken, frame B ended ABORTED at 47381.380 ns
+
+Each run takes 1 to 7 s.
+
 Figures
 -------
 
