@@ -89,6 +89,7 @@ module rpe_ctx_file
   logic [CONTEXTS-1:0] youngest;
   logic [CONTEXTS-1:0] rest;
   logic [CONTEXTS-1:0] writes;
+  logic [CONTEXTS-1:0] finished;
   logic [CONTEXTS-1:0] drain;
   logic [CTX_W-1:0]    link [CONTEXTS];
   logic [QP_W-1:0]     qp [CONTEXTS];
@@ -227,6 +228,7 @@ module rpe_ctx_file
       ctx_aborted <= '0;
       done_held <= '0;
       last_burst <= '0;
+      finished <= '0;
       for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
         passes[ctx] <= '0;
         bursts[ctx] <= '0;
@@ -322,6 +324,10 @@ module rpe_ctx_file
         // a successor unlinked at this edge is seen as done one cycle later
         done_held[ctx] <= ready && (abort_now[ctx] || bursts_zero);
         last_burst[ctx] <= ready && !abort_now[ctx] && bursts_one;
+
+        // every beat placed or dropped and every burst answered, whether or
+        // not the completion has room
+        finished[ctx] <= !alloc_here && passes_zero && !rest_next && (abort_now[ctx] || bursts_zero);
       end
     end
   end
@@ -373,7 +379,7 @@ module rpe_ctx_file
       inv_start <= 1'b0;
       request_mark <= 1'b0;
       cmd_done <= 1'b0;
-      drain <= drain & ~free_now;
+      drain <= drain & ~finished;
       case (cmd_state)
         CMD_IDLE: begin
           if (cmd_valid && cmd_kind == CMD_KEY) begin
