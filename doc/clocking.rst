@@ -237,9 +237,10 @@ Register port crossing
 ``rpe_csr`` passes a command from ``reg_clk`` to ``rx_clk`` with a four-phase
 handshake. The reg side raises ``xfer_req`` with the register values and the
 command kind (``xfer_kind``) held. The rx side sees the request through
-``u_req_sync``, captures the values into its own registers, pulses
+``u_req_sync`` and captures the values and the kind into its own registers at
+the first edge that shows it. It takes the command at the next edge, pulses
 ``cmd_valid`` and waits for ``cmd_done``. It then raises ``xfer_ack`` and
-drops it when the request has fallen. ``xfer_busy`` is high from the capture
+drops it when the request has fallen. ``xfer_busy`` is high from the take
 until the acknowledge falls. A status read uses the same handshake, with the
 ``stat_*`` inputs captured into ``status_hold`` on the rx side before
 ``xfer_ack`` rises.
@@ -266,13 +267,20 @@ request, so their paths are bounded by one ``rx_clk`` period (678 ps) with
 A reg reset drops the reg side of a handshake at once, but a command that the
 rx side has taken runs to its end. The reg side starts a new handshake only
 when ``xfer_ack`` and ``xfer_busy`` are both seen low, so a late acknowledge
-of the dropped command is never taken for the next one. A reg reset can clear
-the held registers one ``reg_clk`` period after the request rises at the
-earliest, long after the rx side has captured them.
+of the dropped command is never taken for the next one.
+
+The rx copy is captured once and kept until the rx side sees the request low
+(``fields_held``). The flag has no rx reset, because an rx reset holds the rx
+side idle while ``req_sync`` is high, and the reg side can be reset during that
+time. A reg reset clears the reg registers and ``xfer_kind`` one ``reg_clk``
+period after the request rises at the earliest, long after the capture, and
+``req_sync`` shows the request for two more ``rx_clk`` edges. An rx side that
+leaves reset in those edges takes the command with its own values. Otherwise
+it sees the request low and takes nothing.
 
 An rx reset clears the rx side, while the reg side keeps its request high. The
-command is then taken again when the rx side leaves reset, which repeats a key
-write or an invalidation without harm. The reg side gives no acknowledge while
-it sees the rx reset, which reaches it two ``reg_clk`` edges after ``rx_rst``
-rises, and it looks once more after the acknowledge falls, since an rx reset
-also drops ``xfer_ack``.
+command is then taken again from the kept copy when the rx side leaves reset,
+which repeats a key write or an invalidation without harm. The reg side gives
+no acknowledge while it sees the rx reset, which reaches it two ``reg_clk``
+edges after ``rx_rst`` rises, and it looks once more after the acknowledge
+falls, since an rx reset also drops ``xfer_ack``.

@@ -98,6 +98,8 @@ module rpe_csr
   logic        xfer_ack;
   logic        xfer_busy;
   logic        req_sync;
+  logic        fields_held;
+  logic [1:0]  kind_held;
   logic        ack_sync;
   logic        busy_sync;
   logic        rx_rst_reg;
@@ -257,10 +259,12 @@ module rpe_csr
   );
 
   // command capture
-  // the reg side holds its registers while xfer_req is high, and a reg reset
-  // can clear them only a reg_clk period after the request rose, long after this capture
+  // the fields are taken once, at the first edge that sees the request, and
+  // kept until the request falls. An rx reset holds rx_state idle, and a reg
+  // reset clears the reg side while req_sync still shows the request, so a
+  // capture at every idle edge could take cleared fields.
   always_ff @(posedge rx_clk_i) begin
-    if (rx_state == RX_IDLE && req_sync) begin
+    if (rx_state == RX_IDLE && req_sync && !fields_held) begin
       key_rkey <= key_rkey_reg;
       key_base <= key_base_reg;
       key_len <= key_len_reg;
@@ -271,7 +275,13 @@ module rpe_csr
       inv_kind <= inv_kind_reg;
       inv_vpn <= inv_vpn_reg;
       inv_pd <= inv_pd_reg;
+      kind_held <= xfer_kind;
     end
+  end
+
+  // no rx reset here, so that a command captured before or during one keeps its values
+  always_ff @(posedge rx_clk_i) begin
+    fields_held <= req_sync && (fields_held || rx_state == RX_IDLE);
   end
 
   always_ff @(posedge rx_clk_i) begin
@@ -292,8 +302,8 @@ module rpe_csr
       cmd_valid <= 1'b0;
       case (rx_state)
         RX_IDLE: begin
-          if (req_sync) begin
-            cmd_kind <= xfer_kind;
+          if (req_sync && fields_held) begin
+            cmd_kind <= kind_held;
             xfer_busy <= 1'b1;
             rx_state <= RX_DECODE;
           end

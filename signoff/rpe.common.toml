@@ -79,7 +79,7 @@ reason = "the rx reset reaches the register domain through a reset synchronizer 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.key_*_reg", "u_csr.inv_*_reg", "u_csr.xfer_kind"]
-reason = "command fields held from the request on; the rx side takes them after xfer_req has passed its synchronizer"
+reason = "command fields and kind, taken once by the rx side at the first edge that sees xfer_req through its synchronizer and kept there until the request falls, so a later reg reset never reaches a command (Clocking and resets, section Register port crossing)"
 
 [[crossing]]
 scheme = "qualified"
