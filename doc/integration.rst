@@ -375,11 +375,12 @@ Resets
 
 ``rx_rst_n``, ``host_rst_n`` and ``reg_rst_n`` are active low and asynchronous
 at the pins. Each is sampled by a three-stage synchronizer in its own domain
-and in each other domain that shares a crossing with it, and the clocks must
-run while a reset is low, since the synchronizers act only on clock edges. The
-minimum length covers three edges of the slowest clock that samples the reset
-and one more for the asynchronous edge (the *Rhyolite-RPE specification*,
-section *Resets*).
+and in each other domain that it resets, and the clocks must run while a reset
+is low, since the synchronizers act only on clock edges. The register port
+takes the ``rx_clk`` reset from the ``rx_clk`` domain's synchronizer, through
+two more ``reg_clk`` stages. The minimum length covers three edges of the
+slowest clock that samples the reset and one more for the asynchronous edge
+(the *Rhyolite-RPE specification*, section *Resets*).
 
 ============== ============================= =================
 reset          slowest clock that samples it minimum low time

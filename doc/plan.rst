@@ -380,8 +380,10 @@ Resets
 
 ``rx_rst_n``, ``host_rst_n`` and ``reg_rst_n`` are asynchronous at the pins.
 Each is sampled by a three-stage synchronizer in its own domain and in every
-other domain that shares a crossing with it, and is used synchronously, since
-no ASAP7 scan flop has an asynchronous reset.
+other domain that it resets, and is used synchronously, since no ASAP7 scan
+flop has an asynchronous reset. The register port sees the ``rx_clk`` reset as
+a level, the output of the ``rx_clk`` domain's synchronizer through a
+two-stage synchronizer on ``reg_clk``.
 
 ================ ================================================================
 reset            effect of this reset alone

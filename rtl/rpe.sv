@@ -107,7 +107,6 @@ module rpe #(
   logic reg_rst;
   logic rx_rst_h;
   logic host_rst_r;
-  logic rx_rst_g;
   logic reg_rst_r;
 
   rpe_reset_sync u_rx_rst_sync (
@@ -138,12 +137,6 @@ module rpe #(
     .clk    (rx_clk_i),
     .arst_n (host_rst_n),
     .rst    (host_rst_r)
-  );
-
-  rpe_reset_sync u_rx_rst_reg_sync (
-    .clk    (reg_clk_i),
-    .arst_n (rx_rst_n),
-    .rst    (rx_rst_g)
   );
 
   rpe_reset_sync u_reg_rst_rx_sync (

@@ -72,9 +72,9 @@ from = ["rx_rst_n", "host_rst_n", "reg_rst_n"]
 reason = "asynchronous reset pins, each into the reset synchronizers of the domains that it resets"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_rx_rst_sync.stage[2]"]
-reason = "the rx reset reaches the register domain through a reset synchronizer of its own"
+reason = "the synchronized rx reset is a level, sampled in the register domain by the two-stage u_csr.u_rx_rst_sync (Clocking and resets, section Register port crossing)"
 
 [[crossing]]
 scheme = "qualified"
