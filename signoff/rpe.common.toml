@@ -72,14 +72,14 @@ from = ["rx_rst_n", "host_rst_n", "reg_rst_n"]
 reason = "asynchronous reset pins, each into the reset synchronizers of the domains that it resets"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_rx_rst_sync.stage[2]"]
-reason = "the rx reset reaches the register domain through a reset synchronizer of its own"
+reason = "the synchronized rx reset is a level, sampled in the register domain by the two-stage u_csr.u_rx_rst_sync (Clocking and resets, section Register port crossing)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.key_*_reg", "u_csr.inv_*_reg", "u_csr.xfer_kind"]
-reason = "command fields held from the request on; the rx side takes them after xfer_req has passed its synchronizer"
+reason = "command fields and kind, taken once by the rx side at the first edge that sees xfer_req through its synchronizer and kept there until the request falls, so a later reg reset never reaches a command (Clocking and resets, section Register port crossing)"
 
 [[crossing]]
 scheme = "qualified"
