@@ -235,7 +235,7 @@ module rpe #(
   logic [31:0]         replay_beat_keep;
   logic                replay_beat_last;
   logic [1:0]          wr_credit;
-  logic [7:0]          credit_unused;
+  logic [5:0]          credit_unused;
   logic                dec_return;
   logic [3:0]          dec_return_blocks;
   logic [4:0]          park_return_blocks;
@@ -598,7 +598,6 @@ module rpe #(
     .dec_awid        (dec_awid),
     .line_out_valid  (line_out_valid),
     .line_out_data   (line_out_data),
-    .line_out_keep   (),
     .line_out_last   (line_out_last),
     .line_out_head   (line_out_head),
     .line_out_replay (line_out_replay),

@@ -53,7 +53,7 @@ module rpe_ingress
   input  logic                replay_beat_last,
 
   input  logic [1:0]          wr_credit,
-  input  logic [7:0]          credit_unused,
+  input  logic [5:0]          credit_unused,
 
   input  logic                dec_return,
   input  logic [3:0]          dec_return_blocks,
@@ -132,7 +132,7 @@ module rpe_ingress
 
   // returns from placement and parking are taken a cycle late. Credits
   // returned while the credits are held full are dropped, as before.
-  logic [7:0] unused_seen;
+  logic [5:0] unused_seen;
   logic [4:0] blocks_seen;
   logic [1:0] records_seen;
 

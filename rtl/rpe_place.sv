@@ -30,7 +30,6 @@ module rpe_place
   // delay line output
   output logic                line_out_valid,
   output logic [255:0]        line_out_data,
-  output logic [31:0]         line_out_keep,
   output logic                line_out_last,
   output logic                line_out_head,
   output logic                line_out_replay,
@@ -46,7 +45,7 @@ module rpe_place
   input  logic [CONTEXTS-1:0] ctx_aborted,
 
   // credits
-  output logic [7:0]          credit_unused,
+  output logic [5:0]          credit_unused,
 
   // crossing fifo write
   output logic                fifo_wr_en,
@@ -268,7 +267,6 @@ module rpe_place
 
   always_ff @(posedge out_gated_clk) begin
     line_out_data <= leave_data;
-    line_out_keep <= leave_keep;
     line_out_last <= leave_last;
     line_out_head <= line_head[LINE_STAGES-1];
     line_out_replay <= line_replay[LINE_STAGES-1];
@@ -512,7 +510,7 @@ module rpe_place
       fifo_wr_en <= beat_write;
       burst_valid <= beat_write & burst_first;
       placed_valid <= aligned_flush & write_event;
-      credit_unused <= credit_release ? balance_now : 8'd0;
+      credit_unused <= credit_release ? balance_now[5:0] : 6'd0;
       burst_ctx <= write_ctx;
       placed_ctx <= write_ctx;
     end

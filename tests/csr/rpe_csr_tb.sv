@@ -256,18 +256,18 @@ module rpe_csr_tb;
     release_resets();
     repeat (20) @(negedge reg_clk);
     if (!csr_ack) fail("request held through reset was not served");
-    if (csr_ack && csr_rdata != 32'h5250_4501) fail("request held through reset read the wrong value");
+    if (csr_ack && csr_rdata != 32'h5250_4503) fail("request held through reset read the wrong value");
     csr_req = 1'b0;
     repeat (4) @(negedge reg_clk);
 
     // read-only registers and decode
-    check_read(ID, 32'h5250_4501);
+    check_read(ID, 32'h5250_4503);
     check_read(CONFIG, 32'h0000_4020);
-    check_read(32'h0000_1003, 32'h5250_4501);
+    check_read(32'h0000_1003, 32'h5250_4503);
     check_read(32'h0000_000c, 32'h0);
     check_read(32'h0000_0040, 32'h0);
     write(ID, 32'hffff_ffff);
-    check_read(ID, 32'h5250_4501);
+    check_read(ID, 32'h5250_4503);
     write(32'h0000_0044, 32'hffff_ffff);
 
     // register file
@@ -354,13 +354,13 @@ module rpe_csr_tb;
         rx_rst_n = 1'b1;
       end
     join
-    if (!acked || rdata != 32'h5250_4501) fail("read across an rx reset");
+    if (!acked || rdata != 32'h5250_4503) fail("read across an rx reset");
     rx_rst_n = 1'b0;
     wait (rx_rst);
     #40000;
     rx_rst_n = 1'b1;
     wait (!rx_rst);
-    check_read(ID, 32'h5250_4501);
+    check_read(ID, 32'h5250_4503);
 
     // reg reset alone in the middle of a command: the command still ends, and the request
     // still high after the reset is served again
@@ -406,7 +406,7 @@ module rpe_csr_tb;
     #40000;
     reg_rst_n = 1'b1;
     wait (!reg_rst);
-    check_read(ID, 32'h5250_4501);
+    check_read(ID, 32'h5250_4503);
     write(KEY_RKEY, 32'h0000_0042);
     command(KEY_CMD, 32'h1, 1);
     if (last_fields[268:237] != 32'h0000_0042) fail("key after reg reset");
