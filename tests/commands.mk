@@ -46,3 +46,50 @@ unread-registers:
 	  echo "unread_registers: FAIL ($$seconds s, see $(COMMANDS_DIR)/unread/check.log)"; \
 	  false; \
 	fi
+
+# each run beside a copy with one line damaged, which must fail it
+define commands_damage
+mkdir -p $(dir $(2))
+sed $($(3)) $(1) > $(2)
+grep -q $($(4)) $(2) && test $$(diff $(1) $(2) | grep -c '^[<>]') -eq 2 \
+  || { echo "$(2): the line to damage is not found in $(1)"; rm -f $(2); exit 2; }
+endef
+
+commands_rtl = $(patsubst $(CURDIR)/rtl/$(notdir $(1)),$(1),$(COMMANDS_RTL))
+
+.PHONY: drain-cpl-fails csr-reset-fails unread-registers-fails
+unit: drain-cpl-fails csr-reset-fails unread-registers-fails
+
+# the drain bit cleared only when the context is freed, which waits for room in the completion queue
+DRAIN_CPL_SED = 's/^\( *drain <= drain & ~\)finished;$$/\1free_now;/'
+DRAIN_CPL_LINE = '^ *drain <= drain & ~free_now;$$'
+
+$(COMMANDS_DIR)/broken_drain/rpe_ctx_file.sv: rtl/rpe_ctx_file.sv
+	$(call commands_damage,$<,$@,DRAIN_CPL_SED,DRAIN_CPL_LINE)
+
+drain-cpl-fails: $(COMMANDS_DIR)/broken_drain/rpe_ctx_file.sv | drain-cpl
+	@! ( $(call commands_run,$(COMMANDS_DIR)/broken_drain/run,drain_cpl_tb,$(call commands_rtl,$<),tests/drain_cpl/drain_cpl_tb.sv,drain_cpl on the RTL whose drain waits for a free context) )
+	grep -q 'BENCH FAIL .*not acknowledged within' $(COMMANDS_DIR)/broken_drain/run/simulator.log
+
+# the rx side takes the fields at every idle edge that sees the request, in reset too
+CSR_RESET_SED = 's/^\( *if (rx_state == RX_IDLE && req_sync\) && !fields_held) begin$$/\1) begin/'
+CSR_RESET_LINE = '^ *if (rx_state == RX_IDLE && req_sync) begin$$'
+
+$(COMMANDS_DIR)/broken_capture/rpe_csr.sv: rtl/rpe_csr.sv
+	$(call commands_damage,$<,$@,CSR_RESET_SED,CSR_RESET_LINE)
+
+csr-reset-fails: $(COMMANDS_DIR)/broken_capture/rpe_csr.sv | csr-reset
+	@! ( $(call commands_run,$(COMMANDS_DIR)/broken_capture/run,csr_reset_tb,$(call commands_rtl,$<),tests/csr_reset/csr_reset_tb.sv,csr_reset on the RTL that captures a command in reset) )
+	grep -q 'BENCH FAIL .*with E - T' $(COMMANDS_DIR)/broken_capture/run/simulator.log
+
+# the ingress's copy of the unused credit count two bits wider than the sum that reads it
+UNREAD_SED = 's/^\( *logic \)\[5:0\]\( unused_seen;\)$$/\1[7:0]\2/'
+UNREAD_LINE = '^ *logic \[7:0\] unused_seen;$$'
+
+$(COMMANDS_DIR)/broken_unread/rpe_ingress.sv: rtl/rpe_ingress.sv
+	$(call commands_damage,$<,$@,UNREAD_SED,UNREAD_LINE)
+
+unread-registers-fails: $(COMMANDS_DIR)/broken_unread/rpe_ingress.sv | unread-registers
+	mkdir -p $(COMMANDS_DIR)/broken_unread/run
+	! sh tests/unread/run.sh $(COMMANDS_DIR)/broken_unread/run $(call commands_rtl,$<) > $(COMMANDS_DIR)/broken_unread/run/check.log 2>&1
+	grep '^CHECK FAIL .*u_ingress.unused_seen\[6,7\]' $(COMMANDS_DIR)/broken_unread/run/check.log
