@@ -80,14 +80,17 @@ module rpe_axi_wr #(
   logic       burst_continue;
   logic       beat_push;
   logic       beat_last;
+  logic       flush_held;
+  logic       flush;
 
-  assign fifo_rd_en = ~write_skid_valid & ~rx_rst_h & (write_pending != 4'd0 || (head_first && !address_skid_valid && slot_free));
+  // the open burst is finished from here with strobes low, from an rx reset until its last beat is pushed
+  assign flush = rx_rst_h | flush_held;
+  assign fifo_rd_en = ~write_skid_valid & ~flush & (write_pending != 4'd0 || (head_first && !address_skid_valid && slot_free));
   assign burst_start = fifo_rd_en & fifo_rd_valid & (write_pending == 4'd0);
-  assign burst_continue = ~write_skid_valid & (write_pending != 4'd0) & (rx_rst_h | fifo_rd_valid);
+  assign burst_continue = ~write_skid_valid & (write_pending != 4'd0) & (flush | fifo_rd_valid);
   assign beat_push = burst_start | burst_continue;
   assign beat_last = burst_start ? head_len == 4'd0 : write_pending == 4'd1;
 
-  // while rx_clk logic is in reset the open burst is finished from here with strobes low
   always_ff @(posedge host_clk_i) begin
     if (host_rst) begin
       write_pending <= '0;
@@ -95,6 +98,17 @@ module rpe_axi_wr #(
       write_pending <= head_len;
     end else if (burst_continue) begin
       write_pending <= write_pending - 4'd1;
+    end
+  end
+
+  // the flush outlasts the reset while wready holds the burst's beats in the W register and skid
+  always_ff @(posedge host_clk_i) begin
+    if (host_rst) begin
+      flush_held <= 1'b0;
+    end else if (rx_rst_h) begin
+      flush_held <= 1'b1;
+    end else if (write_pending == 4'd0 || (burst_continue && beat_last)) begin
+      flush_held <= 1'b0;
     end
   end
 
@@ -106,8 +120,8 @@ module rpe_axi_wr #(
   logic [31:0]  push_strb;
   logic         write_take;
 
-  assign push_data = rx_rst_h ? '0 : head_data;
-  assign push_strb = rx_rst_h ? '0 : head_strb;
+  assign push_data = flush ? '0 : head_data;
+  assign push_strb = flush ? '0 : head_strb;
   assign write_take = ~wvalid | wready;
 
   always_ff @(posedge host_clk_i) begin
