@@ -854,10 +854,15 @@ module rpe_miss
         RP_HEADER_DATA: begin
           replay_state <= RP_OFFER;
         end
+        // no grant comes while the host side is in reset, so the offer is withdrawn and the record
+        // stays at its head. A marked remainder is then picked again and dropped, and a whole frame
+        // replays after the reset.
         RP_OFFER: begin
           if (replay_grant) begin
             replay_state <= RP_STREAM;
             replay_outcome_seen <= 1'b0;
+          end else if (host_rst_r) begin
+            replay_state <= RP_IDLE;
           end
         end
         default: begin
