@@ -508,6 +508,7 @@ module rpe_miss
   logic [6:0]        slot_waiters [SLOTS];
   logic [SLOTS-1:0]  outstanding;
   logic [SLOTS-1:0]  drain_mask;
+  logic [SLOTS-1:0]  slot_twins [SLOTS];
 
   // replay scheduler state
 
@@ -744,6 +745,8 @@ module rpe_miss
   logic    match_kept;
   logic [2:0] examine_slot;
   logic    examine_take_slot;
+  logic [SLOTS-1:0] examine_same;
+  logic [SLOTS-1:0] examine_twins;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -777,8 +780,8 @@ module rpe_miss
     found_free_valid = 1'b0;
     found_free = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (slot_state[slot] != SLOT_FREE && !slot_stale[slot]
-          && slot_vpn[slot] == examine_vpn && slot_pd[slot] == examine_pd) begin
+      examine_same[slot] = slot_vpn[slot] == examine_vpn && slot_pd[slot] == examine_pd;
+      if (slot_state[slot] != SLOT_FREE && !slot_stale[slot] && examine_same[slot]) begin
         found_match_valid = 1'b1;
         found_match = 3'(slot);
       end
@@ -798,6 +801,7 @@ module rpe_miss
       slot_match <= found_match;
       slot_free_valid <= found_free_valid;
       slot_free <= found_free;
+      examine_twins <= examine_same;
     end
   end
 
@@ -1131,6 +1135,24 @@ module rpe_miss
 
   assign leave_waiter = (record_done || rewrite) && replay_waits;
 
+  // a slot whose only waiter is in replay is not asked for, because the waiter leaves at the end
+  // of the replay and the slot could be freed in the cycle that loads its request. A slot is not
+  // asked for either while a twin of the same page has an open request that is not stale, since
+  // it takes that answer.
+  logic [SLOTS-1:0] slot_leaving;
+  logic [SLOTS-1:0] slot_open;
+  logic [SLOTS-1:0] twin_open;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_leaving[slot] = replay_state != RP_IDLE && replay_waits && replay_slot == 3'(slot)
+                           && slot_waiters[slot] == 7'd1;
+      slot_open[slot] = slot_state[slot] == SLOT_ASKED && slot_sent[slot] && !slot_stale[slot];
+    end
+    for (int slot = 0; slot < SLOTS; slot++)
+      twin_open[slot] = |(slot_twins[slot] & slot_open);
+  end
+
   // the slot to ask for is chosen a cycle ahead and checked again when loaded
   logic        request_found;
   logic [2:0]  request_next;
@@ -1139,7 +1161,8 @@ module rpe_miss
     request_found <= 1'b0;
     request_next <= '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (slot_state[slot] == SLOT_ASKED && !slot_sent[slot] && !outstanding[slot]) begin
+      if (slot_state[slot] == SLOT_ASKED && !slot_sent[slot] && !outstanding[slot]
+          && !slot_leaving[slot] && !twin_open[slot]) begin
         request_found <= 1'b1;
         request_next <= 3'(slot);
       end
@@ -1187,6 +1210,7 @@ module rpe_miss
       for (int slot = 0; slot < SLOTS; slot++) begin
         slot_state[slot] <= SLOT_FREE;
         slot_waiters[slot] <= '0;
+        slot_twins[slot] <= '0;
       end
       slot_sent <= '0;
       slot_stale <= '0;
@@ -1228,6 +1252,10 @@ module rpe_miss
         slot_vpn[slot_free] <= examine_vpn;
         slot_pd[slot_free] <= examine_pd;
         slot_qp[slot_free] <= examine_qp;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          slot_twins[slot][slot_free] <= examine_twins[slot] && 3'(slot) != slot_free;
+          slot_twins[slot_free][slot] <= examine_twins[slot] && 3'(slot) != slot_free;
+        end
       end
 
       // responses
@@ -1243,6 +1271,16 @@ module rpe_miss
           if (!response_data[53]) begin
             fill_hold <= 1'b1;
             fill_slot <= response_tag;
+          end
+
+          // unsent twins keep a copy too
+          for (int slot = 0; slot < SLOTS; slot++) begin
+            if (slot_twins[response_tag][slot] && slot_state[slot] == SLOT_ASKED && !slot_sent[slot]) begin
+              slot_state[slot] <= SLOT_ANSWERED;
+              slot_fail[slot] <= response_data[53];
+              slot_size[slot] <= response_data[52];
+              slot_ppn[slot] <= response_data[51:0];
+            end
           end
         end
       end
@@ -1283,11 +1321,23 @@ module rpe_miss
     end
   end
 
+  // outstanding changes only at the end of the marking cycle, so a tag taken or answered in it is
+  // added or removed here
+  logic [SLOTS-1:0] tag_requested;
+  logic [SLOTS-1:0] tag_answered;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      tag_requested[slot] = xlt_req_valid && xlt_req_ready && xlt_req_data[114:112] == 3'(slot);
+      tag_answered[slot] = response_take && response_data[61:57] == '0 && response_tag == 3'(slot);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_mask <= '0;
     end else if (request_mark) begin
-      drain_mask <= outstanding;
+      drain_mask <= (outstanding & ~tag_answered) | tag_requested;
     end else if (response_take && response_known) begin
       drain_mask[response_tag] <= 1'b0;
     end
