@@ -18,6 +18,7 @@ module tb_key_check;
   logic [3:0]  key_rights = '0;
   logic [1:0]  key_way = '0;
   logic        key_valid = 1'b0;
+  logic        zero_length = 1'b0;
   logic [3:0]  check_status;
   logic        walk_busy;
   int          errors = 0;

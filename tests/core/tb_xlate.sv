@@ -18,6 +18,7 @@ module tb_xlate;
   logic [51:0] inv_vpn = '0;
   logic [23:0] inv_pd = '0;
   logic        inv_step = 1'b0;
+  logic        zero_length = 1'b0;
   logic        inv_need;
   logic        inv_busy;
   logic        first_hit;
