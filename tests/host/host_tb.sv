@@ -49,7 +49,6 @@ module host_tb;
   logic [5:0]          dec_awid = '0;
   logic                line_out_valid;
   logic [255:0]        line_out_data;
-  logic [31:0]         line_out_keep;
   logic                line_out_last;
   logic                line_out_head;
   logic                line_out_replay;
@@ -61,7 +60,7 @@ module host_tb;
   logic                placed_valid;
   logic [CTX_W-1:0]    placed_ctx;
   logic [CONTEXTS-1:0] ctx_aborted = '0;
-  logic [7:0]          credit_unused;
+  logic [5:0]          credit_unused;
   logic                fifo_wr_en;
   logic [367:0]        fifo_wr_data;
   logic [1:0]          wr_credit;
@@ -95,7 +94,7 @@ module host_tb;
     .clk (rx_clk), .rst (rx_rst), .test_se (1'b0),
     .line_in_valid, .line_in_data, .line_in_keep, .line_in_last, .line_in_head, .line_in_replay,
     .dec_valid, .dec_action, .dec_ctx, .dec_pa, .dec_ppn_next, .dec_split, .dec_skip, .dec_length, .dec_awid,
-    .line_out_valid, .line_out_data, .line_out_keep, .line_out_last, .line_out_head, .line_out_replay,
+    .line_out_valid, .line_out_data, .line_out_last, .line_out_head, .line_out_replay,
     .line_out_action, .line_out_ctx, .line_out_offset,
     .burst_valid, .burst_ctx, .placed_valid, .placed_ctx, .ctx_aborted,
     .credit_unused, .fifo_wr_en, .fifo_wr_data
