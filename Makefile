@@ -31,6 +31,7 @@ include tests/meet.mk
 include eco/eco.mk
 include tests/zero_length.mk
 include tests/mutants.mk
+include tests/drain.mk
 
 .PHONY: all synth floorplan place cts global-route route final views reports picture check-floorplan check-floorplan-fails ir-estimate ir-split check-pins check-pins-fails release-layout frozen-start early equivalence equivalence-layout equivalence-final route-check route-check-fails check-clocks check-clocks-fails check-layout-figures check-layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails occ-netlist occ-netlist-fails latency latency-fails endpoints endpoints-fails unit signoff signoff-1.2 ci ci-function ci-layout ci-eco clean FORCE
 .DELETE_ON_ERROR:
