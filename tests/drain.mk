@@ -13,10 +13,10 @@ DRAIN_BENCH = $(abspath $(wildcard models/*.sv)) $(DRAIN_CELLS) $(abspath tb/rpe
 unit: drain
 drain: $(DRAIN_CASES:%=drain-%)
 
-# run folder and test name; a run passes only if it swept every point and ends in BENCH PASS
+# run folder, test name and RTL files; a run passes only if it swept every point and ends in BENCH PASS
 define drain_run
 rm -rf $(1) && mkdir -p $(1) && \
-start=$$(date +%s) && status=0 && tools/simulate_bench.sh $(1) rpe_drain_tb 1ns/1ps $(DRAIN_RTL) $(DRAIN_BENCH) \
+start=$$(date +%s) && status=0 && tools/simulate_bench.sh $(1) rpe_drain_tb 1ns/1ps $(3) $(DRAIN_BENCH) \
   +test=$(2) || status=$$?; \
 seconds=$$(( $$(date +%s) - start )); \
 if [ $$status -eq 0 ] && grep -q '^test $(2): [1-9][0-9]* sweep points, 0 missed' $(1)/simulator.log \
@@ -31,4 +31,58 @@ fi
 endef
 
 $(DRAIN_CASES:%=drain-%): drain-%:
-	@$(call drain_run,$(DRAIN_DIR)/$*,$(subst -,_,$*))
+	@$(call drain_run,$(DRAIN_DIR)/$*,$(subst -,_,$*),$(DRAIN_RTL))
+
+# each run beside a copy of the miss handler with its mend undone, which must fail it
+DRAIN_MISS = $(CURDIR)/rtl/rpe_miss.sv
+
+# the snapshot keeps a tag whose answer is taken in the marking cycle
+DRAIN_SNAPSHOT_SED = 's/^\( *drain_mask <= \)(outstanding & ~tag_answered)\( | tag_requested;\)$$/\1outstanding\2/'
+DRAIN_SNAPSHOT_LINE = '^ *drain_mask <= outstanding | tag_requested;$$'
+# a slot's request is loaded while its only waiter leaves the replay
+DRAIN_LEAVING_SED = 's/^\( *&& \)!slot_leaving\[slot\] && \(!twin_open\[slot\]) begin\)$$/\1\2/'
+DRAIN_LEAVING_LINE = '^ *&& !twin_open\[slot\]) begin$$'
+# a slot asked again after a stale answer ignores a fresh request of its twin
+DRAIN_TWIN_SED = 's/^\( *&& !slot_leaving\[slot\]\) && !twin_open\[slot\]\() begin\)$$/\1\2/'
+DRAIN_TWIN_LINE = '^ *&& !slot_leaving\[slot\]) begin$$'
+
+define drain_damage
+mkdir -p $(dir $(2))
+sed $($(3)) $(1) > $(2)
+grep -q $($(4)) $(2) && test $$(diff $(1) $(2) | grep -c '^[<>]') -eq 2 \
+  || { echo "$(2): the line to damage is not found in $(1)"; rm -f $(2); exit 2; }
+endef
+
+$(DRAIN_DIR)/broken_snapshot/rpe_miss.sv: rtl/rpe_miss.sv
+	$(call drain_damage,$<,$@,DRAIN_SNAPSHOT_SED,DRAIN_SNAPSHOT_LINE)
+
+$(DRAIN_DIR)/broken_leaving/rpe_miss.sv: rtl/rpe_miss.sv
+	$(call drain_damage,$<,$@,DRAIN_LEAVING_SED,DRAIN_LEAVING_LINE)
+
+$(DRAIN_DIR)/broken_twin/rpe_miss.sv: rtl/rpe_miss.sv
+	$(call drain_damage,$<,$@,DRAIN_TWIN_SED,DRAIN_TWIN_LINE)
+
+# run folder, test name, damaged copy and the failure that the run must report
+define drain_fails
+@! ( $(call drain_run,$(1),$(2),$(patsubst $(DRAIN_MISS),$(3),$(DRAIN_RTL))) )
+grep -q 'BENCH FAIL .*$(4)' $(1)/simulator.log
+endef
+
+.PHONY: drain-fails $(DRAIN_CASES:%=drain-%-fails)
+unit: drain-fails
+drain-fails: $(DRAIN_CASES:%=drain-%-fails)
+
+drain-ack-idle-fails: $(DRAIN_DIR)/broken_snapshot/rpe_miss.sv | drain-ack-idle
+	$(call drain_fails,$(DRAIN_DIR)/broken_snapshot/ack_idle,ack_idle,$<,not acknowledged)
+
+drain-ack-rx-fails: $(DRAIN_DIR)/broken_snapshot/rpe_miss.sv | drain-ack-rx
+	$(call drain_fails,$(DRAIN_DIR)/broken_snapshot/ack_rx,ack_rx,$<,not acknowledged)
+
+drain-ack-reg-fails: $(DRAIN_DIR)/broken_snapshot/rpe_miss.sv | drain-ack-reg
+	$(call drain_fails,$(DRAIN_DIR)/broken_snapshot/ack_reg,ack_reg,$<,not acknowledged)
+
+drain-stray-fails: $(DRAIN_DIR)/broken_leaving/rpe_miss.sv | drain-stray
+	$(call drain_fails,$(DRAIN_DIR)/broken_leaving/stray,stray,$<,stray_rsp reads [1-9])
+
+drain-fresh-fails: $(DRAIN_DIR)/broken_twin/rpe_miss.sv | drain-fresh
+	$(call drain_fails,$(DRAIN_DIR)/broken_twin/fresh,fresh,$<,second request for page)

@@ -701,6 +701,8 @@ module rpe_drain_tb;
 
   int sweep_first;
   int sweep_last;
+  int phases = 1;
+  int phase = 0;
   int missed = 0;
   int points = 0;
   string missed_points = "";
@@ -724,6 +726,7 @@ module rpe_drain_tb;
     wait_requests(1);
     wait_cycles(100);
     load_key(OTHER_RKEY, 2'd1);
+    repeat (phase) @(posedge reg_clk);
     csr_start(1'b1, 32'h028, 32'h1);
     answer_later(0, request_rise_cycle + step);
     await_ack("KEY_CMD", acked);
@@ -812,7 +815,7 @@ module rpe_drain_tb;
     reset_drops_request = 1;
     if (acked) begin
       csr(1'b0, 32'h000, '0, value);
-      if (value != 32'h5250_4502) begin
+      if (value != 32'h5250_4503) begin
         fail($sformatf("ID reads %h after the command", value));
       end
       finish_point(0);
@@ -836,6 +839,7 @@ module rpe_drain_tb;
     invalidation_pd = DOMAIN;
     invalidation_open = 1;
     for (int r = 0; r < request_total; r++) request_fresh[r] = 0;
+    repeat (phase) @(posedge reg_clk);
     csr_start(1'b1, 32'h03C, 32'h1);
     answer_later(0, request_rise_cycle + step);
     await_ack("INV_CMD", acked);
@@ -892,10 +896,10 @@ module rpe_drain_tb;
       test_name = "ack_idle";
     end
     case (test_name)
-      "ack_idle": begin sweep_first = 15; sweep_last = 103; end
+      "ack_idle": begin sweep_first = 15; sweep_last = 103; phases = 3; end
       "ack_rx": begin sweep_first = -20; sweep_last = 40; end
       "ack_reg": begin sweep_first = 100; sweep_last = 220; end
-      "stray": begin sweep_first = 0; sweep_last = 60; end
+      "stray": begin sweep_first = 0; sweep_last = 60; phases = 3; end
       "fresh": begin sweep_first = 0; sweep_last = 30; end
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
@@ -905,16 +909,20 @@ module rpe_drain_tb;
     void'($value$plusargs("first=%d", sweep_first));
     void'($value$plusargs("last=%d", sweep_last));
 
+    // the command's rx-side edge moves by a cycle with the phase of reg_clk against rx_clk, so each step
+    // also runs with the request raised one and two reg_clk cycles later
     for (int step = sweep_first; step <= sweep_last; step++) begin
-      point_name = $sformatf("step %0d", step);
-      case (test_name)
-        "ack_idle": run_ack_idle(step);
-        "ack_rx": run_ack_rx(step);
-        "ack_reg": run_ack_reg(step);
-        "stray": run_stray(step);
-        "fresh": run_fresh(step);
-      endcase
-      close_point(step);
+      for (phase = 0; phase < phases; phase++) begin
+        point_name = $sformatf("step %0d phase %0d", step, phase);
+        case (test_name)
+          "ack_idle": run_ack_idle(step);
+          "ack_rx": run_ack_rx(step);
+          "ack_reg": run_ack_reg(step);
+          "stray": run_stray(step);
+          "fresh": run_fresh(step);
+        endcase
+        close_point(step);
+      end
     end
 
     $display("test %s: %0d sweep points, %0d missed%s, %0d rx_clk cycles, %0d failures", test_name, points, missed,
