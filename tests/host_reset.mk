@@ -39,3 +39,36 @@ flush-burst:
 
 abort-remainder:
 	@$(call host_reset_run,$(HOST_RESET_DIR)/abort_remainder,$(ABORT_REMAINDER_RTL),abort_remainder,the RTL)
+
+# each run beside a copy with its mend undone, which must fail it
+define host_reset_damage
+mkdir -p $(dir $(2))
+sed $($(3)) $(1) > $(2)
+grep -q $($(4)) $(2) && test $$(diff $(1) $(2) | grep -c '^[<>]') -eq 2 \
+  || { echo "$(2): the line to damage is not found in $(1)"; rm -f $(2); exit 2; }
+endef
+
+.PHONY: flush-burst-fails abort-remainder-fails
+unit: flush-burst-fails abort-remainder-fails
+
+# the flush with strobes low lasts only while the rx reset is seen
+FLUSH_SED = 's/^\( *assign flush = rx_rst_h\) | flush_held;$$/\1;/'
+FLUSH_LINE = '^ *assign flush = rx_rst_h;$$'
+
+$(HOST_RESET_DIR)/broken_flush/rpe_axi_wr.sv: rtl/rpe_axi_wr.sv
+	$(call host_reset_damage,$<,$@,FLUSH_SED,FLUSH_LINE)
+
+flush-burst-fails: $(HOST_RESET_DIR)/broken_flush/rpe_axi_wr.sv | flush-burst
+	@! ( $(call host_reset_run,$(HOST_RESET_DIR)/broken_flush/run,$(call host_reset_rtl,$<),flush_burst,the RTL whose flush ends with the rx reset) )
+	grep -q 'BENCH FAIL .*wvalid fell inside the burst' $(HOST_RESET_DIR)/broken_flush/run/simulator.log
+
+# a replay offer waits for its grant through a host reset
+ABORT_SED = 's/^\( *end else if (host_rst_r\)) begin$$/\1 \&\& 0) begin/'
+ABORT_LINE = '^ *end else if (host_rst_r && 0) begin$$'
+
+$(HOST_RESET_DIR)/broken_abort/rpe_miss.sv: rtl/rpe_miss.sv
+	$(call host_reset_damage,$<,$@,ABORT_SED,ABORT_LINE)
+
+abort-remainder-fails: $(HOST_RESET_DIR)/broken_abort/rpe_miss.sv | abort-remainder
+	@! ( $(call host_reset_run,$(HOST_RESET_DIR)/broken_abort/run,$(call host_reset_rtl,$<),abort_remainder,the RTL whose replay offer waits through a host reset) )
+	grep -q 'BENCH FAIL .*not acknowledged within 3000 rx_clk cycles while host_rst_n is low' $(HOST_RESET_DIR)/broken_abort/run/simulator.log
