@@ -292,8 +292,8 @@ Register map
 ========= ================= ==== ===============================================
 address   register          type fields
 ========= ================= ==== ===============================================
-0x000     ``ID``            RO   ``0x52504502``: 31:8 design ``0x525045``,
-                                 7:0 metal revision (``0x02``)
+0x000     ``ID``            RO   ``0x52504503``: 31:8 design ``0x525045``,
+                                 7:0 metal revision (``0x03``)
 0x004     ``CONFIG``        RO   7:0 ``CONTEXTS``, 15:8 ``SCAN_CHAINS``
 0x008     ``STATUS``        RO   7:0 contexts busy, 15:8 parked records (255 at
                                  most), 23:16 ``stray_rsp`` count since the
@@ -320,7 +320,7 @@ it leaves its list, which can follow the completion.
 
 The metal revision is driven by tie cells, so a release that changes only
 metal can give itself a new value there. It reads ``0x01`` in releases 1.0 to
-1.2 and ``0x02`` from release 1.3.
+1.2, ``0x02`` in release 1.3 and ``0x03`` from release 1.4.
 
 A write to ``KEY_CMD`` writes the key cache entry of set ``KEY_RKEY[6:0]`` and
 way ``KEY_ATTR.way`` with the key, base, length, protection domain, rights and
@@ -539,4 +539,34 @@ listed here is unchanged.
   C9-88, does not require a zero-length RDMA WRITE to carry a valid R_Key or
   virtual address.
 * ``ID`` reads ``0x52504502``: metal revision ``0x02``.
+* Latency, frame rate and payload rate are unchanged.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 is laid out again from its RTL, which holds release 1.3's change.
+Its outline, pins, pin order, port bands and timing budgets are those of
+release 1.2. The changes below make the block behave as this document states
+where release 1.3 did not. Every other behaviour is unchanged.
+
+* A key or invalidation command is acknowledged when a translation answer is
+  accepted in the cycle in which the command takes effect. Release 1.3 could
+  hold it, and every later register access, until another answer on the same
+  tag or an ``rx_clk`` reset (drain rule, M22, M23).
+* A command's acknowledgement waits for the write responses of the contexts
+  that it counts, not for their completions to leave, so it is given while
+  ``cpl_ready`` is low.
+* After an ``rx_clk`` reset the host side finishes an open burst with strobes
+  low and ``wlast`` whatever ``wready`` did during the reset (M15).
+* A parked remainder of a frame that a ``host_clk`` reset aborts is dropped
+  at any step of its replay, so the frame ends ``ABORTED`` and a waiting
+  command is acknowledged while ``host_rst_n`` is still low (M19, M24).
+* An invalidation that meets an answer taken just before it sends no request
+  for a page that no record waits for, so no stray response follows.
+* After a stale answer the waiting record waits for a fresh request for the
+  same page and domain that is open, and does not ask again (M10).
+* A register command whose request meets an ``rx_clk`` reset and a ``reg_clk``
+  reset ending together runs with its own values or not at all (M23). The
+  ``rx_clk`` side takes a command one cycle later than before.
+* ``ID`` reads ``0x52504503``: metal revision ``0x03``.
 * Latency, frame rate and payload rate are unchanged.

@@ -160,17 +160,14 @@ Runs
 ----
 
 The runs are listed in ``tb/runs.txt`` and are named after their plusargs, all
-but ``reset_request``, the five ``meet_`` runs and the three runs of release
-1.3 (``zero_length``, ``zero_reset`` and ``zero_status``), which ``make unit``
+but ``reset_request``, the five ``meet_`` runs and the three zero-length runs
+(``zero_length``, ``zero_reset`` and ``zero_status``), which ``make unit``
 runs (section *Meeting requests*), since the sign-off takes twelve runs at
 most. ``zero_length`` also runs on the synthesized and final netlists (``make
-zero-length-synth`` and ``make zero-length-final``), and must
-fail on the frozen RTL and final netlist of release 1.2 (``make
-zero-length-fails`` and ``make zero-length-final-fails``) with a zero-length
-frame that completes with the status of a check or a translation. The run
-and the changed expectations of ``errors``, ``order`` and ``csr`` come from
-the patch of release 1.3, which make applies to a copy of the RTL, the
-testbench and the reference model (``make eco-source``).
+zero-length-synth`` and ``make zero-length-final``), and must fail on a copy
+of the RTL with the zero detect tied low (``make zero-length-fails``) with a
+zero-length frame that completes with the status of a check or a
+translation.
 Findings R1 to R16 and S1 to S6 are those of the *Design review* document.
 
 ================== ====================================================== ========== ======
@@ -586,10 +583,10 @@ took effect in 21 of the 48 steps, so the fill was written and the walk
 removed it. In the other 27 the held fill was dropped and the page asked for
 again. The run itself cannot tell the two apart.
 
-The runs ``zero_reset`` and ``zero_status`` of release 1.3 run on the patched
-copy (``make zero-reset`` and ``make zero-status``, in ``tests/zero_length.mk``),
-and ``make zero-reset-fails`` and ``make zero-status-fails`` run each on a copy
-of the patched RTL with one line damaged, and expect the failure below. Each
+The runs ``zero_reset`` and ``zero_status`` (``make zero-reset`` and ``make
+zero-status``, in ``tests/zero_length.mk``) check design review Z3 and Z4, and
+``make zero-reset-fails`` and ``make zero-status-fails`` run each on a copy of
+the RTL with one line damaged, and expect the failure below. Each
 run takes 1 to 2 s. ``zero_reset`` depends on the exact statuses of the
 reference model, because under the checker's general rule for frames open at a
 host reset, which allows ``ABORTED``, its damaged copy passes.
@@ -898,9 +895,9 @@ and writes nothing. ``reset_host`` now ends with a host reset at which every
 context holds a frame with writes open, and the completions are held back for
 2,000 cycles, so that the context stays aborted while list 39 is idle. With the mutant the list's stale head replays again
 and again, and the run fails with a completion that matches no open frame.
-``make mutant-25`` runs ``reset_host`` on the RTL and on the patched copy of
-release 1.3, and ``make mutant-25-fails`` runs it on both with the mutant and
-must see that failure.
+``make mutant-25`` runs ``reset_host`` on the RTL, and ``make
+mutant-25-fails`` runs it on a copy with the mutant and must see that
+failure.
 
 Mutant 107 stays a survivor. On a copy of the RTL with it, the ``csr`` run
 acknowledges an invalidation one ``reg_clk`` cycle earlier than the RTL, and
@@ -948,10 +945,6 @@ delays:
 .. code-block:: sh
 
    signoff run signoff/rpe.toml -D build=BUILD --only gatesim --out OUT -j 4
-
-For release 1.3 the configuration ``signoff/rpe-1.3.toml`` runs them on the
-patched copy's synthesized netlist and on the changed final netlist, each run
-with ``+cases=`` naming the patched copy's case folder.
 
 The testbench does not know which design it drives, and the three differ only
 in shift. The RTL and the synthesized netlist have no scan flops, so a shift
