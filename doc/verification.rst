@@ -601,61 +601,104 @@ with nothing left to write                zero-length frame placed behind an ope
 passes the parking filter                 expected 00000300 under mask 0000ffff
 ========================================= ====================================================
 
-Two directed runs drive the ports of ``rpe`` from a testbench of their own in
-``tests/host_reset``, with the slave, agent and register port written as
-tasks, so that the slave's ready signals and the reset pins can be set in the
-cycle that a case needs. ``tests/host_reset.mk`` runs them (``make
-flush-burst`` and ``make abort-remainder``), and ``make unit`` runs both.
-Every case starts from all three resets together and a key written again.
+Register commands, resets and request slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flush_burst`` holds one burst at the slave and asserts ``rx_rst_n`` alone
-for 40 ns, 200 cycles after the slave took the AW, or while it still holds
-the AW with ``awready`` low. ``wready`` stays low until 50 cycles after the
-release. The burst must end with ``wlast`` within 64 ``host_clk`` cycles of
-``wready`` rising, which is 16 beats, the three-stage synchronizer and the
-two output registers with three times margin. ``wvalid`` must never fall
-inside the burst, every strobed byte must be the frame's own, and the
-response must be taken. A frame must then be taken within 1,000 cycles and
-end ``KEY_MISS``, since the walk has emptied the key cache, the key command
-must be acknowledged within 1,500 cycles, and a frame like the first must
-end ``OK`` with every byte. The cases are bursts of 3, 4, 5, 2 and 16 beats,
-each with ``wready`` low alone and with ``awready`` and ``wready`` low.
+Eleven directed runs drive the ports of ``rpe``, or of ``rpe_csr`` alone,
+from testbenches of their own, with the agent, the slave, the stream and the
+register port written as tasks, so that a ready signal, an answer or a reset
+can be set in the cycle that a case needs. Each sweeps the event that meets
+the command over a window of cycles, from a clean reset at every point, and
+checks the outcome at the ports. ``make unit`` runs them, each beside a copy
+of the RTL with one line damaged that must fail it with the message below.
+Each run takes 1 to 17 s.
 
-``abort_remainder`` sends frame A (600 bytes ending 504 bytes into a page
-that is not cached, so its remainder parks) and then frame B (4,096 bytes on
-a cached page, ``tvalid`` in 3 of every 20 cycles). The agent answers at
-once, so A's remainder waits for the end of B. ``host_rst_n`` falls and
-stays low, and a key command is written 300 cycles later. It must be
-acknowledged within 3,000 cycles while ``host_rst_n`` is still low, after
-every frame accepted before its request has ended, and A must end
-``ABORTED``, or ``OK`` where the reset fell after B's last beat. The bound
-covers all 129 beats of B at 15% (860 cycles), the acknowledgement of an idle
-command (147 cycles) and the drop of the remainder, with about three times
-margin. The reset is moved in steps of one cycle from 16 to 60 cycles after
-A's header and from 0 to 30 cycles after B's next-to-last beat. A probe of
-the replay state, read only for the printed summary, shows the reset reaching
-the ``rx_clk`` side in every step of the replay, from before the record is
-read to the stream.
+==================== ===================================================== =========================
+run (make target)    stimulus and checks                                   rule
+==================== ===================================================== =========================
+``drain-ack-idle``   a ``KEY_CMD`` while one frame's answer is held, the   drain rule
+                     answer taken 15 to 103 cycles after the request rises
+                     at three ``reg_clk`` phases; acknowledged within
+                     2,000 cycles of the last answer and response
+``drain-ack-rx``     an ``INV_CMD`` by page waiting for two held answers,  drain rule, M22
+                     an ``rx_rst_n`` of 40 ns, both answers offered from
+                     20 cycles before to 40 after the release (strays when
+                     taken after it); acknowledged, ``stray_rsp`` 2
+``drain-ack-reg``    a ``KEY_CMD`` held through a ``reg_rst_n`` of 42 ns   drain rule, M23
+                     17 ns after its request, a later answer swept over
+                     120 cycles; acknowledged, then ``ID`` reads
+``drain-stray``      an ``INV_CMD`` of the page that a held answer fills,  stray count
+                     the answer taken 0 to 60 cycles after the request at
+                     three phases; ``stray_rsp`` reads 0
+``drain-fresh``      a stale request answered 0 to 30 cycles before a      M10
+                     fresh one for the same page and domain; no second
+                     request while the fresh one is open
+``drain-cpl``        4, 8 and 15 frames with ``cpl_ready`` low, then a     drain rule
+                     ``KEY_CMD`` or an ``INV_CMD`` of each kind;
+                     acknowledged within 300 cycles (900 with the cache
+                     walk) while ``cpl_ready`` stays low
+``csr-reset``        ``rpe_csr`` alone: a ``KEY_CMD`` or ``INV_CMD`` whose  M23
+                     request passes while the ``rx_clk`` side is in
+                     reset, with the reg reset at edge T and the
+                     ``rx_clk`` side leaving reset from 3 ns before T to 3
+                     ns after, in 100 ps steps; no command, or the command
+                     with every field and its kind
+``flush-burst``      an ``rx_rst_n`` of 40 ns while the slave holds        M15
+                     ``wready`` (or ``awready`` and ``wready``) low over a
+                     burst of 2, 3, 4, 5 or 16 beats, ``wready`` raised 50
+                     cycles after the release; ``wlast`` within 64
+                     ``host_clk`` cycles, ``wvalid`` steady in the burst,
+                     the response taken, then a frame and a ``KEY_CMD``
+``abort-remainder``  a split frame's remainder ready to replay behind a    M19, M24
+                     slow 4 KB frame, a ``host_rst_n`` held low from 76
+                     points that cover every step of the replay, a
+                     ``KEY_CMD`` 300 cycles later; acknowledged within
+                     3,000 cycles while ``host_rst_n`` is low
+``unread-registers`` the RTL elaborated by Yosys: every flop whose output   no cell without a use
+                     reaches no port, macro or live cell, less the list of
+                     ``tests/unread/intended.tsv`` with its reasons
+==================== ===================================================== =========================
 
-Both runs failed on the RTL of release 1.3. ``flush_burst`` failed every case
-but the two-beat ones, 16 beats included. The master sends the two beats that
-its output registers hold and never ends the burst:
+The bounds are three to ten times what the block needs: an idle command is
+acknowledged in about 150 ``rx_clk`` cycles, a walk of the translation cache
+adds 512, and a flush of 16 beats takes 21 ``host_clk`` cycles.
 
-.. code-block:: text
+============================================ ====================================================
+damaged copy                                 first failure
+============================================ ====================================================
+``rpe_miss``, the drain snapshot keeps a tag ``drain-ack-idle``, ``-rx`` and ``-reg``: the
+answered in the cycle of the mark             command is not acknowledged within 2,000 cycles
+``rpe_miss``, a slot's request is loaded     ``drain-stray``: ``STATUS.stray_rsp`` reads 1,
+while its only waiter leaves the replay      expected 0
+``rpe_miss``, a slot asked again after a     ``drain-fresh``: second request for the page while
+stale answer ignores its twin's request      the fresh one is open
+``rpe_ctx_file``, the drain bit clears only  ``drain-cpl``: ``KEY_CMD`` not acknowledged within
+when the context is freed                    300 cycles with ``cpl_ready`` low
+``rpe_csr``, the fields are taken at every   ``csr-reset``: a ``KEY_CMD`` with every field zero,
+idle edge that sees the request              and an ``INV_CMD`` run as a key command
+``rpe_axi_wr``, the flush ends with the      ``flush-burst``: ``wvalid`` fell inside the burst
+``rx_clk`` reset                             after beat 2 of 3
+``rpe_miss``, a replay offer waits for its   ``abort-remainder``: ``KEY_CMD`` not acknowledged
+grant through a host reset                   within 3,000 cycles while ``host_rst_n`` is low
+``rpe_ingress``, the copy of the unused      ``unread-registers``: ``u_ingress.unused_seen[6,7]``
+credit count two bits wider than its sum     drive nothing
+============================================ ====================================================
 
-   BENCH FAIL at 1066.490 ns: flush_burst 3 beats, wready low: wvalid fell inside the burst at 0000210000003000 after beat 2 of 3
-   BENCH FAIL at 1116.890 ns: flush_burst 3 beats, wready low: no wlast within 64 host_clk cycles of wready rising, 2 of 3 beats taken
-
-``abort_remainder`` failed 30 of its 76 steps, from 38 cycles after A's
-header, where the synchronized reset rose one cycle before the replay read
-A's record, to 6 cycles after B's next-to-last beat, the last step before
-the replay was granted its stream. A remained open in each of them:
-
-.. code-block:: text
-
-   BENCH FAIL at 48966.300 ns: abort_remainder, host reset 38 cycles after the header of A: KEY_CMD not acknowledged within 3000 rx_clk cycles while host_rst_n is low; frame A open, 20 of 20 beats taken, frame B ended ABORTED at 47381.380 ns
-
-Each run takes 1 to 7 s.
+The command's edge of effect moves by one ``rx_clk`` cycle with the phase of
+``reg_clk``, so ``drain-ack-idle`` and ``drain-stray`` raise the request at
+three phases for each step, and reach the cycle of effect at three and four
+points. The snapshot also takes a request handshaken in the cycle of the
+mark, which the drain rule counts as outstanding at T. No run tells that term
+apart, because such a frame is checked again when it replays or holds a
+context that the drain counts. ``csr-reset`` runs without delays, so it
+shows the order of the edges but not a clear that reaches the capture flops
+late, and the command's hold is also kept by the register port's timing
+constraints. Synthesis also removes 266 register bits as unused
+(``registers.tsv`` of the synthesized netlist), which the elaboration in
+``unread-registers`` keeps, among them the high bits of context indices sized
+for 40 contexts (``list_ctx``, ``examine_ctx``), unused fields of memory words
+read into registers (``r1_tag_word`` bits 62:50, ``replay_record``) and the
+flags that only the RTL's assertions read. They cost no cell.
 
 Figures
 -------
