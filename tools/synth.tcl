@@ -32,7 +32,7 @@ set_design_rules -same_polarity
 read_rtl -top rpe $sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 write_netlist $out/rpe.v
 write_register_record $out/registers.tsv
 
