@@ -9,9 +9,10 @@ scan chains, the clocks and the resets are on the south edge. Signals are
 routed on M2 to M7, and the block's supply pins are its M9 straps.
 
 The layout figures in this document come from run r12 (commit ``4eea0a9``),
-the layout of release 1.1, unless a figure names another run. Release 1.2
-(run r13) keeps release 1.1's abstract, and its own figures are in the README
-and the run record of r13. Run r12 is the
+the layout of release 1.1, unless a figure names another run. Releases 1.2
+(run r13) and 1.4 (run r17) keep release 1.1's abstract, and their own
+figures are in the README and the run records of r13 and of r16 and r17
+(section *Release 1.4*). Run r12 is the
 flow from synthesis to GDS and the hand-off views on the RTL that mends
 interface case M16, with the outline, macro walls and port bands of release
 1.0 (run r09, commit ``4e8bb69``). Release 1.0 keeps the M16 miss (section
@@ -548,6 +549,37 @@ The picture (``make eco-picture``) marks the spare cells in use in yellow:
 the zero detect and its buffers between the translation cache and the
 parking buffer, the gates at the key check's status and the first page's
 hit, and the two revision ties beside the register port.
+
+Release 1.4
+-----------
+
+Release 1.4 is laid out again from its RTL (run r17). Its outline, every
+signal pin with its shape, layer and place, the pin order and the port bands
+are those of releases 1.1 to 1.3, so a top built on them keeps its wiring to
+the block. Everything inside is new: the cells, the clock trees, the scan
+chains and the hand-off views. The chip team must take the new views, scan
+view and chain order (``chains.tsv``) and run its own timing, equivalence
+and scan checks of the top on them. The ports' timing moves with the new
+trees and port buffers within the same budgets (section *Port budgets*).
+
+The RTL holds release 1.3's zero-length change and mends seven faults at the
+ports (*Rhyolite-RPE interface*, section *Changes in release 1.4*). With
+releases 1.0 to 1.3 the top can avoid them as follows:
+
+* Hold ``wready`` high from before an ``rx_rst_n`` until the open burst has
+  ended, or follow every ``rx_rst_n`` with a ``host_rst_n``, because the
+  write master can stop inside a burst for good.
+* Do not hold ``cpl_ready`` low while software waits for a key or
+  invalidation command.
+* Reset ``rx_rst_n`` and ``reg_rst_n`` together, and keep a ``host_rst_n``
+  short, because a register command can wait for the end of a held host
+  reset, or for ever where a translation answer is taken in the cycle in
+  which the command takes effect. The last has no workaround at the ports:
+  an ``rx_rst_n`` releases such a command.
+
+``ID`` reads ``0x52504503``. The chains hold 23,612 flops in 90 chains (75
+``rx_clk``, 13 ``host_clk`` and 2 register-domain chains, the longest 267
+flops).
 
 Sign-off
 --------

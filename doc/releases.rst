@@ -12,14 +12,17 @@ and layer of every pin.
 Release 1.3
 -----------
 
-Release 1.3 is a change in metal only on release 1.2, built by run r15, and
-it is not signed off yet: its release run, ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout with an empty build folder,
-has not been run. That run builds release 1.2's layout from synthesis,
-checks its final DEF against r13's SHA-256
+Release 1.3 is a change in metal only on release 1.2, built by run r15. It
+was never signed off: its release run was not made, and release 1.4, laid out
+again from an RTL that holds the same change, replaces it. Its scripts,
+patches and configuration (``eco/``, ``flow/eco.tcl``,
+``scripts/patched_design.py`` and ``signoff/rpe-1.3.toml``) stay in the
+repository outside the build and CI, and run as they are at commit
+``6e64e76``, whose ``make signoff`` builds release 1.2's layout from
+synthesis, checks its final DEF against r13's SHA-256
 (``9dfb935b8d9cc4b16eccb89fd33c375c9eed033e34ef0bf5a0959037b014fc76``),
-applies the change and runs the configuration ``signoff/rpe-1.3.toml`` and
-the project's own checks of both layouts. The changed final DEF has SHA-256
+applies the change and runs ``signoff/rpe-1.3.toml`` and the project's own
+checks of both layouts. The changed final DEF has SHA-256
 ``53edd3d59d984e28d7212d1f50e1978decbae6666c65c594fb13ddd025b6dbb3``, and
 the CI run of ``94028c3`` from a clean clone built both DEFs again byte for
 byte.

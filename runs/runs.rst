@@ -195,6 +195,28 @@ The records below the table explain the runs that decided something.
      - 0
      - 371.52 x 185.76, unchanged cells
      - ``53edd3d59d984e28``
+   * - r16
+     - ``85716f1``
+     - GDS
+     - 102,015
+     - +19.2 / 0 (all clocks, after fill)
+     - in the column before
+     - +7.3
+     - 143
+     - 0
+     - 371.52 x 185.76, 69.03% (63.25% at the floorplan)
+     - ``45acbc6eb26ddddd``
+   * - r17
+     - ``bbb6ffc``
+     - GDS
+     - 99,471
+     - +14.9 / 0 (all clocks, after fill)
+     - in the column before
+     - +8.5
+     - 115
+     - 0
+     - 371.52 x 185.76, 68.51%
+     - ``b2b38d4ebb9ca568``
 
 Records
 -------
@@ -229,3 +251,7 @@ Records
 * ``r15_zero_length_at_d.rst``: the layout change of release 1.3 forced at
   the registers' inputs, where release 1.2 leaves the slack, which meets
   timing with release 1.2's margins.
+* ``r16_command_faults.rst``: the register-command, reset and slot faults of
+  release 1.3's RTL and their mends, r16 at the default synthesis effort,
+  which misses the starting utilization inside the frozen outline, and r17
+  at high effort, the layout of release 1.4.
