@@ -273,7 +273,8 @@ Zero-length frames (release 1.3)
        each D cone back to registers and ports and prints the load that
        holds each flop.
      - equivalence of the changed final netlist with the patched RTL, and
-       its failure on a copy with ``first_hit``'s hold path moved
+       its failure on a copy with ``first_hit``'s hold path moved, which
+       run at commit ``6e64e76``; release 1.4 is laid out from its RTL
    * - Z2
      - The change was first made by editing the RTL in place, so a clean
        build would have synthesized and placed release 1.3 again, while the
@@ -284,7 +285,8 @@ Zero-length frames (release 1.3)
        ``eco/`` that make applies to a copy (``make eco-source``), and the
        layout change is a script on the frozen design's database (``make
        eco-layout``).
-     - the frozen check of the change's sign-off
+     - the frozen check of the change's sign-off at commit ``6e64e76``;
+       release 1.4 takes the change into its RTL and is laid out again
    * - Z3
      - The text said that a host reset still ends a zero-length frame
        ``ABORTED``. By M19 and in the design, one decided before the reset

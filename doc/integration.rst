@@ -518,7 +518,8 @@ SHA-256 ``16f1e779...``).
 Release 1.3
 -----------
 
-Release 1.3 is a change in metal only on release 1.2 (run r15). Its
+Release 1.3 is a change in metal only on release 1.2 (run r15), which was
+never signed off and which release 1.4 replaces. Its
 abstract is release 1.2's: the outline, every pin with its shape, layer and
 place, and the pin order are unchanged, as are the hand-off views' port
 timing, since no net on a port path was touched. A top built on release 1.2
@@ -545,7 +546,8 @@ slew and port skew differ from release 1.2's by 0.1 ps at most.
    :width: 600
    :alt: floorplan of run r15 with the spare cells that release 1.3 uses marked in yellow
 
-The picture (``make eco-picture``) marks the spare cells in use in yellow:
+The picture (``make eco-picture`` at commit ``6e64e76``) marks the spare
+cells in use in yellow:
 the zero detect and its buffers between the translation cache and the
 parking buffer, the gates at the key check's status and the first page's
 hit, and the two revision ties beside the register port.
