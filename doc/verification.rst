@@ -604,7 +604,7 @@ passes the parking filter                 expected 00000300 under mask 0000ffff
 Register commands, resets and request slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Eleven directed runs drive the ports of ``rpe``, or of ``rpe_csr`` alone,
+Twelve directed runs drive the ports of ``rpe``, or of ``rpe_csr`` alone,
 from testbenches of their own, with the agent, the slave, the stream and the
 register port written as tasks, so that a ready signal, an answer or a reset
 can be set in the cycle that a case needs. Each sweeps the event that meets
@@ -633,6 +633,10 @@ run (make target)    stimulus and checks                                   rule
 ``drain-fresh``      a stale request answered 0 to 30 cycles before a      M10
                      fresh one for the same page and domain; no second
                      request while the fresh one is open
+``drain-shared``     eight lists waiting for one page whose answer is      slot sharing
+                     held, then a ninth list's frame on another page; it
+                     completes within 1,000 cycles while the answer is
+                     still held
 ``drain-cpl``        4, 8 and 15 frames with ``cpl_ready`` low, then a     drain rule
                      ``KEY_CMD`` or an ``INV_CMD`` of each kind;
                      acknowledged within 300 cycles (900 with the cache
@@ -672,6 +676,9 @@ answered in the cycle of the mark             command is not acknowledged within
 while its only waiter leaves the replay      expected 0
 ``rpe_miss``, a slot asked again after a     ``drain-fresh``: second request for the page while
 stale answer ignores its twin's request      the fresh one is open
+``rpe_miss``, sign-off's mutant 23: the      ``drain-shared``: frame 8 not completed within
+examiner matches a free or stale slot of     1,000 cycles while eight lists wait for the page
+the page and never an open one
 ``rpe_ctx_file``, the drain bit clears only  ``drain-cpl``: ``KEY_CMD`` not acknowledged within
 when the context is freed                    300 cycles with ``cpl_ready`` low
 ``rpe_csr``, the fields are taken at every   ``csr-reset``: a ``KEY_CMD`` with every field zero,

@@ -2,7 +2,7 @@
 # answer's timing over a window of rx_clk cycles with a clean reset at every point. DRAIN_RTL can be
 # set to the RTL with one file taken from a damaged or mended copy.
 DRAIN_DIR = $(abspath $(BUILD))/drain
-DRAIN_CASES = ack-idle ack-rx ack-reg stray fresh
+DRAIN_CASES = ack-idle ack-rx ack-reg stray fresh shared
 DRAIN_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 DRAIN_RTL = $(abspath $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
@@ -53,6 +53,13 @@ grep -q $($(4)) $(2) && test $$(diff $(1) $(2) | grep -c '^[<>]') -eq 2 \
   || { echo "$(2): the line to damage is not found in $(1)"; rm -f $(2); exit 2; }
 endef
 
+# sign-off's mutant 23: the examiner matches free or stale slots of the page instead of open ones
+DRAIN_SHARED_SED = 's/^\( *if (\)\(slot_state\[slot\] != SLOT_FREE && !slot_stale\[slot\]\)\( && examine_same\[slot\]) begin\)$$/\1!(\2)\3/'
+DRAIN_SHARED_LINE = '^ *if (!(slot_state\[slot\] != SLOT_FREE && !slot_stale\[slot\]) && examine_same\[slot\]) begin$$'
+
+$(DRAIN_DIR)/broken_shared/rpe_miss.sv: rtl/rpe_miss.sv
+	$(call drain_damage,$<,$@,DRAIN_SHARED_SED,DRAIN_SHARED_LINE)
+
 $(DRAIN_DIR)/broken_snapshot/rpe_miss.sv: rtl/rpe_miss.sv
 	$(call drain_damage,$<,$@,DRAIN_SNAPSHOT_SED,DRAIN_SNAPSHOT_LINE)
 
@@ -86,3 +93,6 @@ drain-stray-fails: $(DRAIN_DIR)/broken_leaving/rpe_miss.sv | drain-stray
 
 drain-fresh-fails: $(DRAIN_DIR)/broken_twin/rpe_miss.sv | drain-fresh
 	$(call drain_fails,$(DRAIN_DIR)/broken_twin/fresh,fresh,$<,second request for page)
+
+drain-shared-fails: $(DRAIN_DIR)/broken_shared/rpe_miss.sv | drain-shared
+	$(call drain_fails,$(DRAIN_DIR)/broken_shared/shared,shared,$<,not completed within 1000 cycles while eight lists wait)

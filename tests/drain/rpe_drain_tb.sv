@@ -2,7 +2,7 @@ module rpe_drain_tb;
 
   localparam real RX_PERIOD = 0.678;
   localparam real HOST_PERIOD = 0.833;
-  localparam int FRAMES = 8;
+  localparam int FRAMES = 10;
   localparam int REQUESTS = 64;
 
   // rx_clk cycles allowed from the last answer, write response or reset release to the acknowledgement.
@@ -891,6 +891,32 @@ module rpe_drain_tb;
     finish_point(0);
   endtask
 
+  // eight lists wait for one page and share its slot, so a ninth list's page still gets a slot and
+  // its request goes out while the first answer is held
+  task automatic run_shared(int step);
+    int held_tag;
+    longint deadline;
+    power_up();
+    load_key(KEY_RKEY, 2'd0);
+    csr_write(32'h028, 32'h1);
+    requests_to_hold = 1;
+    for (int list = 0; list < 8; list++) begin
+      add_frame(list, 24'(list + 1), PAGE + 64'(32 * (list + step % 4)), 32);
+    end
+    wait_requests(1);
+    held_tag = tag_of_page(PAGE);
+    wait_cycles(200);
+    add_frame(8, 24'h000009, PAGE + 64'h1040, 32);
+    deadline = rx_cycle + 1000;
+    while (!frame_ended[8] && rx_cycle < deadline) @(posedge rx_clk);
+    if (!frame_ended[8]) begin
+      fail($sformatf("frame 8 of page %h not completed within 1000 cycles while eight lists wait for page %h",
+                     PAGE + 64'h1000, PAGE));
+    end
+    answer_later(held_tag, rx_cycle + 10);
+    finish_point(0);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "ack_idle";
@@ -901,6 +927,7 @@ module rpe_drain_tb;
       "ack_reg": begin sweep_first = 100; sweep_last = 220; end
       "stray": begin sweep_first = 0; sweep_last = 60; phases = 3; end
       "fresh": begin sweep_first = 0; sweep_last = 30; end
+      "shared": begin sweep_first = 0; sweep_last = 3; end
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $fatal(1);
@@ -920,6 +947,7 @@ module rpe_drain_tb;
           "ack_reg": run_ack_reg(step);
           "stray": run_stray(step);
           "fresh": run_fresh(step);
+          "shared": run_shared(step);
         endcase
         close_point(step);
       end
