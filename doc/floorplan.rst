@@ -265,13 +265,14 @@ it feeds all three and the ``rx_clk`` tree is the deepest.
 ============== ================ ================= ============== =========
 domain         controller       centroid (um)     clock pin      flops
 ============== ================ ================= ============== =========
-``rx_clk``     ``u_occ_rx``     201.5, 110.7      ``rx_clk``,    19,913
+``rx_clk``     ``u_occ_rx``     201.5, 110.7      ``rx_clk``,    20,004
                                                   ``scan_clk``
-``host_clk``   ``u_occ_host``   353.5, 54.9       ``host_clk``   3,282
+``host_clk``   ``u_occ_host``   353.5, 54.9       ``host_clk``   3,292
 register       ``u_reg_mux``    113.3, 64.0       ``reg_clk``    316
 ============== ================ ================= ============== =========
 
-The controllers' own 14 flops run on the PLL clocks and stay plain.
+The flop counts are those of run r17. The controllers' own 14 flops run on
+the PLL clocks and stay plain.
 
 Scan
 ----
@@ -286,13 +287,13 @@ are near its pair of scan pins. A chain never ends on a synchronizer stage
 that feeds another stage, which for a vector synchronizer is every bit of its
 first stage, because the output of such a stage must feed the next stage
 alone. ``SDFH`` passes its complement, so data inverts at every flop of
-a chain.
+a chain. The chains of run r17:
 
 ========== ======== ============ =================
 domain     flops    chains       longest chain
 ========== ======== ============ =================
-rx         19,913   75           266
-host       3,282    13           253
+rx         20,004   75           267
+host       3,292    13           254
 register   316      2            158
 ========== ======== ============ =================
 
