@@ -9,6 +9,66 @@ project's own checks in the same recipe pass. All releases so far share the
 outline of 371.52 x 185.76 um, the macro walls, the port bands and the edge
 and layer of every pin.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``bbb6ffc`` with the layout of run r17, and it is not
+signed off yet: its release run, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout, has not been made. Its record run, ``make signoff
+SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` at ``bbb6ffc`` on the r17 build, wrote
+the 17 figures of ``rpe`` into ``runs/signoff.csv`` (``b3c7cb4``) and ended in
+SIGNOFF PASS in every mode at both corners. The sign-off command took 1 h 36
+min, beside a CI run for its first 33 min, and the make ended with status 0
+after the project's own checks, ``zero_length`` on both netlists and the unit
+runs had passed, 1 h 49 min in all::
+
+   PASS  frozen       2 of 2 items passed, 559 s
+   PASS  lvs          7 of 7 items passed, 939 s
+   PASS  slack        54 of 54 items passed, 1260 s
+   PASS  gatesim      24 of 24 items passed, 2230 s
+   PASS  drc          3 of 3 items passed, 3403 s
+   PASS  mutants      2 of 2 items passed, 3545 s
+   PASS  clocks       27 of 27 items passed, 5719 s
+   PASS  sdc          32 of 32 items passed, 5746 s
+   SIGNOFF PASS rpe: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup slack is +19.3 ps and hold slack +6.2 ps, port skew at SS is 17.8 ps on
+``rx_clk``, 5.8 ps on ``host_clk`` and 3.9 ps on ``reg_clk``, static drop
+1.45%, power 352.4 mW, and the mutants check caught 28 of 30 (19 of 20 in
+control logic). The final DEF has SHA-256
+``b2b38d4ebb9ca56828deb488c51e4aca92551dbf117c9e97c3c1e50527f54477``, and the
+CI run of ``bf901ef`` from a clean clone rebuilt it byte for byte.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Release 1.3's change is in the RTL: a frame of length zero is neither
+  checked nor translated and completes ``OK`` (*Rhyolite-RPE interface*,
+  section *Changes in release 1.3*).
+* Seven faults at the ports are mended (*Rhyolite-RPE interface*, section
+  *Changes in release 1.4*, and run record r16): commands that were never
+  acknowledged when an answer met their cycle of effect, commands that
+  waited for the completion port, a write burst left open by an
+  ``rx_clk`` reset while ``wready`` was low, a remainder that a held host
+  reset kept from ending, a request from a slot being freed that came back
+  as a stray answer, a second request beside a fresh one after a stale
+  answer, and a register command torn by two resets ending together.
+* The unused reset synchronizer of the register domain, the placement's
+  line keep port and two unused bits of the credit count are removed, and
+  the sign-off's crossing list names the rx reset's real path into the
+  register domain.
+* Synthesis runs at high effort, which keeps the starting utilization inside
+  the frozen outline at 62.98%.
+* The block is laid out again: new cells, clock trees, scan chains (90
+  chains, 23,612 flops) and hand-off views inside release 1.1's outline and
+  pins. ``ID`` reads ``0x52504503``.
+
+Known misses
+~~~~~~~~~~~~
+
+* The frame rate holds with no cycle to spare (design review T1).
+* Memory timing rests on typical-only macro views.
+
 Release 1.3
 -----------
 

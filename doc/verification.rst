@@ -949,6 +949,17 @@ and again, and the run fails with a completion that matches no open frame.
 mutant-25-fails`` runs it on a copy with the mutant and must see that
 failure.
 
+On release 1.4's RTL the record run of the sign-off (``bbb6ffc``) drew 30
+mutants in all and 20 in control logic, caught 28 and 19 (one and four others
+proved equivalent), and covered 99.2% of lines (2,218 of 2,236) and 98.7% of
+branches (833 of 844). Its survivors were 21 and 107, as before, and 23,
+which makes the request examiner match a free or stale slot of the page and
+never an open one. With the twin rule of release 1.4 the slot that such a
+list takes in place of the open one does not ask, so the ports see no second
+request. ``drain-shared`` catches it by filling the eight slots with lists
+that wait for one page (section *Register commands, resets and request
+slots*).
+
 Mutant 107 stays a survivor. On a copy of the RTL with it, the ``csr`` run
 acknowledges an invalidation one ``reg_clk`` cycle earlier than the RTL, and
 the ports differ from there on, but every check passes. A run of 40

@@ -201,3 +201,42 @@ final netlist with the RTL (EQUIVALENT), ``zero_length`` on both netlists at
 11.469 ns to ``awvalid`` at the ports), each beside its failing twin. The
 final DEF of r17 has SHA-256
 ``b2b38d4ebb9ca56828deb488c51e4aca92551dbf117c9e97c3c1e50527f54477``.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` at ``bbb6ffc`` on the
+r17 build (release 1.1's layout built again by ``make frozen-start`` for the
+``frozen`` start) wrote the 17 figures of ``rpe`` into ``runs/signoff.csv``.
+The sign-off command took 1 h 36 min, beside a CI run for its first 33 min:
+
+.. code-block:: text
+
+   PASS  frozen       2 of 2 items passed, 559 s
+   PASS  lvs          7 of 7 items passed, 939 s
+   PASS  slack        54 of 54 items passed, 1260 s
+   PASS  gatesim      24 of 24 items passed, 2230 s
+   PASS  ir           2 of 2 items passed, 2254 s
+   PASS  drc          3 of 3 items passed, 3403 s
+   PASS  mutants      2 of 2 items passed, 3545 s
+   PASS  clocks       27 of 27 items passed, 5719 s
+   PASS  sdc          32 of 32 items passed, 5746 s
+   SIGNOFF PASS rpe: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=============================== ================================== ==================================
+figure                          release 1.2 (r13, release run)     release 1.4 (r17, record run)
+=============================== ================================== ==================================
+setup slack                     +13.5 ps                           +19.3 ps
+worst setup path                ``s_axis_tdata[98]`` to            ``s_axis_tdata[104]`` to
+                                ``u_ingress.held_blocks[3]``       ``u_ingress.held_blocks[1]``
+hold slack                      +7.6 ps                            +6.2 ps
+port skew at SS, rx / host      13.1 / 4.3 ps                      17.8 / 5.8 ps
+static drop, VDD / VSS          1.37% / 1.09%                      1.45% / 1.01%
+power                           352.0 mW                           352.4 mW
+wire length                     1.527 m                            1.495 m
+mutants, all / control          28 of 30 / 18 of 20                28 of 30 / 19 of 20
+=============================== ================================== ==================================
+
+The worst hold path runs from ``u_place.line_out_data[97]`` into the write
+data of a parking-buffer memory at FF. The rx port skew rose with the new
+tree and stays under its 33.9 ps bar.
