@@ -586,6 +586,13 @@ flops).
 Sign-off
 --------
 
+Release 1.4 is commit ``0d4c4cb`` (run r17). Its release run (``make
+signoff`` with the release bars, from a clean checkout) ended in SIGNOFF PASS
+in every mode at both corners, with the record renewed on r17. It reads
++19.3 ps of setup slack (from ``s_axis_tdata[104]`` to
+``u_ingress.held_blocks[1]``) and +6.2 ps of hold slack, and port skew at SS
+of 17.8 ps on ``rx_clk`` and 5.8 ps on ``host_clk``.
+
 Release 1.2 is commit ``be94692`` (run r13). Its release run (``make
 signoff`` with the release bars, from a clean checkout) ended in SIGNOFF PASS
 in every mode at both corners, with the record renewed on r13. It reads

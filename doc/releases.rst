@@ -12,27 +12,32 @@ and layer of every pin.
 Release 1.4
 -----------
 
-Release 1.4 is commit ``bbb6ffc`` with the layout of run r17, and it is not
-signed off yet: its release run, ``make signoff SIGNOFF_FLAGS=--release``
-from a clean checkout, has not been made. Its record run, ``make signoff
+Release 1.4 is commit ``0d4c4cb`` with the layout of run r17, and it is
+signed off. Its layout files are those of ``bbb6ffc``, and the commits after
+that change only checks, documents and the record. ``make signoff
+SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release`` ran from a clean checkout of
+``0d4c4cb`` on the build folder of run r17, with nothing else running, and
+rebuilt no stage. The sign-off command took 1 h 37 min, and the make ended
+with status 0 after the project's own checks, ``zero_length`` on both
+netlists and the unit runs had passed, 1 h 52 min in all::
+
+   PASS  frozen       2 of 2 items passed, 612 s
+   PASS  lvs          7 of 7 items passed, 992 s
+   PASS  slack        54 of 54 items passed, 1370 s
+   PASS  gatesim      24 of 24 items passed, 1880 s
+   PASS  ir           2 of 2 items passed, 2314 s
+   PASS  drc          3 of 3 items passed, 2673 s
+   PASS  mutants      2 of 2 items passed, 2828 s
+   PASS  clocks       27 of 27 items passed, 5835 s
+   PASS  sdc          32 of 32 items passed, 5837 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rpe: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal those of its record run. The record run, ``make signoff
 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` at ``bbb6ffc`` on the r17 build, wrote
 the 17 figures of ``rpe`` into ``runs/signoff.csv`` (``b3c7cb4``) and ended in
-SIGNOFF PASS in every mode at both corners. The sign-off command took 1 h 36
-min, beside a CI run for its first 33 min, and the make ended with status 0
-after the project's own checks, ``zero_length`` on both netlists and the unit
-runs had passed, 1 h 49 min in all::
-
-   PASS  frozen       2 of 2 items passed, 559 s
-   PASS  lvs          7 of 7 items passed, 939 s
-   PASS  slack        54 of 54 items passed, 1260 s
-   PASS  gatesim      24 of 24 items passed, 2230 s
-   PASS  drc          3 of 3 items passed, 3403 s
-   PASS  mutants      2 of 2 items passed, 3545 s
-   PASS  clocks       27 of 27 items passed, 5719 s
-   PASS  sdc          32 of 32 items passed, 5746 s
-   SIGNOFF PASS rpe: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-Setup slack is +19.3 ps and hold slack +6.2 ps, port skew at SS is 17.8 ps on
+SIGNOFF PASS in every mode at both corners, in 1 h 36 min beside a CI run for
+its first 33 min, and its make too ended with status 0 (1 h 49 min). Setup slack is +19.3 ps and hold slack +6.2 ps, port skew at SS is 17.8 ps on
 ``rx_clk``, 5.8 ps on ``host_clk`` and 3.9 ps on ``reg_clk``, static drop
 1.45%, power 352.4 mW, and the mutants check caught 28 of 30 (19 of 20 in
 control logic). The final DEF has SHA-256

@@ -237,6 +237,11 @@ wire length                     1.527 m                            1.495 m
 mutants, all / control          28 of 30 / 18 of 20                28 of 30 / 19 of 20
 =============================== ================================== ==================================
 
+The release run of release 1.4, ``make signoff SIGNOFF_JOBS=10
+SIGNOFF_FLAGS=--release`` from a clean checkout of ``0d4c4cb`` on the r17
+build, rebuilt no stage, gave the same figures, passed ``record`` 19 of 19
+and ended in SIGNOFF PASS (30 passed) after 1 h 37 min.
+
 The worst hold path runs from ``u_place.line_out_data[97]`` into the write
 data of a parking-buffer memory at FF. The rx port skew rose with the new
 tree and stays under its 33.9 ps bar.
