@@ -1559,6 +1559,55 @@ def case_meet_kept():
     return case
 
 
+def case_kept_size():
+    # the kept answer's page size bit. Sixteen frames on a hot page hold every context until their
+    # late write responses, so the records parked for missing pages replay only then. Their answers
+    # come first and fill the translation cache in turn: the answer under test first, into an empty
+    # set, then four 4 KB pages of the same bank and set, the last of which replaces it. Its replay
+    # therefore misses the cache and takes the kept copy.
+    case = Case("kept_size", 39, 120)
+    pd = 29
+    base = 0x15_0000_0000
+    rkey = 0x1703
+    qps = queue_pairs(24, 0x1300)
+    case.key(rkey, base, 16 * PAGE_LARGE, pd)
+    hot = base + 15 * PAGE_LARGE
+    case.page(pd, hot)
+    case.frame(qps[0], pd, hot + 64, rkey, 64)
+    case.drain()
+
+    def evicted(va, line, regions, length, step):
+        # the frame under test, then four 4 KB pages at cache line LINE (address bits 20:12) of other
+        # 2 MB regions, which share the set and bank of the answer under test
+        case.knob(KNOB_B_MIN, 900)
+        case.knob(KNOB_B_MAX, 900)
+        case.frame(qps[17], pd, va, rkey, length)
+        for n in range(4):
+            page = base + (regions + n) * PAGE_LARGE + line * PAGE_SMALL
+            case.page(pd, page, latency=160 + 12 * n)
+            case.frame(qps[18 + n], pd, page + 128, rkey, 64)
+        for n in range(16):
+            case.frame(qps[1 + n], pd, hot + (1 + step) * 1024 + 64 * n, rkey, 64)
+        case.drain()
+        case.knob(KNOB_B_MIN, 0)
+        case.knob(KNOB_B_MAX, 0)
+
+    # a 2 MB answer, for a frame on the region's fifth 4 KB page that runs into its sixth. A 2 MB entry
+    # lies in bank VA[21] and set VA[29:22], as does a 4 KB entry of line {VA[29:22], VA[21]}.
+    region = base + 2 * PAGE_LARGE
+    line = (region >> 21) & 0x1FF
+    case.page(pd, region, size=PAGE_LARGE, latency=150)
+    evicted(region + 5 * PAGE_SMALL + 3584, line, 4, 1024, 0)
+
+    # a 4 KB answer whose address has bit 63 set and whose bits 20:12 differ from the page's, in the
+    # other bank, whose replacement pointer has not moved
+    cold = base + 3 * PAGE_LARGE + (line ^ 0x37) * PAGE_SMALL
+    assert (cold >> 12) & 1 != line & 1
+    case.page(pd, cold, pa=(1 << 63) | 0x51_0000_0000 | 0x1AA << 12, latency=150)
+    evicted(cold + 256, (cold >> 12) & 0x1FF, 8, 512, 1)
+    return case
+
+
 STEPS_KEPT = 48
 
 
@@ -2006,7 +2055,8 @@ STEPS_HOST = 40
 CASES = [case_workload, case_framerate, case_shapes, case_errors, case_miss, case_order,
          case_backpressure, case_csr, case_reset_rx, case_reset_host, case_reset_sweep,
          case_reset_min, case_reset_request, case_meet_remainder, case_meet_kept, case_meet_overlap,
-         case_meet_power, case_meet_host, case_zero_length, case_zero_reset, case_zero_status]
+         case_meet_power, case_meet_host, case_zero_length, case_zero_reset, case_zero_status,
+         case_kept_size]
 
 
 def main_into(folder):
