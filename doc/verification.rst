@@ -69,7 +69,7 @@ image. For a frame it gives the completion status and the physical bytes it
 writes, and it keeps for every host byte the frames that may have written it
 last. A frame that can meet a key or page change is evaluated under every state
 it may see, so its status may be one of several and its bytes may or may not
-land. ``model/gen_cases.py`` builds the programs of the eighteen runs with
+land. ``model/gen_cases.py`` builds the programs of the twenty-two runs with
 the model and writes
 three files for each run, all readable by ``$readmemh``:
 
@@ -160,10 +160,10 @@ Runs
 ----
 
 The runs are listed in ``tb/runs.txt`` and are named after their plusargs, all
-but ``reset_request``, the five ``meet_`` runs and the three zero-length runs
-(``zero_length``, ``zero_reset`` and ``zero_status``), which ``make unit``
-runs (section *Meeting requests*), since the sign-off takes twelve runs at
-most. ``zero_length`` also runs on the synthesized and final netlists (``make
+but ``reset_request``, the five ``meet_`` runs, the three zero-length runs
+(``zero_length``, ``zero_reset`` and ``zero_status``) and ``kept_size``, which
+``make unit`` runs (section *Meeting requests*), since the sign-off takes
+twelve runs at most. ``zero_length`` also runs on the synthesized and final netlists (``make
 zero-length-synth`` and ``make zero-length-final``), and must fail on a copy
 of the RTL with the zero detect tied low (``make zero-length-fails``) with a
 zero-length frame that completes with the status of a check or a
@@ -306,6 +306,13 @@ run                what it covers                                         R     
                    record of their parking list, with requests held at
                    the port, and a zero-length frame of another list
                    beside them (design review Z4)
+``kept_size``      replays that miss the translation cache while every
+                   context waits for late write responses, after four
+                   4 KB answers of the same cache set have replaced the
+                   answer they wait for: the kept copy of a 2 MB answer,
+                   for a frame on 4 KB page 5 of its region that crosses
+                   into page 6, and of a 4 KB answer whose address has
+                   bit 63 set
 ================== ====================================================== ========== ======
 
 Findings R5, R15 and R16 concern capture-mode timing, the outline and the clock
@@ -600,6 +607,40 @@ with nothing left to write                zero-length frame placed behind an ope
 ``rpe_decide``, a frame of length zero    ``zero_status``: register 00000008 reads 00000100,
 passes the parking filter                 expected 00000300 under mask 0000ffff
 ========================================= ====================================================
+
+The run ``kept_size`` (``make kept-size``, in ``tests/kept_size.mk``) judges
+the page size of a kept answer. A fill takes the next free lookup slot ahead
+of any replay, so a good answer is in the translation cache before its record
+replays, the replay hits, and the kept size is never read. The run therefore
+holds every context with sixteen frames on a hot page whose write responses
+come 900 ``host_clk`` cycles late, so that the records parked for missing
+pages can replay only then. Four 4 KB answers whose pages share the cache set
+and bank of the answer under test fill after it, and the last one replaces it,
+since the set starts empty and the bank's replacement pointer at way 0. The
+replays then miss the cache and take the kept copy: that of a 2 MB answer, for
+a frame on 4 KB page 5 of its region that crosses into page 6, and that of a
+4 KB answer whose address has bit 63 set and whose bits 20:12 differ from the
+page's. A probe of the RTL, used only while the run was written, showed both
+replays missing the cache and taking the kept copy, the 2 MB one for the next
+page as well. ``make kept-size-fails`` runs the case on a copy of the miss
+handler that takes a fresh answer's page size from bit 51 of the response
+instead of bit 52, and expects both failures below. The run takes about 1 s.
+
+========================================= ====================================================
+damaged copy                              first failures
+========================================= ====================================================
+``rpe_miss``, a fresh answer's page size  ``kept_size``: burst at 0000004000000e00 belongs
+taken from bit 51 of the response         to no frame (page 0 of the 2 MB page instead of
+                                          page 5), and burst at 8000005100035100 belongs to
+                                          no frame (the page's bits 20:12 in place of the
+                                          answer's)
+========================================= ====================================================
+
+The same change in the next copy of the size, which a fresh answer gives to the
+unsent twins of its slot, is not caught. A copy of the RTL with it passed all
+twenty-two case runs in the simulator of the project's make targets. No run
+makes a twin's replay miss the cache, which the eviction of ``kept_size``
+could be set up to do.
 
 Register commands, resets and request slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

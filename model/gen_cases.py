@@ -1592,7 +1592,7 @@ def case_kept_size():
         case.knob(KNOB_B_MIN, 0)
         case.knob(KNOB_B_MAX, 0)
 
-    # a 2 MB answer, for a frame on the region's fifth 4 KB page that runs into its sixth. A 2 MB entry
+    # a 2 MB answer, for a frame on 4 KB page 5 of the region (from 0) that runs into page 6. A 2 MB entry
     # lies in bank VA[21] and set VA[29:22], as does a 4 KB entry of line {VA[29:22], VA[21]}.
     region = base + 2 * PAGE_LARGE
     line = (region >> 21) & 0x1FF
